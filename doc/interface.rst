@@ -1,0 +1,212 @@
+.. =====================================================================
+.. interface.rst : Fukuoka-VSR ports, registers and handshakes
+.. =====================================================================
+
+=====================================
+Fukuoka-VSR interface specification
+=====================================
+
+1. Top ports
+============
+
+All ports of ``vsr_top`` are listed in the following table. Every
+handshake transfers on a rising edge of its clock where valid (or req)
+and ready are both high. The port budgets are those of the plan, section
+13.
+
+==================  ====  =====  ===========  ===========================================
+Port                Dir   Width  Clock        Function
+==================  ====  =====  ===========  ===========================================
+``clk_core``        in    1                   core clock, 800 MHz
+``clk_reg``         in    1                   register clock, 100 MHz, asynchronous
+``rst_n``           in    1                   reset, active low, asynchronous assertion
+``l2_req_valid``    out   1      clk_core     L2 read request valid
+``l2_req_ready``    in    1      clk_core     L2 accepts the request
+``l2_req_addr``     out   48     clk_core     byte address of a 16-byte beat
+``l2_req_tag``      out   8      clk_core     {slice[1:0], slice tag[5:0]}
+``l2_ret_valid``    in    1      clk_core     return beat valid, always accepted
+``l2_ret_tag``      in    8      clk_core     tag of the request that it answers
+``l2_ret_data``     in    128    clk_core     the 16 bytes, byte 0 in bits [7:0]
+``draw_valid``      in    1      clk_core     draw-stream word valid
+``draw_ready``      out   1      clk_core     the block accepts the word
+``draw_data``       in    64     clk_core     draw-stream word (plan, section 2)
+``prim_valid``      out   1      clk_core     visible-primitive record valid
+``prim_ready``      in    1      clk_core     vertex fetch accepts the record
+``prim_record``     out   128    clk_core     position {w, z, y, x}, x in bits [31:0]
+``prim_hint``       out   16     clk_core     cache-slot hint (plan, section 3)
+``reg_req``         in    1      clk_reg      register request (four-phase)
+``reg_we``          in    1      clk_reg      1 for a write
+``reg_addr``        in    12     clk_reg      byte address, bits [1:0] ignored
+``reg_wdata``       in    32     clk_reg      write data
+``reg_ack``         out   1      clk_reg      register acknowledge (four-phase)
+``reg_rdata``       out   32     clk_reg      read data, valid while ``reg_ack`` is high
+``scan_en``         in    1                   scan shift enable
+``scan_mode``       in    1                   scan mode: reset synchronizers bypassed
+``scan_in``         in    21                  scan chain inputs (plan, section 10.1)
+``scan_out``        out   21                  scan chain outputs
+==================  ====  =====  ===========  ===========================================
+
+1.1 L2 read port
+----------------
+
+A request is issued only when the space for its return is reserved, and
+every return is accepted in the cycle in which ``l2_ret_valid`` is high.
+Returns may come in any order and back to back. At most one request per
+tag is outstanding; a tag is reused only after its return. Memory at
+every address read is taken to be constant while a bin is replayed.
+Between bins, the memory may change.
+
+1.2 Draw stream
+---------------
+
+``draw_ready`` is low while the block is in reset, while
+``CONTROL.enable`` is 0, during a soft reset, and while the draw table is
+full.
+
+1.3 Primitive output
+--------------------
+
+``prim_valid`` rises only when a record is ready and stays high with
+stable ``prim_record`` and ``prim_hint`` until ``prim_ready`` is high.
+``prim_ready`` may stay low for any time.
+
+2. Register port
+================
+
+2.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``:
+
+1. The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It keeps them stable until ``reg_ack`` is high.
+2. The block performs the access in ``clk_core`` and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may be raised in the
+   next ``clk_reg`` cycle.
+
+The request reaches ``clk_core`` through a two-flop synchronizer, and
+the acknowledge returns through another. An access takes about 4
+``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
+
+2.2 Register map
+----------------
+
+Addresses not listed read 0 and ignore writes. All registers are 32 bits.
+
+========  ===========  ======  =========  =========================================
+Address   Name         Access  Reset      Contents
+========  ===========  ======  =========  =========================================
+0x000     ``ID``       RO      0x56535201 identification
+0x004     ``CONTROL``  RW      0x0        bit 0 enable, bit 1 soft_reset
+0x008     ``STATUS``   RO      0x0        bit 0 busy (a bin is open), bit 1 soft
+                                          reset running
+0x00C     ``ERROR``    W1C     0x0        bits [3:0] slice format error, bit 4
+                                          draw-stream error
+0x100     counters     RO      0x0        slice i at 0x100 + 0x20 x i, see 2.3
+========  ===========  ======  =========  =========================================
+
+2.3 Counters
+------------
+
+Each slice has five 32-bit counters, at offsets from its base address
+given in the following table. They wrap at 2^32.
+
+======  ===========  ==============================================================
+Offset  Counter      Counts
+======  ===========  ==============================================================
+0x00    visible      visible primitives of the slice sent to the merge
+0x04    culled       culled run codes applied (not the reserved code or an error)
+0x08    hits         lookups whose line was present (hint hit bit 1)
+0x0C    misses       lookups that allocated a line (hint hit bit 0)
+0x10    l2_requests  L2 read requests of the slice that the L2 accepted
+======  ===========  ==============================================================
+
+2.4 Accesses that meet an update
+--------------------------------
+
+The following outcomes are fixed where an access and a status update or
+another request meet on one register or resource.
+
+* A read of a counter returns its value in one ``clk_core`` cycle; the
+  32 bits are taken together. An increment in that same cycle is not in
+  the value read and is counted afterwards.
+* A write of 1 to an ``ERROR`` bit in the same cycle as a new error on that
+  bit leaves the bit set.
+* A write of 1 to ``CONTROL.soft_reset`` while a soft reset runs is
+  ignored. ``CONTROL.enable`` is written as given.
+* A register access during a soft reset is served normally.
+* A register request that is raised while the core domain is in reset
+  is served after the reset ends. No ``reg_ack`` rises while it lasts.
+* A lookup that meets an outstanding fill of the same line attaches to
+  that fill. A fill that meets a lookup read of the position macro waits.
+* A return whose tag belongs to a request that was issued before a soft
+  reset is dropped. Only returns of issued tags arrive.
+
+3. Resets
+=========
+
+``rst_n`` resets both clock domains. Each domain takes its reset two
+edges of its own clock after ``rst_n`` falls and leaves it two edges after
+``rst_n`` rises. Both clocks must run while ``rst_n`` is low, for at least
+four ``clk_reg`` cycles. While a domain is in reset no port of that
+domain accepts a transfer: ``draw_ready``, ``prim_valid``,
+``l2_req_valid`` and ``reg_ack`` are low. ``rst_n`` may be asserted only
+while no L2 return is outstanding, or while the L2 return path is reset
+with the block. Soft reset (plan, section 6) resets the core datapath
+alone.
+
+4. Slice ports
+==============
+
+The ports of ``vsr_slice`` are listed in the following table. All are
+on ``clk_core`` and registered inside the slice.
+
+======================  ====  =====  ==================================================
+Port                    Dir   Width  Function
+======================  ====  =====  ==================================================
+``clk_core``            in    1      core clock
+``rst_n``               in    1      reset, active low, synchronized in the slice
+``scan_en``             in    1      scan shift enable
+``scan_mode``           in    1      scan mode
+``scan_in``             in    4      scan chain inputs
+``scan_out``            out   4      scan chain outputs
+``cfg_soft_reset``      in    1      datapath reset while high
+``drw_valid``           in    1      command valid, held until ``drw_ready``
+``drw_ready``           out   1      the slice has room for a command
+``drw_kind``            in    2      0 BIN_BEGIN, 1 DRAW, 2 BIN_END
+``drw_id``              in    16     draw id
+``drw_count``           in    24     primitive count (DRAW) or length in beats
+                                     (BIN_BEGIN, bits [15:0])
+``drw_index_32``        in    1      index size is 32 bits
+``drw_stride3``         in    1      stride is 3
+``drw_offset``          in    2      provoking offset
+``drw_first``           in    2      the slice's first chunk of the draw, 0 to 3
+``drw_index_base``      in    48     index base (DRAW) or bitstream base (BIN_BEGIN)
+``drw_pos_base``        in    48     position base
+``l2_req_valid``        out   1      L2 request valid
+``l2_req_ready``        in    1      the top accepts the request
+``l2_req_addr``         out   48     beat address
+``l2_req_tag``          out   6      {requester[1:0], entry[3:0]}
+``l2_ret_valid``        in    1      return beat for this slice
+``l2_ret_tag``          in    6      slice tag of the return
+``l2_ret_data``         in    128    return data
+``out_rec_valid``       out   1      record valid
+``out_rec_ready``       in    1      merge accepts the record
+``out_rec_data``        out   128    record
+``out_rec_hint``        out   9      {way, set[6:0], hit}
+``out_prg_valid``       out   1      progress report valid
+``out_prg_ready``       in    1      merge accepts the report
+``out_prg_chunks``      out   12     chunks closed by the report, 1 to 4,095
+``out_prg_visible``     out   6      visible records in the last of them, 0 to 32
+``sts_visible``         out   1      one cycle per visible primitive
+``sts_culled``          out   1      one cycle per culled run applied
+``sts_hit``             out   1      one cycle per lookup found present
+``sts_miss``            out   1      one cycle per lookup that allocated
+``sts_l2_request``      out   1      one cycle per accepted L2 request
+``sts_error``           out   1      one cycle per format error
+======================  ====  =====  ==================================================
+
+The top ties nothing: every slice input is driven by the top's logic or
+by a top port.

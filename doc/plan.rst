@@ -1,0 +1,456 @@
+.. =====================================================================
+.. plan.rst : Fukuoka-VSR specification, floorplan and clocking
+.. =====================================================================
+
+==========================================
+Fukuoka-VSR visibility-stream replay reader
+==========================================
+
+1. Design
+=========
+
+Fukuoka-VSR replays the visibility streams of one bin of a tile-based
+GPU. Four binning units each write a run-length-coded visibility
+bitstream, one bit per primitive of their share of every draw. The reader
+fetches the four bitstreams from L2, skips culled primitives, fetches the
+provoking index of each visible primitive, looks its transformed position
+up in a post-transform cache, and sends one 128-bit record per visible
+primitive to vertex fetch, in draw order, at one record a cycle.
+
+The block is built as four hardened slices (``vsr_slice``, instances
+``u_slice0`` to ``u_slice3``, slice i reading binning unit i) and a top
+level (``vsr_top``) that parses the draw stream, arbitrates L2 reads,
+merges the slices' records back into draw order and holds the register
+block. Section 14 describes the physical design.
+
+The RTL is SystemVerilog, and the flow is the team's own Tcl, one script
+per stage with checkpoints, driven by make. The RTL is hand-written and
+pipelined for its clock, one module per file, one statement per line,
+with SRAMs, clock gates and synchronizers behind wrappers.
+
+1.1 Main figures
+----------------
+
+The figures below are the design targets. Measured values are listed in
+the README with the run that produced them.
+
+=============================  ==========================================
+Item                           Target
+=============================  ==========================================
+``clk_core``                   800 MHz (1.25 ns) at SS, 0.63 V, 100 C
+``clk_reg``                    100 MHz, asynchronous to ``clk_core``
+Throughput                     one visible record per ``clk_core`` cycle
+Culled run                     one slice cycle, whatever its length
+Slice size (estimate)          28,000 cells, 4 SRAM macros
+Top size (estimate)            18,000 cells of its own, 3 SRAM macros
+Output queue (``OQ_DEPTH``)    8 entries (4 to 12 accepted)
+Static IR drop                 top 2%, slice 1% of the supply
+=============================  ==========================================
+
+2. Draw stream
+==============
+
+The draw stream arrives on ``draw_data[63:0]`` with a valid/ready
+handshake, one word per accepted cycle. Every command starts with a
+header word whose bits [63:60] hold the opcode.
+
+2.1 Commands
+------------
+
+The commands are listed in the following table.
+
+=========  ======  ==============================================  =======
+Command    Opcode  Following words                                 Words
+=========  ======  ==============================================  =======
+BIN_BEGIN  0x1     one bitstream word for each slice, slice 0      5
+                   first
+DRAW       0x2     index base word, then position base word        3
+BIN_END    0x3     none                                            1
+=========  ======  ==============================================  =======
+
+A header with any other opcode, a DRAW or BIN_END outside a bin, and a
+BIN_BEGIN inside a bin are draw-stream errors. The offending header word
+is dropped, bit 4 of ``ERROR`` is set, and parsing continues with the next
+word as a header.
+
+2.2 Bit fields
+--------------
+
+The header and address words are laid out as follows. Bits not listed
+are reserved, written as zero and ignored.
+
+==================  =========  ===============================================
+Word                Bits       Field
+==================  =========  ===============================================
+bitstream word      [47:0]     bitstream base, byte address (bits [3:0] ignored)
+bitstream word      [63:48]    bitstream length in 16-byte beats (0 to 65,535)
+DRAW header         [23:0]     primitive count (0 to 16,777,215)
+DRAW header         [39:24]    draw id
+DRAW header         [41:40]    provoking offset (0 to 2, below the stride)
+DRAW header         [42]       stride: 0 for 1, 1 for 3
+DRAW header         [43]       index size: 0 for 16 bits, 1 for 32 bits
+index base word     [47:0]     byte address, aligned to the index size
+position base word  [47:0]     byte address (bits [3:0] ignored)
+==================  =========  ===============================================
+
+A DRAW with a primitive count of zero is accepted and dropped by the draw
+sequencer. It produces no chunk, no record and no descriptor.
+
+A bin holds at most 2^24 primitives in total, and at most 63 draws may be
+waiting in the draw table at one time (section 9.1).
+
+2.3 Share rule
+--------------
+
+Each draw is cut into chunks of 32 primitives, the last of which may be
+shorter. The chunks of a bin are numbered in draw order, starting at 0 at
+the bin's first draw and continuing across draws. Global chunk g is
+owned by slice g mod 4. A slice's chunks are therefore numbered locally
+k = 0, 1, 2, ... with g = 4k + i, and the first chunk of a draw goes to the
+slice after the one that took the previous draw's last chunk.
+
+For a draw whose first global chunk is s, slice i owns the chunks of the
+draw at draw-relative positions ((i - s) mod 4) + 4j. The sequencer
+computes this offset for every slice (``drw_first``).
+
+2.4 Bitstream and run codes
+---------------------------
+
+The bitstream of slice i is a sequence of bits. Bit j of beat b (bit 0
+being bit 0 of the beat's 128-bit data) is stream bit 128b + j. It holds
+one bit per primitive of the slice's share, in draw order across all draws
+of the bin, coded as a sequence of run codes.
+
+A run code is a type bit followed by the Elias-gamma code of the run
+length n (1 to 65,536). In stream order:
+
+1. the type bit: 1 for a visible run, 0 for a culled run;
+2. m zero bits, where m = floor(log2 n), at most 16;
+3. the m + 1 bits of n, most significant bit (always 1) first.
+
+A code is therefore 2m + 2 bits long, 2 to 34 bits. A visible run of one
+is ``11``, a culled run of one is ``01``. The bits after the end of the
+share in the last beat are padding and are ignored.
+
+The code with type 0, 16 zero bits and a 17-bit value of all ones
+(131,071) is reserved for the draw-end skip. Every other 17-bit value
+above 65,536 is a format error.
+
+2.5 Format errors
+-----------------
+
+A slice detects four format errors:
+
+* the reserved code (in this revision),
+* a length prefix of more than 16 zero bits, or a length above 65,536,
+* a run that is still open when the slice reaches the end of its share of
+  the bin (``BIN_END``),
+* a bitstream that ends (its length in beats is used up) while the share
+  still has primitives to cover.
+
+All four have one policy. The slice sets its sticky error bit (``ERROR``
+bit i), treats the rest of its share of the bin as culled, reports
+progress for all of its chunks to the end of the bin, and discards the
+rest of the bitstream. The next bin starts clean.
+
+3. Records, hints and order
+===========================
+
+For every visible primitive p of a draw, the provoking index is read
+from the index buffer at::
+
+    index base + (p x stride + offset) x size
+
+as a 16- or 32-bit little-endian word, zero-extended to 32 bits. The
+record is the 128-bit position stored at position base + index x 16.
+
+The 16-bit hint that accompanies every record is laid out as follows.
+
+========  ==============  ===================================================
+Bits      Field           Meaning
+========  ==============  ===================================================
+[15:14]   slice           slice that owns the primitive's chunk
+[13]      way             cache way that holds the position
+[12:6]    set             cache set, index[6:0]
+[5]       hit             1 when the lookup found the line present (section 4)
+[4]       first-in-draw   1 on the draw's first visible record
+[3]       last-in-draw    1 on the draw's last visible record
+[2:0]     draw tag        draw id bits [2:0]
+========  ==============  ===================================================
+
+Records leave ``prim_`` in draw order: by draw, then by primitive number.
+A draw with a single visible record has both flags set. A draw without a
+visible record produces nothing. Both flags are set by the merge, which
+holds each record until the next visible record of the same draw, or the
+end of the draw, is known.
+
+4. Post-transform cache
+=======================
+
+Each slice has a 2-way cache bank of 128 sets. The set is index[6:0], and
+the tag is index[31:7]. Tags are held in the 128x64 tag macro (way 0 in
+bits [24:0], way 1 in bits [56:32]); positions in the 256x128 position
+macro at address {way, set}. Present, pending and replacement bits are
+flip-flops.
+
+4.1 Lookup
+----------
+
+Lookups are made one a cycle, in the slice's visible-primitive order.
+
+* A lookup finds its line **present** when a way of its set holds its tag
+  and is either valid (position in the macro) or pending (a fill is
+  outstanding). The hint's hit bit is 1, and no L2 read is made. A lookup
+  that finds its line pending waits for that fill.
+* Otherwise the lookup **misses**: the hit bit is 0, a way is allocated,
+  its line becomes pending with the new tag, and one L2 read of 16 bytes
+  is issued at position base + index x 16.
+* The way allocated is the first way that is neither valid nor pending
+  (way 0 before way 1), else the least recently used way of the set. If
+  that way is still pending, the lookup waits until its fill completes.
+* Every lookup makes its way the most recently used one.
+
+These rules depend only on the order of lookups, so the hit bit, the way
+and the set of every record follow from the draw stream and the memory
+image alone.
+
+4.2 Clear
+---------
+
+The bank is cleared, in lookup order, before the lookup of:
+
+* the first visible primitive of the slice after a bin begin, and
+* any visible primitive whose draw's position base differs from the base
+  of the bank's contents (held in a register of the slice).
+
+A clear makes every line neither valid nor pending, and makes every fill
+then outstanding or buffered **stale**. A stale fill still completes the
+output-queue entries that wait for it, but it matches no later lookup,
+writes nothing to the position macro and changes no valid or pending bit.
+Reset and soft reset clear the bank as well.
+
+4.3 Fills and contention
+------------------------
+
+Position reads of hits have priority over fills. A returned fill waits
+in a fill buffer of 8 entries and is written to the position macro in a
+cycle without a lookup read. While it waits, it has already completed its
+output-queue entries, so a hit never waits for a fill.
+
+5. Throughput and L2 budget
+===========================
+
+The block delivers one record a cycle at ``prim_`` when every slice keeps
+up with its share. Each record costs L2 beats for its index, the miss rate
+m and the bitstream:
+
+================  ==========  ===================
+Index size        Stride      Index beats/record
+================  ==========  ===================
+16 bits           1           1/8
+16 bits           3           3/8
+32 bits           1           1/4
+32 bits           3           3/4
+================  ==========  ===================
+
+With L2 delivering one beat a cycle, the block delivers at most
+1 / (index beats + m + bitstream beats) records a cycle. One record a cycle
+is required wherever that sum is at most 1. For a larger sum the bound is
+its inverse. The L2 latency under which one record a cycle holds is
+given in section 5.1.
+
+5.1 Misses in flight
+--------------------
+
+Output-queue entries are allocated at the index FIFO read, in lookup
+order, and drained in order. Each slice therefore holds at most
+``OQ_DEPTH`` lookups in flight, and the four slices at most
+4 x ``OQ_DEPTH``. With a miss round trip of R cycles (L2 latency plus the
+block's own registers), a stream whose misses are spread evenly delivers
+about 4 x ``OQ_DEPTH`` / R records a cycle. One record a cycle therefore
+needs R at most 4 x ``OQ_DEPTH``. The workload (section 15) runs the L2
+model at a fixed latency of 16 cycles, which this bound covers. Longer
+L2 latencies are a known limit of this revision, listed in the review
+table.
+
+6. Soft reset
+=============
+
+Writing 1 to ``CONTROL.soft_reset`` starts a soft reset:
+
+1. ``draw_ready`` falls and no new L2 request is issued,
+2. the block waits until every issued L2 tag has returned, and drops
+   those returns,
+3. the datapath (draw sequencer, arbiter, merge and the four slices) is
+   reset for 4 cycles,
+4. ``CONTROL.soft_reset`` reads 0 again.
+
+The register block, its counters and the error bits keep their values.
+The draw source restarts with a BIN_BEGIN. A write of 1 while a soft reset
+is running is ignored.
+
+7. Slice
+========
+
+The slice pipeline, in data-flow order, is listed below. Every slice
+port is registered inside the slice.
+
+==============  ============================================================
+Unit            Function
+==============  ============================================================
+``vsr_sf``      Stream fetcher. Sequential beat requests from the bin's
+                bitstream base, returns staged and written to the 64x64
+                stream FIFO in order, two words a beat.
+``vsr_rld``     Run-length decoder. 128-bit window aligner, one run code a
+                cycle whatever its length.
+``vsr_skip``    Skip unit. Walks the slice's share of each draw, one cycle
+                per culled run and one per visible primitive, and reports
+                chunk progress to the merge.
+``vsr_ia``      Index assembler. Beat requests for provoking indices,
+                consecutive primitives in one beat coalesced, returns
+                staged and the provoking indices written to the 128x64
+                index FIFO in primitive order, one a cycle.
+``vsr_ptc``     Post-transform cache bank (section 4).
+``vsr_oq``      Output queue of ``OQ_DEPTH`` entries.
+``vsr_slice_l2``  One L2 request port for the three requesters.
+==============  ============================================================
+
+7.1 L2 tags
+-----------
+
+A slice request carries a 6-bit tag {requester[1:0], entry[3:0]}. The
+requesters are the stream fetcher (0), the index assembler (1) and the
+cache bank (2). Every request is issued with the space for its return
+reserved, since ``l2_ret_`` has no ready. The top adds the slice number
+above the slice tag.
+
+7.2 Hit path
+------------
+
+The hit path runs from the index FIFO read to the output-queue entry in
+the following stages: FIFO read, tag read, compare and way select,
+position read, output-queue write. It takes L = 5 cycles. With
+``OQ_DEPTH`` = 8, L + 1 <= ``OQ_DEPTH`` holds, so a slice of hits
+delivers one record a cycle.
+
+7.3 Progress
+------------
+
+The skip unit sends a progress report to the merge whenever it closes
+chunks. A report {chunks, visible} says that the next ``chunks`` local
+chunks of the slice are finished, that all but the last of them have no
+visible record, and that the last has ``visible`` (0 to 32). A culled
+run over many chunks gives one report, up to 4,095 chunks.
+
+8. Top
+======
+
+==============  ============================================================
+Unit            Function
+==============  ============================================================
+``vsr_ds``      Draw sequencer. Parses the draw stream into the draw table,
+                reads each command once and broadcasts it to the four
+                slices and the merge.
+``vsr_arb``     L2 read arbiter. Round robin over the four slices, one
+                request a cycle, tag {slice[1:0], slice tag[5:0]}, returns
+                routed by tag.
+``vsr_mrg``     Draw-order merge with the 128-entry reorder buffer.
+``vsr_regs``    Register block on ``clk_reg``, with the core-side access
+                logic.
+==============  ============================================================
+
+8.1 Draw table
+--------------
+
+The draw table is a 256x64 single-port macro of 64 entries of 4 words.
+A DRAW entry holds its header, index base and position base words. A
+BIN_BEGIN entry holds the four bitstream words and BIN_END holds none;
+the kind of each entry is kept in flops. An entry is freed when the
+merge has passed the command. Each draw costs three writes and three
+reads of the single port, so draws of 8 primitives or more keep one
+record a cycle.
+
+8.2 Merge
+---------
+
+The merge visits global chunks in order and takes records only from the
+chunk's owner. It leaves a chunk only after it has taken the number of
+records that the owner's progress report gives. Records of slices that
+run ahead wait in the reorder buffer, which has four queues of 32 entries
+in two 128x64 macros (low and high 64 bits of the record), with the hints
+in flops. When the owner's reorder queue is empty its records bypass it.
+The merge jumps over chunks known to be empty using every slice's
+progress, so an all-culled stretch costs no merge cycle per chunk.
+
+9. Register block
+=================
+
+The register port is a four-phase request/acknowledge handshake on
+``clk_reg``, described in the interface specification together with the
+register map.
+
+10. Clocking, reset and test
+============================
+
+* One ``clk_core`` tree per level. The top balances its registers against
+  the slices' insertion delay as given by their timing views.
+* Flip-flops have no asynchronous reset. Each level synchronizes
+  ``rst_n`` for each clock domain in ``vsr_rstsync``, which asserts and
+  releases on clock edges and is bypassed by ``scan_mode``.
+* Clock gates are the kit's ICG behind ``vsr_ckgate``, with the test
+  enable from ``scan_en`` and the functional enable ORed with the level's
+  reset. Output-queue entries, fill buffer, reorder hints and counters are
+  gated.
+* Every flip-flop but those of synchronizers is on a scan chain. Chains
+  are per level and per clock, at most 1,500 flip-flops, and never end on
+  a synchronizer's first stage.
+
+10.1 Scan ports
+---------------
+
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The
+top has 21 chains: bits 4i+3 to 4i are the chains of slice i, bits 19 to
+16 the top's ``clk_core`` chains and bit 20 its ``clk_reg`` chain.
+
+11. Interfaces between levels
+=============================
+
+The slice ports are listed in the interface specification.
+
+12. Memories
+============
+
+Every memory is instantiated only through its wrapper.
+
+=====================  ===================  ========  ==========================
+Wrapper                Macro                Per       Use
+=====================  ===================  ========  ==========================
+``vsr_mem_rf64x64``    fakeregfile_64x64    slice     stream FIFO
+``vsr_mem_rf128x64``   fakeregfile_128x64   slice     index FIFO
+``vsr_mem_sp128x64``   fakeram7_128x64      slice     cache tags
+``vsr_mem_sp256x128``  fakeram_256x128      slice     cache positions
+``vsr_mem_sp256x64``   fakeram_256x64       top       draw table
+``vsr_mem_rf128x64``   fakeregfile_128x64   top (2)   reorder buffer
+=====================  ===================  ========  ==========================
+
+All read ports have a latency of one cycle. A write and a read of the same
+address in one cycle of a 1R1W macro return the old data; the design never
+relies on it.
+
+13. Constraints
+===============
+
+Derived in the constraints of each mode. Port budgets at the top are the
+specification's: ``l2_`` 0.65 ns, ``draw_`` 0.55 ns, ``prim_`` 0.44 ns and
+``reg_`` 4.0 ns on ``clk_reg`` in mode ``func``, 4.0 ns on every port in
+mode ``shift``.
+
+14. Floorplan and power grid
+============================
+
+To be completed with the first floorplan.
+
+15. Verification
+================
+
+To be completed with the testbench.

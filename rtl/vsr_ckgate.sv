@@ -1,0 +1,18 @@
+// =====================================================================
+// vsr_ckgate.sv : clock gate wrapper around the kit ICG
+// =====================================================================
+module vsr_ckgate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    ICGx1_ASAP7_75t_L u_icg (
+        .GCLK (gated_clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .CLK  (clk)
+    );
+
+endmodule
