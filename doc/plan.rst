@@ -96,8 +96,9 @@ position base word  [47:0]     byte address (bits [3:0] ignored)
 A DRAW with a primitive count of zero is accepted and dropped by the draw
 sequencer. It produces no chunk, no record and no descriptor.
 
-A bin holds at most 2^24 primitives in total, and at most 63 draws may be
-waiting in the draw table at one time (section 9.1).
+A bin holds at most 2^19 chunks in total. The draw table holds 64
+commands (section 8.1). How many words the block accepts while ``prim_``
+is stalled depends on its internal buffering and is not specified.
 
 2.3 Share rule
 --------------
@@ -207,7 +208,8 @@ Lookups are made one a cycle, in the slice's visible-primitive order.
   is issued at position base + index x 16.
 * The way allocated is the first way that is neither valid nor pending
   (way 0 before way 1), else the least recently used way of the set. If
-  that way is still pending, the lookup waits until its fill completes.
+  that way is still pending, its outstanding fill becomes stale (section
+  4.2) and the new miss takes the way at once.
 * Every lookup makes its way the most recently used one.
 
 These rules depend only on the order of lookups, so the hit bit, the way

@@ -1,0 +1,159 @@
+// =====================================================================
+// vsr_arb.sv : round-robin L2 read arbiter for the four slices
+// =====================================================================
+module vsr_arb (
+    input  logic                  clk,
+    input  logic                  reset,
+
+    input  logic [3:0]            sl_req_valid,
+    output logic [3:0]            sl_req_ready,
+    input  logic [3:0][47:0]      sl_req_addr,
+    input  logic [3:0][5:0]       sl_req_tag,
+    output logic [3:0]            sl_ret_valid,
+    output logic [5:0]            sl_ret_tag,
+    output logic [127:0]          sl_ret_data,
+
+    output logic                  l2_req_valid,
+    input  logic                  l2_req_ready,
+    output logic [47:0]           l2_req_addr,
+    output logic [7:0]            l2_req_tag,
+    input  logic                  l2_ret_valid,
+    input  logic [7:0]            l2_ret_tag,
+    input  logic [127:0]          l2_ret_data,
+
+    input  logic                  hold,
+    input  logic                  drop_returns,
+    output logic                  outstanding_zero
+);
+
+    // Slice queues of two entries, entry 0 at the head
+    logic [3:0][1:0]        queue_count;
+    logic [3:0][1:0][47:0]  queue_addr;
+    logic [3:0][1:0][5:0]   queue_tag;
+    logic [3:0]             push;
+    logic [3:0]             pop;
+    logic [3:0][1:0]        count_next;
+
+    assign push = sl_req_valid & sl_req_ready;
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_queue
+        logic [1:0] count_after_pop;
+
+        assign count_after_pop   = queue_count[slice] - {1'b0, pop[slice]};
+        assign count_next[slice] = count_after_pop + {1'b0, push[slice]};
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                queue_count[slice]  <= 2'd0;
+                sl_req_ready[slice] <= 1'b0;
+            end else begin
+                queue_count[slice]  <= count_next[slice];
+                sl_req_ready[slice] <= !hold && count_next[slice] != 2'd2;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (push[slice] && count_after_pop == 2'd0) begin
+                queue_addr[slice][0] <= sl_req_addr[slice];
+                queue_tag[slice][0]  <= sl_req_tag[slice];
+            end else if (pop[slice]) begin
+                queue_addr[slice][0] <= queue_addr[slice][1];
+                queue_tag[slice][0]  <= queue_tag[slice][1];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (push[slice] && count_after_pop != 2'd0) begin
+                queue_addr[slice][1] <= sl_req_addr[slice];
+                queue_tag[slice][1]  <= sl_req_tag[slice];
+            end
+        end
+    end
+
+    // Round robin, starting after the last slice granted
+    logic [3:0] waiting;
+    logic [1:0] last_grant;
+    logic       grant_valid;
+    logic [1:0] grant_slice;
+    logic       load;
+
+    assign waiting = {queue_count[3] != 2'd0, queue_count[2] != 2'd0, queue_count[1] != 2'd0, queue_count[0] != 2'd0};
+    assign load    = !hold && (!l2_req_valid || l2_req_ready);
+
+    always_comb begin
+        grant_valid = 1'b0;
+        grant_slice = last_grant;
+        for (int step = 4; step >= 1; step--) begin
+            if (waiting[last_grant + step[1:0]]) begin
+                grant_valid = 1'b1;
+                grant_slice = last_grant + step[1:0];
+            end
+        end
+    end
+
+    always_comb begin
+        pop = 4'd0;
+        if (load && grant_valid) begin
+            pop[grant_slice] = 1'b1;
+        end
+    end
+
+    // Output register
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            l2_req_valid <= 1'b0;
+            last_grant   <= 2'd3;
+        end else begin
+            if (load) begin
+                l2_req_valid <= grant_valid;
+            end else if (l2_req_ready) begin
+                l2_req_valid <= 1'b0;
+            end
+            if (load && grant_valid) begin
+                last_grant <= grant_slice;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load && grant_valid) begin
+            l2_req_addr <= queue_addr[grant_slice][0];
+            l2_req_tag  <= {grant_slice, queue_tag[grant_slice][0]};
+        end
+    end
+
+    // Outstanding tags, counted from hand-over until the return
+    logic [8:0] outstanding;
+    logic [8:0] outstanding_next;
+    logic       issued;
+
+    assign issued           = l2_req_valid && l2_req_ready;
+    assign outstanding_next = outstanding + {8'd0, issued} - {8'd0, l2_ret_valid};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            outstanding      <= 9'd0;
+            outstanding_zero <= 1'b1;
+        end else begin
+            outstanding      <= outstanding_next;
+            outstanding_zero <= outstanding_next == 9'd0;
+        end
+    end
+
+    // Return register, routed by the slice field of the tag
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sl_ret_valid <= 4'd0;
+        end else begin
+            for (int slice = 0; slice < 4; slice++) begin
+                sl_ret_valid[slice] <= l2_ret_valid && !drop_returns && l2_ret_tag[7:6] == slice[1:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sl_ret_tag  <= l2_ret_tag[5:0];
+        sl_ret_data <= l2_ret_data;
+    end
+
+endmodule
