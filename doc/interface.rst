@@ -42,8 +42,8 @@ Port                Dir   Width  Clock        Function
 ``reg_rdata``       out   32     clk_reg      read data, valid while ``reg_ack`` is high
 ``scan_en``         in    1                   scan shift enable
 ``scan_mode``       in    1                   scan mode: reset synchronizers bypassed
-``scan_in``         in    21                  scan chain inputs (plan, section 10.1)
-``scan_out``        out   21                  scan chain outputs
+``scan_in``         in    34                  scan chain inputs (plan, section 10.1)
+``scan_out``        out   34                  scan chain outputs
 ==================  ====  =====  ===========  ===========================================
 
 1.1 L2 read port
@@ -170,8 +170,8 @@ Port                    Dir   Width  Function
 ``rst_n``               in    1      reset, active low, synchronized in the slice
 ``scan_en``             in    1      scan shift enable
 ``scan_mode``           in    1      scan mode
-``scan_in``             in    4      scan chain inputs
-``scan_out``            out   4      scan chain outputs
+``scan_in``             in    7      scan chain inputs
+``scan_out``            out   7      scan chain outputs
 ``cfg_soft_reset``      in    1      datapath reset while high
 ``drw_valid``           in    1      command valid, held until ``drw_ready``
 ``drw_ready``           out   1      the slice has room for a command

@@ -200,9 +200,11 @@ flip-flops.
 Lookups are made one a cycle, in the slice's visible-primitive order.
 
 * A lookup finds its line **present** when a way of its set holds its tag
-  and is either valid (position in the macro) or pending (a fill is
-  outstanding). The hint's hit bit is 1, and no L2 read is made. A lookup
-  that finds its line pending waits for that fill.
+  and is either valid (position in the macro) or pending (from the miss
+  until the returned position is written into the macro, so a fill that
+  has returned and waits in the fill buffer is still pending). The hint's
+  hit bit is 1, and no L2 read is made. A lookup that finds its line
+  pending takes its position from that fill.
 * Otherwise the lookup **misses**: the hit bit is 0, a way is allocated,
   its line becomes pending with the new tag, and one L2 read of 16 bytes
   is issued at position base + index x 16.
@@ -410,9 +412,10 @@ register map.
 10.1 Scan ports
 ---------------
 
-Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The
-top has 21 chains: bits 4i+3 to 4i are the chains of slice i, bits 19 to
-16 the top's ``clk_core`` chains and bit 20 its ``clk_reg`` chain.
+Each slice has about 9,550 flip-flops on seven chains (``scan_in[6:0]``,
+``scan_out[6:0]``). The top has 34 chains: bits 7i+6 to 7i are the chains
+of slice i, bits 32 to 28 the top's five ``clk_core`` chains (about 6,400
+flip-flops) and bit 33 its ``clk_reg`` chain.
 
 11. Interfaces between levels
 =============================

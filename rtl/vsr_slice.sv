@@ -8,8 +8,8 @@ module vsr_slice #(
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         scan_mode,
-    input  logic [3:0]   scan_in,
-    output logic [3:0]   scan_out,
+    input  logic [6:0]   scan_in,
+    output logic [6:0]   scan_out,
 
     input  logic         cfg_soft_reset,
 
@@ -146,7 +146,7 @@ module vsr_slice #(
     logic [OQ_DEPTH-1:0]   oq_fill_mask;
     logic [127:0]          oq_fill_data;
 
-    assign scan_out = 4'd0;
+    assign scan_out = 7'd0;
 
     // Reset: synchronized rst_n or the registered soft reset
     vsr_rstsync u_rstsync (

@@ -32,8 +32,8 @@ module vsr_top (
 
     input  logic          scan_en,
     input  logic          scan_mode,
-    input  logic [20:0]   scan_in,
-    output logic [20:0]   scan_out
+    input  logic [33:0]   scan_in,
+    output logic [33:0]   scan_out
 );
 
     // Resets
@@ -59,7 +59,7 @@ module vsr_top (
     assign reset_datapath = reset_core || datapath_reset;
 
     // Scan chains of the top are inserted after synthesis
-    assign scan_out[20:16] = 5'd0;
+    assign scan_out[33:28] = 6'd0;
 
     // Draw port registers
     logic        draw_ready_ds;
@@ -271,8 +271,8 @@ module vsr_top (
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[3:0]),
-        .scan_out         (scan_out[3:0]),
+        .scan_in          (scan_in[6:0]),
+        .scan_out         (scan_out[6:0]),
         .cfg_soft_reset   (datapath_reset),
         .drw_valid        (drw_valid[0]),
         .drw_ready        (drw_ready[0]),
@@ -313,8 +313,8 @@ module vsr_top (
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[7:4]),
-        .scan_out         (scan_out[7:4]),
+        .scan_in          (scan_in[13:7]),
+        .scan_out         (scan_out[13:7]),
         .cfg_soft_reset   (datapath_reset),
         .drw_valid        (drw_valid[1]),
         .drw_ready        (drw_ready[1]),
@@ -355,8 +355,8 @@ module vsr_top (
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[11:8]),
-        .scan_out         (scan_out[11:8]),
+        .scan_in          (scan_in[20:14]),
+        .scan_out         (scan_out[20:14]),
         .cfg_soft_reset   (datapath_reset),
         .drw_valid        (drw_valid[2]),
         .drw_ready        (drw_ready[2]),
@@ -397,8 +397,8 @@ module vsr_top (
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[15:12]),
-        .scan_out         (scan_out[15:12]),
+        .scan_in          (scan_in[27:21]),
+        .scan_out         (scan_out[27:21]),
         .cfg_soft_reset   (datapath_reset),
         .drw_valid        (drw_valid[3]),
         .drw_ready        (drw_ready[3]),

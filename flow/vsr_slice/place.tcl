@@ -1,0 +1,68 @@
+# =====================================================================
+# place.tcl : slice global placement, scan stitching and legalization
+# =====================================================================
+
+source flow/platform.tcl
+source flow/scan.tcl
+read_db $::env(INPUT)
+read_timing ss
+read_sdc constraints/vsr_slice.sdc
+
+# Layers and cells
+set_routing_layers -signal M2-M5 -clock M2-M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+
+# Ports
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# Global placement
+global_placement -timing_driven -density 0.60
+estimate_parasitics -placement
+repair_design
+
+# Scan chains
+# One chain for each scan_in port, at most 1,500 flops each, stitched by
+# location, then the new scan wires are repaired like any other.
+set chain_count [llength [get_ports scan_in*]]
+scan_stitch $chain_count 1500 scan_in scan_out BUFx2_ASAP7_75t_L $::env(REPORTS)/scan_chains.txt
+global_connect
+estimate_parasitics -placement
+repair_design
+
+# Legalization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+set block      [ord::get_db_block]
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match TAPCELL* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set core      [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set report [open $::env(REPORTS)/place.rpt w]
+puts $report [format "%-28s %10d" "placed cells" $cells]
+puts $report [format "%-28s %10.1f um2" "cell area" $cell_area]
+puts $report [format "%-28s %10.1f %%" "utilization" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts $report [format "%-28s %10.1f ps" "worst setup slack" [worst_slack -max]]
+puts $report [format "%-28s %10.1f ps" "total negative slack" [total_negative_slack -max]]
+close $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(REPORTS)/place_electrical.rpt
+
+# Checkpoint
+write_db      $::env(CHECKPOINT)
+write_def     [file rootname $::env(CHECKPOINT)].def
+write_verilog [file rootname $::env(CHECKPOINT)].v

@@ -1,0 +1,84 @@
+# =====================================================================
+# vsr_slice.toml : sign-off configuration of the slice partition
+# =====================================================================
+include = "signoff/vsr_slice.limits.toml"
+design  = "designs/vsr_slice.json"
+
+[files]
+synth = "build/vsr_slice/synth/vsr_slice.v"
+def   = "build/vsr_slice/final/vsr_slice.def"
+gds   = "build/vsr_slice/final/vsr_slice.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsr_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsr_slice_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------
+# Derived from the top's routes: every slice port is registered, and the
+# top's longest route to a slice pin takes about 0.34 ns, so the outside
+# is given 0.7 ns of the period.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# ---------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------------
+# Scan and crossings
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, synchronized in the slice"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizer so that the tester drives reset directly"

@@ -1,0 +1,71 @@
+# =====================================================================
+# vsr_top.toml : sign-off configuration of the top level
+# =====================================================================
+include = "signoff/vsr_top.limits.toml"
+design  = "designs/vsr_top.json"
+
+[files]
+synth = "build/vsr_top/synth/vsr_top.v"
+def   = "build/vsr_top/final/vsr_top.def"
+gds   = "build/vsr_top/final/vsr_top.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsr_top_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "vsr_slice"
+lef   = "build/vsr_slice/final/vsr_slice.lef"
+gds   = "build/vsr_slice/final/vsr_slice.gds"
+lib   = { slow = "build/vsr_slice/final/vsr_slice_ss.lib", typical = "build/vsr_slice/final/vsr_slice_tt.lib", fast = "build/vsr_slice/final/vsr_slice_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------------
+# Scan and crossings
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, synchronized for each clock domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizer so that the tester drives reset directly"
