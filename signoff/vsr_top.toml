@@ -1,7 +1,7 @@
 # =====================================================================
 # vsr_top.toml : sign-off configuration of the top level
 # =====================================================================
-include = "signoff/vsr_top.limits.toml"
+include = ["signoff/vsr_top.limits.toml", "signoff/vsr_top_bumps.toml"]
 design  = "designs/vsr_top.json"
 
 [files]
@@ -19,6 +19,31 @@ sdc  = ["constraints/vsr_top.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/vsr_top_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Scan ports in mode func
+# ---------------------------------------------------------------------
+# The specification budgets scan ports only in mode shift. In mode func
+# they are timed like the other clk_core ports at 0.5 ns, and the
+# clk_reg chain at 40% of the clk_reg period.
+[[timing.port]]
+name      = ["scan_in[33]", "scan_out[33]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ---------------------------------------------------------------------
+# Generated views that must match their build
+# ---------------------------------------------------------------------
+[[rebuilt]]
+committed = "signoff/vsr_top_bumps.toml"
+built     = "build/vsr_top/pdn/bumps.toml"
 
 # ---------------------------------------------------------------------
 # Memories

@@ -161,7 +161,7 @@ set edge_top $die_height
 set clock_gap 1.0
 dict for {name ports} $edge_ports {
     set length [expr {$die_height * [llength $ports] / double($total_pins)}]
-    set edge_bottom [expr {$edge_top - $length}]
+    set edge_bottom [expr {max(0.0, $edge_top - $length)}]
     set names [lmap port $ports {get_full_name $port}]
     if {$edge_bottom < $clock_y && $edge_top > $clock_y} {
         set lower [lsearch -all -inline -not -exact $names clk_core]

@@ -1,0 +1,16 @@
+# =====================================================================
+# scan.tcl : scan-flop substitution in the top
+# =====================================================================
+
+source flow/platform.tcl
+source flow/scan.tcl
+read_db $::env(INPUT)
+
+lassign [scan_substitute_flops scan_en] substituted kept
+
+set report [open $::env(REPORTS)/scan.rpt w]
+puts $report [format "%-28s %6d" "scan flops" $substituted]
+puts $report [format "%-28s %6d" "synchronizer flops kept" $kept]
+close $report
+
+write_db $::env(CHECKPOINT)

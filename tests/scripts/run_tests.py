@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+# =====================================================================
+# run_tests.py : each own check against its good and bad inputs
+# =====================================================================
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES_DIR = os.path.join(ROOT, "tests", "cases", "scripts")
+VIEWS = os.path.join(CASES_DIR, "views.lef")
+
+# check, arguments, exit status wanted
+CASES = [
+    ("check_vt_share", ["--netlist", "vt_share_good.v"], 0),
+    ("check_vt_share", ["--netlist", "vt_share_bad.v"], 1),
+    ("check_utilization", ["--def", "utilization_good.def", "--lef", VIEWS], 0),
+    ("check_utilization", ["--def", "utilization_bad.def", "--lef", VIEWS], 1),
+    ("check_channels", ["--def", "channels_good.def", "--lef", VIEWS], 0),
+    ("check_channels", ["--def", "channels_bad.def", "--lef", VIEWS], 1),
+    ("check_floorplan", ["--def", "floorplan_good.def", "--lef", VIEWS], 0),
+    ("check_floorplan", ["--def", "floorplan_bad.def", "--lef", VIEWS], 1),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="runs the own checks on their test inputs")
+    parser.add_argument("--out", default="build/scripts/tests", help="folder for each case's output")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    mismatches = 0
+    for check, words, wanted in CASES:
+        words = [os.path.join(CASES_DIR, word) if word.endswith((".v", ".def")) else word for word in words]
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", check + ".py")] + words,
+                                cwd=ROOT, capture_output=True, text=True)
+        case = os.path.splitext(os.path.basename(words[1]))[0]
+        with open(os.path.join(arguments.out, case + ".txt"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else result.stderr.strip()[-200:]
+        expected = "pass" if wanted == 0 else "fail"
+        status = "ok" if result.returncode == wanted else "WRONG"
+        mismatches += status != "ok"
+        print(f"{status:5s} {check:18s} {case:20s} should {expected:4s} | {verdict}")
+    print(f"{len(CASES) - mismatches} passed, {mismatches} failed")
+    return 1 if mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
