@@ -201,8 +201,9 @@ Lookups are made one a cycle, in the slice's visible-primitive order.
 
 * A lookup finds its line **present** when a way of its set holds its tag
   and is either valid (position in the macro) or pending (from the miss
-  until the returned position is written into the macro, so a fill that
-  has returned and waits in the fill buffer is still pending). The hint's
+  until the returned position and the tag are written into the macros,
+  so a fill that has returned and waits in the fill buffer is still
+  pending). The hint's
   hit bit is 1, and no L2 read is made. A lookup that finds its line
   pending takes its position from that fill.
 * Otherwise the lookup **misses**: the hit bit is 0, a way is allocated,
@@ -236,10 +237,19 @@ Reset and soft reset clear the bank as well.
 4.3 Fills and contention
 ------------------------
 
-Position reads of hits have priority over fills. A returned fill waits
-in a fill buffer of 8 entries and is written to the position macro in a
-cycle without a lookup read. While it waits, it has already completed its
-output-queue entries, so a hit never waits for a fill.
+Lookup reads have priority over fills. A fill entry is reserved at the
+miss and is the L2 tag of its read, so at most 8 misses are in flight in
+a slice, and a lookup waits when no entry is free. A returned fill waits
+in its entry and is written to the position macro, and its tag to the
+tag macro, in cycles without a lookup read of that macro. It has already
+completed its output-queue entries, so a hit never waits for a fill. A
+stale fill frees its entry when its read returns.
+
+A fill whose macro write falls in the same cycle as the miss or clear
+that makes it stale still writes in that cycle. The new miss or clear
+takes priority on the valid and pending bits, and the line becomes valid
+only after the new fill has written both macros, so no record is
+affected.
 
 5. Throughput and L2 budget
 ===========================
@@ -272,7 +282,9 @@ order, and drained in order. Each slice therefore holds at most
 4 x ``OQ_DEPTH``. With a miss round trip of R cycles (L2 latency plus the
 block's own registers), a stream whose misses are spread evenly delivers
 about 4 x ``OQ_DEPTH`` / R records a cycle. One record a cycle therefore
-needs R at most 4 x ``OQ_DEPTH``. The workload (section 15) runs the L2
+needs R at most 4 x ``OQ_DEPTH``. Since a slice also holds at most 8
+misses in flight (section 4.3), the bound for ``OQ_DEPTH`` above 8 is
+4 x 8 / R where every lookup misses. The workload (section 15) runs the L2
 model at a fixed latency of 16 cycles, which this bound covers. Longer
 L2 latencies are a known limit of this revision, listed in the review
 table.

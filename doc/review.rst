@@ -1,0 +1,88 @@
+.. =====================================================================
+.. review.rst : closure of the design review findings
+.. =====================================================================
+
+==================================
+Fukuoka-VSR review closure table
+==================================
+
+1. Closure
+==========
+
+Every finding of the design review is closed by a bench run, a sign-off
+check or a layout run that shows the failing case handled. A bench run is
+named by its test (``test=cache``). Where a Murphi model (``make model``)
+covers a finding it is named as well. A model run does
+not replace the bench run, because each counterexample of a model
+becomes a bench case.
+
+A row stays open until its run passes on the design as it stands.
+
+2. Findings
+===========
+
+The closure of every finding is listed in the following table.
+
+==========  =========================================================  ===========
+Finding     Closed by                                                  State
+==========  =========================================================  ===========
+DR-1        ``test=cache``, model ``ptc_fill``                         open
+DR-2        ``test=cache``, model ``ptc_fill``                         open
+DR-3        ``test=softreset``                                         open
+DR-4        ``test=errors``                                            open
+DR-5        ``test=regs``                                              open
+DR-6        ``test=reset``, sign-off gatesim                           open
+DR-7        ``test=order``, model ``mrg_order``                        open
+DR-8        ``test=l2stress``                                          open
+DR-9        ``test=bounds``                                            open
+DR-10       ``test=workload``                                          open
+DR-11       ``test=workload``, ``test=bounds``                         open
+DR-12       slice floorplan run with its layout picture                open
+DR-13       sign-off ir at the slice and at the top                    open
+R-1         ``test=cache``, model ``ptc_fill``                         open
+R-2         ``test=bounds`` (known limit of this revision)             open
+R-3         ``test=cache``, model ``ptc_fill``                         open
+R-4         ``test=cache``, model ``ptc_fill``                         open
+R-5         ``test=errors``                                            open
+R-6         ``test=order``, model ``mrg_order``                        open
+M-1         ``test=cache``, model ``ptc_fill``                         open
+M-2         ``test=cache``, model ``ptc_fill``                         open
+==========  =========================================================  ===========
+
+R-2 stays open after its run passes. The run measures the throughput at
+L2 latencies above 4 x ``OQ_DEPTH`` cycles against the bound of the plan,
+section 5.1, and does not close the limit itself.
+
+3. Model cases
+==============
+
+Each counterexample of the models is a bench case of ``test=cache``. The
+cases are listed in the following table, with one slice, indices A, B
+and C in one set and position bases P and Q.
+
+=====  ================================================================================
+Case   Sequence and expected outcome
+=====  ================================================================================
+M-1    A misses into way 0. Its fill returns and is held in the fill buffer by
+       back-to-back hits. A is looked up again, then C. The second lookup of A hits
+       without an L2 read and takes A's position from the fill-buffer entry, C
+       allocates way 1, and neither record carries the other's position.
+M-2    A misses into way 0, A is looked up again, and B misses into way 1. C misses
+       while A's fill is in L2. C takes way 0 at once with its own L2 read, and A's
+       fill becomes stale. A's return completes both records of A with A's position
+       and writes nothing. The next lookup of C carries C's position, and the next
+       lookup of A misses. The case is run again with A's fill held in the fill
+       buffer when C misses.
+R-3    A (base P) misses into way 0, then a draw with base Q looks up A. P's fill
+       returns before Q's, and again after Q's. Every later record of A with base Q
+       carries Q's position.
+R-4    A (base P) is cached in one bin. The memory at P is rewritten, and the next
+       bin looks up A at base P. The lookup misses and carries the new position.
+=====  ================================================================================
+
+The model ``ptc_fill`` follows the fill-buffer entries of ``vsr_ptc``, which
+are the bank's L2 tag entries. For M-1 it checks that a lookup of a pending
+line takes the position of its fill, whether the fill is in L2 or in the fill
+buffer. For M-2 it checks that a stale fill completes the entries that wait
+for it, writes neither macro and changes no valid or pending bit. The design
+review, section 4, lists the model's size and checks.

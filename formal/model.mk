@@ -1,0 +1,26 @@
+# =====================================================================
+# model.mk : build and run the Murphi protocol models
+# =====================================================================
+
+MODEL_DIR    := build/formal
+MODEL_NAMES  := ptc_fill mrg_order
+MODEL_CFLAGS := -O2 -mcx16
+MODEL_LIBS   := -lpthread
+
+.PHONY: model
+
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODEL_NAMES)))
+
+$(MODEL_DIR)/%.c: formal/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --deadlock-detection stuck --output $@ $<
+
+$(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	cc $(MODEL_CFLAGS) -o $@ $< $(MODEL_LIBS)
+
+# The verifier exits with a nonzero status on an error, which stops make
+# with the log kept for the trace.
+$(MODEL_DIR)/%.log: $(MODEL_DIR)/%
+	./$< > $@.tmp 2>&1 || (tail -n 40 $@.tmp; exit 1)
+	mv $@.tmp $@
+	grep -A 6 '^Status' $@
