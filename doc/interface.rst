@@ -52,7 +52,11 @@ Port                Dir   Width  Clock        Function
 A request is issued only when the space for its return is reserved, and
 every return is accepted in the cycle in which ``l2_ret_valid`` is high.
 Returns may come in any order and back to back. At most one request per
-tag is outstanding; a tag is reused only after its return. Memory at
+tag is outstanding, and a tag is reused only after its return. The order
+of requests is free: position reads of misses need not follow the lookup
+order, and an index beat that is still held may serve later primitives
+of the same bin without a new read. Index beats are read again in every
+new bin. Memory at
 every address read is taken to be constant while a bin is replayed.
 Between bins, the memory may change.
 
@@ -100,7 +104,7 @@ Address   Name         Access  Reset      Contents
 ========  ===========  ======  =========  =========================================
 0x000     ``ID``       RO      0x56535201 identification
 0x004     ``CONTROL``  RW      0x0        bit 0 enable, bit 1 soft_reset
-0x008     ``STATUS``   RO      0x0        bit 0 busy (a bin is open), bit 1 soft
+0x008     ``STATUS``   RO      0x0        bit 0 busy (BIN_BEGIN accepted, BIN_END not yet), bit 1 soft
                                           reset running
 0x00C     ``ERROR``    W1C     0x0        bits [3:0] slice format error, bit 4
                                           draw-stream error
@@ -117,7 +121,7 @@ given in the following table. They wrap at 2^32.
 Offset  Counter      Counts
 ======  ===========  ==============================================================
 0x00    visible      visible primitives of the slice sent to the merge
-0x04    culled       culled run codes applied (not the reserved code or an error)
+0x04    culled       culled run codes taken by the skip unit (not the reserved code or an error)
 0x08    hits         lookups whose line was present (hint hit bit 1)
 0x0C    misses       lookups that allocated a line (hint hit bit 0)
 0x10    l2_requests  L2 read requests of the slice that the L2 accepted
@@ -204,7 +208,6 @@ Port                    Dir   Width  Function
 ``sts_culled``          out   1      one cycle per culled run applied
 ``sts_hit``             out   1      one cycle per lookup found present
 ``sts_miss``            out   1      one cycle per lookup that allocated
-``sts_l2_request``      out   1      one cycle per accepted L2 request
 ``sts_error``           out   1      one cycle per format error
 ======================  ====  =====  ==================================================
 

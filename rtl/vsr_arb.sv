@@ -140,20 +140,16 @@ module vsr_arb (
         end
     end
 
-    // Return register, routed by the slice field of the tag
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            sl_ret_valid <= 4'd0;
-        end else begin
-            for (int slice = 0; slice < 4; slice++) begin
-                sl_ret_valid[slice] <= l2_ret_valid && !drop_returns && l2_ret_tag[7:6] == slice[1:0];
-            end
+    // Returns, routed by the slice field of the tag
+    // The top's port flops and each slice's input flops bound this path,
+    // so no register of its own is spent on the miss round trip.
+    always_comb begin
+        for (int slice = 0; slice < 4; slice++) begin
+            sl_ret_valid[slice] = l2_ret_valid && !drop_returns && l2_ret_tag[7:6] == slice[1:0];
         end
     end
 
-    always_ff @(posedge clk) begin
-        sl_ret_tag  <= l2_ret_tag[5:0];
-        sl_ret_data <= l2_ret_data;
-    end
+    assign sl_ret_tag  = l2_ret_tag[5:0];
+    assign sl_ret_data = l2_ret_data;
 
 endmodule

@@ -2,7 +2,7 @@
 // vsr_slice.sv : one replay slice with registered ports
 // =====================================================================
 module vsr_slice #(
-    parameter int OQ_DEPTH = 8
+    parameter int OQ_DEPTH = 12
 ) (
     input  logic         clk_core,
     input  logic         rst_n,
@@ -47,7 +47,6 @@ module vsr_slice #(
     output logic         sts_culled,
     output logic         sts_hit,
     output logic         sts_miss,
-    output logic         sts_l2_request,
     output logic         sts_error
 );
 
@@ -383,8 +382,7 @@ module vsr_slice #(
         .l2_req_tag     (l2_req_tag),
         .l2_ret_valid   (l2_ret_valid),
         .l2_ret_tag     (l2_ret_tag),
-        .l2_ret_data    (l2_ret_data),
-        .sts_l2_request (sts_l2_request)
+        .l2_ret_data    (l2_ret_data)
     );
 
     // Progress port

@@ -30,9 +30,7 @@ module vsr_slice_l2 (
     output logic [5:0]   l2_req_tag,
     input  logic         l2_ret_valid,
     input  logic [5:0]   l2_ret_tag,
-    input  logic [127:0] l2_ret_data,
-
-    output logic         sts_l2_request
+    input  logic [127:0] l2_ret_data
 );
 
     // The grant is a registered token, so no ready depends on a valid in
@@ -119,9 +117,7 @@ module vsr_slice_l2 (
         if (reset) begin
             out_valid_q    <= 1'b0;
             skid_valid     <= 1'b0;
-            sts_l2_request <= 1'b0;
         end else begin
-            sts_l2_request <= out_valid_q && l2_req_ready;
             if (out_take) begin
                 out_valid_q <= skid_valid || accept;
                 skid_valid  <= 1'b0;

@@ -150,7 +150,6 @@ module vsr_top (
     logic [3:0] slice_culled;
     logic [3:0] slice_hit;
     logic [3:0] slice_miss;
-    logic [3:0] slice_l2_request;
     logic [3:0] slice_error;
     logic [3:0] status_visible;
     logic [3:0] status_culled;
@@ -172,7 +171,9 @@ module vsr_top (
             status_culled     <= slice_culled;
             status_hit        <= slice_hit;
             status_miss       <= slice_miss;
-            status_l2_request <= slice_l2_request;
+            for (int i = 0; i < 4; i++) begin
+                status_l2_request[i] <= port_issue && (l2_req_tag[7:6] == 2'(i));
+            end
             status_error      <= slice_error;
         end
     end
@@ -304,7 +305,6 @@ module vsr_top (
         .sts_culled       (slice_culled[0]),
         .sts_hit          (slice_hit[0]),
         .sts_miss         (slice_miss[0]),
-        .sts_l2_request   (slice_l2_request[0]),
         .sts_error        (slice_error[0])
     );
 
@@ -346,7 +346,6 @@ module vsr_top (
         .sts_culled       (slice_culled[1]),
         .sts_hit          (slice_hit[1]),
         .sts_miss         (slice_miss[1]),
-        .sts_l2_request   (slice_l2_request[1]),
         .sts_error        (slice_error[1])
     );
 
@@ -388,7 +387,6 @@ module vsr_top (
         .sts_culled       (slice_culled[2]),
         .sts_hit          (slice_hit[2]),
         .sts_miss         (slice_miss[2]),
-        .sts_l2_request   (slice_l2_request[2]),
         .sts_error        (slice_error[2])
     );
 
@@ -430,7 +428,6 @@ module vsr_top (
         .sts_culled       (slice_culled[3]),
         .sts_hit          (slice_hit[3]),
         .sts_miss         (slice_miss[3]),
-        .sts_l2_request   (slice_l2_request[3]),
         .sts_error        (slice_error[3])
     );
 
