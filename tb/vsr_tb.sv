@@ -1,0 +1,2361 @@
+// =====================================================================
+// vsr_tb.sv : self-checking top-level testbench of the replay reader
+// =====================================================================
+module vsr_tb;
+
+    import vsr_model_pkg::*;
+
+    localparam bit [11:0] REG_ID       = 12'h000;
+    localparam bit [11:0] REG_CONTROL  = 12'h004;
+    localparam bit [11:0] REG_STATUS   = 12'h008;
+    localparam bit [11:0] REG_ERROR    = 12'h00C;
+    localparam bit [11:0] REG_COUNTERS = 12'h100;
+    localparam bit [31:0] ID_VALUE     = 32'h5653_5201;
+
+    localparam int OQ_DEPTH = 8;
+
+    localparam int INDEX_HASH   = 0;
+    localparam int INDEX_LINEAR = 1;
+    localparam int INDEX_MODULO = 2;
+    localparam int INDEX_RANDOM = 3;
+    localparam int INDEX_LIST   = 4;
+
+    localparam int CHUNK_NONE   = 0;
+    localparam int CHUNK_ALL    = 1;
+    localparam int CHUNK_RANDOM = 2;
+    localparam int CHUNK_FIRST  = 3;
+    localparam int CHUNK_LAST   = 4;
+    localparam int CHUNK_SPARSE = 5;
+
+    // =================================================================
+    // Clocks, reset and ports
+    // =================================================================
+    logic         clk_core;
+    logic         clk_reg;
+    logic         rst_n;
+
+    logic         l2_req_valid;
+    logic         l2_req_ready;
+    logic [47:0]  l2_req_addr;
+    logic [7:0]   l2_req_tag;
+    logic         l2_ret_valid;
+    logic [7:0]   l2_ret_tag;
+    logic [127:0] l2_ret_data;
+    logic         draw_valid;
+    logic         draw_ready;
+    logic [63:0]  draw_data;
+    logic         prim_valid;
+    logic         prim_ready;
+    logic [127:0] prim_record;
+    logic [15:0]  prim_hint;
+    logic         reg_req;
+    logic         reg_we;
+    logic [11:0]  reg_addr;
+    logic [31:0]  reg_wdata;
+    logic         reg_ack;
+    logic [31:0]  reg_rdata;
+    logic         scan_en;
+    logic         scan_mode;
+    logic [20:0]  scan_in;
+    logic [20:0]  scan_out;
+
+    vsr_top dut (
+        .clk_core     (clk_core),
+        .clk_reg      (clk_reg),
+        .rst_n        (rst_n),
+        .l2_req_valid (l2_req_valid),
+        .l2_req_ready (l2_req_ready),
+        .l2_req_addr  (l2_req_addr),
+        .l2_req_tag   (l2_req_tag),
+        .l2_ret_valid (l2_ret_valid),
+        .l2_ret_tag   (l2_ret_tag),
+        .l2_ret_data  (l2_ret_data),
+        .draw_valid   (draw_valid),
+        .draw_ready   (draw_ready),
+        .draw_data    (draw_data),
+        .prim_valid   (prim_valid),
+        .prim_ready   (prim_ready),
+        .prim_record  (prim_record),
+        .prim_hint    (prim_hint),
+        .reg_req      (reg_req),
+        .reg_we       (reg_we),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (reg_ack),
+        .reg_rdata    (reg_rdata),
+        .scan_en      (scan_en),
+        .scan_mode    (scan_mode),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    real core_period;
+    real reg_phase_shift;
+
+    initial begin
+        core_period = 1.25;
+        void'($value$plusargs("period_ns=%f", core_period));
+        clk_core = 1'b0;
+        forever begin
+            #(core_period / 2.0);
+            clk_core = !clk_core;
+        end
+    end
+
+    // The register clock starts at an odd offset; the register test
+    // stretches single low phases to sweep its phase against clk_core.
+    initial begin
+        reg_phase_shift = 0.0;
+        clk_reg = 1'b0;
+        #(3.217);
+        forever begin
+            clk_reg = 1'b1;
+            #(5.0);
+            clk_reg = 1'b0;
+            #(5.0 + reg_phase_shift);
+            reg_phase_shift = 0.0;
+        end
+    end
+
+    // =================================================================
+    // Bench state
+    // =================================================================
+    string       test_name;
+    int unsigned seed;
+    vsr_rng      rng;
+    vsr_rng      timing_rng;
+    vsr_memory   memory;
+    vsr_model    model;
+    longint      cycle;
+    longint      last_progress;
+    longint      cycle_limit;
+    bit          traffic_on;
+    bit          finished;
+    longint      trace_from;
+
+    initial begin
+        cycle = 0;
+        last_progress = 0;
+        cycle_limit = 2_000_000;
+        traffic_on = 0;
+        finished = 0;
+    end
+
+    function automatic void fail(string reason);
+        if (!finished) begin
+            $display("BENCH FAIL %s (test %s, cycle %0d, time %0t)", reason, test_name, cycle, $time);
+            finished = 1;
+            $finish;
+        end
+    endfunction
+
+    // =================================================================
+    // L2 model
+    // =================================================================
+    typedef struct {
+        bit         busy;
+        bit [47:0]  address;
+        bit [127:0] data;
+        longint     due;
+    } l2_slot_t;
+
+    l2_slot_t    l2_slot [256];
+    int          l2_outstanding;
+    longint      l2_accepted [4];
+    longint      l2_accepted_total;
+    int          l2_latency_low;
+    int          l2_latency_high;
+    int          l2_ready_permille;
+    bit          l2_out_of_order;
+    int          l2_burst;
+    bit          l2_bursting;
+    int          slow_slice;
+    int          slow_requester;
+    int          slow_latency;
+    int          address_latency [bit [43:0]];
+    bit          request_checks_on;
+    bit          soft_reset_window;
+    bit          request_order_checked;
+    int          return_run_owner;
+    int          return_run_length;
+    int          return_run_longest [16];
+    longint      return_last_cycle;
+
+    // expected request streams
+    bit [47:0]   stream_next   [4];
+    int unsigned stream_left   [4];
+    bit [47:0]   index_last    [4];
+    bit          index_started [4];
+
+    initial begin
+        l2_outstanding = 0;
+        l2_accepted_total = 0;
+        for (int s = 0; s < 4; s++) begin
+            l2_accepted[s] = 0;
+        end
+        for (int t = 0; t < 256; t++) begin
+            l2_slot[t].busy = 0;
+        end
+        l2_latency_low = 8;
+        l2_latency_high = 8;
+        l2_ready_permille = 1000;
+        l2_out_of_order = 0;
+        l2_burst = 0;
+        l2_bursting = 0;
+        slow_slice = -1;
+        slow_requester = -1;
+        slow_latency = 0;
+        request_checks_on = 1;
+        soft_reset_window = 0;
+        return_run_owner = -1;
+        return_run_length = 0;
+        return_last_cycle = 0;
+        for (int i = 0; i < 16; i++) begin
+            return_run_longest[i] = 0;
+        end
+        flush_request_checks();
+    end
+
+    function automatic void flush_request_checks();
+        for (int s = 0; s < 4; s++) begin
+            stream_left[s] = 0;
+            stream_next[s] = 0;
+            index_started[s] = 0;
+            index_last[s] = 0;
+        end
+    endfunction
+
+    function automatic void l2_drop_all();
+        for (int t = 0; t < 256; t++) begin
+            l2_slot[t].busy = 0;
+        end
+        l2_outstanding = 0;
+        l2_bursting = 0;
+    endfunction
+
+    function automatic void check_request(int slice, int requester, bit [47:0] address);
+        bit [47:0]  beat;
+        bit         found;
+        vsr_range_t range;
+        beat = {address[47:4], 4'h0};
+        case (requester)
+            0: begin
+                if (stream_left[slice] != 0 && beat == stream_next[slice]) begin
+                    stream_next[slice] = beat + 48'd16;
+                    stream_left[slice]--;
+                end else begin
+                    found = 0;
+                    while (model.stream_range[slice].size() != 0) begin
+                        range = model.stream_range[slice].pop_front();
+                        if (range.beats != 0 && range.base == beat) begin
+                            found = 1;
+                            stream_next[slice] = beat + 48'd16;
+                            stream_left[slice] = range.beats - 1;
+                            break;
+                        end
+                    end
+                    if (!found) begin
+                        fail($sformatf("slice %0d stream fetcher read 0x%012h, which is not the next beat of its bitstream", slice, address));
+                    end
+                end
+            end
+            1: begin
+                if (!(index_started[slice] && beat == index_last[slice])) begin
+                    if (model.index_address[slice].size() == 0) begin
+                        fail($sformatf("slice %0d index read 0x%012h with no visible primitive needing it", slice, address));
+                    end else if (model.index_address[slice][0] != beat) begin
+                        fail($sformatf("slice %0d index read 0x%012h, next index beat needed is 0x%012h", slice, address, model.index_address[slice][0]));
+                    end else begin
+                        void'(model.index_address[slice].pop_front());
+                        index_started[slice] = 1;
+                        index_last[slice] = beat;
+                    end
+                end
+            end
+            2: begin
+                // Misses allocate in lookup order, but the order in which
+                // their reads leave is not specified: accept any of the
+                // next 16, one per request entry.
+                found = 0;
+                for (int i = 0; i < model.fill_address[slice].size() && i < 16; i++) begin
+                    if ({model.fill_address[slice][i][47:4], 4'h0} == beat) begin
+                        model.fill_address[slice].delete(i);
+                        found = 1;
+                        break;
+                    end
+                end
+                if (!found) begin
+                    fail($sformatf("slice %0d position read 0x%012h is none of the next %0d misses in lookup order",
+                                   slice, address, model.fill_address[slice].size() < 16 ? model.fill_address[slice].size() : 16));
+                end
+            end
+            default: begin
+                fail($sformatf("L2 request tag 0x%02h names requester 3", {slice[1:0], requester[1:0], 4'h0}));
+            end
+        endcase
+    endfunction
+
+    function automatic void l2_accept(bit [7:0] tag, bit [47:0] address);
+        int slice;
+        int requester;
+        int latency;
+        slice = tag[7:6];
+        requester = tag[5:4];
+        if (l2_slot[tag].busy) begin
+            fail($sformatf("L2 tag 0x%02h issued again before its return", tag));
+        end
+        if (soft_reset_window) begin
+            fail($sformatf("L2 request 0x%012h tag 0x%02h issued during a soft reset", address, tag));
+        end
+        if (request_checks_on && request_order_checked) begin
+            check_request(slice, requester, address);
+        end
+        latency = l2_latency_low + int'(timing_rng.below(l2_latency_high - l2_latency_low + 1));
+        if (slow_slice >= 0 && slice == slow_slice && (slow_requester < 0 || requester == slow_requester)) begin
+            latency = slow_latency;
+        end
+        if (slow_slice == -2 && requester == slow_requester) begin
+            latency = slow_latency;
+        end
+        if (address_latency.exists(address[47:4])) begin
+            latency = address_latency[address[47:4]];
+        end
+        l2_slot[tag].busy = 1;
+        l2_slot[tag].address = address;
+        l2_slot[tag].data = memory.read_beat(address);
+        l2_slot[tag].due = cycle + latency;
+        l2_outstanding++;
+        l2_accepted[slice]++;
+        l2_accepted_total++;
+    endfunction
+
+    task automatic l2_step();
+        int pick;
+        int candidates;
+        if (l2_req_valid && l2_req_ready) begin
+            l2_accept(l2_req_tag, l2_req_addr);
+            last_progress = cycle;
+        end
+        l2_req_ready <= rst_n && timing_rng.chance(l2_ready_permille);
+
+        pick = -1;
+        if (l2_outstanding > 0) begin
+            if (l2_burst > 0 && !l2_bursting && cycle % l2_burst == 0) begin
+                l2_bursting = 1;
+            end
+            if (l2_burst == 0 || l2_bursting) begin
+                candidates = 0;
+                for (int t = 0; t < 256; t++) begin
+                    if (l2_slot[t].busy && l2_slot[t].due <= cycle) begin
+                        if (l2_out_of_order) begin
+                            candidates++;
+                            if (timing_rng.below(candidates) == 0) begin
+                                pick = t;
+                            end
+                        end else if (pick < 0 || l2_slot[t].due < l2_slot[pick].due) begin
+                            pick = t;
+                        end
+                    end
+                end
+                if (pick < 0) begin
+                    l2_bursting = 0;
+                end
+            end
+        end
+        if (pick >= 0) begin
+            if (pick[7:4] == return_run_owner && return_last_cycle == cycle - 1) begin
+                return_run_length++;
+            end else begin
+                return_run_length = 1;
+            end
+            return_run_owner = pick[7:4];
+            return_last_cycle = cycle;
+            if (return_run_length > return_run_longest[pick[7:4]]) begin
+                return_run_longest[pick[7:4]] = return_run_length;
+            end
+            l2_ret_valid <= 1'b1;
+            l2_ret_tag <= pick[7:0];
+            l2_ret_data <= l2_slot[pick].data;
+            l2_slot[pick].busy = 0;
+            l2_outstanding--;
+        end else begin
+            l2_ret_valid <= 1'b0;
+            l2_ret_tag <= timing_rng.next64();
+            l2_ret_data <= {timing_rng.next64(), timing_rng.next64()};
+        end
+    endtask
+
+    // =================================================================
+    // Draw-stream driver
+    // =================================================================
+    bit [63:0] draw_queue[$];
+    int        draw_gap_permille;
+    bit        draw_hold;
+    bit        draw_abort;
+    bit        flush_pending;
+    longint    draw_words_accepted;
+
+    initial begin
+        draw_gap_permille = 0;
+        draw_hold = 0;
+        draw_abort = 0;
+        flush_pending = 0;
+        draw_words_accepted = 0;
+    end
+
+    task automatic draw_step();
+        if (draw_valid && draw_ready) begin
+            if (flush_pending) begin
+                if (soft_reset_window && l2_outstanding != 0) begin
+                    fail($sformatf("draw_ready rose after a soft reset with %0d L2 reads outstanding", l2_outstanding));
+                end
+                model.flush_outputs();
+                flush_request_checks();
+                request_checks_on = 1;
+                soft_reset_window = 0;
+                flush_pending = 0;
+            end
+            model.push_word(draw_data);
+            draw_words_accepted++;
+            last_progress = cycle;
+        end
+        if (draw_abort) begin
+            draw_valid <= 1'b0;
+            draw_abort = 0;
+        end else if (draw_valid && !draw_ready) begin
+            draw_valid <= 1'b1;
+        end else if (!draw_hold && draw_queue.size() != 0 && !timing_rng.chance(draw_gap_permille)) begin
+            draw_valid <= 1'b1;
+            draw_data <= draw_queue.pop_front();
+        end else begin
+            draw_valid <= 1'b0;
+            draw_data <= timing_rng.next64();
+        end
+    endtask
+
+    // =================================================================
+    // Primitive output checker
+    // =================================================================
+    int          prim_ready_permille;
+    int          prim_stall_permille;
+    int          prim_stall_max;
+    int          prim_stall_left;
+    bit          hold_exempt;
+    bit          held_valid;
+    bit [127:0]  held_record;
+    bit [15:0]   held_hint;
+    longint      records_seen;
+    longint      records_slice [4];
+    longint      phase_records;
+    longint      phase_first_cycle;
+    longint      phase_last_cycle;
+
+    initial begin
+        prim_ready_permille = 1000;
+        prim_stall_permille = 0;
+        prim_stall_max = 1;
+        prim_stall_left = 0;
+        hold_exempt = 0;
+        held_valid = 0;
+        records_seen = 0;
+        for (int s = 0; s < 4; s++) begin
+            records_slice[s] = 0;
+        end
+        phase_records = 0;
+    end
+
+    function automatic string hint_text(bit [15:0] hint);
+        return $sformatf("slice %0d way %0d set %0d hit %0d first %0d last %0d tag %0d",
+                         hint[15:14], hint[13], hint[12:6], hint[5], hint[4], hint[3], hint[2:0]);
+    endfunction
+
+    function automatic void check_record();
+        vsr_expect_t item;
+        if (model.expected.size() == 0) begin
+            fail($sformatf("record 0x%032h hint 0x%04h (%s) with no record expected",
+                           prim_record, prim_hint, hint_text(prim_hint)));
+            return;
+        end
+        item = model.expected.pop_front();
+        if (prim_record !== item.record || prim_hint !== item.hint) begin
+            $display("  expected bin %0d draw %0d primitive %0d: record 0x%032h hint 0x%04h (%s)",
+                     item.bin, item.draw, item.prim, item.record, item.hint, hint_text(item.hint));
+            $display("  received                           record 0x%032h hint 0x%04h (%s)",
+                     prim_record, prim_hint, hint_text(prim_hint));
+            fail($sformatf("record %0d differs from the model", records_seen));
+        end
+        records_seen++;
+        records_slice[item.hint[15:14]]++;
+        phase_records++;
+        if (phase_records == 64) begin
+            phase_first_cycle = cycle;
+        end
+        phase_last_cycle = cycle;
+    endfunction
+
+    task automatic prim_step();
+        if (held_valid && !hold_exempt) begin
+            if (!prim_valid) begin
+                fail("prim_valid fell before prim_ready");
+            end else if (prim_record !== held_record || prim_hint !== held_hint) begin
+                fail("prim_record or prim_hint changed while prim_valid waited for prim_ready");
+            end
+        end
+        held_valid = 0;
+        if (prim_valid && prim_ready) begin
+            check_record();
+            last_progress = cycle;
+        end else if (prim_valid) begin
+            held_valid = 1;
+            held_record = prim_record;
+            held_hint = prim_hint;
+        end
+        if (prim_stall_left > 0) begin
+            prim_stall_left--;
+            prim_ready <= 1'b0;
+        end else if (prim_stall_permille != 0 && timing_rng.chance(prim_stall_permille)) begin
+            prim_stall_left = int'(timing_rng.range(1, prim_stall_max));
+            prim_ready <= 1'b0;
+        end else begin
+            prim_ready <= timing_rng.chance(prim_ready_permille);
+        end
+    endtask
+
+    // =================================================================
+    // Reset monitors
+    // =================================================================
+    int  core_low_edges;
+    int  core_high_edges;
+    int  reg_low_edges;
+    int  reg_high_edges;
+    bit  reset_seen;
+    bit  monitors_on;
+    bit  enable_expected;
+
+    initial begin
+        core_low_edges = 0;
+        core_high_edges = 0;
+        reg_low_edges = 0;
+        reg_high_edges = 0;
+        reset_seen = 0;
+        monitors_on = 1;
+        enable_expected = 0;
+    end
+
+    always @(posedge clk_core) begin
+        cycle++;
+        if (!rst_n) begin
+            core_low_edges++;
+            core_high_edges = 0;
+            reset_seen = 1;
+        end else begin
+            core_low_edges = 0;
+            core_high_edges++;
+        end
+        if (monitors_on && reset_seen && ((!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 2))) begin
+            if (draw_ready !== 1'b0 || prim_valid !== 1'b0 || l2_req_valid !== 1'b0) begin
+                fail($sformatf("draw_ready %b prim_valid %b l2_req_valid %b while clk_core is in reset",
+                               draw_ready, prim_valid, l2_req_valid));
+            end
+        end
+        if (monitors_on && rst_n && !enable_expected && draw_ready === 1'b1) begin
+            fail("draw_ready high while CONTROL.enable is 0");
+        end
+        if (trace_from >= 0 && cycle >= trace_from) begin
+            $display("TRACE %0d rst_n %b draw %b/%b %016h l2req %b/%b %02h %012h ret %b %02h prim %b/%b %04h reg %b/%b",
+                     cycle, rst_n, draw_valid, draw_ready, draw_data, l2_req_valid, l2_req_ready, l2_req_tag,
+                     l2_req_addr, l2_ret_valid, l2_ret_tag, prim_valid, prim_ready, prim_hint, reg_req, reg_ack);
+        end
+        if (traffic_on) begin
+            l2_step();
+            draw_step();
+            prim_step();
+            if (cycle - last_progress > 60000) begin
+                fail("watchdog: no transfer on any port for 60000 cycles");
+            end
+        end
+        if (cycle > cycle_limit) begin
+            fail("watchdog: the run exceeded its cycle limit");
+        end
+    end
+
+    always @(posedge clk_reg) begin
+        if (!rst_n) begin
+            reg_low_edges++;
+            reg_high_edges = 0;
+        end else begin
+            reg_low_edges = 0;
+            reg_high_edges++;
+        end
+        if (monitors_on && reset_seen && ((!rst_n && reg_low_edges >= 4) || (rst_n && reg_high_edges <= 2))) begin
+            if (reg_ack !== 1'b0) begin
+                fail("reg_ack high while clk_reg is in reset");
+            end
+        end
+    end
+
+    // =================================================================
+    // Register port driver
+    // =================================================================
+    longint reg_accesses;
+
+    initial begin
+        reg_accesses = 0;
+    end
+
+    task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] value);
+        int waited;
+        @(posedge clk_reg);
+        reg_we <= write;
+        reg_addr <= address;
+        reg_wdata <= data;
+        reg_req <= 1'b1;
+        waited = 0;
+        forever begin
+            @(posedge clk_reg);
+            if (reg_ack === 1'b1) begin
+                break;
+            end
+            if (rst_n) begin
+                waited++;
+            end
+            if (waited > 200) begin
+                fail($sformatf("register access to 0x%03h not acknowledged", address));
+            end
+        end
+        value = reg_rdata;
+        reg_req <= 1'b0;
+        reg_we <= timing_rng.next64();
+        reg_addr <= timing_rng.next64();
+        reg_wdata <= timing_rng.next64();
+        waited = 0;
+        forever begin
+            @(posedge clk_reg);
+            if (reg_ack !== 1'b1) begin
+                break;
+            end
+            if (!write && reg_rdata !== value) begin
+                fail($sformatf("reg_rdata changed while reg_ack was high (read of 0x%03h)", address));
+            end
+            waited++;
+            if (waited > 200) begin
+                fail($sformatf("reg_ack stayed high after the request fell (0x%03h)", address));
+            end
+        end
+        reg_accesses++;
+        last_progress = cycle;
+    endtask
+
+    task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+        reg_access(1'b0, address, 32'h0, value);
+    endtask
+
+    task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+        bit [31:0] unused;
+        // draw_ready may rise before the acknowledge of an enable, and
+        // may stay high until the acknowledge of a disable
+        if (address[11:2] == REG_CONTROL[11:2] && data[0]) begin
+            enable_expected = 1;
+        end
+        reg_access(1'b1, address, data, unused);
+        if (address[11:2] == REG_CONTROL[11:2] && !data[0]) begin
+            enable_expected = 0;
+        end
+        if (address == REG_ERROR) begin
+            model.error = model.error & ~data[4:0];
+        end
+    endtask
+
+    task automatic reg_expect(input bit [11:0] address, input bit [31:0] want, input string label);
+        bit [31:0] value;
+        reg_read(address, value);
+        if (value !== want) begin
+            fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", label, address, value, want));
+        end
+    endtask
+
+    // =================================================================
+    // Counters
+    // =================================================================
+    bit [31:0] counter_base [4][4];
+
+    function automatic bit [31:0] model_count(int slice, int kind);
+        case (kind)
+            0: return model.visible[slice];
+            1: return model.culled[slice];
+            2: return model.hits[slice];
+            default: return model.misses[slice];
+        endcase
+    endfunction
+
+    function automatic string counter_name(int kind);
+        case (kind)
+            0: return "visible";
+            1: return "culled";
+            2: return "hits";
+            3: return "misses";
+            default: return "l2_requests";
+        endcase
+    endfunction
+
+    task automatic rebaseline();
+        bit [31:0] value;
+        for (int s = 0; s < 4; s++) begin
+            for (int k = 0; k < 4; k++) begin
+                reg_read(REG_COUNTERS + 12'(32 * s + 4 * k), value);
+                counter_base[s][k] = value;
+            end
+        end
+        model.clear_counters();
+    endtask
+
+    task automatic check_l2_counters(input string label);
+        bit [31:0] value;
+        for (int s = 0; s < 4; s++) begin
+            reg_read(REG_COUNTERS + 12'(32 * s + 16), value);
+            if (value !== l2_accepted[s][31:0]) begin
+                fail($sformatf("%s: slice %0d l2_requests counter reads %0d, the L2 accepted %0d",
+                               label, s, value, l2_accepted[s]));
+            end
+        end
+    endtask
+
+    task automatic check_counters(input string label);
+        bit [31:0] value;
+        bit [31:0] want;
+        for (int s = 0; s < 4; s++) begin
+            for (int k = 0; k < 5; k++) begin
+                reg_read(REG_COUNTERS + 12'(32 * s + 4 * k), value);
+                if (k < 4) begin
+                    want = counter_base[s][k] + model_count(s, k);
+                end else begin
+                    want = l2_accepted[s][31:0];
+                end
+                if (value !== want) begin
+                    fail($sformatf("%s: slice %0d %s counter reads %0d, expected %0d",
+                                   label, s, counter_name(k), value, want));
+                end
+            end
+        end
+        reg_expect(REG_ERROR, {27'h0, model.error}, {label, ": ERROR"});
+        reg_expect(REG_STATUS, {31'h0, model.in_bin}, {label, ": STATUS"});
+        $display("CHECK counters %s: visible %0d %0d %0d %0d, misses %0d %0d %0d %0d, L2 requests %0d, ERROR 0x%02h",
+                 label, model.visible[0], model.visible[1], model.visible[2], model.visible[3],
+                 model.misses[0], model.misses[1], model.misses[2], model.misses[3],
+                 l2_accepted_total, model.error);
+    endtask
+
+    // =================================================================
+    // Synchronization helpers
+    // =================================================================
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk_core);
+    endtask
+
+    task automatic wait_quiet(input string label, input longint limit = 400000);
+        longint start;
+        int idle;
+        start = cycle;
+        idle = 0;
+        while (idle < 40) begin
+            @(posedge clk_core);
+            if (draw_queue.size() == 0 && !draw_valid && model.expected.size() == 0 && l2_outstanding == 0 &&
+                !l2_req_valid && !prim_valid && !l2_ret_valid) begin
+                idle++;
+            end else begin
+                idle = 0;
+            end
+            if (cycle - start > limit) begin
+                fail($sformatf("%s: the block did not drain within %0d cycles (%0d records still expected, %0d L2 reads outstanding, %0d words queued)",
+                               label, limit, model.expected.size(), l2_outstanding, draw_queue.size()));
+            end
+        end
+    endtask
+
+    task automatic wait_words_sent(input longint limit = 200000);
+        longint start;
+        start = cycle;
+        while (draw_queue.size() != 0 || draw_valid) begin
+            @(posedge clk_core);
+            if (cycle - start > limit) begin
+                fail("draw words not accepted in time");
+            end
+        end
+    endtask
+
+    function automatic void phase_start();
+        phase_records = 0;
+        phase_first_cycle = cycle;
+        phase_last_cycle = cycle;
+    endfunction
+
+    function automatic int phase_rate();
+        real rate;
+        if (phase_records <= 64 || phase_last_cycle <= phase_first_cycle) begin
+            return 0;
+        end
+        rate = 1000.0 * real'(phase_records - 64) / real'(phase_last_cycle - phase_first_cycle);
+        return int'(rate + 0.5);
+    endfunction
+
+    function automatic void set_timing(int latency_low, int latency_high, bit out_of_order, int ready_permille,
+                                       int gap_permille, int prim_permille, int stall_permille, int stall_max);
+        l2_latency_low = latency_low;
+        l2_latency_high = latency_high;
+        l2_out_of_order = out_of_order;
+        l2_ready_permille = ready_permille;
+        draw_gap_permille = gap_permille;
+        prim_ready_permille = prim_permille;
+        prim_stall_permille = stall_permille;
+        prim_stall_max = stall_max;
+    endfunction
+
+    // =================================================================
+    // Bin construction
+    // =================================================================
+    typedef struct {
+        int unsigned count;
+        bit [15:0]   id;
+        bit [1:0]    offset;
+        bit          stride3;
+        bit          index32;
+        bit [47:0]   index_base;
+        bit [47:0]   pos_base;
+        bit [15:0]   reserved;
+    } draw_t;
+
+    draw_t       plan_draw[$];
+    bit          plan_bits [4][$];
+    vsr_code_t   plan_code [4][$];
+    int          plan_cut  [4];
+    bit [3:0]    plan_base_low [4];
+    bit          plan_pad_random;
+    bit          plan_reserved_random;
+    int          plan_chunk_mode[$];
+    int          plan_default_mode;
+    int          plan_visible_permille;
+    int          plan_flip_permille;
+    bit [31:0]   index_list[$];
+    bit [47:0]   next_stream_address;
+    bit [47:0]   next_index_address;
+    bit [47:0]   next_position_base;
+
+    initial begin
+        next_stream_address = 48'h1000_0000_0000;
+        next_index_address  = 48'h2000_0000_0000;
+        next_position_base  = 48'h4000_0000_0000;
+    end
+
+    function automatic void plan_new();
+        plan_draw.delete();
+        plan_chunk_mode.delete();
+        for (int s = 0; s < 4; s++) begin
+            plan_bits[s].delete();
+            plan_code[s].delete();
+            plan_cut[s] = -1;
+            plan_base_low[s] = 0;
+        end
+        plan_pad_random = 1;
+        plan_reserved_random = 0;
+        plan_default_mode = CHUNK_ALL;
+        plan_visible_permille = 600;
+        plan_flip_permille = 150;
+    endfunction
+
+    function automatic bit [47:0] new_position_base();
+        bit [47:0] base;
+        base = next_position_base;
+        next_position_base = next_position_base + 48'h0010_0000_0000;
+        return base;
+    endfunction
+
+    function automatic bit [47:0] alloc_index(longint bytes, bit index32);
+        bit [47:0] base;
+        base = next_index_address + 48'(rng.below(8) * (index32 ? 4 : 2));
+        next_index_address = next_index_address + 48'((bytes + 32 + 4095) / 4096 * 4096);
+        return base;
+    endfunction
+
+    function automatic bit [47:0] alloc_stream(int unsigned beats);
+        bit [47:0] base;
+        base = next_stream_address;
+        next_stream_address = next_stream_address + 48'((longint'(beats) * 16 + 4096) / 4096 * 4096);
+        return base;
+    endfunction
+
+    function automatic bit [31:0] index_value(int mode, int unsigned prim, int unsigned start, int unsigned setting);
+        case (mode)
+            INDEX_LINEAR: return start + prim / (setting == 0 ? 1 : setting);
+            INDEX_MODULO: return start + prim % (setting == 0 ? 1 : setting);
+            INDEX_RANDOM: return start + rng.below(setting);
+            default:      return index_list[prim % index_list.size()];
+        endcase
+    endfunction
+
+    function automatic void write_indices(draw_t draw, int mode, int unsigned start, int unsigned setting);
+        bit [31:0]       value;
+        longint unsigned element;
+        if (mode == INDEX_HASH) begin
+            return;
+        end
+        for (int unsigned p = 0; p < draw.count; p++) begin
+            value = index_value(mode, p, start, setting);
+            if (!draw.index32) begin
+                value[31:16] = 0;
+            end
+            element = longint'(p) * (draw.stride3 ? 3 : 1) + draw.offset;
+            memory.write_index(draw.index_base + 48'(element * (draw.index32 ? 4 : 2)), value, draw.index32);
+        end
+    endfunction
+
+    // A draw with its own index buffer; returns its index base.
+    function automatic bit [47:0] add_draw(int unsigned count, bit index32, bit stride3, int offset,
+                                           bit [47:0] pos_base, int mode, int unsigned start,
+                                           int unsigned setting);
+        draw_t draw;
+        draw.count = count;
+        draw.id = rng.below(65536);
+        draw.offset = offset;
+        draw.stride3 = stride3;
+        draw.index32 = index32;
+        draw.pos_base = pos_base;
+        draw.reserved = 0;
+        draw.index_base = alloc_index(longint'(count) * (stride3 ? 3 : 1) * (index32 ? 4 : 2), index32);
+        write_indices(draw, mode, start, setting);
+        plan_draw.push_back(draw);
+        return draw.index_base;
+    endfunction
+
+    // A draw reading an existing index buffer.
+    function automatic void add_draw_at(int unsigned count, bit index32, bit stride3, int offset,
+                                        bit [47:0] pos_base, bit [47:0] index_base);
+        draw_t draw;
+        draw.count = count;
+        draw.id = rng.below(65536);
+        draw.offset = offset;
+        draw.stride3 = stride3;
+        draw.index32 = index32;
+        draw.pos_base = pos_base;
+        draw.reserved = 0;
+        draw.index_base = index_base;
+        plan_draw.push_back(draw);
+    endfunction
+
+    function automatic bit chunk_bit(int mode, int unsigned position, int unsigned size, int slice);
+        case (mode)
+            CHUNK_NONE:  return 1'b0;
+            CHUNK_ALL:   return 1'b1;
+            CHUNK_FIRST: return position == 0;
+            CHUNK_LAST:  return position == size - 1;
+            CHUNK_SPARSE: return rng.chance(40);
+            default: begin
+                if (plan_bits[slice].size() == 0 || rng.chance(plan_flip_permille)) begin
+                    return rng.chance(plan_visible_permille);
+                end
+                return plan_bits[slice][$];
+            end
+        endcase
+    endfunction
+
+    function automatic void plan_visibility();
+        longint unsigned chunk_number;
+        int unsigned chunks;
+        int unsigned size;
+        int slice;
+        int mode;
+        chunk_number = 0;
+        foreach (plan_draw[i]) begin
+            if (plan_draw[i].count == 0) begin
+                continue;
+            end
+            chunks = (plan_draw[i].count + 31) / 32;
+            for (int unsigned c = 0; c < chunks; c++) begin
+                slice = int'((chunk_number + c) % 4);
+                size = (c == chunks - 1) ? plan_draw[i].count - 32 * c : 32;
+                mode = (chunk_number + c < plan_chunk_mode.size()) ? plan_chunk_mode[chunk_number + c] : plan_default_mode;
+                for (int unsigned k = 0; k < size; k++) begin
+                    plan_bits[slice].push_back(chunk_bit(mode, k, size, slice));
+                end
+            end
+            chunk_number += chunks;
+        end
+    endfunction
+
+    // one letter a chunk: N none, A all, R random, F first, L last, S sparse
+    function automatic void chunk_modes(string pattern);
+        for (int i = 0; i < pattern.len(); i++) begin
+            case (pattern[i])
+                "N": plan_chunk_mode.push_back(CHUNK_NONE);
+                "A": plan_chunk_mode.push_back(CHUNK_ALL);
+                "R": plan_chunk_mode.push_back(CHUNK_RANDOM);
+                "F": plan_chunk_mode.push_back(CHUNK_FIRST);
+                "L": plan_chunk_mode.push_back(CHUNK_LAST);
+                "S": plan_chunk_mode.push_back(CHUNK_SPARSE);
+                default: begin
+                end
+            endcase
+        end
+    endfunction
+
+    function automatic vsr_code_t make_code(int kind, bit visible, int unsigned length);
+        vsr_code_t code;
+        code.kind = kind;
+        code.visible = visible;
+        code.length = length;
+        return code;
+    endfunction
+
+    function automatic void push_code(int slice, bit visible, int unsigned length);
+        vsr_code_t code;
+        code.kind = CODE_RUN;
+        code.visible = visible;
+        code.length = length;
+        plan_code[slice].push_back(code);
+    endfunction
+
+    function automatic void push_special(int slice, int kind, bit visible, int unsigned length);
+        vsr_code_t code;
+        code.kind = kind;
+        code.visible = visible;
+        code.length = length;
+        plan_code[slice].push_back(code);
+    endfunction
+
+    function automatic void plan_encode(int split_permille);
+        int unsigned i;
+        int unsigned length;
+        int unsigned part;
+        bit kind;
+        for (int s = 0; s < 4; s++) begin
+            plan_code[s].delete();
+            i = 0;
+            while (i < plan_bits[s].size()) begin
+                kind = plan_bits[s][i];
+                length = 1;
+                while (i + length < plan_bits[s].size() && plan_bits[s][i + length] == kind && length < 65536) begin
+                    length++;
+                end
+                if (length > 1 && rng.chance(split_permille)) begin
+                    part = rng.range(1, length - 1);
+                    push_code(s, kind, part);
+                    push_code(s, kind, length - part);
+                end else begin
+                    push_code(s, kind, length);
+                end
+                i += length;
+            end
+        end
+    endfunction
+
+    function automatic bit [63:0] draw_header(draw_t draw);
+        return {4'h2, draw.reserved, draw.index32, draw.stride3, draw.offset, draw.id, draw.count[23:0]};
+    endfunction
+
+    function automatic void emit_begin();
+        vsr_bitstream stream;
+        int unsigned  beats;
+        int unsigned  declared;
+        bit [47:0]    base;
+        draw_queue.push_back({4'h1, plan_reserved_random ? 60'(rng.next64()) : 60'h0});
+        for (int s = 0; s < 4; s++) begin
+            stream = new();
+            for (int i = 0; i < plan_code[s].size(); i++) begin
+                stream.put_code(plan_code[s][i]);
+            end
+            beats = stream.beat_count();
+            declared = (plan_cut[s] >= 0) ? plan_cut[s] : beats;
+            if (plan_cut[s] == -2) begin
+                declared = beats - 1;
+            end
+            base = alloc_stream(beats > declared ? beats : declared);
+            stream.store(memory, base, beats > declared ? beats : declared, rng, plan_pad_random);
+            draw_queue.push_back({declared[15:0], base | {44'h0, plan_base_low[s]}});
+        end
+    endfunction
+
+    function automatic void emit_draw(int i);
+        draw_queue.push_back(draw_header(plan_draw[i]));
+        draw_queue.push_back({plan_reserved_random ? 16'(rng.next64()) : 16'h0, plan_draw[i].index_base});
+        draw_queue.push_back({plan_reserved_random ? 16'(rng.next64()) : 16'h0, plan_draw[i].pos_base});
+    endfunction
+
+    function automatic void emit_end();
+        draw_queue.push_back({4'h3, plan_reserved_random ? 60'(rng.next64()) : 60'h0});
+    endfunction
+
+    // visibility, codes and every word of the planned bin
+    function automatic void send_bin(int split_permille = 100);
+        plan_visibility();
+        plan_encode(split_permille);
+        emit_begin();
+        foreach (plan_draw[i]) begin
+            emit_draw(i);
+        end
+        emit_end();
+    endfunction
+
+    function automatic int random_chunk_mode();
+        int pick;
+        pick = rng.below(100);
+        if (pick < 15) return CHUNK_NONE;
+        if (pick < 35) return CHUNK_ALL;
+        if (pick < 42) return CHUNK_FIRST;
+        if (pick < 49) return CHUNK_LAST;
+        if (pick < 56) return CHUNK_SPARSE;
+        return CHUNK_RANDOM;
+    endfunction
+
+    // random draws of every format
+    function automatic void plan_random_bin(int draws, int max_count);
+        bit [47:0]   pool [3];
+        bit [47:0]   last_index_base;
+        bit          last_index32;
+        bit          last_stride3;
+        int unsigned count;
+        int unsigned last_count;
+        bit          index32;
+        bit          stride3;
+        int          offset;
+        int          pick;
+        plan_new();
+        plan_visible_permille = rng.range(300, 900);
+        plan_flip_permille = rng.range(20, 400);
+        for (int k = 0; k < 3; k++) begin
+            pool[k] = new_position_base();
+        end
+        last_count = 0;
+        for (int d = 0; d < draws; d++) begin
+            pick = rng.below(100);
+            if (pick < 5) begin
+                count = 0;
+            end else if (pick < 45) begin
+                count = rng.range(1, 40);
+            end else if (pick < 85) begin
+                count = rng.range(41, 200);
+            end else begin
+                count = rng.range(200, max_count);
+            end
+            index32 = rng.below(2);
+            stride3 = rng.below(2);
+            offset = stride3 ? rng.below(3) : 0;
+            pick = rng.below(100);
+            if (pick < 20 && last_count != 0) begin
+                add_draw_at(last_count, last_index32, last_stride3, stride3 && last_stride3 ? offset : 0,
+                            pool[rng.below(3)], last_index_base);
+            end else if (pick < 55) begin
+                last_index_base = add_draw(count, index32, stride3, offset, pool[rng.below(3)],
+                                           INDEX_LINEAR, rng.below(3000), rng.range(1, 6));
+            end else if (pick < 90) begin
+                last_index_base = add_draw(count, index32, stride3, offset, pool[rng.below(3)],
+                                           INDEX_RANDOM, rng.below(100), rng.range(8, 600));
+            end else begin
+                last_index_base = add_draw(count, index32, stride3, offset, pool[rng.below(3)],
+                                           INDEX_HASH, 0, 0);
+            end
+            if (pick >= 20 || last_count == 0) begin
+                last_count = count;
+                last_index32 = index32;
+                last_stride3 = stride3;
+            end
+        end
+        foreach (plan_draw[i]) begin
+            for (int c = 0; c < (plan_draw[i].count + 31) / 32; c++) begin
+                plan_chunk_mode.push_back(random_chunk_mode());
+            end
+        end
+    endfunction
+
+    // =================================================================
+    // Resets
+    // =================================================================
+    task automatic drive_idle();
+        l2_req_ready <= 1'b0;
+        l2_ret_valid <= 1'b0;
+        l2_ret_tag <= 8'h0;
+        l2_ret_data <= 128'h0;
+        draw_valid <= 1'b0;
+        draw_data <= 64'h0;
+        prim_ready <= 1'b0;
+        reg_req <= 1'b0;
+        reg_we <= 1'b0;
+        reg_addr <= 12'h0;
+        reg_wdata <= 32'h0;
+        scan_en <= 1'b0;
+        scan_mode <= 1'b0;
+        scan_in <= 21'h0;
+    endtask
+
+    // rst_n falls at an odd time inside a clk_core cycle
+    task automatic assert_reset();
+        @(posedge clk_core);
+        #(0.37);
+        rst_n = 1'b0;
+        draw_queue.delete();
+        draw_abort = 1;
+        hold_exempt = 1;
+        request_checks_on = 0;
+        l2_drop_all();
+        model.reset_parse();
+        enable_expected = 0;
+    endtask
+
+    task automatic release_reset();
+        @(posedge clk_reg);
+        #(1.13);
+        rst_n = 1'b1;
+        model.reset_parse();
+        model.flush_outputs();
+        model.clear_counters();
+        model.error = 0;
+        flush_request_checks();
+        for (int s = 0; s < 4; s++) begin
+            l2_accepted[s] = 0;
+            for (int k = 0; k < 4; k++) begin
+                counter_base[s][k] = 0;
+            end
+        end
+        l2_accepted_total = 0;
+        request_checks_on = 1;
+        flush_pending = 0;
+        soft_reset_window = 0;
+    endtask
+
+    task automatic wait_core_out_of_reset();
+        repeat (4) @(posedge clk_core);
+        hold_exempt = 0;
+    endtask
+
+    task automatic power_on_reset();
+        rst_n = 1'b0;
+        drive_idle();
+        reset_seen = 1;
+        hold_exempt = 1;
+        repeat (6) @(posedge clk_reg);
+        release_reset();
+        traffic_on = 1;
+        wait_core_out_of_reset();
+    endtask
+
+    // Shifts random data through the scan inputs with the reset
+    // synchronizers bypassed, then resets normally.
+    task automatic scan_shift_then_reset(int cycles);
+        traffic_on = 0;
+        monitors_on = 0;
+        drive_idle();
+        @(posedge clk_core);
+        scan_mode <= 1'b1;
+        scan_en <= 1'b1;
+        repeat (cycles) begin
+            @(posedge clk_core);
+            scan_in <= rng.next64();
+        end
+        @(posedge clk_core);
+        scan_en <= 1'b0;
+        scan_mode <= 1'b0;
+        scan_in <= 21'h0;
+        @(posedge clk_core);
+        assert_reset();
+        monitors_on = 1;
+        repeat (6) @(posedge clk_reg);
+        release_reset();
+        traffic_on = 1;
+        wait_core_out_of_reset();
+    endtask
+
+    // Starts a soft reset and waits for its acknowledge; the caller then
+    // queues the words to present while it runs.
+    task automatic start_soft_reset(bit [31:0] control);
+        hold_exempt = 1;
+        reg_write(REG_CONTROL, control);
+        draw_queue.delete();
+        draw_abort = 1;
+        request_checks_on = 0;
+        soft_reset_window = 1;
+        model.reset_parse();
+        flush_pending = 1;
+    endtask
+
+    task automatic wait_soft_reset_done(input bit [31:0] control_after);
+        bit [31:0] value;
+        int polls;
+        polls = 0;
+        forever begin
+            reg_read(REG_CONTROL, value);
+            if (value[1] == 1'b0) begin
+                break;
+            end
+            polls++;
+            if (polls > 200) begin
+                fail("CONTROL.soft_reset never returned to 0");
+            end
+        end
+        if (value !== control_after) begin
+            fail($sformatf("CONTROL reads 0x%08h after the soft reset, expected 0x%08h", value, control_after));
+        end
+        hold_exempt = 0;
+    endtask
+
+    // =================================================================
+    // Tests
+    // =================================================================
+    task automatic enable_block();
+        reg_write(REG_CONTROL, 32'h1);
+    endtask
+
+    task automatic test_smoke();
+        bit [47:0] base;
+        set_timing(10, 10, 0, 1000, 0, 1000, 0, 1);
+        reg_expect(REG_ID, ID_VALUE, "ID");
+        enable_block();
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+
+        plan_new();
+        base = new_position_base();
+        void'(add_draw(20, 0, 0, 0, base, INDEX_LINEAR, 0, 2));
+        void'(add_draw(50, 0, 0, 0, base, INDEX_LINEAR, 100, 2));
+        void'(add_draw(33, 0, 0, 0, base, INDEX_LINEAR, 200, 1));
+        send_bin(0);
+        wait_quiet("smoke bin 1");
+        check_counters("smoke bin 1");
+
+        plan_new();
+        plan_default_mode = CHUNK_RANDOM;
+        base = new_position_base();
+        void'(add_draw(90, 1, 1, 1, base, INDEX_RANDOM, 0, 300));
+        void'(add_draw(7, 0, 1, 2, base, INDEX_LINEAR, 5, 1));
+        void'(add_draw(140, 1, 0, 0, new_position_base(), INDEX_RANDOM, 0, 300));
+        send_bin(300);
+        wait_quiet("smoke bin 2");
+        check_counters("smoke bin 2");
+    endtask
+
+    task automatic test_random();
+        int bin_total;
+        enable_block();
+        bin_total = 7;
+        for (int b = 0; b < bin_total; b++) begin
+            case (rng.below(4))
+                0: set_timing(1, 40, 1, 700, 200, 800, 10, 60);
+                1: set_timing(4, 4, 0, 1000, 0, 1000, 0, 1);
+                2: set_timing(10, 120, 1, 500, 500, 500, 20, 200);
+                default: set_timing(2, 24, 1, 900, 100, 950, 5, 30);
+            endcase
+            l2_burst = rng.chance(300) ? 32 : 0;
+            plan_random_bin(rng.range(2, 9), 500);
+            plan_pad_random = rng.below(2);
+            send_bin(rng.below(400));
+            if (rng.chance(300)) begin
+                wait_quiet($sformatf("random bin %0d", b));
+            end
+        end
+        wait_quiet("random end");
+        l2_burst = 0;
+        check_counters("random");
+    endtask
+
+    task automatic test_workload();
+        bit [47:0]   base;
+        int unsigned vertex;
+        int unsigned count;
+        int          figure;
+        real         miss_rate;
+        real         stream_rate;
+        real         bound;
+        int unsigned records;
+        int unsigned misses;
+        enable_block();
+        set_timing(16, 16, 0, 1000, 0, 1000, 0, 1);
+
+        // saturating phase
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        vertex = 0;
+        for (int d = 0; d < 110; d++) begin
+            case (rng.below(4))
+                0: count = rng.range(8, 31);
+                1: count = rng.range(32, 40);
+                2: count = rng.range(41, 96);
+                default: count = rng.range(97, 160);
+            endcase
+            void'(add_draw(count, 0, 0, 0, base, INDEX_LINEAR, vertex, 4));
+            vertex = (vertex + (count + 3) / 4) % 60000;
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("workload");
+        figure = phase_rate();
+        records = 0;
+        misses = 0;
+        for (int s = 0; s < 4; s++) begin
+            records += model.visible[s];
+            misses += model.misses[s];
+        end
+        miss_rate = real'(misses) / real'(records);
+        stream_rate = real'(model.stream_beats_total) / real'(records);
+        $display("CHECK workload: %0d records, miss rate %0.3f, L2 beats a record %0.3f (index 0.125)",
+                 records, miss_rate, 0.125 + miss_rate + stream_rate);
+        $display("FIGURE visible_per_kcycle %0d", figure);
+        check_counters("workload");
+
+        // draws of 1 to 40 primitives
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        vertex = 0;
+        for (int d = 0; d < 120; d++) begin
+            count = rng.range(1, 40);
+            void'(add_draw(count, 0, 0, 0, base, INDEX_LINEAR, vertex, 4));
+            vertex = (vertex + (count + 3) / 4) % 60000;
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("small draws");
+        $display("CHECK DR-10 draws of 1 to 40 primitives: %0d records, %0d per 1000 cycles",
+                 phase_records, phase_rate());
+        check_counters("small draws");
+
+        // 32-bit stride-3 indices above the L2 budget
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        vertex = 0;
+        for (int d = 0; d < 30; d++) begin
+            count = rng.range(40, 100);
+            void'(add_draw(count, 1, 1, rng.below(3), base, INDEX_LINEAR, vertex, 2));
+            vertex = vertex + (count + 1) / 2;
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("stride-3 phase");
+        records = 0;
+        misses = 0;
+        for (int s = 0; s < 4; s++) begin
+            records += model.visible[s];
+            misses += model.misses[s];
+        end
+        miss_rate = real'(misses) / real'(records);
+        stream_rate = real'(model.stream_beats_total) / real'(records);
+        bound = 1000.0 / (0.75 + miss_rate + stream_rate);
+        figure = phase_rate();
+        $display("CHECK DR-11 32-bit stride-3 indices: miss rate %0.3f, bound %0.0f, measured %0d per 1000 cycles",
+                 miss_rate, bound, figure);
+        if (real'(figure) > bound * 1.02) begin
+            fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, above the L2 bound %0.0f", figure, bound));
+        end
+        if (real'(figure) < bound * 0.9) begin
+            fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, under 90%% of the L2 bound %0.0f", figure, bound));
+        end
+        check_counters("stride-3 phase");
+        $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // Index values for cache tests: a queue read by INDEX_LIST.
+    function automatic void list_indices(int unsigned count, int unsigned modulo, int unsigned start);
+        index_list.delete();
+        for (int unsigned p = 0; p < count; p++) begin
+            index_list.push_back(start + p % modulo);
+        end
+    endfunction
+
+    task automatic test_cache();
+        int        repeat_pattern [18] = '{7, 7, 7, 9, 7, 9, 135, 263, 7, 135, 5, 133, 261, 5, 133, 261, 389, 5};
+        bit [47:0] base_a;
+        bit [47:0] base_b;
+        bit [47:0] shared_index;
+        bit [31:0] value;
+        bit [43:0] beat;
+        int        figure;
+
+        // first lookups after a scan shift and a reset
+        scan_shift_then_reset(1600);
+        enable_block();
+        set_timing(6, 30, 1, 900, 100, 900, 5, 40);
+
+        // equal indices, different position bases, back to back
+        plan_new();
+        base_a = new_position_base();
+        base_b = new_position_base();
+        shared_index = add_draw(128, 0, 0, 0, base_a, INDEX_MODULO, 0, 40);
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        add_draw_at(128, 0, 0, 0, base_a, shared_index);
+        add_draw_at(60, 0, 0, 0, base_b, shared_index);
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        send_bin(0);
+        wait_quiet("DR-1");
+        check_counters("DR-1");
+        $display("CHECK DR-1 equal indices with alternating position bases, first lookups after scan shift and reset: records and hints match");
+
+        // repeated indices within a long miss latency
+        slow_slice = -2;
+        slow_requester = 2;
+        slow_latency = 150;
+        plan_new();
+        base_a = new_position_base();
+        index_list.delete();
+        for (int i = 0; i < 18; i++) begin
+            index_list.push_back(repeat_pattern[i]);
+        end
+        void'(add_draw(200, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+        void'(add_draw(100, 1, 1, 2, base_a, INDEX_LIST, 0, 0));
+        send_bin(0);
+        wait_quiet("DR-2");
+        slow_slice = -1;
+        check_counters("DR-2");
+        $display("CHECK DR-2 repeated indices and three tags of one set within a 150-cycle miss latency: hit bits, ways and fill reads match");
+
+        // a base change without a lookup in a slice, then the same base again
+        set_timing(4, 12, 1, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base_a = new_position_base();
+        base_b = new_position_base();
+        list_indices(128, 32, 0);
+        shared_index = add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0);
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        add_draw_at(128, 0, 0, 0, base_a, shared_index);
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        chunk_modes("AAAA NNNN AAAA AAAA NAAA AAAA");
+        send_bin(0);
+        wait_quiet("review 1");
+        check_counters("review 1");
+        $display("CHECK REVIEW-1 base changed by a fully culled draw and by a draw without a lookup in slice 0: later lookups miss");
+
+        // a fill outstanding across a clear, returning after the new fill
+        for (int variant = 0; variant < 2; variant++) begin
+            plan_new();
+            base_a = new_position_base();
+            base_b = new_position_base();
+            list_indices(128, 1, 5);
+            shared_index = add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0);
+            add_draw_at(128, 0, 0, 0, base_b, shared_index);
+            add_draw_at(128, 0, 0, 0, base_b, shared_index);
+            add_draw_at(128, 0, 0, 0, base_b, shared_index);
+            chunk_modes("FNNN FNNN FNNN FNNN");
+            beat = (base_a + 48'(5 * 16)) >> 4;
+            address_latency[beat] = (variant == 0) ? 300 : 40;
+            beat = (base_b + 48'(5 * 16)) >> 4;
+            address_latency[beat] = (variant == 0) ? 20 : 300;
+            plan_visibility();
+            plan_encode(0);
+            emit_begin();
+            emit_draw(0);
+            emit_draw(1);
+            wait_cycles(variant == 0 ? 100 : 80);
+            emit_draw(2);
+            wait_cycles(450);
+            reg_read(REG_STATUS, value);
+            if (value[0] !== 1'b1) begin
+                fail("STATUS.busy is 0 while a bin is open");
+            end
+            emit_draw(3);
+            emit_end();
+            wait_quiet("review 3");
+            address_latency.delete();
+        end
+
+        // a stale fill returning to a line that no lookup took again
+        plan_new();
+        base_a = new_position_base();
+        base_b = new_position_base();
+        list_indices(128, 1, 5);
+        shared_index = add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0);
+        list_indices(128, 1, 6);
+        void'(add_draw(128, 0, 0, 0, base_b, INDEX_LIST, 0, 0));
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        chunk_modes("FNNN FNNN FNNN");
+        beat = (base_a + 48'(5 * 16)) >> 4;
+        address_latency[beat] = 200;
+        plan_visibility();
+        plan_encode(0);
+        emit_begin();
+        emit_draw(0);
+        emit_draw(1);
+        wait_cycles(400);
+        emit_draw(2);
+        emit_end();
+        wait_quiet("review 3 stale fill on a free line");
+        address_latency.delete();
+        check_counters("review 3");
+        $display("CHECK REVIEW-3 stale fill returning after and before the new fill of its line, and to a line no lookup took again: later lookups miss and read the new base");
+
+        // positions rewritten between bins at an unchanged base
+        plan_new();
+        base_a = new_position_base();
+        list_indices(256, 48, 0);
+        shared_index = add_draw(256, 0, 0, 0, base_a, INDEX_LIST, 0, 0);
+        send_bin(0);
+        wait_quiet("review 4 first bin");
+        for (int k = 0; k < 48; k++) begin
+            memory.write_beat(base_a + 48'(k * 16), {rng.next64(), rng.next64()});
+        end
+        plan_new();
+        add_draw_at(256, 0, 0, 0, base_a, shared_index);
+        send_bin(0);
+        wait_quiet("review 4 second bin");
+        check_counters("review 4");
+
+        // index buffer rewritten between bins at an unchanged address
+        list_indices(256, 61, 300);
+        write_indices(plan_draw[0], INDEX_LIST, 0, 0);
+        plan_new();
+        add_draw_at(256, 0, 0, 0, base_a, shared_index);
+        send_bin(0);
+        wait_quiet("index buffer rewritten");
+        check_counters("index buffer rewritten");
+        $display("CHECK REVIEW-4 positions rewritten between bins at an unchanged base: the second bin misses and reads the new positions; an index buffer rewritten between bins is read again");
+
+        // all-hit stream into slice 0
+        set_timing(8, 8, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base_a = new_position_base();
+        list_indices(128, 32, 0);
+        shared_index = add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0);
+        for (int d = 0; d < 40; d++) begin
+            add_draw_at(128, 0, 0, 0, base_a, shared_index);
+        end
+        for (int d = 0; d < 41; d++) begin
+            chunk_modes("ANNN");
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("DR-9");
+        figure = phase_rate();
+        check_counters("DR-9");
+        $display("CHECK DR-9 all-hit stream into slice 0: %0d records, %0d per 1000 cycles (one slice of hits: 1000)",
+                 phase_records, figure);
+    endtask
+
+    // One bin with a format error in one slice.
+    task automatic error_bin(int kind, int slice, string label);
+        int unsigned share;
+        int unsigned used;
+        int          split;
+        plan_new();
+        void'(add_draw(200, 0, 0, 0, new_position_base(), INDEX_RANDOM, 0, 400));
+        void'(add_draw(150, 1, 1, 1, new_position_base(), INDEX_RANDOM, 0, 400));
+        void'(add_draw(170, 0, 1, 0, new_position_base(), INDEX_RANDOM, 0, 400));
+        plan_default_mode = CHUNK_RANDOM;
+        if (kind == 5) begin
+            plan_flip_permille = 900;
+        end
+        plan_visibility();
+        plan_encode(200);
+        share = plan_bits[slice].size();
+        split = plan_code[slice].size() / 2;
+        used = 0;
+        for (int i = 0; i < split; i++) begin
+            used += plan_code[slice][i].length;
+        end
+        case (kind)
+            0: begin
+                plan_code[slice].insert(split, make_code(CODE_RESERVED, 1'b0, 0));
+            end
+            1: begin
+                plan_code[slice].insert(split, make_code(CODE_PREFIX, 1'b1, 0));
+            end
+            2: begin
+                plan_code[slice].insert(split, make_code(CODE_OVERSIZE, 1'b0, 65537 + rng.below(60000)));
+            end
+            3: begin
+                while (plan_code[slice].size() > split) begin
+                    void'(plan_code[slice].pop_back());
+                end
+                plan_code[slice].push_back(make_code(CODE_RUN, 1'b1, share - used + 3));
+            end
+            4: begin
+                while (plan_code[slice].size() > split) begin
+                    void'(plan_code[slice].pop_back());
+                end
+                plan_pad_random = 0;
+            end
+            default: begin
+                plan_cut[slice] = -2;
+            end
+        endcase
+        emit_begin();
+        foreach (plan_draw[i]) begin
+            emit_draw(i);
+        end
+        emit_end();
+        wait_quiet(label);
+        if (model.error[slice] !== 1'b1) begin
+            fail($sformatf("%s: the model found no format error; the case is built wrongly", label));
+        end
+    endtask
+
+    // A format error, its error bit cleared, then a clean bin.
+    task automatic error_case(int kind, int slice, string label);
+        error_bin(kind, slice, label);
+        check_counters(label);
+        reg_write(REG_ERROR, 32'h1 << slice);
+        reg_expect(REG_ERROR, {27'h0, model.error}, {label, ": ERROR after write 1 to clear"});
+
+        plan_random_bin(4, 300);
+        send_bin(100);
+        wait_quiet({label, " clean bin"});
+        check_counters({label, " clean bin"});
+        $display("CHECK DR-4 %s in slice %0d: error bit set, rest of the share culled, next bin clean", label, slice);
+    endtask
+
+    task automatic test_errors();
+        bit [47:0] base;
+        enable_block();
+        set_timing(2, 30, 1, 900, 100, 900, 5, 30);
+        error_case(0, 0, "reserved code");
+        error_case(1, 1, "length prefix of 17 zeros");
+        error_case(2, 2, "length above 65536");
+        error_case(3, 3, "run past the bin end");
+        error_case(4, 0, "bitstream ending before the share");
+        error_case(5, 2, "bitstream length cut inside a code");
+
+        // culled runs of one
+        plan_new();
+        base = new_position_base();
+        void'(add_draw(300, 0, 0, 0, base, INDEX_LINEAR, 0, 3));
+        for (int c = 0; c < 10; c++) begin
+            plan_chunk_mode.push_back(CHUNK_SPARSE);
+        end
+        plan_visibility();
+        for (int s = 0; s < 4; s++) begin
+            for (int i = 0; i < plan_bits[s].size(); i++) begin
+                plan_bits[s][i] = (i % 2 == 0);
+            end
+        end
+        plan_encode(0);
+        emit_begin();
+        emit_draw(0);
+        emit_end();
+        wait_quiet("culled runs of one");
+        check_counters("culled runs of one");
+        $display("CHECK REVIEW-5 streams of '11' and '01' codes: no error, records match");
+
+        // draw-stream errors
+        draw_queue.push_back({4'h3, 60'h0});
+        draw_queue.push_back({4'h2, 36'h0, 24'd5});
+        draw_queue.push_back({16'h0, 48'h2000});
+        draw_queue.push_back({16'h0, 48'h3000});
+        draw_queue.push_back({4'h0, 60'h0});
+        draw_queue.push_back({4'hf, 60'h123});
+        wait_quiet("stream errors outside a bin");
+        if (model.error != 5'h10) begin
+            fail("stream error case built wrongly");
+        end
+        reg_expect(REG_ERROR, 32'h10, "draw-stream error outside a bin");
+        reg_write(REG_ERROR, 32'h10);
+        reg_expect(REG_ERROR, 32'h0, "ERROR after write 1 to clear bit 4");
+
+        plan_new();
+        base = new_position_base();
+        void'(add_draw(70, 0, 0, 0, base, INDEX_LINEAR, 0, 2));
+        void'(add_draw(50, 1, 0, 0, base, INDEX_LINEAR, 0, 2));
+        plan_default_mode = CHUNK_RANDOM;
+        plan_visibility();
+        plan_encode(100);
+        emit_begin();
+        emit_draw(0);
+        for (int opcode = 0; opcode < 16; opcode++) begin
+            if (opcode == 0 || opcode > 3) begin
+                draw_queue.push_back({opcode[3:0], 60'(rng.next64())});
+            end
+        end
+        draw_queue.push_back({4'h1, 60'h0});
+        for (int k = 0; k < 4; k++) begin
+            draw_queue.push_back({16'h0001, 48'h5000});
+        end
+        draw_queue.push_back({4'ha, 60'h0});
+        emit_draw(1);
+        emit_end();
+        wait_quiet("stream errors inside a bin");
+        check_counters("stream errors inside a bin");
+        reg_write(REG_ERROR, 32'h1f);
+        reg_expect(REG_ERROR, 32'h0, "ERROR after write 1 to clear");
+        $display("CHECK draw-stream errors: unknown opcodes, DRAW and BIN_END outside a bin, BIN_BEGIN inside a bin set ERROR bit 4 and parsing goes on");
+    endtask
+
+    task automatic test_softreset();
+        bit [47:0] base;
+        bit [47:0] index_base;
+        bit [31:0] value;
+        bit [31:0] counts_before [4][5];
+        longint    wait_start;
+        enable_block();
+        set_timing(2, 20, 1, 1000, 0, 1000, 0, 1);
+
+        // an error bit that must survive the soft resets
+        error_bin(0, 2, "reserved code before the soft resets");
+        reg_expect(REG_ERROR, 32'h4, "ERROR before the soft resets");
+        check_l2_counters("before the soft resets");
+
+        // soft reset with reads outstanding, in the middle of a descriptor
+        set_timing(400, 400, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base = new_position_base();
+        index_base = add_draw(200, 0, 0, 0, base, INDEX_LINEAR, 0, 2);
+        add_draw_at(200, 0, 0, 0, base, index_base);
+        send_bin(0);
+        void'(draw_queue.pop_back());
+        void'(draw_queue.pop_back());
+        wait_words_sent();
+        wait_start = cycle;
+        while (l2_outstanding < 12 && cycle - wait_start < 2000) begin
+            @(posedge clk_core);
+        end
+        $display("CHECK DR-3 soft reset at cycle %0d with %0d L2 reads outstanding, after the first two words of a DRAW", cycle, l2_outstanding);
+        start_soft_reset(32'h3);
+        set_timing(5, 30, 1, 1000, 0, 1000, 0, 1);
+        plan_new();
+        list_indices(200, 100, 0);
+        void'(add_draw(200, 0, 0, 0, base, INDEX_LIST, 0, 0));
+        void'(add_draw(90, 0, 0, 0, base, INDEX_LIST, 0, 0));
+        send_bin(0);
+        reg_read(REG_STATUS, value);
+        if (value[1] !== 1'b1) begin
+            fail($sformatf("STATUS reads 0x%08h during a soft reset with reads outstanding", value));
+        end
+        reg_expect(REG_ID, ID_VALUE, "ID during a soft reset");
+        reg_write(REG_CONTROL, 32'h3);
+        reg_read(REG_STATUS, value);
+        if (value[1] !== 1'b1) begin
+            fail("the soft reset ended before the second write to CONTROL; the case is built wrongly");
+        end
+        while (flush_pending) begin
+            @(posedge clk_reg);
+        end
+        reg_expect(REG_ERROR, 32'h4, "ERROR read in the first clk_reg cycle after the soft reset");
+        wait_soft_reset_done(32'h1);
+        wait_quiet("clean bin after the soft reset");
+        reg_expect(REG_ERROR, 32'h4, "ERROR kept through the soft reset");
+        check_l2_counters("after the first soft reset");
+        $display("CHECK DR-3 clean bin after the soft reset, its first word presented during the reset: records match, no L2 request during the reset, every tag returned before draw_ready");
+        $display("CHECK DR-1 first lookups after a soft reset miss");
+
+        // soft reset alone in mid-traffic, enable cleared while it runs
+        rebaseline();
+        for (int s = 0; s < 4; s++) begin
+            for (int k = 0; k < 4; k++) begin
+                counts_before[s][k] = counter_base[s][k];
+            end
+            counts_before[s][4] = l2_accepted[s][31:0];
+        end
+        plan_random_bin(8, 400);
+        set_timing(20, 200, 1, 800, 100, 700, 10, 50);
+        send_bin(100);
+        wait_cycles(300 + rng.below(300));
+        set_timing(400, 400, 1, 800, 100, 700, 10, 50);
+        wait_start = cycle;
+        while (l2_outstanding < 8 && cycle - wait_start < 400) begin
+            @(posedge clk_core);
+        end
+        $display("CHECK soft reset in mid-traffic at cycle %0d with %0d records expected and %0d L2 reads outstanding",
+                 cycle, model.expected.size(), l2_outstanding);
+        start_soft_reset(32'h3);
+        reg_write(REG_CONTROL, 32'h2);
+        reg_read(REG_STATUS, value);
+        if (value[1] !== 1'b1) begin
+            fail("the soft reset ended before the write of 0x2 to CONTROL; the case is built wrongly");
+        end
+        wait_soft_reset_done(32'h0);
+        set_timing(3, 40, 1, 900, 100, 900, 5, 30);
+        plan_random_bin(4, 300);
+        send_bin(100);
+        wait_cycles(200);
+        for (int s = 0; s < 4; s++) begin
+            for (int k = 0; k < 5; k++) begin
+                reg_read(REG_COUNTERS + 12'(32 * s + 4 * k), value);
+                if (value < counts_before[s][k]) begin
+                    fail($sformatf("slice %0d %s counter fell from %0d to %0d over a soft reset",
+                                   s, counter_name(k), counts_before[s][k], value));
+                end
+            end
+        end
+        enable_block();
+        wait_quiet("bin after the second soft reset");
+        rebaseline();
+        plan_random_bin(5, 300);
+        send_bin(100);
+        wait_quiet("last bin");
+        check_counters("after soft resets");
+        $display("CHECK soft reset in mid-traffic: a write of 1 while it runs is ignored, enable written as given, counters and error bits kept");
+    endtask
+
+    task automatic test_regs();
+        bit [11:0]   unlisted [10] = '{12'h010, 12'h014, 12'h0fc, 12'h114, 12'h118, 12'h11c,
+                                       12'h180, 12'h1a0, 12'h7fc, 12'hffc};
+        bit [31:0]   value;
+        bit [31:0]   previous [2];
+        bit [11:0]   address;
+        bit [47:0]   base;
+        bit [47:0]   index_base;
+        longint      seen_before;
+        longint      seen_after;
+        int          reads;
+        longint      delta_sum;
+        int unsigned total;
+
+        reg_expect(REG_ID, ID_VALUE, "ID");
+        reg_expect(REG_ID | 12'h3, ID_VALUE, "ID with address bits [1:0] set");
+        reg_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+        for (int i = 0; i < 10; i++) begin
+            address = unlisted[i];
+            reg_write(address, 32'hffff_ffff);
+            reg_expect(address, 32'h0, "unlisted address");
+        end
+        reg_write(REG_ID, 32'h0);
+        reg_expect(REG_ID, ID_VALUE, "ID after a write");
+        reg_write(REG_STATUS, 32'h3);
+        reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+        reg_write(REG_COUNTERS, 32'h1234);
+        reg_expect(REG_COUNTERS, 32'h0, "counter after a write");
+        reg_write(REG_ERROR, 32'h1f);
+        reg_expect(REG_ERROR, 32'h0, "ERROR after write 1 to clear");
+        enable_block();
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+        reg_write(REG_CONTROL, 32'h0);
+        reg_expect(REG_CONTROL, 32'h0, "CONTROL");
+        enable_block();
+
+        // counters read while they change every cycle
+        set_timing(8, 8, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base = new_position_base();
+        list_indices(128, 32, 0);
+        index_base = add_draw(128, 0, 0, 0, base, INDEX_LIST, 0, 0);
+        for (int d = 0; d < 60; d++) begin
+            add_draw_at(128, 0, 0, 0, base, index_base);
+        end
+        for (int d = 0; d < 61; d++) begin
+            chunk_modes("ANNN");
+        end
+        total = 61 * 32;
+        previous[0] = 0;
+        previous[1] = 0;
+        send_bin(0);
+        reads = 0;
+        delta_sum = 0;
+        while (records_slice[0] == 0) begin
+            @(posedge clk_core);
+        end
+        while (model.expected.size() > 100) begin
+            reg_phase_shift = 0.137 * real'(1 + reads % 7);
+            seen_before = records_slice[0];
+            address = (reads % 2 == 0) ? REG_COUNTERS : REG_COUNTERS + 12'h8;
+            reg_read(address, value);
+            seen_after = records_slice[0];
+            if (value < previous[reads % 2]) begin
+                fail($sformatf("counter 0x%03h read 0x%08h after 0x%08h", address, value, previous[reads % 2]));
+            end
+            if (value > total) begin
+                fail($sformatf("counter 0x%03h read 0x%08h, above the %0d primitives of the stream", address, value, total));
+            end
+            if (address == REG_COUNTERS && (value < seen_before || value > seen_after + 300)) begin
+                fail($sformatf("visible counter read %0d while %0d to %0d records of slice 0 were seen", value, seen_before, seen_after));
+            end
+            if (reads >= 2) begin
+                delta_sum += value - previous[reads % 2];
+            end
+            previous[reads % 2] = value;
+            reads++;
+        end
+        wait_quiet("counter reads");
+        check_counters("counter reads");
+        if (reads < 10) begin
+            fail($sformatf("only %0d counter reads while the stream ran", reads));
+        end
+        $display("CHECK DR-5 %0d reads of counters changing every cycle with the clk_reg phase swept, %0d increments between reads of one counter: monotonic and consistent with the records seen",
+                 reads, delta_sum / (reads - 2));
+    endtask
+
+    task automatic test_order();
+        bit [47:0] base;
+        bit [47:0] index_base;
+        enable_block();
+
+        // one slice's misses slow while the others run ahead
+        set_timing(3, 6, 1, 1000, 0, 1000, 0, 1);
+        slow_slice = 1;
+        slow_requester = 2;
+        slow_latency = 200;
+        for (int b = 0; b < 2; b++) begin
+            plan_random_bin(5, 400);
+            send_bin(100);
+        end
+        plan_new();
+        base = new_position_base();
+        index_list.delete();
+        for (int p = 0; p < 128; p++) begin
+            index_list.push_back(p % 32);
+        end
+        index_base = add_draw(128, 0, 0, 0, base, INDEX_LIST, 0, 0);
+        index_list[40] = 32'd1000;
+        void'(add_draw(128, 0, 0, 0, base, INDEX_LIST, 0, 0));
+        for (int d = 0; d < 6; d++) begin
+            add_draw_at(128, 0, 0, 0, base, index_base);
+        end
+        chunk_modes("AAAA ASAA");
+        plan_visibility();
+        plan_bits[1][32] = 1'b1;
+        plan_bits[1][40] = 1'b1;
+        for (int i = 33; i < 64; i++) begin
+            if (i != 40) begin
+                plan_bits[1][i] = 1'b0;
+            end
+        end
+        plan_encode(0);
+        emit_begin();
+        foreach (plan_draw[i]) begin
+            emit_draw(i);
+        end
+        emit_end();
+        wait_quiet("DR-7");
+        slow_slice = -1;
+        check_counters("DR-7");
+        $display("CHECK DR-7 misses of slice 1 at 200 cycles while the other slices run ahead: every record in order");
+
+        // first and last flags around culled chunks
+        set_timing(2, 30, 1, 900, 200, 600, 30, 80);
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 24; d++) begin
+            void'(add_draw(rng.range(1, 200), rng.below(2), 0, 0, base, INDEX_RANDOM, 0, 300));
+        end
+        foreach (plan_draw[i]) begin
+            for (int c = 0; c < (plan_draw[i].count + 31) / 32; c++) begin
+                case (i % 6)
+                    0: plan_chunk_mode.push_back(c == 0 ? CHUNK_RANDOM : CHUNK_NONE);
+                    1: plan_chunk_mode.push_back(c == (plan_draw[i].count + 31) / 32 - 1 ? CHUNK_LAST : CHUNK_NONE);
+                    2: plan_chunk_mode.push_back(c == 1 ? CHUNK_FIRST : CHUNK_NONE);
+                    3: plan_chunk_mode.push_back(CHUNK_NONE);
+                    4: plan_chunk_mode.push_back(c % 2 == 0 ? CHUNK_NONE : CHUNK_SPARSE);
+                    default: plan_chunk_mode.push_back(random_chunk_mode());
+                endcase
+            end
+        end
+        send_bin(200);
+        wait_quiet("first and last flags");
+        check_counters("first and last flags");
+        $display("CHECK REVIEW-6 first and last flags with later chunks culled, earlier chunks culled, single records and empty draws");
+
+        // small draws with random returns and stalls
+        set_timing(1, 50, 1, 800, 300, 700, 20, 100);
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 60; d++) begin
+            void'(add_draw(rng.range(1, 40), rng.below(2), rng.below(2), 0, base, INDEX_RANDOM, 0, 500));
+        end
+        foreach (plan_draw[i]) begin
+            if (plan_draw[i].stride3) begin
+                plan_draw[i].offset = rng.below(3);
+                write_indices(plan_draw[i], INDEX_RANDOM, 0, 500);
+            end
+        end
+        plan_default_mode = CHUNK_RANDOM;
+        send_bin(200);
+        wait_quiet("small draws");
+        check_counters("small draws");
+        $display("CHECK DR-10 draws of 1 to 40 primitives under stalls: order and flags match");
+    endtask
+
+    task automatic test_l2stress();
+        bit [47:0] base;
+        int        figure;
+        real       bound;
+        int        slice;
+        enable_block();
+
+        // back-to-back returns to one requester in every index format
+        for (int format = 0; format < 4; format++) begin
+            set_timing(8, 40, format[0], 700, 0, 1000, 0, 1);
+            l2_burst = 48;
+            slice = format;
+            plan_new();
+            base = new_position_base();
+            for (int d = 0; d < 16; d++) begin
+                void'(add_draw(128, format[1], format[0], format[0] ? d % 3 : 0, base, INDEX_LINEAR, d * 100, 2));
+            end
+            for (int c = 0; c < 64; c++) begin
+                plan_chunk_mode.push_back((c % 4 == slice) ? CHUNK_ALL : CHUNK_NONE);
+            end
+            plan_visibility();
+            plan_encode(0);
+            plan_code[slice].delete();
+            for (int i = 0; i < plan_bits[slice].size(); i++) begin
+                push_code(slice, plan_bits[slice][i], 1);
+            end
+            emit_begin();
+            foreach (plan_draw[i]) begin
+                emit_draw(i);
+            end
+            emit_end();
+            for (int i = 0; i < 16; i++) begin
+                return_run_longest[i] = 0;
+            end
+            wait_quiet("back-to-back returns");
+            $display("CHECK DR-8 %0d-bit stride %0d, slice %0d: longest runs of back-to-back returns %0d to its stream fetcher, %0d to its index assembler, %0d to its cache",
+                     format[1] ? 32 : 16, format[0] ? 3 : 1, slice, return_run_longest[4 * slice],
+                     return_run_longest[4 * slice + 1], return_run_longest[4 * slice + 2]);
+            if (return_run_longest[4 * slice + 1] < 4 || return_run_longest[4 * slice + 2] < 4) begin
+                fail("the L2 model gave no burst of returns to one requester; the case is built wrongly");
+            end
+        end
+        l2_burst = 0;
+        check_counters("back-to-back returns");
+
+        // miss-heavy stream at an L2 latency of 100 cycles
+        rebaseline();
+        set_timing(100, 100, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 12; d++) begin
+            void'(add_draw(128, 0, 0, 0, base, INDEX_LINEAR, d * 128, 1));
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("miss-heavy stream");
+        figure = phase_rate();
+        bound = 1000.0 * 4.0 * OQ_DEPTH / (100.0 + 9.0);
+        $display("CHECK REVIEW-2 every lookup a miss at an L2 latency of 100: %0d per 1000 cycles, bound 4 x OQ_DEPTH / R = %0.0f (R = 109)",
+                 figure, bound);
+        if (real'(figure) < 0.9 * bound) begin
+            fail($sformatf("miss-heavy stream at %0d per 1000 cycles, under the bound of %0.0f", figure, bound));
+        end
+        check_counters("miss-heavy stream");
+
+        // random ready and returns in any order
+        set_timing(1, 80, 1, 400, 100, 800, 10, 40);
+        plan_random_bin(6, 300);
+        send_bin(200);
+        wait_quiet("random L2");
+        check_counters("random L2");
+    endtask
+
+    task automatic test_bounds();
+        bit [47:0]   base;
+        draw_t       draw;
+        int unsigned share;
+        int unsigned left;
+        longint      accepted_before;
+        int unsigned draws_taken;
+        enable_block();
+        set_timing(2, 20, 1, 1000, 0, 1000, 0, 1);
+
+        // the largest draw, almost all culled, with the largest runs
+        plan_new();
+        draw.count = 24'hff_ffff;
+        draw.id = 16'hffff;
+        draw.offset = 0;
+        draw.stride3 = 0;
+        draw.index32 = 0;
+        draw.index_base = 48'hffff_ffff_0000;
+        draw.pos_base = 48'h7000_0000_0000;
+        draw.reserved = 16'ha5c3;
+        plan_draw.push_back(draw);
+        for (int s = 0; s < 4; s++) begin
+            share = share_length(draw.count, 0, s);
+            push_code(s, 1'b1, 3);
+            push_code(s, 1'b0, 1);
+            push_code(s, 1'b1, 1);
+            left = share - 5;
+            while (left > 2) begin
+                if (left - 2 >= 65536) begin
+                    push_code(s, 1'b0, 65536);
+                    left -= 65536;
+                end else begin
+                    push_code(s, 1'b0, left - 2);
+                    left = 2;
+                end
+                if (rng.chance(60) && left > 2) begin
+                    push_code(s, 1'b1, 1);
+                    left -= 1;
+                end
+            end
+            push_code(s, 1'b0, 1);
+            push_code(s, 1'b1, 1);
+            plan_base_low[s] = rng.below(16);
+        end
+        emit_begin();
+        draw_queue.push_back(draw_header(draw));
+        draw_queue.push_back({16'hbeef, draw.index_base});
+        draw_queue.push_back({16'h1234, draw.pos_base});
+        emit_end();
+        prim_stall_left = 3000;
+        wait_quiet("largest draw");
+        check_counters("largest draw");
+        $display("CHECK bounds: draw of 16,777,215 primitives with culled runs of 65,536 behind a stalled output, reserved fields set, addresses at the top of the space");
+
+        // empty bin_total and draws of zero primitives
+        plan_new();
+        emit_begin();
+        emit_end();
+        plan_new();
+        base = new_position_base();
+        void'(add_draw(0, 0, 0, 0, base, INDEX_HASH, 0, 0));
+        void'(add_draw(45, 1, 0, 0, base, INDEX_LINEAR, 32'hffff_ff00, 1));
+        void'(add_draw(0, 0, 0, 0, new_position_base(), INDEX_HASH, 0, 0));
+        void'(add_draw(80, 1, 1, 2, 48'hfff0_0000_0000, INDEX_LINEAR, 32'hffff_ffb0, 1));
+        void'(add_draw(0, 0, 0, 0, base, INDEX_HASH, 0, 0));
+        plan_reserved_random = 1;
+        foreach (plan_draw[i]) begin
+            plan_draw[i].reserved = rng.next64();
+        end
+        send_bin(0);
+        wait_quiet("zero-count draws");
+        check_counters("zero-count draws");
+        $display("CHECK bounds: empty bin, zero-count draws between draws, index 0xffffffff at the top position base, reserved bits set in every word");
+
+        // a full draw table behind a stalled output
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 100; d++) begin
+            void'(add_draw(rng.range(1, 4), 0, 0, 0, base, INDEX_RANDOM, 0, 64));
+        end
+        prim_stall_left = 4000;
+        accepted_before = draw_words_accepted;
+        send_bin(0);
+        wait_cycles(3000);
+        draws_taken = int'((draw_words_accepted - accepted_before - 5) / 3);
+        $display("CHECK bounds: %0d draws accepted while prim_ready was low for 4000 cycles (table of 63, plus the few the merge output holds)", draws_taken);
+        if (draws_taken > 72) begin
+            fail($sformatf("%0d draws accepted while the output stalled; the draw table holds 63", draws_taken));
+        end
+        if (draws_taken < 20) begin
+            fail($sformatf("only %0d draws accepted while the output stalled", draws_taken));
+        end
+        wait_quiet("full draw table");
+        check_counters("full draw table");
+
+        // one slice far behind: reorder queues fill
+        set_timing(2, 4, 0, 1000, 0, 1000, 0, 1);
+        slow_slice = 0;
+        slow_requester = 2;
+        slow_latency = 600;
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 6; d++) begin
+            void'(add_draw(128, 0, 0, 0, base, INDEX_LINEAR, d * 7, 1));
+        end
+        send_bin(0);
+        wait_quiet("full reorder queues");
+        slow_slice = -1;
+        check_counters("full reorder queues");
+        $display("CHECK bounds: slice 0 misses at 600 cycles while the other slices fill their reorder queues");
+    endtask
+
+    task automatic test_reset();
+        bit [31:0] value;
+        enable_block();
+        set_timing(20, 120, 1, 800, 100, 800, 10, 40);
+
+        // traffic that leaves counters and error bits set
+        error_case(1, 3, "prefix error before the reset");
+        plan_random_bin(6, 400);
+        send_bin(100);
+        wait_cycles(500);
+
+        // reset in mid-traffic, a read raised while it lasts
+        assert_reset();
+        $display("CHECK DR-6 rst_n asserted with %0d records expected", model.expected.size());
+        fork
+            begin
+                wait_cycles(3);
+                reg_read(REG_CONTROL, value);
+            end
+            begin
+                repeat (6) @(posedge clk_reg);
+                release_reset();
+            end
+        join
+        if (value !== 32'h0) begin
+            fail($sformatf("CONTROL reads 0x%08h in the first access after reset", value));
+        end
+        wait_core_out_of_reset();
+        plan_random_bin(4, 300);
+        send_bin(100);
+        reg_expect(REG_ID, ID_VALUE, "ID after reset");
+        reg_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+        reg_expect(REG_STATUS, 32'h0, "STATUS after reset");
+        reg_expect(REG_ERROR, 32'h0, "ERROR after reset");
+        for (int s = 0; s < 4; s++) begin
+            for (int k = 0; k < 5; k++) begin
+                reg_expect(REG_COUNTERS + 12'(32 * s + 4 * k), 32'h0, "counter after reset");
+            end
+        end
+        reg_expect(12'h010, 32'h0, "unlisted address after reset");
+        $display("CHECK DR-6 every register at its reset value after a reset in mid-traffic; the draw word held since the reset waits for enable");
+        enable_block();
+        wait_quiet("bin after reset");
+        check_counters("bin after reset");
+
+        // reset again; a write raised in the first clk_reg cycle after it
+        set_timing(10, 60, 1, 900, 50, 900, 5, 30);
+        plan_random_bin(5, 300);
+        send_bin(100);
+        wait_cycles(400);
+        assert_reset();
+        repeat (5) @(posedge clk_reg);
+        release_reset();
+        plan_random_bin(4, 300);
+        send_bin(100);
+        wait (reg_high_edges == 2);
+        reg_write(REG_CONTROL, 32'h1);
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL written in the first cycle after reset");
+        hold_exempt = 0;
+        wait_quiet("bin after the second reset");
+        check_counters("bin after the second reset");
+        $display("CHECK reset: register write in the first clk_reg cycle after reset, draw word presented from the first clk_core cycle");
+    endtask
+
+    // =================================================================
+    // Main sequence
+    // =================================================================
+    initial begin
+        bit [63:0] name_hash;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "smoke";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        name_hash = 0;
+        for (int i = 0; i < test_name.len(); i++) begin
+            name_hash = name_hash * 131 + 64'(test_name[i]);
+        end
+        rng = new(name_hash + 64'(seed) * 64'h1000_0001);
+        timing_rng = new(name_hash ^ (64'(seed) << 20) ^ 64'h5a5a);
+        memory = new(name_hash + 64'(seed));
+        model = new(memory);
+        trace_from = -1;
+        void'($value$plusargs("trace_from=%d", trace_from));
+        request_order_checked = 1;
+        if ($test$plusargs("no_request_order")) begin
+            request_order_checked = 0;
+        end
+        $display("BENCH test %s seed %0d clk_core period %0.3f ns", test_name, seed, core_period);
+
+        power_on_reset();
+        case (test_name)
+            "smoke":     test_smoke();
+            "random":    test_random();
+            "workload":  test_workload();
+            "cache":     test_cache();
+            "errors":    test_errors();
+            "softreset": test_softreset();
+            "regs":      test_regs();
+            "order":     test_order();
+            "l2stress":  test_l2stress();
+            "bounds":    test_bounds();
+            "reset":     test_reset();
+            default:     fail({"unknown test ", test_name});
+        endcase
+        $display("BENCH %0d records, %0d draw words, %0d L2 reads, %0d register accesses, %0d cycles",
+                 records_seen, draw_words_accepted, l2_accepted_total, reg_accesses, cycle);
+        if (!finished) begin
+            finished = 1;
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+endmodule
