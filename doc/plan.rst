@@ -90,7 +90,7 @@ DRAW header         [41:40]    provoking offset (0 to 2, below the stride)
 DRAW header         [42]       stride: 0 for 1, 1 for 3
 DRAW header         [43]       index size: 0 for 16 bits, 1 for 32 bits
 index base word     [47:0]     byte address, aligned to the index size
-position base word  [47:0]     byte address (bits [3:0] ignored)
+position base word  [47:0]     byte address, bits [3:0] zero
 ==================  =========  ===============================================
 
 A DRAW with a primitive count of zero is accepted and dropped by the draw
@@ -148,6 +148,9 @@ A slice detects four format errors:
   the bin (``BIN_END``),
 * a bitstream that ends (its length in beats is used up) while the share
   still has primitives to cover.
+
+A run that is still open at BIN_END has already delivered the visible
+primitives that lie inside the share; the error is set at BIN_END.
 
 All four have one policy. The slice sets its sticky error bit (``ERROR``
 bit i), treats the rest of its share of the bin as culled, reports

@@ -62,6 +62,11 @@ model = ["models/fakeram7_128x64.sv"]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# The top's draw table, which the bench builds around the slice.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 # ---------------------------------------------------------------------
 # Scan and crossings
 # ---------------------------------------------------------------------
