@@ -78,7 +78,7 @@ module vsr_arb (
     logic       load;
 
     assign waiting = {queue_count[3] != 2'd0, queue_count[2] != 2'd0, queue_count[1] != 2'd0, queue_count[0] != 2'd0};
-    assign load    = !hold && (!l2_req_valid || l2_req_ready);
+    assign load    = !hold && l2_req_ready;
 
     always_comb begin
         grant_valid = 1'b0;
@@ -98,27 +98,18 @@ module vsr_arb (
         end
     end
 
-    // Output register
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            l2_req_valid <= 1'b0;
-            last_grant   <= 2'd3;
-        end else begin
-            if (load) begin
-                l2_req_valid <= grant_valid;
-            end else if (l2_req_ready) begin
-                l2_req_valid <= 1'b0;
-            end
-            if (load && grant_valid) begin
-                last_grant <= grant_slice;
-            end
-        end
-    end
+    // Grant to the top's port register
+    // The port register follows at once, so the arbiter spends no cycle of
+    // its own on the miss round trip.
+    assign l2_req_valid = grant_valid && !hold;
+    assign l2_req_addr  = queue_addr[grant_slice][0];
+    assign l2_req_tag   = {grant_slice, queue_tag[grant_slice][0]};
 
     always_ff @(posedge clk) begin
-        if (load && grant_valid) begin
-            l2_req_addr <= queue_addr[grant_slice][0];
-            l2_req_tag  <= {grant_slice, queue_tag[grant_slice][0]};
+        if (reset) begin
+            last_grant <= 2'd3;
+        end else if (load && grant_valid) begin
+            last_grant <= grant_slice;
         end
     end
 
