@@ -180,7 +180,6 @@ Port                    Dir   Width  Function
 ``drw_valid``           in    1      command valid, held until ``drw_ready``
 ``drw_ready``           out   1      the slice has room for a command
 ``drw_kind``            in    2      0 BIN_BEGIN, 1 DRAW, 2 BIN_END
-``drw_id``              in    16     draw id
 ``drw_count``           in    24     primitive count (DRAW) or length in beats
                                      (BIN_BEGIN, bits [15:0])
 ``drw_index_32``        in    1      index size is 32 bits

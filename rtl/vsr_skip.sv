@@ -7,7 +7,6 @@ module vsr_skip (
     input  logic        cmd_valid,
     output logic        cmd_ready,
     input  logic [1:0]  cmd_kind,
-    input  logic [15:0] cmd_id,
     input  logic [23:0] cmd_count,
     input  logic        cmd_index_32,
     input  logic        cmd_stride3,

@@ -16,7 +16,6 @@ module vsr_slice #(
     input  logic         drw_valid,
     output logic         drw_ready,
     input  logic [1:0]   drw_kind,
-    input  logic [15:0]  drw_id,
     input  logic [23:0]  drw_count,
     input  logic         drw_index_32,
     input  logic         drw_stride3,
@@ -52,7 +51,7 @@ module vsr_slice #(
 
     localparam int ENTRY_BITS = $clog2(OQ_DEPTH);
     localparam int COUNT_BITS = $clog2(OQ_DEPTH + 1);
-    localparam int CMD_BITS   = 144;
+    localparam int CMD_BITS   = 128;
 
     logic                  reset_sync;
     logic                  soft_reset_q;
@@ -166,7 +165,7 @@ module vsr_slice #(
     assign reset = reset_sync || soft_reset_q;
 
     // Command port
-    assign drw_word      = {drw_kind, drw_id, drw_count, drw_index_32, drw_stride3,
+    assign drw_word      = {drw_kind, drw_count, drw_index_32, drw_stride3,
                             drw_offset, drw_first, drw_index_base, drw_pos_base};
     assign drw_ready     = drw_ready_q;
     assign drw_take      = drw_valid && drw_ready_q;
@@ -201,8 +200,7 @@ module vsr_slice #(
         .reset          (reset),
         .cmd_valid      (cmd_valid_q),
         .cmd_ready      (cmd_ready),
-        .cmd_kind       (cmd_word_q[143:142]),
-        .cmd_id         (cmd_word_q[141:126]),
+        .cmd_kind       (cmd_word_q[127:126]),
         .cmd_count      (cmd_word_q[125:102]),
         .cmd_index_32   (cmd_word_q[101]),
         .cmd_stride3    (cmd_word_q[100]),

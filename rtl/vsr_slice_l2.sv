@@ -33,11 +33,13 @@ module vsr_slice_l2 (
     input  logic [127:0] l2_ret_data
 );
 
-    // The grant is a registered token, so no ready depends on a valid in
-    // the same cycle; an idle holder passes the token on in one cycle.
-    logic [2:0]   token;
+    // The grant is a registered holder, so no ready depends on a valid in
+    // the same cycle; an idle holder passes the grant on in one cycle.
+    // The holder is a binary index (0 stream fetcher, 1 index assembler,
+    // 2 cache bank), and code 3 acts as 2, so every state is defined.
+    logic [1:0]   holder;
+    logic [1:0]   holder_next;
     logic [2:0]   request;
-    logic [2:0]   token_next;
     logic         accept;
     logic         holder_valid;
     logic [47:0]  grant_addr;
@@ -56,58 +58,68 @@ module vsr_slice_l2 (
     logic [127:0] ret_data_q;
 
     assign request      = {req2_valid, req1_valid, req0_valid};
-    assign holder_valid = |(request & token);
+    assign holder_valid = holder[1] ? req2_valid : request[holder];
     assign accept       = holder_valid && !skid_valid;
 
-    assign req0_ready = token[0] && !skid_valid;
-    assign req1_ready = token[1] && !skid_valid;
-    assign req2_ready = token[2] && !skid_valid;
+    assign req0_ready = (holder == 2'd0) && !skid_valid;
+    assign req1_ready = (holder == 2'd1) && !skid_valid;
+    assign req2_ready = holder[1] && !skid_valid;
 
     // Round robin: the next valid requester after the holder, the holder last
     always_comb begin
-        token_next = token;
+        holder_next = holder;
         if (accept || !holder_valid) begin
-            if (token[0]) begin
-                if (req1_valid) begin
-                    token_next = 3'b010;
-                end else if (req2_valid) begin
-                    token_next = 3'b100;
+            case (holder)
+                2'd0: begin
+                    if (req1_valid) begin
+                        holder_next = 2'd1;
+                    end else if (req2_valid) begin
+                        holder_next = 2'd2;
+                    end
                 end
-            end else if (token[1]) begin
-                if (req2_valid) begin
-                    token_next = 3'b100;
-                end else if (req0_valid) begin
-                    token_next = 3'b001;
+                2'd1: begin
+                    if (req2_valid) begin
+                        holder_next = 2'd2;
+                    end else if (req0_valid) begin
+                        holder_next = 2'd0;
+                    end
                 end
-            end else begin
-                if (req0_valid) begin
-                    token_next = 3'b001;
-                end else if (req1_valid) begin
-                    token_next = 3'b010;
+                default: begin
+                    if (req0_valid) begin
+                        holder_next = 2'd0;
+                    end else if (req1_valid) begin
+                        holder_next = 2'd1;
+                    end else begin
+                        holder_next = 2'd2;
+                    end
                 end
-            end
+            endcase
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            token <= 3'b001;
+            holder <= 2'd0;
         end else begin
-            token <= token_next;
+            holder <= holder_next;
         end
     end
 
     always_comb begin
-        if (token[0]) begin
-            grant_addr = req0_addr;
-            grant_tag  = {2'd0, req0_entry};
-        end else if (token[1]) begin
-            grant_addr = req1_addr;
-            grant_tag  = {2'd1, req1_entry};
-        end else begin
-            grant_addr = req2_addr;
-            grant_tag  = {2'd2, req2_entry};
-        end
+        case (holder)
+            2'd0: begin
+                grant_addr = req0_addr;
+                grant_tag  = {2'd0, req0_entry};
+            end
+            2'd1: begin
+                grant_addr = req1_addr;
+                grant_tag  = {2'd1, req1_entry};
+            end
+            default: begin
+                grant_addr = req2_addr;
+                grant_tag  = {2'd2, req2_entry};
+            end
+        endcase
     end
 
     // Request port register with skid; l2_req_ready only enables registers
