@@ -13,16 +13,16 @@ Fukuoka-VSR is delivered as one hard macro (``vsr_top``) that contains
 four instances of the hardened slice (``vsr_slice``). The views below are
 built by ``make`` from this repository. None of them is committed.
 
-=====================  ========================================  =================
-View                   File                                      Made by
-=====================  ========================================  =================
-GDS                    build/vsr_top/final/vsr_top.gds           ``make top``
-Abstract               build/vsr_top/final/vsr_top.lef           ``make views``
-Timing, per corner     build/vsr_top/final/vsr_top_{ss,tt,ff}.lib ``make views``
-Netlist                build/vsr_top/final/vsr_top.v             ``make top``
-Parasitics             build/vsr_top/final/vsr_top_{ss,ff}.spef  ``make views``
-Constraints            constraints/vsr_top.sdc, vsr_top_shift.sdc committed
-=====================  ========================================  =================
+=====================  ============================================  =================
+View                   File                                          Made by
+=====================  ============================================  =================
+GDS                    build/vsr_top/final/vsr_top.gds               ``make top``
+Abstract               build/vsr_top/final/vsr_top.lef               ``make views``
+Timing, per corner     build/vsr_top/final/vsr_top_{ss,tt,ff}.lib    ``make views``
+Netlist                build/vsr_top/final/vsr_top.v                 ``make top``
+Parasitics             build/vsr_top/final/vsr_top_{ss,ff}.spef      ``make views``
+Constraints            constraints/vsr_top.sdc and vsr_top_shift.sdc  committed
+=====================  ============================================  =================
 
 The slice's own views are built beside them under build/vsr_slice/final.
 

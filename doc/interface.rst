@@ -99,17 +99,17 @@ the acknowledge returns through another. An access takes about 4
 
 Addresses not listed read 0 and ignore writes. All registers are 32 bits.
 
-========  ===========  ======  =========  =========================================
-Address   Name         Access  Reset      Contents
-========  ===========  ======  =========  =========================================
-0x000     ``ID``       RO      0x56535201 identification
-0x004     ``CONTROL``  RW      0x0        bit 0 enable, bit 1 soft_reset
-0x008     ``STATUS``   RO      0x0        bit 0 busy (BIN_BEGIN accepted, BIN_END not yet), bit 1 soft
-                                          reset running
-0x00C     ``ERROR``    W1C     0x0        bits [3:0] slice format error, bit 4
-                                          draw-stream error
-0x100     counters     RO      0x0        slice i at 0x100 + 0x20 x i, see 2.3
-========  ===========  ======  =========  =========================================
+========  ===========  ======  ==========  =========================================
+Address   Name         Access  Reset       Contents
+========  ===========  ======  ==========  =========================================
+0x000     ``ID``       RO      0x56535201  identification
+0x004     ``CONTROL``  RW      0x0         bit 0 enable, bit 1 soft_reset
+0x008     ``STATUS``   RO      0x0         bit 0 busy (BIN_BEGIN accepted, BIN_END not yet), bit 1 soft
+                                           reset running
+0x00C     ``ERROR``    W1C     0x0         bits [3:0] slice format error, bit 4
+                                           draw-stream error
+0x100     counters     RO      0x0         slice i at 0x100 + 0x20 x i, see 2.3
+========  ===========  ======  ==========  =========================================
 
 2.3 Counters
 ------------

@@ -2,9 +2,9 @@
 .. plan.rst : Fukuoka-VSR specification, floorplan and clocking
 .. =====================================================================
 
-==========================================
+===========================================
 Fukuoka-VSR visibility-stream replay reader
-==========================================
+===========================================
 
 1. Design
 =========
@@ -314,25 +314,25 @@ is running is ignored.
 The slice pipeline, in data-flow order, is listed below. Every slice
 port is registered inside the slice.
 
-==============  ============================================================
-Unit            Function
-==============  ============================================================
-``vsr_sf``      Stream fetcher. Sequential beat requests from the bin's
-                bitstream base, returns staged and written to the 64x64
-                stream FIFO in order, two words a beat.
-``vsr_rld``     Run-length decoder. 128-bit window aligner, one run code a
-                cycle whatever its length.
-``vsr_skip``    Skip unit. Walks the slice's share of each draw, one cycle
-                per culled run and one per visible primitive, and reports
-                chunk progress to the merge.
-``vsr_ia``      Index assembler. Beat requests for provoking indices,
-                consecutive primitives in one beat coalesced, returns
-                staged and the provoking indices written to the 128x64
-                index FIFO in primitive order, one a cycle.
-``vsr_ptc``     Post-transform cache bank (section 4).
-``vsr_oq``      Output queue of ``OQ_DEPTH`` entries.
-``vsr_slice_l2``  One L2 request port for the three requesters.
-==============  ============================================================
+==================  ============================================================
+Unit                Function
+==================  ============================================================
+``vsr_sf``          Stream fetcher. Sequential beat requests from the bin's
+                    bitstream base, returns staged and written to the 64x64
+                    stream FIFO in order, two words a beat.
+``vsr_rld``         Run-length decoder. 128-bit window aligner, one run code a
+                    cycle whatever its length.
+``vsr_skip``        Skip unit. Walks the slice's share of each draw, one cycle
+                    per culled run and one per visible primitive, and reports
+                    chunk progress to the merge.
+``vsr_ia``          Index assembler. Beat requests for provoking indices,
+                    consecutive primitives in one beat coalesced, returns
+                    staged and the provoking indices written to the 128x64
+                    index FIFO in primitive order, one a cycle.
+``vsr_ptc``         Post-transform cache bank (section 4).
+``vsr_oq``          Output queue of ``OQ_DEPTH`` entries.
+``vsr_slice_l2``    One L2 request port for the three requesters.
+==================  ============================================================
 
 7.1 L2 tags
 -----------
@@ -468,9 +468,81 @@ mode ``shift``.
 14. Floorplan and power grid
 ============================
 
-To be completed with the first floorplan.
+14.1 Slice
+----------
+
+The slice is a rectangle whose height is set by the position macro
+(84 um) and its margins, 94.2 um in all. Its width follows from the
+standard-cell area after scan substitution at 46% utilization of the
+core less the macros, which gave 171.6 um for the first synthesis. The
+outline is frozen at RTL freeze (section 16).
+
+* The 256x128 position macro stands alone on the west edge, mirrored
+  (MY) so that its pins face east into the logic.
+* The tag macro and both FIFOs stand in a row along the north edge: the
+  tag macro faces west into a 10 um channel that it shares with the
+  position macro, the index FIFO faces east into a 10 um channel, and the
+  stream FIFO faces east into the logic.
+* All signal pins are on the east edge on M4, from north to south the L2
+  port, the descriptors, configuration, reset and scan, then records,
+  progress and counters. ``clk_core`` is at mid-edge.
+* Rows keep 2 um off every macro, and tap cells stand 25 um apart, inside
+  the kit's 30 um.
+* Signals use M1 to M5. The grid has M1 and M2 rails and M5 straps over
+  the logic and over every macro (whose supply pins are M4 stripes). The
+  M5 straps are the slice's supply pins.
+
+14.2 Top
+--------
+
+The top is an L-shaped die of 302.7 x 411.8 um, with the notch
+(x above 0.6 W, y above 0.55 H) left free of cells and wires.
+
+* The four slices stand in the west arm in orientation R0, slice 0 at the
+  south, 105.8 um apart, so that the channels between them are 11.6 um
+  wide. The channel along their east side is 10.0 um wide. Both are
+  within the specification's 12 um.
+* The L2 pins are on the west edge on M6, at the channel between slices
+  1 and 2. The arbiter is held by a region at the channel's east end.
+* The reorder macros stand in a column just south of the notch, by the
+  inner corner, with the merge beside them. The ``prim_`` pins are on the
+  notch's south edge (M5) and west edge (M4) beside the corner.
+* The draw table stands at the south edge above the draw-stream pins.
+  The register port, clocks, reset and scan pins are on the south edge.
+* Signals use M1 to M7. M8 and M9 carry power only: an M8/M9 mesh over
+  the whole L reaches the slices' M5 pins through via stacks, and the
+  top's own region has M1/M2 rails and M5 straps.
+* The supply bumps are on M9, 50 um apart for each net, VDD and VSS
+  staggered by 25 um, 78 in all. They are the feed points of the IR
+  analysis.
+
+14.3 Static drop
+----------------
+
+The 3% static drop is split between the levels because their drops add:
+at most 2% from the bumps to the slices' pins and at most 1% from a
+slice's M5 pins to its cells. Memories are taken at 1.5 mW (256x128) and
+0.8 mW (the others).
 
 15. Verification
 ================
 
-To be completed with the testbench.
+The reference model computes the records, hints, error bits and counters
+of a bin from its memory image and draw stream. The top-level testbench
+checks the design against it in twelve runs, listed in the review
+closure table. The slice is tested where it stands, all four copies, by
+the same bench.
+
+The workload run replays 110 draws of 8 to 160 primitives with every
+primitive visible, 16-bit indices of stride 1, about 25% misses,
+``prim_ready`` high and an L2 latency of 16 cycles. It prints
+``FIGURE visible_per_kcycle N``, the records accepted at ``prim_`` per
+1,000 ``clk_core`` cycles from the 64th record to the last. The
+specification requires 1,000.
+
+The project's own checks cover what the sign-off command does not
+measure: the SLVT share, slice utilization, top channel widths, the
+floorplan and scan targets, a flush of every scan chain in mode
+``shift``, a four-state simulation in which no control output is unknown
+after reset, and flat timing across the hierarchy. Each is shown failing
+once on a bad input.

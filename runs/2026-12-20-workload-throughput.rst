@@ -46,13 +46,13 @@ stride-3 phase fell from 788 to 772 with it.
 The figures of each trial are listed below. Slice cells are from the
 synthesis of the slice at that depth where it was run.
 
-==========  ==========  ==============  ==============  ==============
-OQ_DEPTH    Workload    Draws 1 to 40   32-bit stride 3 Slice cells
-==========  ==========  ==============  ==============  ==============
-8           890         853             726             35,227
-10          998         not recorded    not recorded    not run
-12          999         989             788             36,845
-==========  ==========  ==============  ==============  ==============
+==========  ==========  ==============  ================  ==============
+OQ_DEPTH    Workload    Draws 1 to 40   32-bit stride 3   Slice cells
+==========  ==========  ==============  ================  ==============
+8           890         853             726               35,227
+10          998         not recorded    not recorded      not run
+12          999         989             788               36,845
+==========  ==========  ==============  ================  ==============
 
 ``OQ_DEPTH`` is set to 12, which comes nearest the throughput target at
 some 1,600 cells above the count at 8. The figure stays one short of
