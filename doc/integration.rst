@@ -21,7 +21,7 @@ Abstract               build/vsr_top/final/vsr_top.lef               ``make view
 Timing, per corner     build/vsr_top/final/vsr_top_{ss,tt,ff}.lib    ``make views``
 Netlist                build/vsr_top/final/vsr_top.v                 ``make top``
 Parasitics             build/vsr_top/final/vsr_top_{ss,ff}.spef      ``make views``
-Constraints            constraints/vsr_top.sdc and vsr_top_shift.sdc  committed
+Constraints            constraints/vsr_top.sdc, ..._shift.sdc        committed
 =====================  ============================================  =================
 
 The slice's own views are built beside them under build/vsr_slice/final.
