@@ -30,7 +30,8 @@ file copy $stages [file join $inputs stages]
 
 # Job
 # Both designs start from the reset, held low long enough to pass the
-# reset synchronizer and the registered reset behind it.
+# reset synchronizer and the registered reset behind it. Wide data
+# registers have no reset and may power up in any state after it.
 set quoted    [lmap library $libraries {format '%s' $library}]
 set constants [join [lmap port $held {format "%s: 0" $port}] ", "]
 set job [open [file join $folder job.yaml] w]
@@ -47,8 +48,9 @@ puts $job "clock: \['$clock'\]"
 puts $job "constants: {$constants}"
 puts $job "reset: {$reset: 0}"
 puts $job "reset_cycles: 4"
+puts $job "unset_registers: chosen_after_reset"
 puts $job "hints: \['inputs/stages'\]"
-puts $job "budget_wall_s: 1800"
+puts $job "budget_wall_s: 1200"
 puts $job "threads: $threads"
 puts $job "report_json: equiv.json"
 puts $job "log_file: equiv_detail.log"
