@@ -2,7 +2,7 @@
 # Makefile : synthesis and layout of the slice and the top
 # =====================================================================
 
-THREADS ?= 4
+THREADS ?= 8
 BUILD   := build
 
 .PHONY: all slice top clean FORCE
@@ -22,6 +22,8 @@ export SC_LEF       := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 MEMORIES := fakeram_256x128 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 export ADDITIONAL_LEFS := $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+CELL_GDS            := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KLAYOUT_TECH        ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # LVT cells; the memories have a typical view only, read at every corner
 # and read last, since the first library sets the units.
@@ -65,8 +67,11 @@ SLICE_UNITS     := vsr_slice vsr_sf vsr_rld vsr_skip vsr_ia vsr_ptc vsr_oq \
 SLICE_RTL       ?= $(sort $(wildcard $(foreach unit,$(SLICE_UNITS),rtl/$(unit).sv rtl/$(unit)_*.sv)))
 LAYOUT_WORDS    := $(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 SLICE_VIEWS     := $(SLICE)/views/vsr_slice.lef $(foreach corner,ss ff tt,$(SLICE)/views/vsr_slice_$(corner).lib)
+SLICE_FINAL     := $(foreach suffix,odb def v gds lef png,$(SLICE)/final/vsr_slice.$(suffix)) \
+                   $(foreach corner,ss ff tt,$(SLICE)/final/vsr_slice_$(corner).lib)
 
-.PHONY: synth-slice floorplan-slice scan-slice grid-slice place-slice views-slice picture-slice early-slice clean-slice
+.PHONY: synth-slice floorplan-slice scan-slice grid-slice place-slice views-slice picture-slice early-slice \
+        cts-slice route-slice final-slice equiv-slice clean-slice
 synth-slice:     $(SLICE)/synth/vsr_slice.v
 floorplan-slice: $(SLICE)/floorplan/vsr_slice.odb
 scan-slice:      $(SLICE)/scan/vsr_slice.odb
@@ -74,7 +79,10 @@ grid-slice:      $(SLICE)/grid/vsr_slice.odb
 place-slice:     $(SLICE)/place/vsr_slice.odb
 views-slice:     $(SLICE_VIEWS)
 picture-slice:   $(SLICE)/place/vsr_slice.png
-slice:           place-slice views-slice picture-slice $(if $(wildcard $(SLICE_SIGNOFF)),early-slice)
+cts-slice:       $(SLICE)/cts/vsr_slice.odb
+route-slice:     $(SLICE)/route/vsr_slice.odb
+final-slice:     $(SLICE_FINAL)
+slice:           place-slice views-slice picture-slice $(if $(wildcard $(SLICE_SIGNOFF)),early-slice) final-slice
 
 # Synthesis
 $(SLICE)/synth/inputs.sha256: FORCE
@@ -112,7 +120,7 @@ $(SLICE)/grid/vsr_slice.odb: $(SLICE)/grid/inputs.sha256
 
 # Placement with scan stitching
 $(SLICE)/place/inputs.sha256: $(SLICE)/grid/vsr_slice.odb FORCE
-	$(call refresh_hash,$@,flow/platform.tcl flow/scan.tcl flow/vsr_slice/place.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS))
+	$(call refresh_hash,$@,flow/platform.tcl flow/scan.tcl flow/checks.tcl flow/vsr_slice/place.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS))
 
 $(SLICE)/place/vsr_slice.odb: $(SLICE)/place/inputs.sha256
 	INPUT=$(SLICE)/grid/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
@@ -136,6 +144,57 @@ $(SLICE)/place/vsr_slice.png: $(SLICE)/place/vsr_slice.odb flow/picture.tcl
 	DEF=$(SLICE)/place/vsr_slice.def IMAGE=$@ \
 	$(call picture,flow/picture.tcl,$(@D)/picture.log)
 
+# Clock tree and timing repair at both corners
+$(SLICE)/cts/inputs.sha256: $(SLICE)/place/vsr_slice.odb FORCE
+	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/vsr_slice/cts.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
+
+$(SLICE)/cts/vsr_slice.odb: $(SLICE)/cts/inputs.sha256
+	INPUT=$(SLICE)/place/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_slice/cts.tcl,$(@D)/cts.log)
+	@cat $(@D)/cts.rpt
+
+# Global and detailed routing
+$(SLICE)/route/inputs.sha256: $(SLICE)/cts/vsr_slice.odb FORCE
+	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/vsr_slice/route.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
+
+$(SLICE)/route/vsr_slice.odb: $(SLICE)/route/inputs.sha256
+	INPUT=$(SLICE)/cts/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_slice/route.tcl,$(@D)/route.log)
+	@cat $(@D)/route.rpt
+
+# Fill, final database, DEF and netlist
+$(SLICE)/final/inputs.sha256: $(SLICE)/route/vsr_slice.odb FORCE
+	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/vsr_slice/finish.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES) $(TT_LIB_FILES))
+
+$(SLICE)/final/vsr_slice.odb: $(SLICE)/final/inputs.sha256
+	INPUT=$(SLICE)/route/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_slice/finish.tcl,$(@D)/finish.log)
+	@cat $(@D)/finish.rpt
+
+$(SLICE)/final/vsr_slice.def $(SLICE)/final/vsr_slice.v: $(SLICE)/final/vsr_slice.odb
+
+# GDS: the kit's cells merged into the routed DEF; the memories have no
+# layout and stay empty cells.
+$(SLICE)/final/vsr_slice.gds: $(SLICE)/final/vsr_slice.def
+	$(call stream_gds,$<,vsr_slice,$(SC_LEF) $(ADDITIONAL_LEFS),$(CELL_GDS),fake.*,$@,$(@D)/stream.log)
+
+# Views of the routed slice for the top, one session a corner
+$(SLICE)/final/vsr_slice.lef: $(SLICE)/final/vsr_slice.odb flow/abstract.tcl
+	INPUT=$< VIEW=$@ \
+	$(call layout,flow/abstract.tcl,$(@D)/abstract.log)
+
+$(SLICE)/final/vsr_slice_%.lib: $(SLICE)/final/vsr_slice.odb flow/platform.tcl flow/timing_view.tcl $(SLICE_SDC)
+	INPUT=$< VIEW=$@ CORNER=$* SDC=$(SLICE_SDC) \
+	$(call layout,flow/timing_view.tcl,$(@D)/timing_view_$*.log)
+
+$(SLICE)/final/vsr_slice.png: $(SLICE)/final/vsr_slice.def flow/picture.tcl
+	DEF=$< IMAGE=$@ \
+	$(call picture,flow/picture.tcl,$(@D)/picture.log)
+
+# Equivalence of the final netlist with the RTL
+equiv-slice: $(SLICE)/final/vsr_slice.v
+	$(call equivalence,vsr_slice,$<,$(SLICE)/equiv,$(SLICE)/synth/stages,clk_core,rst_n,scan_en scan_mode,scan_out,$(SS_LIB_FILES),$(SLICE_RTL))
+
 # Early sign-off
 early-slice: $(SLICE)/place/vsr_slice.odb
 	$(call signoff_early,$(SLICE_SIGNOFF),$(SLICE)/place/vsr_slice.def,$(BUILD)/signoff_early_slice)
@@ -148,6 +207,8 @@ clean-slice:
 # =====================================================================
 
 -include flow/vsr_top/top.mk
+-include tests/checks.mk
+-include formal/model.mk
 
 ifeq ($(wildcard flow/vsr_top/top.mk),)
 top:

@@ -11,8 +11,10 @@ MODEL_LIBS   := -lpthread
 
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODEL_NAMES)))
 
+# The model checker is Debian's rumur, installed on first use.
 $(MODEL_DIR)/%.c: formal/%.m
 	mkdir -p $(MODEL_DIR)
+	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	rumur --deadlock-detection stuck --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c

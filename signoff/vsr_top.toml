@@ -84,13 +84,47 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*"]
+modes  = ["func"]
+reason = "each slice synchronizes rst_n in its own reset synchronizer, which the slice's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset input, synchronized for each clock domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_cross", "u_regs.ack_cross"]
+reason = "request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.addr_cross", "u_regs.wdata_cross", "u_regs.we_cross"]
+reason = "address, write data and write enable are held stable while the synchronized request qualifies them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata_hold"]
+reason = "read data are held stable while the synchronized acknowledge qualifies them"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan mode bypasses the reset synchronizer so that the tester drives reset directly"
+
+# ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]",
+          "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+          "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+          "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register block decodes word addresses, reg_addr[11:2], and its writable fields take reg_wdata[4:0] alone"

@@ -25,6 +25,14 @@ repair_design
 # location, then the new scan wires are repaired like any other.
 set chain_count [llength [get_ports scan_in*]]
 scan_stitch $chain_count 1500 scan_in scan_out BUFx2_ASAP7_75t_L $::env(REPORTS)/scan_chains.txt
+
+# The port buffers lose the brackets of their ports' names: an instance
+# name with bare brackets loses its parasitics between the SPEF and the
+# netlist.
+foreach port [get_ports {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    [[ord::get_db_block] findInst ${name}_buffer] rename [string map {[ _ ] {}} $name]_buffer
+}
 global_connect
 estimate_parasitics -placement
 repair_design
@@ -61,6 +69,12 @@ puts $report [format "%-28s %10.1f ps" "total negative slack" [total_negative_sl
 close $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(REPORTS)/place_electrical.rpt
+
+# Checks that stop the flow
+# Unconstrained endpoints, constraints that match nothing, misplaced
+# macros and unconnected supplies end the stage before its checkpoint.
+source flow/checks.tcl
+check_placed_design constraints/vsr_slice.sdc $::env(REPORTS)/checks.rpt
 
 # Checkpoint
 write_db      $::env(CHECKPOINT)

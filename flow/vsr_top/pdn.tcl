@@ -72,7 +72,10 @@ foreach {net start} [list VDD $quarter VSS [expr {3 * $quarter}]] {
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+# The memories and the rows beside the notch draw their current through
+# these stacks, so over the top's own rows they take more rows of cuts
+# than the slices' stacks, which keep M6 and M7 free over the slices.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $m5_m8_cut_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices

@@ -151,6 +151,12 @@ close $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(REPORTS)/place_electrical.rpt
 
+# Checks that stop the flow
+# Unconstrained endpoints, constraints that match nothing, misplaced
+# macros and unconnected supplies end the stage before its checkpoint.
+source flow/checks.tcl
+check_placed_design $func_sdc $::env(REPORTS)/checks.rpt
+
 # Checkpoint
 write_db      $::env(CHECKPOINT)
 write_def     [file rootname $::env(CHECKPOINT)].def

@@ -49,8 +49,9 @@ set supply_layers     {M8 M9}
 
 # Power grid
 set rail_width        0.018
-set m5_strap_width    0.12
+set m5_strap_width    0.312
 set m5_strap_pitch    5.4
+set m5_m8_cut_rows    8
 set m8_strap_width    1.6
 set m8_strap_pitch    10.8
 set m9_strap_width    1.6

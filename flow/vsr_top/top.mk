@@ -1,10 +1,11 @@
 # =====================================================================
-# top.mk : synthesis, floorplan, scan, grid and placement of the top
+# top.mk : the top's layout stages from synthesis to sign-off
 # =====================================================================
 
 # Each stage has a folder of its own under build/vsr_top, holding its
 # checkpoint, its log, its reports and the hash of its inputs. The slice
-# enters as its abstract and its slow timing view.
+# enters as its abstract and its timing views, and its layout joins the
+# top's in the GDS.
 TOP             := $(BUILD)/vsr_top
 TOP_SDC         := constraints/vsr_top.sdc
 TOP_SHIFT_SDC   := constraints/vsr_top_shift.sdc
@@ -12,22 +13,34 @@ TOP_SIGNOFF     ?= signoff/vsr_top.toml
 TOP_UNITS       := vsr_sync vsr_rstsync vsr_ckgate vsr_mem_sp256x64 vsr_mem_rf128x64 \
                    vsr_ds vsr_arb vsr_mrg vsr_regs vsr_top
 TOP_RTL         ?= $(foreach unit,$(TOP_UNITS),rtl/$(unit).sv)
-export SLICE_VIEW_DIR ?= $(SLICE)/views
+export SLICE_VIEW_DIR ?= $(SLICE)/final
 TOP_SLICE_LEF   := $(SLICE_VIEW_DIR)/vsr_slice.lef
 TOP_SLICE_LIB   := $(SLICE_VIEW_DIR)/vsr_slice_ss.lib
+TOP_SLICE_LIBS  := $(foreach corner,ss ff tt,$(SLICE_VIEW_DIR)/vsr_slice_$(corner).lib)
+TOP_SLICE_GDS   := $(SLICE_VIEW_DIR)/vsr_slice.gds
 TOP_FLOW        := flow/platform.tcl flow/vsr_top/settings.tcl flow/vsr_top/views.tcl
+TOP_LATE_FLOW   := $(TOP_FLOW) flow/vsr_top/closure.tcl flow/vsr_top/corners.tcl $(LAYOUT_TOOL_SETTINGS)
 TOP_WORDS       := $(LAYOUT_WORDS) $(SLICE_VIEW_DIR)
+TOP_LATE_WORDS  := $(TOP_WORDS) $(FF_LIB_FILES) $(TT_LIB_FILES)
 CHECKS          := $(BUILD)/scripts
+export FLOW_HOME ?= /opt/orfs/flow
+TOP_CELL_GDS    := $(or $(CELL_GDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds)
+KLAYOUT_TECH    ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+comma           := ,
 export PYTHONDONTWRITEBYTECODE := 1
 
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top picture-top early-top check-top test-scripts clean-top
+.PHONY: cts-top route-top final-top flat-timing signoff-top signoff-top-timing
 synth-top:     $(TOP)/synth/vsr_top.v
 floorplan-top: $(TOP)/floorplan/vsr_top.odb
 scan-top:      $(TOP)/scan/vsr_top.odb
 pdn-top:       $(TOP)/pdn/vsr_top.odb
 place-top:     $(TOP)/place/vsr_top.odb
 picture-top:   $(TOP)/place/vsr_top.png
-top:           place-top picture-top check-top $(if $(wildcard $(TOP_SIGNOFF)),early-top)
+cts-top:       $(TOP)/cts/vsr_top.odb
+route-top:     $(TOP)/route/vsr_top.odb
+final-top:     $(TOP)/final/vsr_top.odb $(TOP)/final/vsr_top.gds $(TOP)/final/vsr_top.png
+top:           place-top picture-top check-top $(if $(wildcard $(TOP_SIGNOFF)),early-top) final-top
 
 # Synthesis
 # The slice is a cell of its Liberty view, so its RTL stays out.
@@ -67,12 +80,76 @@ $(TOP)/pdn/vsr_top.odb: $(TOP)/pdn/inputs.sha256
 
 # Placement with scan stitching
 $(TOP)/place/inputs.sha256: $(TOP)/pdn/vsr_top.odb FORCE
-	$(call refresh_hash,$@,$(TOP_FLOW) flow/scan.tcl flow/vsr_top/place.tcl $(TOP_SDC) $(TOP_SLICE_LIB) $<,$(TOP_WORDS))
+	$(call refresh_hash,$@,$(TOP_FLOW) flow/scan.tcl flow/checks.tcl flow/vsr_top/place.tcl $(TOP_SDC) $(TOP_SLICE_LIB) $<,$(TOP_WORDS))
 
 $(TOP)/place/vsr_top.odb: $(TOP)/place/inputs.sha256
 	INPUT=$(TOP)/pdn/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
 	$(call layout,flow/vsr_top/place.tcl,$(@D)/place.log)
 	@cat $(@D)/place.rpt
+
+# Clock trees, timing repair and legalization
+$(TOP)/cts/inputs.sha256: $(TOP)/place/vsr_top.odb FORCE
+	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/scan.tcl flow/vsr_top/cts.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
+
+$(TOP)/cts/vsr_top.odb: $(TOP)/cts/inputs.sha256
+	INPUT=$(TOP)/place/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_top/cts.tcl,$(@D)/cts.log)
+	@cat $(@D)/cts.rpt
+
+# Global and detailed routing
+$(TOP)/route/inputs.sha256: $(TOP)/cts/vsr_top.odb FORCE
+	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/vsr_top/route.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
+
+$(TOP)/route/vsr_top.odb: $(TOP)/route/inputs.sha256
+	INPUT=$(TOP)/cts/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_top/route.tcl,$(@D)/route.log)
+	@cat $(@D)/route.rpt
+
+# Fill, final database, DEF, netlist and parasitics
+$(TOP)/final/inputs.sha256: $(TOP)/route/vsr_top.odb FORCE
+	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/vsr_top/finish.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
+
+$(TOP)/final/vsr_top.odb: $(TOP)/final/inputs.sha256
+	INPUT=$(TOP)/route/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_top/finish.tcl,$(@D)/finish.log)
+	@cat $(@D)/final.rpt
+
+# GDS: the final DEF streamed with the kit's cells and the slices' GDS.
+# The memories have no layout and stay empty cells.
+$(TOP)/final/vsr_top.gds: $(TOP)/final/vsr_top.odb $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) tools/merge_gds.py
+	$(call merge_gds,$(TOP)/final/vsr_top.def,vsr_top,$(SC_LEF) $(ADDITIONAL_LEFS) $(TOP_SLICE_LEF),$(TOP_CELL_GDS) $(TOP_SLICE_GDS),fake.*,$@,$(@D)/gds.log)
+
+$(TOP)/final/vsr_top.png: $(TOP)/final/vsr_top.odb flow/picture.tcl
+	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(TOP_SLICE_LEF)" DEF=$(TOP)/final/vsr_top.def IMAGE=$@ \
+	$(call picture,flow/picture.tcl,$(@D)/picture.log)
+
+# Flat timing across the hierarchy
+# The top's and the slice's final netlists and parasitics, with each
+# slice instance's parasitics read under its path. A level's netlist
+# and parasitics come from its sign-off run where that run is newer
+# than the level's final DEF, else from the level's own final stage.
+# $(call level_file,LEVEL,SIGN-OFF FILE,FLOW FILE,FINAL DEF)
+FLAT            := $(TOP)/flat
+TOP_FINAL_DEF   := $(TOP)/final/vsr_top.def
+SLICE_FINAL_DEF := $(SLICE)/final/vsr_slice.def
+level_file       = $(if $(shell test $(BUILD)/signoff_$(1)/$(2) -nt $(4) && echo newer),$(BUILD)/signoff_$(1)/$(2),$(3))
+
+flat-timing: $(TOP)/final/vsr_top.odb
+	@mkdir -p $(FLAT)
+	TOP_NETLIST=$(call level_file,top,layout/final.v,$(TOP)/final/vsr_top.v,$(TOP_FINAL_DEF)) \
+	SLICE_NETLIST=$(call level_file,slice,layout/final.v,$(SLICE)/final/vsr_slice.v,$(SLICE_FINAL_DEF)) \
+	TOP_SPEF_DIR=$(call level_file,top,parasitics,$(TOP)/final,$(TOP_FINAL_DEF)) \
+	SLICE_SPEF_DIR=$(call level_file,slice,parasitics,$(SLICE)/final,$(SLICE_FINAL_DEF)) \
+	HIER_REPORTS=$(TOP)/final MODES="func:$(TOP_SDC) shift:$(TOP_SHIFT_SDC)" REPORTS=$(FLAT) \
+	$(call layout,scripts/flat_timing.tcl,$(FLAT)/flat_timing.log)
+	@cat $(FLAT)/flat_timing.rpt
+
+# Sign-off of the final layout, whole or its timing alone
+signoff-top: $(TOP)/final/vsr_top.gds
+	$(call signoff_run,$(TOP_SIGNOFF),$(BUILD)/signoff_top,)
+
+signoff-top-timing: $(TOP)/final/vsr_top.odb
+	$(call signoff_run,$(TOP_SIGNOFF),$(BUILD)/signoff_top_timing,--only slack$(comma)electrical$(comma)clocks)
 
 # Picture
 $(TOP)/place/vsr_top.png: $(TOP)/place/vsr_top.odb flow/picture.tcl
@@ -108,6 +185,6 @@ test-scripts:
 	python3 tests/scripts/run_tests.py --out $(CHECKS)/tests
 
 clean-top:
-	rm -rf $(TOP) $(BUILD)/signoff_early_top $(CHECKS)
+	rm -rf $(TOP) $(BUILD)/signoff_early_top $(BUILD)/signoff_top $(BUILD)/signoff_top_timing $(CHECKS)
 
 CLEAN_TARGETS += clean-top

@@ -1,0 +1,36 @@
+# =====================================================================
+# closure.tcl : top settings of the stages after placement
+# =====================================================================
+
+set shift_sdc           constraints/vsr_top_shift.sdc
+set report_corners      {ss ff tt}
+set port_buffer         BUFx2_ASAP7_75t_L
+
+# Clock trees
+# LVT buffers only. Clock wires are estimated on M5, where the trunks
+# run, rather than by the platform's value for all clock wires. Times
+# in ps.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_wire_layer    M5
+set clock_max_skew      30
+set clock_max_slew      40
+set memory_clock_pins   {fakeram_256x64 {clk} fakeregfile_128x64 {rclk wclk}}
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
+
+# Timing repair
+# The hold margin covers the step from estimated to extracted wires.
+set setup_margin        10
+set hold_margin         10
+
+# Routing
+# M8 and M9 carry only the supply mesh. The platform gives them no
+# resistance; these are the extraction rules' values.
+set upper_layer_rc      {M8 8.4e-3 M9 8.9e-3}
+set upper_layer_cap     1.47e-1
+set route_adjustment    {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+set route_setup_limit   25
+set route_hold_limit    5
+set planar_pin_memories {fakeregfile_128x64}
+set pin_column_reach    0.028
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,154 @@
+# =====================================================================
+# checks.mk : scan-chain flush and four-state reset checks
+# =====================================================================
+
+.PHONY: scan-flush scan-flush-slice scan-flush-top test-scan-flush-bad reset-4state test-reset-4state-bad
+
+# =====================================================================
+# Scan-chain flush
+# =====================================================================
+
+SCAN_FLUSH               := build/scan_flush
+SCAN_FLUSH_SLICE_NETLIST ?= $(firstword $(wildcard build/vsr_slice/final/vsr_slice.v) build/vsr_slice/place/vsr_slice.v)
+SCAN_FLUSH_TOP_NETLIST   ?= $(firstword $(wildcard build/vsr_top/final/vsr_top.v) build/vsr_top/place/vsr_top.v)
+SCAN_FLUSH_SLICE_DIR     ?= $(SCAN_FLUSH)/slice
+SCAN_FLUSH_TOP_DIR       ?= $(SCAN_FLUSH)/top
+SCAN_FLUSH_BAD           := $(SCAN_FLUSH)/bad
+SCAN_FLUSH_SCRIPTS       := tests/scan/scan_chains.py tests/scan/netlist.py tests/scan/liberty.py
+SCAN_CELL_MODELS         := $(SCAN_FLUSH)/cells/asap7_lvt_cells.sv
+SCAN_MACRO_MODELS        := $(sort $(wildcard models/*.sv))
+
+# The cells' functions are the same at every corner.
+scan_cell_liberty = $(call cell_libs,TT)
+
+$(SCAN_CELL_MODELS): tests/scan/cell_models.py tests/scan/liberty.py
+	@mkdir -p $(@D)
+	python3 tests/scan/cell_models.py --liberty $(scan_cell_liberty) \
+	    --empty $(PLATFORM_DIR)/verilog/stdcell/empty.v --skip ICGx1_ASAP7_75t_L --out $@
+
+# $(call scan_flush,NETLIST,BLOCK NETLIST,LEVEL SOURCE,FOLDER). Cells
+# without pins (fill and taps) are left out of the simulated copies:
+# they carry no function and took most of the top's run time.
+define scan_flush
+	@rm -rf $(4)
+	@mkdir -p $(4)
+	@python3 tests/scan/scan_chains.py --netlist $(1) $(if $(2),--block $(2)) --liberty $(scan_cell_liberty) \
+	    --include $(4)/scan_chains.svh --report $(4)/scan_chains.txt > $(4)/scan_chains.log 2>&1; \
+	    status=$$?; cat $(4)/scan_chains.log; exit $$status
+	@sed -E '/^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$$/d' $(1) > $(4)/$(notdir $(1))
+	$(if $(2),@sed -E '/^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$$/d' $(2) > $(4)/block_$(notdir $(2)))
+	@printf '%s\n' $(abspath $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(if $(2),$(4)/block_$(notdir $(2))) \
+	    $(4)/$(notdir $(1)) $(3) tests/scan/scan_flush_tb.sv) > $(4)/files.f
+	$(call four_state_run,$(4)/files.f,scan_flush_tb,$(4),$(SCAN_FLUSH_SIM_OPTIONS),$(4)/flush.log)
+	@tail -n 1 $(4)/flush.log
+endef
+
+scan-flush: scan-flush-slice scan-flush-top
+
+scan-flush-slice: $(SCAN_CELL_MODELS) $(SCAN_FLUSH_SCRIPTS)
+	$(call scan_flush,$(SCAN_FLUSH_SLICE_NETLIST),,tests/scan/slice/scan_flush_level.sv,$(SCAN_FLUSH_SLICE_DIR))
+
+scan-flush-top: $(SCAN_CELL_MODELS) $(SCAN_FLUSH_SCRIPTS)
+	$(call scan_flush,$(SCAN_FLUSH_TOP_NETLIST),$(SCAN_FLUSH_SLICE_NETLIST),tests/scan/top/scan_flush_level.sv,$(SCAN_FLUSH_TOP_DIR))
+
+# Two faulty copies of the slice's netlist on its chain to scan_out[3]:
+# one flop's scan enable tied low, which the flush must show, and two
+# flops' scan inputs exchanged, which cuts a loop of flops off the chain
+# and which the trace must refuse. Each must fail for its own reason.
+test-scan-flush-bad: $(SCAN_CELL_MODELS) $(SCAN_FLUSH_SCRIPTS)
+	@rm -rf $(SCAN_FLUSH_BAD)
+	@mkdir -p $(SCAN_FLUSH_BAD)
+	python3 tests/scan/scan_chains.py --netlist $(SCAN_FLUSH_SLICE_NETLIST) --liberty $(scan_cell_liberty) \
+	    --damage enable:$(SCAN_FLUSH_BAD)/vsr_slice_enable.v --damage swap:$(SCAN_FLUSH_BAD)/vsr_slice_swap.v
+	@for case in "enable:SCAN FLUSH FAIL" "swap:on no chain"; do \
+	    fault=$${case%%:*}; reason=$${case#*:}; log=$(SCAN_FLUSH_BAD)/$$fault.log; \
+	    if $(MAKE) --no-print-directory scan-flush-slice SCAN_FLUSH_SLICE_NETLIST=$(SCAN_FLUSH_BAD)/vsr_slice_$$fault.v \
+	        SCAN_FLUSH_SLICE_DIR=$(SCAN_FLUSH_BAD)/$$fault > $$log 2>&1; then \
+	        echo "WRONG $$fault fault: the flush passed"; exit 1; \
+	    elif ! grep -q "$$reason" $$log; then \
+	        echo "WRONG $$fault fault: failed without '$$reason'"; tail -5 $$log; exit 1; \
+	    fi; \
+	    echo "caught $$fault fault:"; grep -E "FAIL|problem|shows" $$log | head -4 | sed 's/^/    /'; \
+	done
+
+# =====================================================================
+# Four-state reset
+# =====================================================================
+
+RESET_4STATE     := build/reset_4state
+RESET_4STATE_DIR ?= $(RESET_4STATE)/good
+RESET_4STATE_RTL ?= $(sort $(wildcard rtl/*.sv)) $(SCAN_MACRO_MODELS)
+RESET_4STATE_BAD := $(RESET_4STATE)/bad
+
+reset-4state: $(RESET_4STATE_RTL) tests/reset/reset_4state_tb.sv
+	@mkdir -p $(RESET_4STATE_DIR)
+	@printf '%s\n' $(abspath $(RESET_4STATE_RTL) tests/reset/reset_4state_tb.sv) > $(RESET_4STATE_DIR)/files.f
+	$(call four_state_run,$(RESET_4STATE_DIR)/files.f,reset_4state_tb,,$(RESET_SIM_OPTIONS),$(RESET_4STATE_DIR)/reset.log)
+	@tail -n 1 $(RESET_4STATE_DIR)/reset.log
+
+# A copy of vsr_top.sv whose spare request entry keeps no reset; the
+# run must name an unknown output.
+test-reset-4state-bad: rtl/vsr_top.sv
+	@mkdir -p $(RESET_4STATE_BAD)
+	sed '/^ *spare_valid *<= *1.b0;$$/d' rtl/vsr_top.sv > $(RESET_4STATE_BAD)/vsr_top.sv
+	@if cmp -s rtl/vsr_top.sv $(RESET_4STATE_BAD)/vsr_top.sv; then \
+	    echo "WRONG: the reset of spare_valid was not found in rtl/vsr_top.sv"; exit 1; fi
+	@if $(MAKE) --no-print-directory reset-4state RESET_4STATE_DIR=$(RESET_4STATE_BAD) \
+	    RESET_4STATE_RTL="$(filter-out rtl/vsr_top.sv,$(RESET_4STATE_RTL)) $(RESET_4STATE_BAD)/vsr_top.sv" \
+	    > $(RESET_4STATE_BAD)/make.log 2>&1; then \
+	    echo "WRONG: the run passed without the reset of spare_valid"; exit 1; \
+	elif ! grep -q "first unknown output" $(RESET_4STATE_BAD)/make.log; then \
+	    echo "WRONG: the run failed without naming an unknown output"; tail -5 $(RESET_4STATE_BAD)/make.log; exit 1; \
+	fi
+	@echo "caught:"; grep -m 1 "first unknown output" $(RESET_4STATE_BAD)/make.log | sed 's/^/    /'
+
+# =====================================================================
+# Placed-design checks of the flow, on a faulty constraint file
+# =====================================================================
+
+FLOW_CHECKS_BAD := build/flow_checks
+
+# The placed slice with a constraint that names no port and an output
+# without its delay: the checks that stop the flow must name both.
+test-flow-checks: $(SLICE)/place/vsr_slice.odb
+	@rm -rf $(FLOW_CHECKS_BAD)
+	@mkdir -p $(FLOW_CHECKS_BAD)
+	@if INPUT=$< SDC=tests/cases/flow/vsr_slice_unmatched.sdc REPORT=$(FLOW_CHECKS_BAD)/checks.rpt \
+	    $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit tests/flow/check_placed.tcl \
+	    > $(FLOW_CHECKS_BAD)/checks.log 2>&1; then \
+	    echo "WRONG: the placed-design checks passed a faulty constraint file"; exit 1; \
+	fi
+	@grep -q "constraint matches nothing" $(FLOW_CHECKS_BAD)/checks.rpt
+	@grep -q "unconstrained endpoint: out_rec_valid" $(FLOW_CHECKS_BAD)/checks.rpt
+	@echo "caught:"; sed 's/^/    /' $(FLOW_CHECKS_BAD)/checks.rpt
+
+# =====================================================================
+# Continuous integration
+# =====================================================================
+
+CI_DIR := build/ci
+
+# Function checks at both levels, the slice's flow through placement with
+# its checks, equivalence of the placed slice with its RTL, the top placed
+# on the slice's views, early sign-off at both levels, and the project's
+# own checks, each against a faulty input as well.
+.PHONY: ci ci-function ci-layout ci-checks equiv-placed-slice
+ci: ci-function ci-layout ci-checks
+	@echo "ci: every step passed"
+
+ci-function:
+	$(SIGNOFF_TOOL) run $(SLICE_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/slice_function
+	$(SIGNOFF_TOOL) run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/top_function
+
+ci-layout:
+	$(MAKE) --no-print-directory place-slice views-slice early-slice
+	$(MAKE) --no-print-directory equiv-placed-slice
+	$(MAKE) --no-print-directory place-top early-top check-top
+
+ci-checks:
+	$(MAKE) --no-print-directory test-scripts test-flow-checks reset-4state test-reset-4state-bad
+	$(MAKE) --no-print-directory scan-flush-slice test-scan-flush-bad \
+	    SCAN_FLUSH_SLICE_NETLIST=$(SLICE)/place/vsr_slice.v
+
+equiv-placed-slice: $(SLICE)/place/vsr_slice.odb
+	$(call equivalence,vsr_slice,$(SLICE)/place/vsr_slice.v,$(SLICE)/equiv_placed,$(SLICE)/synth/stages,clk_core,rst_n,scan_en scan_mode,scan_out,$(SS_LIB_FILES),$(SLICE_RTL))
