@@ -19,22 +19,34 @@ proc check_constraints {sdc} {
 }
 
 # Unconstrained endpoints
-# The first flop of a synchronizer is bounded by set_max_delay from an
-# asynchronous input, which check_setup does not count as a timing check.
+# check_setup does not count a path-delay bound (set_max_delay from an
+# asynchronous input) as a check, so an endpoint that it names passes
+# when the timer still finds a bounded path to it.
 proc check_endpoints {} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints
     set text [sta::redirect_string_end]
     set failures {}
     foreach line [split $text "\n"] {
-        set pin [string trim $line]
-        if {$pin eq "" || [string match "Warning:*" $pin]} {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^\[?(WARNING|Warning|INFO)} $name]} {
             continue
         }
-        if {[string match "*sync_meta*/D" $pin]} {
-            continue
+        set object [get_ports -quiet $name]
+        if {[llength $object] == 0} {
+            set object [get_pins -quiet $name]
         }
-        lappend failures "unconstrained endpoint: $pin"
+        set bounded 0
+        if {[llength $object] > 0} {
+            foreach path [find_timing_paths -to $object -path_delay max -group_path_count 1] {
+                if {abs([get_property $path slack]) < 1e20} {
+                    set bounded 1
+                }
+            }
+        }
+        if {!$bounded} {
+            lappend failures "unconstrained endpoint: $name"
+        }
     }
     return $failures
 }

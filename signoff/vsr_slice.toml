@@ -87,3 +87,11 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan mode bypasses the reset synchronizer so that the tester drives reset directly"
+
+# ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["drw_index_base[0]"]
+reason = "index bases are aligned to the index size of 2 or 4 bytes (plan, section 2.2), so bit 0 of the byte address carries nothing; the port keeps the whole address, whose bits [3:0] the bitstream base also ignores"
