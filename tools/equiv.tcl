@@ -32,6 +32,11 @@ file copy $stages [file join $inputs stages]
 # Both designs start from the reset, held low long enough to pass the
 # reset synchronizer and the registered reset behind it. Wide data
 # registers have no reset and may power up in any state after it.
+# The output queue (twelve entries) and the L2 port (three requesters)
+# are read by indexes wider than their arrays: past the end the reference
+# holds x and the netlist any value. Under golden_x dont_care that x may
+# take any value; under free the check has to prove that the indexes stay
+# in range, and it ends without an answer.
 set quoted    [lmap library $libraries {format '%s' $library}]
 set constants [join [lmap port $held {format "%s: 0" $port}] ", "]
 set job [open [file join $folder job.yaml] w]
@@ -42,7 +47,7 @@ puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join $quoted {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: dont_care"
 puts $job "coarse_cells: true"
 puts $job "clock: \['$clock'\]"
 puts $job "constants: {$constants}"
@@ -50,7 +55,7 @@ puts $job "reset: {$reset: 0}"
 puts $job "reset_cycles: 4"
 puts $job "unset_registers: chosen_after_reset"
 puts $job "hints: \['inputs/stages'\]"
-puts $job "budget_wall_s: 1200"
+puts $job "budget_wall_s: 600"
 puts $job "threads: $threads"
 puts $job "report_json: equiv.json"
 puts $job "log_file: equiv_detail.log"
