@@ -474,8 +474,8 @@ mode ``shift``.
 The slice is a rectangle whose height is set by the position macro
 (84 um) and its margins, 94.2 um in all. Its width follows from the
 standard-cell area after scan substitution at 46% utilization of the
-core less the macros, which gave 171.6 um for the first synthesis. The
-outline is frozen at RTL freeze (section 16).
+core less the macros, 179.1 um at RTL freeze (section 16), where the
+outline is frozen.
 
 * The 256x128 position macro stands alone on the west edge, mirrored
   (MY) so that its pins face east into the logic.
@@ -495,7 +495,7 @@ outline is frozen at RTL freeze (section 16).
 14.2 Top
 --------
 
-The top is an L-shaped die of 302.7 x 411.8 um, with the notch
+The top is an L-shaped die of 315.3 x 411.8 um, with the notch
 (x above 0.6 W, y above 0.55 H) left free of cells and wires.
 
 * The four slices stand in the west arm in orientation R0, slice 0 at the
@@ -546,3 +546,25 @@ floorplan and scan targets, a flush of every scan chain in mode
 ``shift``, a four-state simulation in which no control output is unknown
 after reset, and flat timing across the hierarchy. Each is shown failing
 once on a bad input.
+
+16. RTL freeze
+==============
+
+The RTL is frozen at commit 4ef5fe8. After it, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+The outlines are frozen in the floorplan scripts with the figures in the
+following table. The slice's width comes from its standard-cell area at
+freeze, 6,444.9 um2 after scan substitution, at 46% of the core less the
+2,280.6 um2 of its memories over a core height of 92.07 um. The top's
+L-shaped outline follows from the slice outline and the 12 um channels.
+
+==========  =======================  ================  ==================
+Level       Die (um)                 Core (um)         die_area_um2
+==========  =======================  ================  ==================
+vsr_slice   179.118 x 94.230         176.958 x 92.070  16,878.3
+vsr_top     315.252 x 411.750, L     see section 14.2  129,805.0 (box)
+==========  =======================  ================  ==================
+
+The top's die is the bounding box less the notch from (189.108,
+226.260), 106,406.6 um2 in all.

@@ -61,9 +61,8 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The position memory stands alone on the west edge and sets the height,
-# with room for rows above and below it. The width gives the cells their
+# with room for rows above and below it. The width gives the cells 46%
 # utilization over the core that the memories leave free.
-set utilization  0.46
 foreach lib [$db getLibs] {
     if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
         set site $found
@@ -78,7 +77,12 @@ set pin_channel    10.0
 set shared_channel 10.0
 
 set core_height [on_grid [expr {[microns [[$position_ram getMaster] getHeight]] + 2 * $macro_margin}] $row_height]
-set core_width  [expr {($cell_area / $utilization + $macro_area) / $core_height}]
+
+# The width is frozen since RTL freeze (commit 4ef5fe8). Then 6,444.9 um2
+# of standard cells after scan substitution, at 46% of the core less the
+# 2,280.6 um2 of memories, over the core height of 92.07 um, gave 176.958 um.
+# The area of each run is still reported against it.
+set core_width  176.958
 
 # The memory row along the north edge, with its channels, and a logic
 # column beside it, is the least width.

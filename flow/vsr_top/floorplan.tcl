@@ -43,8 +43,17 @@ set slice_height [microns [$slice_master getHeight]]
 
 set slice_pitch  [snap_up [expr {$slice_height + $channel_target}] $slice_grid_y]
 set channel      [expr {$slice_pitch - $slice_height}]
-set die_height   [snap_up [expr {3 * $slice_pitch + $slice_height}] $row_height]
-set die_width    [snap_up [expr {($slice_width + $channel_target) / $notch_x_share}] [expr {2 * $site_width}]]
+
+# The outline is frozen since RTL freeze (commit 4ef5fe8). Then the slice
+# of 179.118 x 94.230 um, slice pitch 105.84 um and a 10 um east channel
+# at 0.6 of the width gave 315.252 x 411.750 um. A slice that no longer
+# fits stops the stage below.
+set die_height   411.750
+set die_width    315.252
+if {abs($die_height - [snap_up [expr {3 * $slice_pitch + $slice_height}] $row_height]) > 0.001 ||
+    $die_width < [expr {($slice_width + $channel_target) / $notch_x_share}] - 0.2} {
+    error "the slice of [format %.3f $slice_width] x [format %.3f $slice_height] um no longer fits the frozen outline"
+}
 set notch_x      [snap_down [expr {$notch_x_share * $die_width}] $site_width]
 set notch_y      [snap_down [expr {$notch_y_share * $die_height}] $row_height]
 set east_channel [expr {$notch_x - $slice_width}]
