@@ -128,22 +128,36 @@ test-flow-checks: $(SLICE)/place/vsr_slice.odb
 
 CI_DIR := build/ci
 
-# Function checks at both levels, the slice's flow through placement with
-# its checks, equivalence of the placed slice with its RTL, the top placed
-# on the slice's views, early sign-off at both levels, and the project's
-# own checks, each against a faulty input as well.
+# Function checks at both levels (with coverage and mutants, since the
+# RTL is frozen), the slice's flow through placement with its checks,
+# equivalence of the placed slice with its RTL, the top placed on the
+# slice's views, early sign-off at both levels, and the project's own
+# checks, each against a faulty input as well. The function checks run
+# beside the layout, four threads each.
 .PHONY: ci ci-function ci-layout ci-checks equiv-placed-slice
-ci: ci-function ci-layout ci-checks
-	@echo "ci: every step passed"
+ci:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory ci-layout ci-checks; layout=$$?; \
+	    wait $$function; status=$$?; cat $(CI_DIR)/function.log; \
+	    [ $$layout -eq 0 ] && [ $$status -eq 0 ] && echo "ci: every step passed"
+
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
-	$(SIGNOFF_TOOL) run $(SLICE_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/slice_function
-	$(SIGNOFF_TOOL) run $(TOP_SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/top_function
+	@mkdir -p $(CI_DIR)
+	@$(SIGNOFF_TOOL) run $(SLICE_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_DIR)/slice_function \
+	    > $(CI_DIR)/slice_function.log 2>&1 & slice=$$!; \
+	    $(SIGNOFF_TOOL) run $(TOP_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_DIR)/top_function \
+	    > $(CI_DIR)/top_function.log 2>&1 & top=$$!; \
+	    wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
+	    cat $(CI_DIR)/slice_function.log $(CI_DIR)/top_function.log; \
+	    [ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 ci-layout:
 	$(MAKE) --no-print-directory place-slice views-slice early-slice
 	$(MAKE) --no-print-directory equiv-placed-slice
-	$(MAKE) --no-print-directory place-top early-top check-top
+	$(MAKE) --no-print-directory place-top early-top check-top SLICE_VIEW_DIR=$(SLICE)/views
 
 ci-checks:
 	$(MAKE) --no-print-directory test-scripts test-flow-checks reset-4state test-reset-4state-bad
@@ -152,3 +166,19 @@ ci-checks:
 
 equiv-placed-slice: $(SLICE)/place/vsr_slice.odb
 	$(call equivalence,vsr_slice,$(SLICE)/place/vsr_slice.v,$(SLICE)/equiv_placed,$(SLICE)/synth/stages,clk_core,rst_n,scan_en scan_mode,scan_out,$(SS_LIB_FILES),$(SLICE_RTL))
+
+# =====================================================================
+# Sign-off of every level
+# =====================================================================
+
+# Both levels from the committed files to GDS, the sign-off command on
+# each, the slice first since the top's run judges the slice's, then the
+# project's own checks on the final netlists.
+.PHONY: signoff signoff-slice
+signoff-slice: $(SLICE)/final/vsr_slice.gds
+	$(call signoff_run,$(SLICE_SIGNOFF),$(BUILD)/signoff_slice,)
+
+signoff: slice top
+	$(MAKE) --no-print-directory signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory scan-flush reset-4state flat-timing check-top equiv-slice
