@@ -1461,6 +1461,7 @@ module vsr_tb;
 
     task automatic test_cache();
         int        repeat_pattern [18] = '{7, 7, 7, 9, 7, 9, 135, 263, 7, 135, 5, 133, 261, 5, 133, 261, 389, 5};
+        bit [47:0] tag_bases [$];
         bit [47:0] base_a;
         bit [47:0] base_b;
         bit [47:0] shared_index;
@@ -1606,6 +1607,32 @@ module vsr_tb;
         wait_quiet("index buffer rewritten");
         check_counters("index buffer rewritten");
         $display("CHECK REVIEW-4 positions rewritten between bins at an unchanged base: the second bin misses and reads the new positions; an index buffer rewritten between bins is read again");
+
+        // every tag bit in both ways, both values, read back from the tag store
+        // Draw k misses A_k (a walking one over the 25 tag bits) into way 0 and
+        // B_k (its complement) into way 1 of set k+1, back to back; 30 fillers
+        // of other sets give the fills time to reach both stores. The second
+        // pass finds both lines valid, so its hit bits come from the stored tags.
+        set_timing(6, 24, 1, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base_a = new_position_base();
+        tag_bases.delete();
+        for (int k = 0; k < 25; k++) begin
+            index_list.delete();
+            index_list.push_back(((32'd1 << k) << 7) | 32'(k + 1));
+            index_list.push_back(((~(32'd1 << k) & 32'h01ff_ffff) << 7) | 32'(k + 1));
+            for (int j = 0; j < 30; j++) begin
+                index_list.push_back(32'(64 + j));
+            end
+            tag_bases.push_back(add_draw(128, 1, 0, 0, base_a, INDEX_LIST, 0, 0));
+        end
+        for (int k = 0; k < 25; k++) begin
+            add_draw_at(128, 1, 0, 0, base_a, tag_bases[k]);
+        end
+        send_bin(0);
+        wait_quiet("tag bits");
+        check_counters("tag bits");
+        $display("CHECK tag store: every tag bit at 0 and 1 in both ways of a set, read back after the fills: hit bits and ways match");
 
         // all-hit stream into slice 0
         set_timing(8, 8, 0, 1000, 0, 1000, 0, 1);

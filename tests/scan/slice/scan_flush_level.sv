@@ -20,7 +20,6 @@ module scan_flush_level (
         .drw_valid      (1'b0),
         .drw_ready      (),
         .drw_kind       (2'd0),
-        .drw_id         (16'd0),
         .drw_count      (24'd0),
         .drw_index_32   (1'b0),
         .drw_stride3    (1'b0),
