@@ -492,6 +492,14 @@ outline is frozen.
   the logic and over every macro (whose supply pins are M4 stripes). The
   M5 straps are the slice's supply pins.
 
+The placed slice of run ``slice-route-2`` (commit 4ef5fe8) is shown
+below, with the position macro on the west edge and the other three in
+a row along the north edge.
+
+.. image:: figures/vsr_slice_placed.png
+   :width: 400
+   :alt: placed slice
+
 14.2 Top
 --------
 
@@ -515,6 +523,13 @@ The top is an L-shaped die of 315.3 x 411.8 um, with the notch
 * The supply bumps are on M9, 50 um apart for each net, VDD and VSS
   staggered by 25 um, 78 in all. They are the feed points of the IR
   analysis.
+
+The placed top of run ``top-place-1`` (commit 1422265, on the placed
+slice's views) is shown below.
+
+.. image:: figures/vsr_top_placed.png
+   :width: 240
+   :alt: placed top level
 
 14.3 Static drop
 ----------------
