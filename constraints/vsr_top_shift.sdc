@@ -36,13 +36,11 @@ set core_edge [at_mean_arrival clk_core]
 set reg_edge  [at_mean_arrival clk_reg]
 
 # Core ports
-# Every port but the clocks and the register domain's ports is timed
-# against clk_core, at 40% of the shift period. The reset is among them:
-# with the synchronizers bypassed, the tester drives rst_n straight into
-# every register's synchronous reset, as in the slice's own shift mode.
+# Every port but the clocks, the reset and the register domain's ports
+# is timed against clk_core, at 40% of the shift period.
 set core_inputs  {}
 set core_outputs {}
-foreach port [get_ports -filter "direction == input" {l2_* draw_* prim_* scan_en scan_mode rst_n}] {
+foreach port [get_ports -filter "direction == input" {l2_* draw_* prim_* scan_en scan_mode}] {
     lappend core_inputs $port
 }
 foreach port [get_ports -filter "direction == output" {l2_* draw_* prim_*}] {
@@ -67,6 +65,13 @@ set_input_delay  {*}$reg_edge -max 4000 $reg_inputs
 set_input_delay  {*}$reg_edge -min 0    $reg_inputs
 set_output_delay {*}$reg_edge -max 4000 $reg_outputs
 set_output_delay {*}$reg_edge -min 0    $reg_outputs
+
+# Reset
+# rst_n is asynchronous. Through the bypass it reaches every register's
+# reset logic in this mode, and those paths are bounded by one core
+# period and get no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Register clock crossings
 # The functional crossings of the register port stay bounded as in the

@@ -134,15 +134,19 @@ TOP_FINAL_DEF   := $(TOP)/final/vsr_top.def
 SLICE_FINAL_DEF := $(SLICE)/final/vsr_slice.def
 level_file       = $(if $(shell test $(BUILD)/signoff_$(1)/$(2) -nt $(4) && echo newer),$(BUILD)/signoff_$(1)/$(2),$(3))
 
+# One session a mode, since a second SDC read into a session keeps the
+# first one's exceptions.
 flat-timing: $(TOP)/final/vsr_top.odb
-	@mkdir -p $(FLAT)
-	TOP_NETLIST=$(call level_file,top,layout/final.v,$(TOP)/final/vsr_top.v,$(TOP_FINAL_DEF)) \
-	SLICE_NETLIST=$(call level_file,slice,layout/final.v,$(SLICE)/final/vsr_slice.v,$(SLICE_FINAL_DEF)) \
-	TOP_SPEF_DIR=$(call level_file,top,parasitics,$(TOP)/final,$(TOP_FINAL_DEF)) \
-	SLICE_SPEF_DIR=$(call level_file,slice,parasitics,$(SLICE)/final,$(SLICE_FINAL_DEF)) \
-	HIER_REPORTS=$(TOP)/final MODES="func:$(TOP_SDC) shift:$(TOP_SHIFT_SDC)" REPORTS=$(FLAT) \
-	$(call layout,scripts/flat_timing.tcl,$(FLAT)/flat_timing.log)
-	@cat $(FLAT)/flat_timing.rpt
+	@mkdir -p $(FLAT)/func $(FLAT)/shift
+	for mode in func:$(TOP_SDC) shift:$(TOP_SHIFT_SDC); do \
+	    TOP_NETLIST=$(call level_file,top,layout/final.v,$(TOP)/final/vsr_top.v,$(TOP_FINAL_DEF)) \
+	    SLICE_NETLIST=$(call level_file,slice,layout/final.v,$(SLICE)/final/vsr_slice.v,$(SLICE_FINAL_DEF)) \
+	    TOP_SPEF_DIR=$(call level_file,top,parasitics,$(TOP)/final,$(TOP_FINAL_DEF)) \
+	    SLICE_SPEF_DIR=$(call level_file,slice,parasitics,$(SLICE)/final,$(SLICE_FINAL_DEF)) \
+	    HIER_REPORTS=$(TOP)/final MODES=$$mode REPORTS=$(FLAT)/$${mode%%:*} \
+	    $(call layout,scripts/flat_timing.tcl,$(FLAT)/$${mode%%:*}/flat_timing.log) || exit 1; \
+	done
+	@cat $(FLAT)/func/flat_timing.rpt $(FLAT)/shift/flat_timing.rpt
 
 # Sign-off of the final layout, whole or its timing alone
 signoff-top: $(TOP)/final/vsr_top.gds
