@@ -62,3 +62,19 @@ walking one and its complement over the 25 tag bits (commit of the
 bench change). Survivor 8 changes nothing for the entries that exist,
 survivor 26 only slows fills, and survivor 18 needs runs of every length
 class, which the bench does not yet make; they stay listed.
+
+4. Mutant run after the fix
+===========================
+
+With the tag-store case in the cache run (commit c4dd1c4) the slice's
+mutant check passed::
+
+    all: 26 of 30 caught; control: 19 of 20 caught
+
+Survivors 8, 18, 19 and 26 and control survivor 97 (``vsr_rld.sv:114``,
+a fit candidate of the decoder stuck at 1) are still alive. They are
+listed here as weaknesses of the bench: survivor 18 and 97 need runs of
+every length class of the run code, 19 a fill that writes its tag while
+a lookup of the same set allocates the other way in the same cycle, and
+26 a check of the fill rate that a lost fill entry would lower. Survivor 8
+changes no entry that exists.
