@@ -96,7 +96,7 @@ var
   memory_version : version_t;
   bin_first      : boolean;
 
--- Helpers
+-- Functions
 
 function other (w : way_t) : way_t;
 begin

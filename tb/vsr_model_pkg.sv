@@ -1,5 +1,5 @@
 // =====================================================================
-// vsr_model_pkg.sv : reference model and stimulus helpers for the bench
+// vsr_model_pkg.sv : reference model and stimulus for the bench
 // =====================================================================
 package vsr_model_pkg;
 

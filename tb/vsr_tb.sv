@@ -747,7 +747,7 @@ module vsr_tb;
     endtask
 
     // =================================================================
-    // Synchronization helpers
+    // Synchronization tasks
     // =================================================================
     task automatic wait_cycles(int count);
         repeat (count) @(posedge clk_core);
