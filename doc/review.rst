@@ -50,8 +50,8 @@ M-2         ``test=cache``, model ``ptc_fill``                          closed
 ==========  ==========================================================  ===========
 
 A row is closed when its run passes on the design of commit 4ef5fe8.
-DR-13 stays open until the top's whole sign-off run passes ir on its
-current layout; the slice's run passed it at 0.32%.
+DR-13 was closed by the sign-off ir check on the layouts at freeze: 0.32%
+in the slice against 1%, and 1.22% from the bumps against 2% at the top.
 
 R-2 stays open after its run passes. The run measures the throughput at
 an L2 latency of 100 cycles (292 records per 1,000 cycles against the

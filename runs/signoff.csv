@@ -14,3 +14,16 @@ vsr_slice,setup_slack_ns,0.104387
 vsr_slice,synth_cells,36633
 vsr_slice,timed_endpoints,51858
 vsr_slice,wire_length_um,283261
+vsr_top,cell_area_um2,4806.97
+vsr_top,core_area_um2,129805
+vsr_top,die_area_um2,129805
+vsr_top,excepted_endpoints,2724
+vsr_top,exceptions,16
+vsr_top,hold_slack_ns,0.007685
+vsr_top,max_delays_ns,1.25
+vsr_top,period_ns,1.25
+vsr_top,power_mw,24.0233
+vsr_top,setup_slack_ns,0.184899
+vsr_top,synth_cells,22904
+vsr_top,timed_endpoints,28486
+vsr_top,wire_length_um,468997
