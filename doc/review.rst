@@ -38,7 +38,7 @@ DR-9        ``test=cache`` (one slice of hits, 1,001 per 1,000 cycles)  closed
 DR-10       ``test=workload``, ``test=order``                           closed
 DR-11       ``test=workload`` (32-bit stride 3 against its bound)       closed
 DR-12       slice floorplan run with its layout picture                 closed
-DR-13       sign-off ir at the slice and at the top                     open
+DR-13       sign-off ir at the slice and at the top                     closed
 R-1         ``test=cache``, model ``ptc_fill``                          closed
 R-2         ``test=l2stress`` (known limit of this revision)            open
 R-3         ``test=cache``, model ``ptc_fill``                          closed
