@@ -7,3 +7,4 @@ top-route-1,2026-12-20,3a83588,vsr_top,final,+0.122,0,+0.007,0,0,5031,sign-off F
 slice-route-2,2026-12-20,4ef5fe8,vsr_slice,final,+0.099,0,+0.008,0,0,7149,RTL freeze; router violations 0
 top-route-2,2026-12-20,4ef5fe8,vsr_top,final,+0.179,0,+0.008,0,,4807,wider M5 straps and more M5-M8 cuts by the reorder macros; flat timing +104 ps setup and +7.5 ps hold
 top-signoff-2,2026-12-20,4ef5fe8,vsr_top,final,+0.185,0,+0.008,0,,4807,21 sign-off checks passed (deck not run); drop 1.22%
+slice-signoff-3,2026-12-20,4ef5fe8,vsr_slice,final,+0.104,0,+0.008,0,0,7149,SIGNOFF PASS (27 checks) after the tag-store bench case
