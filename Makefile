@@ -120,7 +120,7 @@ $(SLICE)/grid/vsr_slice.odb: $(SLICE)/grid/inputs.sha256
 
 # Placement with scan stitching
 $(SLICE)/place/inputs.sha256: $(SLICE)/grid/vsr_slice.odb FORCE
-	$(call refresh_hash,$@,flow/platform.tcl flow/scan.tcl flow/checks.tcl flow/vsr_slice/place.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS))
+	$(call refresh_hash,$@,flow/platform.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl flow/vsr_slice/place.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS))
 
 $(SLICE)/place/vsr_slice.odb: $(SLICE)/place/inputs.sha256
 	INPUT=$(SLICE)/grid/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
@@ -146,7 +146,7 @@ $(SLICE)/place/vsr_slice.png: $(SLICE)/place/vsr_slice.odb flow/picture.tcl
 
 # Clock tree and timing repair at both corners
 $(SLICE)/cts/inputs.sha256: $(SLICE)/place/vsr_slice.odb FORCE
-	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/vsr_slice/cts.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
+	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/spares.tcl flow/vsr_slice/cts.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
 
 $(SLICE)/cts/vsr_slice.odb: $(SLICE)/cts/inputs.sha256
 	INPUT=$(SLICE)/place/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
@@ -155,7 +155,7 @@ $(SLICE)/cts/vsr_slice.odb: $(SLICE)/cts/inputs.sha256
 
 # Global and detailed routing
 $(SLICE)/route/inputs.sha256: $(SLICE)/cts/vsr_slice.odb FORCE
-	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/vsr_slice/route.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
+	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/spares.tcl flow/vsr_slice/route.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
 
 $(SLICE)/route/vsr_slice.odb: $(SLICE)/route/inputs.sha256
 	INPUT=$(SLICE)/cts/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \

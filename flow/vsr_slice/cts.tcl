@@ -4,6 +4,7 @@
 
 source flow/platform.tcl
 source flow/session.tcl
+source flow/spares.tcl
 read_db $::env(INPUT)
 read_corners {ss ff}
 read_sdc constraints/vsr_slice.sdc
@@ -167,6 +168,8 @@ repair_timing -hold -hold_margin 5
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Legalization
+# The spare cells keep their free sites beside them.
+spare_padding
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

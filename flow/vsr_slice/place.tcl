@@ -4,6 +4,7 @@
 
 source flow/platform.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_db $::env(INPUT)
 read_timing ss
 read_sdc constraints/vsr_slice.sdc
@@ -19,6 +20,12 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
 repair_design
+
+# Spare cells
+# Spare gates and scan flops beside the run-length decoder, for the
+# functional ECOs that the architecture allows. They are made before
+# stitching, so that the spare flops join the chains.
+spare_cells slice {u_rld.*}
 
 # Scan chains
 # One chain for each scan_in port, at most 1,500 flops each, stitched by
@@ -66,6 +73,7 @@ puts $report [format "%-28s %10.1f um2" "cell area" $cell_area]
 puts $report [format "%-28s %10.1f %%" "utilization" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 puts $report [format "%-28s %10.1f ps" "worst setup slack" [worst_slack -max]]
 puts $report [format "%-28s %10.1f ps" "total negative slack" [total_negative_slack -max]]
+puts $report [spare_report_line]
 close $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(REPORTS)/place_electrical.rpt

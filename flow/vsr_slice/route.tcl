@@ -4,6 +4,7 @@
 
 source flow/platform.tcl
 source flow/session.tcl
+source flow/spares.tcl
 read_db $::env(INPUT)
 read_corners {ss ff}
 read_tree_constraints constraints/vsr_slice.sdc
@@ -30,6 +31,8 @@ set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Legalization of the repairs, and their routes
 global_route -start_incremental
+# The spare cells keep their free sites beside them.
+spare_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 estimate_parasitics -global_routing

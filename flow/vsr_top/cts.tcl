@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/corners.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_top_design $::env(INPUT)
 read_top_corners $report_corners
@@ -147,6 +148,8 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # Legalization
+# The spare cells keep their free sites beside them.
+spare_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

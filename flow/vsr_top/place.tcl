@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/views.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_db $::env(INPUT)
 read_top_views liberty
@@ -32,6 +33,14 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# Spare cells
+# Spare gates and scan flops beside the merge status logic, for the
+# functional ECOs that the architecture allows: around the reorder
+# queues' occupancy registers, and the reorder count's where synthesis
+# keeps them (the top leaves that output unread). They are made before
+# stitching, so that the spare flops join the clk_core chains.
+spare_cells top {u_mrg.queue_fill* u_mrg.rob_count* u_mrg.rob_total*}
 
 # Scan chains
 # The top's own chains are the scan_out bits that the netlist ties off.
@@ -147,6 +156,7 @@ puts $report [format "%-28s %10d" "placed cells" $cells]
 puts $report [format "%-28s %10.1f um2" "cell area" $cell_area]
 puts $report [format "%-28s %10.1f ps" "worst setup slack" [worst_slack -max]]
 puts $report [format "%-28s %10.1f ps" "total negative slack" [total_negative_slack -max]]
+puts $report [spare_report_line]
 close $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(REPORTS)/place_electrical.rpt

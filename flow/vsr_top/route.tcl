@@ -3,6 +3,7 @@
 # =====================================================================
 
 source [file dirname [info script]]/corners.tcl
+source flow/spares.tcl
 
 read_top_design $::env(INPUT)
 read_top_corners $report_corners
@@ -58,6 +59,8 @@ repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+# The spare cells keep their free sites beside them.
+spare_padding
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -80,7 +80,7 @@ $(TOP)/pdn/vsr_top.odb: $(TOP)/pdn/inputs.sha256
 
 # Placement with scan stitching
 $(TOP)/place/inputs.sha256: $(TOP)/pdn/vsr_top.odb FORCE
-	$(call refresh_hash,$@,$(TOP_FLOW) flow/scan.tcl flow/checks.tcl flow/vsr_top/place.tcl $(TOP_SDC) $(TOP_SLICE_LIB) $<,$(TOP_WORDS))
+	$(call refresh_hash,$@,$(TOP_FLOW) flow/scan.tcl flow/spares.tcl flow/checks.tcl flow/vsr_top/place.tcl $(TOP_SDC) $(TOP_SLICE_LIB) $<,$(TOP_WORDS))
 
 $(TOP)/place/vsr_top.odb: $(TOP)/place/inputs.sha256
 	INPUT=$(TOP)/pdn/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
@@ -89,7 +89,7 @@ $(TOP)/place/vsr_top.odb: $(TOP)/place/inputs.sha256
 
 # Clock trees, timing repair and legalization
 $(TOP)/cts/inputs.sha256: $(TOP)/place/vsr_top.odb FORCE
-	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/scan.tcl flow/vsr_top/cts.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
+	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/scan.tcl flow/spares.tcl flow/vsr_top/cts.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
 
 $(TOP)/cts/vsr_top.odb: $(TOP)/cts/inputs.sha256
 	INPUT=$(TOP)/place/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
@@ -98,7 +98,7 @@ $(TOP)/cts/vsr_top.odb: $(TOP)/cts/inputs.sha256
 
 # Global and detailed routing
 $(TOP)/route/inputs.sha256: $(TOP)/cts/vsr_top.odb FORCE
-	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/vsr_top/route.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
+	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/spares.tcl flow/vsr_top/route.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
 
 $(TOP)/route/vsr_top.odb: $(TOP)/route/inputs.sha256
 	INPUT=$(TOP)/cts/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
