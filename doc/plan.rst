@@ -583,3 +583,52 @@ vsr_top     315.252 x 411.750, L     see section 14.2  129,805.0 (box)
 
 The top's die is the bounding box less the notch from (189.108,
 226.260), 106,406.6 um2 in all.
+
+17. Functional ECOs
+===================
+
+Two functional changes are planned after the base revision. Each is made
+on the routed database of the base revision, with the floorplan, pins,
+macros, clock tree and power grid unchanged, at most 2% of a level's
+cells added or moved, and new flops on existing clock leaves and scan
+chains.
+
+The planned changes are listed in the following table.
+
+=====  =========  ==================================================  ====================
+ECO    Level      Change                                              Size (estimate)
+=====  =========  ==================================================  ====================
+1      vsr_slice  The reserved run code skips to the end of the      80 gates, 2 flops
+                  draw, loading the skip pointer from the draw's
+                  share count, instead of a format error
+2      vsr_top    Sticky status flag set when the reorder buffer     40 gates, 3 flops
+                  holds 96 of its 128 entries, cleared on read
+=====  =========  ==================================================  ====================
+
+17.1 Spare cells
+----------------
+
+Each level carries one set of spare cells beside the logic that its ECO
+changes: in the slice around the run-length decoder's registers, at the
+top around the merge's reorder occupancy registers. The spares are made
+after global placement, before scan stitching, and every legalization
+keeps two free sites on each side of each spare.
+
+The spare set of each level is listed in the following table.
+
+=========  =====  ============================================================
+Cells      Count  Kind and connection
+=========  =====  ============================================================
+Gates      32     four each of INVx1, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1,
+                  OAI22x1 and XOR2x1, inputs tied low, outputs open, kept
+                  from resizing and removal
+Flops      4      SDFHx1 on ``clk_core``, data tied low, on the scan chains
+                  like other flops
+Ties       18     TIELOx1, one for every two spares
+=========  =====  ============================================================
+
+The spare gates cover about 40% of the slice's change and most of the
+top's, and every flop that either change needs. The rest of an ECO is
+placed as new cells in the free sites beside the spares. The spare flops
+are clocked and on the scan chains from the start, so an ECO that uses
+them changes neither the clock tree nor the chain order.
