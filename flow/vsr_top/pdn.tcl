@@ -79,10 +79,14 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $m5_m8_cut_
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
-# The slices' supply pins are M5 straps. M8 reaches them through small
-# stacks, which leave the M6 and M7 tracks over the slices to the top.
+# The slices' supply pins are M5 straps. Sign-off draws each slice's
+# whole current at its centre, and with two rows of cuts in each stack
+# and M8 at a 10.8 um pitch the drop there was 2.2% (VDD) and 2.3% (VSS).
+# M8 at 5.4 um and eight rows of cuts bring it to about 1.2% and 1.8% on
+# the grid alone. The stacks then block about a quarter of the M6 tracks
+# over the slices, which the top's wires hardly use.
 define_pdn_grid -name slices -macro -cells vsr_slice -halo 0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # Memories
 # Their supply pins are M4 stripes, joined by the top's M5 straps.

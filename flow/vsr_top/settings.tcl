@@ -53,7 +53,7 @@ set m5_strap_width    0.312
 set m5_strap_pitch    5.4
 set m5_m8_cut_rows    8
 set m8_strap_width    1.6
-set m8_strap_pitch    10.8
+set m8_strap_pitch    5.4
 set m9_strap_width    1.6
 set m9_group_spread   5.4
 set bump_pitch        50.0
