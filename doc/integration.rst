@@ -63,7 +63,7 @@ lookup of each bin).
 5. Power
 ========
 
-The supply bumps are on M9, VDD and VSS staggered at a pitch of 50 um for
+The supply bumps are on M9, VDD and VSS staggered at a pitch of 40 um for
 each net. Their places are listed in signoff/vsr_top_bumps.toml. The
 static drop budget is 2% from the bumps to the slices' pins and 1% inside
 a slice.

@@ -519,9 +519,11 @@ The top is an L-shaped die of 315.3 x 411.8 um, with the notch
   The register port, clocks, reset and scan pins are on the south edge.
 * Signals use M1 to M7. M8 and M9 carry power only: an M8/M9 mesh over
   the whole L reaches the slices' M5 pins through via stacks, and the
-  top's own region has M1/M2 rails and M5 straps.
-* The supply bumps are on M9, 50 um apart for each net, VDD and VSS
-  staggered by 25 um, 78 in all. They are the feed points of the IR
+  top's own region has M1/M2 rails and M5 straps. Over the slices M8
+  has twice the straps of the rest of the die, and each stack onto a
+  slice's M5 pins has eight rows of cuts.
+* The supply bumps are on M9, 40 um apart for each net, VDD and VSS
+  staggered by 20 um, 123 in all. They are the feed points of the IR
   analysis.
 
 The placed top of run ``top-place-1`` (commit 1422265, on the placed

@@ -80,13 +80,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
 # The slices' supply pins are M5 straps. Sign-off draws each slice's
-# whole current at its centre, and with two rows of cuts in each stack
-# and M8 at a 10.8 um pitch the drop there was 2.2% (VDD) and 2.3% (VSS).
-# M8 at 5.4 um and eight rows of cuts bring it to about 1.2% and 1.8% on
-# the grid alone. The stacks then block about a quarter of the M6 tracks
-# over the slices, which the top's wires hardly use.
+# whole current at its centre, where the drop reached 2.2% (VDD) and
+# 2.3% (VSS) with the core grid's M8 alone and two rows of cuts in each
+# stack. Over the slices M8 therefore gets a second set of straps between
+# the core grid's, and every stack eight rows of cuts. Doubling M8 over
+# the whole die instead blocked M6 at the inner corner and cost the top
+# its setup margin.
 define_pdn_grid -name slices -macro -cells vsr_slice -halo 0
+add_pdn_stripe -grid slices -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
+    -pitch $m8_strap_pitch -offset [expr {1.0 + $m8_strap_pitch / 4}] -starts_with POWER
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # Memories
 # Their supply pins are M4 stripes, joined by the top's M5 straps.

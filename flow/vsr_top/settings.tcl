@@ -53,10 +53,12 @@ set m5_strap_width    0.312
 set m5_strap_pitch    5.4
 set m5_m8_cut_rows    8
 set m8_strap_width    1.6
-set m8_strap_pitch    5.4
+set m8_strap_pitch    10.8
 set m9_strap_width    1.6
 set m9_group_spread   5.4
-set bump_pitch        50.0
+# At a 50 um bump pitch the notch took the VSS column over the slices'
+# east side in the upper two slices, and VSS dropped most there.
+set bump_pitch        40.0
 set bump_size         16.0
 
 # Placement
