@@ -8,3 +8,7 @@ slice-route-2,2026-12-20,4ef5fe8,vsr_slice,final,+0.099,0,+0.008,0,0,7149,RTL fr
 top-route-2,2026-12-20,4ef5fe8,vsr_top,final,+0.179,0,+0.008,0,,4807,wider M5 straps and more M5-M8 cuts by the reorder macros; flat timing +104 ps setup and +7.5 ps hold
 top-signoff-2,2026-12-20,4ef5fe8,vsr_top,final,+0.185,0,+0.008,0,,4807,21 sign-off checks passed (deck not run); drop 1.22%
 slice-signoff-3,2026-12-20,4ef5fe8,vsr_slice,final,+0.104,0,+0.008,0,0,7149,SIGNOFF PASS (27 checks) after the tag-store bench case
+top-signoff-3,2026-12-20,e02cafc,vsr_top,final,+0.185,0,+0.008,0,0,4807,whole sign-off of top-route-2: FAIL on ir (2.17% and 2.29% at slice centres) and record; deck passed
+slice-route-3,2026-12-20,6dd01ff,vsr_slice,final,+0.095,0,+0.007,0,0,7127,spare cells beside the decoder; router violations 0
+top-route-3,2026-12-20,927b4a0,vsr_top,final,-0.027,-0.065,+0.008,,,5001,M8 at 5.4 um over the whole die; incremental global route overflowed (6070) at the inner corner; grid change taken back
+top-route-4,2026-12-20,9fa4a24,vsr_top,final,+0.156,0,+0.008,0,,4864,second M8 straps over the slices and bumps at 40 um; spare cells beside the merge status logic
