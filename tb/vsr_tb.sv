@@ -14,6 +14,17 @@ module vsr_tb;
 
     localparam int OQ_DEPTH = 8;
 
+    // Fill entries of a slice's cache bank, the misses it holds in flight
+    // (plan, sections 4.3 and 5.1)
+    localparam int FILL_ENTRIES = 8;
+
+    // Registers of the block in a miss round trip, added to the L2 latency
+    // to give R (plan, section 5.1)
+    localparam int BLOCK_REGISTERS = 9;
+
+    // An all-miss stream must reach this share of the bound 4 x 8 / R
+    localparam real MISS_BOUND_SHARE = 0.96;
+
     localparam int INDEX_HASH   = 0;
     localparam int INDEX_LINEAR = 1;
     localparam int INDEX_MODULO = 2;
@@ -163,6 +174,7 @@ module vsr_tb;
     int          l2_outstanding;
     longint      l2_accepted [4];
     longint      l2_accepted_total;
+    longint      l2_unaligned;
     int          l2_latency_low;
     int          l2_latency_high;
     int          l2_ready_permille;
@@ -190,6 +202,7 @@ module vsr_tb;
     initial begin
         l2_outstanding = 0;
         l2_accepted_total = 0;
+        l2_unaligned = 0;
         for (int s = 0; s < 4; s++) begin
             l2_accepted[s] = 0;
         end
@@ -306,6 +319,12 @@ module vsr_tb;
         end
         if (soft_reset_window) begin
             fail($sformatf("L2 request 0x%012h tag 0x%02h issued during a soft reset", address, tag));
+        end
+        // every L2 read is one 16-byte beat (interface, section 1): its
+        // byte address has bits [3:0] at zero
+        if (address[3:0] != 4'h0) begin
+            l2_unaligned++;
+            fail($sformatf("L2 request 0x%012h tag 0x%02h is not the address of a 16-byte beat", address, tag));
         end
         if (request_checks_on && request_order_checked) begin
             check_request(slice, requester, address);
@@ -998,6 +1017,189 @@ module vsr_tb;
         end
     endfunction
 
+    // =================================================================
+    // Run codes written one by one
+    // =================================================================
+    // Bits and primitives of the codes planned for each slice, and the
+    // visible runs among them as (first primitive of the share, length).
+    longint unsigned code_bits     [4];
+    longint unsigned code_prims    [4];
+    longint unsigned visible_first [4][$];
+    int unsigned     visible_length[4][$];
+
+    function automatic void codes_new();
+        plan_new();
+        for (int s = 0; s < 4; s++) begin
+            code_bits[s] = 0;
+            code_prims[s] = 0;
+            visible_first[s].delete();
+            visible_length[s].delete();
+        end
+    endfunction
+
+    // m = floor(log2 length), the code's count of leading zeros
+    function automatic int length_class(int unsigned length);
+        int m;
+        m = 0;
+        while ((length >> (m + 1)) != 0) begin
+            m++;
+        end
+        return m;
+    endfunction
+
+    function automatic bit in_class(longint unsigned length, int m);
+        if (m == 16) begin
+            return length == 65536;
+        end
+        return length >= (longint'(1) << m) && length < (longint'(2) << m);
+    endfunction
+
+    // A run length of class m: either end of the class, or a value up to
+    // `spread` above its low end.
+    function automatic int unsigned class_length(int m, int unsigned spread);
+        int unsigned low;
+        if (m == 16) begin
+            return 65536;
+        end
+        low = 1 << m;
+        case (rng.below(4))
+            0: return low;
+            1: return 2 * low - 1;
+            default: return low + rng.below(spread < low ? spread : low);
+        endcase
+    endfunction
+
+    function automatic void put_run(int slice, bit visible, int unsigned length);
+        push_code(slice, visible, length);
+        if (visible) begin
+            visible_first[slice].push_back(code_prims[slice]);
+            visible_length[slice].push_back(length);
+        end
+        code_bits[slice] += 2 * length_class(length) + 2;
+        code_prims[slice] += length;
+    endfunction
+
+    // Codes of exactly `bits` bits covering exactly `prims` primitives: one
+    // culled run of the class c that makes both add up, then 2-bit runs of
+    // one, a fifth of them visible.
+    function automatic void put_prefix(int slice, int unsigned bits, longint unsigned prims);
+        int fillers;
+        for (int c = 0; c <= 16; c++) begin
+            fillers = int'(bits / 2) - c - 1;
+            if (fillers < 0) begin
+                break;
+            end
+            if (prims > longint'(fillers) && in_class(prims - longint'(fillers), c)) begin
+                put_run(slice, 1'b0, int'(prims - longint'(fillers)));
+                repeat (fillers) put_run(slice, rng.chance(200), 1);
+                return;
+            end
+        end
+        fail($sformatf("no prefix of %0d bits covers %0d primitives; the case is built wrongly", bits, prims));
+    endfunction
+
+    // Codes of classes m_low to m_high, each class starting at every even
+    // bit position modulo `period` (128: every even position of a beat; 64:
+    // every even position of a 64-bit word), with 2-bit runs of one between
+    // codes where a position is taken already. One code of each class up to
+    // 9 is visible in every slice, and one of class 10 + slice in slices 0
+    // to 2, each a little above its class's low end. A culled code that
+    // would take the share past `prim_cap` has its class's lowest length.
+    function automatic void sweep_classes(int slice, int m_low, int m_high, int period, longint unsigned prim_cap);
+        bit          taken [64];
+        int          positions;
+        int          count;
+        int          place;
+        int unsigned length;
+        bit          visible;
+        for (int m = m_low; m <= m_high; m++) begin
+            positions = period / 2;
+            for (int a = 0; a < 64; a++) begin
+                taken[a] = 0;
+            end
+            count = 0;
+            while (count < positions) begin
+                place = int'(code_bits[slice] % longint'(period)) / 2;
+                if (taken[place]) begin
+                    put_run(slice, rng.chance(300), 1);
+                    continue;
+                end
+                taken[place] = 1;
+                visible = (count == (5 * slice + 3 * m) % positions) && (m <= 9 || (m == 10 + slice && slice < 3));
+                if (visible) begin
+                    length = (m == 16) ? 65536 : (1 << m) + rng.below((1 << m) < 64 ? (1 << m) : 64);
+                end else begin
+                    length = class_length(m, 1 << m);
+                    if (code_prims[slice] + length > prim_cap) begin
+                        length = (m == 16) ? 65536 : 1 << m;
+                    end
+                end
+                put_run(slice, visible, length);
+                count++;
+            end
+        end
+    endfunction
+
+    // A share length for all slices, a multiple of 32 at least `margin`
+    // above the longest of the planned codes.
+    function automatic longint unsigned common_share(longint unsigned margin);
+        longint unsigned share;
+        share = 0;
+        for (int s = 0; s < 4; s++) begin
+            if (code_prims[s] > share) begin
+                share = code_prims[s];
+            end
+        end
+        return (share + margin + 31) / 32 * 32;
+    endfunction
+
+    // Culled runs that bring a slice's codes to `total` primitives.
+    function automatic void pad_to(int slice, longint unsigned total);
+        longint unsigned left;
+        int unsigned     take;
+        left = total - code_prims[slice];
+        while (left != 0) begin
+            take = (left > 65536) ? 65536 : int'(left);
+            put_run(slice, 1'b0, take);
+            left -= take;
+        end
+    endfunction
+
+    // One draw of 4 x share primitives over the planned codes, the first draw
+    // of its bin; the index buffer is written only for visible primitives,
+    // with indices of one tag in 53 sets.
+    function automatic void code_draw(longint unsigned share);
+        draw_t           draw;
+        longint unsigned local_index;
+        longint unsigned prim;
+        draw.count = int'(4 * share);
+        draw.id = rng.below(65536);
+        draw.offset = 0;
+        draw.stride3 = 0;
+        draw.index32 = 0;
+        draw.pos_base = new_position_base();
+        draw.reserved = 0;
+        draw.index_base = alloc_index(longint'(draw.count) * 2, 1'b0);
+        plan_draw.push_back(draw);
+        for (int s = 0; s < 4; s++) begin
+            foreach (visible_first[s][r]) begin
+                for (int unsigned k = 0; k < visible_length[s][r]; k++) begin
+                    local_index = visible_first[s][r] + k;
+                    prim = 32 * (s + 4 * (local_index / 32)) + local_index % 32;
+                    memory.write_index(draw.index_base + 48'(prim * 2), 32'(local_index % 53), 1'b0);
+                end
+            end
+        end
+    endfunction
+
+    function automatic void emit_code_bin();
+        emit_begin();
+        foreach (plan_draw[i]) begin
+            emit_draw(i);
+        end
+        emit_end();
+    endfunction
+
     function automatic vsr_code_t make_code(int kind, bit visible, int unsigned length);
         vsr_code_t code;
         code.kind = kind;
@@ -1468,6 +1670,11 @@ module vsr_tb;
         bit [31:0] value;
         bit [43:0] beat;
         int        figure;
+        bit [31:0] index_p;
+        bit [31:0] index_q;
+        bit [31:0] index_a;
+        bit [31:0] index_c;
+        bit [31:0] index_m;
 
         // first lookups after a scan shift and a reset
         scan_shift_then_reset(1600);
@@ -1634,6 +1841,74 @@ module vsr_tb;
         check_counters("tag bits");
         $display("CHECK tag store: every tag bit at 0 and 1 in both ways of a set, read back after the fills: hit bits and ways match");
 
+        // A miss that takes a way from a pending fill in the cycle in which
+        // that fill writes its tag (plan, sections 4.1 and 4.3), with the new
+        // miss in each fill entry from 1 to 6. In slice 0, set 5: P and Q fill
+        // ways 0 and 1 in a first draw. In a second, eight misses of sets 40
+        // to 47 take all fill entries, so that the lookups behind them wait in
+        // the index FIFO: A, then Q, then C. The misses in the entries below
+        // the target return after 700 cycles, the others after 150, one a
+        // cycle, so that A, Q and C follow each other without a gap as the
+        // entries free: A takes way 0 (least recently used) and the entry
+        // below the target, Q hits way 1, and C takes way 0 from A's pending
+        // fill and the target entry. C is the slice's last lookup of the
+        // draw, so A's tag write takes the next free cycle of the tag macro,
+        // C's own. A third draw looks up Q, A, C and P: Q must still hit
+        // way 1 with its tag read back from the tag macro.
+        set_timing(4, 12, 0, 1000, 0, 1000, 0, 1);
+        index_p = (32'd1 << 7) | 32'd5;
+        index_q = (32'd2 << 7) | 32'd5;
+        index_a = (32'd3 << 7) | 32'd5;
+        index_c = (32'd4 << 7) | 32'd5;
+        for (int target = 1; target < 7; target++) begin
+            plan_new();
+            base_a = new_position_base();
+            index_list.delete();
+            index_list.push_back(index_p);
+            index_list.push_back(index_q);
+            for (int j = 0; j < 4; j++) begin
+                index_list.push_back(32'(10 + j));
+            end
+            void'(add_draw(6, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            index_list.delete();
+            for (int j = 0; j < 107; j++) begin
+                index_list.push_back(32'(10 + j % 4));
+            end
+            for (int j = 0; j < 8; j++) begin
+                index_m = 32'(40 + j);
+                index_list[96 + j] = index_m;
+                beat = (base_a + 48'(index_m * 16)) >> 4;
+                address_latency[beat] = (j < target - 1) ? 700 : 150;
+            end
+            index_list[104] = index_a;
+            index_list[105] = index_q;
+            index_list[106] = index_c;
+            void'(add_draw(107, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            index_list.delete();
+            for (int j = 0; j < 100; j++) begin
+                index_list.push_back(32'(10 + j % 4));
+            end
+            index_list[96] = index_q;
+            index_list[97] = index_a;
+            index_list[98] = index_c;
+            index_list[99] = index_p;
+            void'(add_draw(100, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            chunk_modes("A NNNA NNNA");
+            plan_visibility();
+            plan_encode(0);
+            emit_begin();
+            emit_draw(0);
+            wait_cycles(200);
+            emit_draw(1);
+            wait_cycles(1000);
+            emit_draw(2);
+            emit_end();
+            wait_quiet("tag write in the cycle of a miss that takes its way");
+            address_latency.delete();
+        end
+        check_counters("tag write in the cycle of a miss that takes its way");
+        $display("CHECK a miss that takes way 0 of a set from a pending fill in the cycle of that fill's tag write, in fill entries 1 to 6: the other way's tag is kept");
+
         // all-hit stream into slice 0
         set_timing(8, 8, 0, 1000, 0, 1000, 0, 1);
         plan_new();
@@ -1728,7 +2003,13 @@ module vsr_tb;
     endtask
 
     task automatic test_errors();
-        bit [47:0] base;
+        bit [47:0]       base;
+        longint unsigned share;
+        int unsigned     length;
+        int unsigned     start;
+        bit              cut;
+        bit              visible;
+        int              m;
         enable_block();
         set_timing(2, 30, 1, 900, 100, 900, 5, 30);
         error_case(0, 0, "reserved code");
@@ -1758,6 +2039,60 @@ module vsr_tb;
         wait_quiet("culled runs of one");
         check_counters("culled runs of one");
         $display("CHECK REVIEW-5 streams of '11' and '01' codes: no error, records match");
+
+        // A code in the last 64-bit word of a bitstream of one beat, for every
+        // class m from 1 to 16 (plan, sections 2.4 and 2.5). A code that fits
+        // ends on the stream's last bit and closes the share. A cut code starts
+        // 2 bits later, or anywhere from there to the word's last even bit, so
+        // that the stream length cuts it: a format error, with the rest of the
+        // share culled. Each class takes two bins, in which every slice has a
+        // fitting code once and a cut one once; visible codes are the fitting
+        // ones up to class 8 and the cut ones that start 2 bits late.
+        for (m = 1; m <= 16; m++) begin
+            for (int pass = 0; pass < 2; pass++) begin
+                codes_new();
+                share = (m == 16) ? 98304 + 640 : (64'd2 << m) + 640;
+                share = (share + 31) / 32 * 32;
+                for (int s = 0; s < 4; s++) begin
+                    cut = (s[0] == pass[0]);
+                    visible = cut ? (s < 2) : (s < 2 && m <= 8);
+                    if (m == 16) begin
+                        length = 65536;
+                    end else if (visible && !cut) begin
+                        length = (1 << m) + rng.below((1 << m) < 64 ? (1 << m) : 64);
+                    end else begin
+                        length = class_length(m, 1 << m);
+                    end
+                    if (!cut) begin
+                        start = 62 - 2 * m;
+                    end else if (s < 2) begin
+                        start = 64 - 2 * m;
+                    end else begin
+                        start = 64 - 2 * m + 2 * rng.below(m);
+                    end
+                    put_prefix(s, 64 + start, share - length);
+                    put_run(s, visible, length);
+                    if (cut) begin
+                        plan_cut[s] = 1;
+                    end
+                end
+                code_draw(share);
+                emit_code_bin();
+                wait_quiet($sformatf("code of class %0d at the end of the bitstream", m));
+                if (model.error[3:0] !== (pass == 0 ? 4'b0101 : 4'b1010)) begin
+                    fail($sformatf("code of class %0d at the end of the bitstream: the model's error bits are %b; the case is built wrongly",
+                                   m, model.error[3:0]));
+                end
+                if (m == 16 && pass == 1) begin
+                    check_counters("codes at the end of the bitstream");
+                end else begin
+                    reg_expect(REG_ERROR, {28'h0, model.error[3:0]}, $sformatf("code of class %0d at the end of the bitstream: ERROR", m));
+                end
+                reg_write(REG_ERROR, 32'hf);
+            end
+        end
+        reg_expect(REG_ERROR, 32'h0, "ERROR after the codes at the end of the bitstream");
+        $display("CHECK codes of classes 1 to 16 in the last 64-bit word of the bitstream, in every slice: ending on its last bit they close the share, cut by its end they set the error bit");
 
         // draw-stream errors
         draw_queue.push_back({4'h3, 60'h0});
@@ -2130,25 +2465,45 @@ module vsr_tb;
         l2_burst = 0;
         check_counters("back-to-back returns");
 
-        // miss-heavy stream at an L2 latency of 100 cycles
-        rebaseline();
-        set_timing(100, 100, 0, 1000, 0, 1000, 0, 1);
-        plan_new();
-        base = new_position_base();
-        for (int d = 0; d < 12; d++) begin
-            void'(add_draw(128, 0, 0, 0, base, INDEX_LINEAR, d * 128, 1));
+        // Every lookup a miss, first at a fixed L2 latency of 100 cycles, then
+        // at latencies spread evenly over 60 to 140 cycles (mean 100), where
+        // the returns free the fill entries one at a time. The bound is
+        // 4 x min(OQ_DEPTH, 8) / R with R the mean latency plus the block's
+        // registers. A fill entry lost, or held in reserve until a second one
+        // frees, lowers the rate below the limit.
+        for (int spread = 0; spread < 2; spread++) begin
+            rebaseline();
+            if (spread == 0) begin
+                set_timing(100, 100, 0, 1000, 0, 1000, 0, 1);
+            end else begin
+                set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
+            end
+            plan_new();
+            base = new_position_base();
+            for (int d = 0; d < 12 + 12 * spread; d++) begin
+                void'(add_draw(128, 0, 0, 0, base, INDEX_LINEAR, spread * 4096 + d * 128, 1));
+            end
+            phase_start();
+            send_bin(0);
+            wait_quiet("miss-heavy stream");
+            figure = phase_rate();
+            bound = 1000.0 * 4.0 * (OQ_DEPTH < FILL_ENTRIES ? OQ_DEPTH : FILL_ENTRIES) / (100.0 + BLOCK_REGISTERS);
+            if (spread == 0) begin
+                $display("CHECK REVIEW-2 every lookup a miss at an L2 latency of 100: %0d per 1000 cycles, bound 4 x 8 / R = %0.0f (R = %0d), limit %0.0f",
+                         figure, bound, 100 + BLOCK_REGISTERS, MISS_BOUND_SHARE * bound);
+            end else begin
+                $display("CHECK every lookup a miss at L2 latencies of 60 to 140: %0d per 1000 cycles, bound 4 x 8 / R = %0.0f (mean R = %0d), limit %0.0f",
+                         figure, bound, 100 + BLOCK_REGISTERS, MISS_BOUND_SHARE * bound);
+            end
+            if (real'(figure) < MISS_BOUND_SHARE * bound) begin
+                fail($sformatf("miss-heavy stream at %0d per 1000 cycles, under %0.0f%% of the bound of %0.0f",
+                               figure, 100.0 * MISS_BOUND_SHARE, bound));
+            end
+            if (real'(figure) > 1.02 * bound) begin
+                fail($sformatf("miss-heavy stream at %0d per 1000 cycles, above the bound of %0.0f", figure, bound));
+            end
+            check_counters("miss-heavy stream");
         end
-        phase_start();
-        send_bin(0);
-        wait_quiet("miss-heavy stream");
-        figure = phase_rate();
-        bound = 1000.0 * 4.0 * OQ_DEPTH / (100.0 + 9.0);
-        $display("CHECK REVIEW-2 every lookup a miss at an L2 latency of 100: %0d per 1000 cycles, bound 4 x OQ_DEPTH / R = %0.0f (R = 109)",
-                 figure, bound);
-        if (real'(figure) < 0.9 * bound) begin
-            fail($sformatf("miss-heavy stream at %0d per 1000 cycles, under the bound of %0.0f", figure, bound));
-        end
-        check_counters("miss-heavy stream");
 
         // random ready and returns in any order
         set_timing(1, 80, 1, 400, 100, 800, 10, 40);
@@ -2165,6 +2520,10 @@ module vsr_tb;
         int unsigned left;
         longint      accepted_before;
         int unsigned draws_taken;
+        longint unsigned code_share;
+        longint unsigned last_start;
+        int unsigned beats [4];
+        int          m;
         enable_block();
         set_timing(2, 20, 1, 1000, 0, 1000, 0, 1);
 
@@ -2211,6 +2570,61 @@ module vsr_tb;
         wait_quiet("largest draw");
         check_counters("largest draw");
         $display("CHECK bounds: draw of 16,777,215 primitives with culled runs of 65,536 behind a stalled output, reserved fields set, addresses at the top of the space");
+
+        // Run codes of every length class (plan, section 2.4), culled and
+        // visible. In the first bin, classes 0 to 13 start at every even bit
+        // position of a beat, and every slice adds short codes up to a
+        // bitstream of 300 beats (bit 8 of the length set). In the second,
+        // class 14 starts at every even position of a beat and class 15 at
+        // every even position of a 64-bit word; in the third, class 16 does.
+        for (int part = 0; part < 3; part++) begin
+            codes_new();
+            for (int s = 0; s < 4; s++) begin
+                case (part)
+                    0: sweep_classes(s, 0, 13, 128, 64'd4_000_000);
+                    1: begin
+                        sweep_classes(s, 14, 14, 128, 64'd3_000_000);
+                        sweep_classes(s, 15, 15, 64, 64'd3_000_000);
+                    end
+                    default: sweep_classes(s, 16, 16, 64, 64'd4_000_000);
+                endcase
+            end
+            if (part == 0) begin
+                for (int s = 0; s < 4; s++) begin
+                    while (code_bits[s] < 300 * 128) begin
+                        m = int'(rng.below(8));
+                        put_run(s, m <= 1 && rng.chance(300), class_length(m, 1 << m));
+                    end
+                end
+            end
+            // Every slice's last code is a culled run of one in the last
+            // 64-bit word of its bitstream, which the decoder takes only once
+            // the stream fetcher reports the stream's end.
+            code_share = common_share(400);
+            for (int s = 0; s < 4; s++) begin
+                pad_to(s, code_share - 300);
+                last_start = (code_bits[s] + 40 + 127) / 128 * 128 + 100;
+                put_prefix(s, int'(last_start - code_bits[s]), 299);
+                put_run(s, 1'b0, 1);
+                beats[s] = int'((code_bits[s] + 127) / 128);
+                if (part == 0 && beats[s][8] != 1'b1) begin
+                    fail($sformatf("run classes: slice %0d bitstream of %0d beats; the case is built wrongly", s, beats[s]));
+                end
+            end
+            if (4 * code_share > 64'hff_ffff) begin
+                fail($sformatf("run classes: share of %0d primitives; the case is built wrongly", code_share));
+            end
+            code_draw(code_share);
+            emit_code_bin();
+            wait_quiet($sformatf("run classes, bin %0d", part));
+            check_counters($sformatf("run classes, bin %0d", part));
+            $display("CHECK run codes of classes %0s: shares of %0d primitives, bitstreams of %0d %0d %0d %0d beats, %0d %0d %0d %0d codes",
+                     part == 0 ? "0 to 13 at every even position of a beat" :
+                     part == 1 ? "14 at every even position of a beat and 15 of a 64-bit word" :
+                                 "16 at every even position of a 64-bit word",
+                     code_share, beats[0], beats[1], beats[2], beats[3],
+                     plan_code[0].size(), plan_code[1].size(), plan_code[2].size(), plan_code[3].size());
+        end
 
         // empty bin_total and draws of zero primitives
         plan_new();
@@ -2272,6 +2686,9 @@ module vsr_tb;
 
     task automatic test_reset();
         bit [31:0] value;
+        bit [47:0] base;
+        bit [47:0] index_base;
+        int        delay;
         enable_block();
         set_timing(20, 120, 1, 800, 100, 800, 10, 40);
 
@@ -2332,6 +2749,47 @@ module vsr_tb;
         wait_quiet("bin after the second reset");
         check_counters("bin after the second reset");
         $display("CHECK reset: register write in the first clk_reg cycle after reset, draw word presented from the first clk_core cycle");
+
+        // Resets in the middle of a stream of cache hits, rst_n and soft reset
+        // in turn, each at another cycle of the stream, so that lookups,
+        // position reads and fills stand at every stage when the reset comes.
+        // Each is followed by a clean bin checked against the model.
+        set_timing(4, 16, 1, 1000, 0, 1000, 0, 1);
+        for (int k = 0; k < 8; k++) begin
+            plan_new();
+            base = new_position_base();
+            list_indices(128, 24 + k, 0);
+            index_base = add_draw(128, 0, 0, 0, base, INDEX_LIST, 0, 0);
+            for (int d = 0; d < 5; d++) begin
+                add_draw_at(128, 0, 0, 0, base, index_base);
+            end
+            send_bin(0);
+            delay = 120 + 23 * k + int'(rng.below(23));
+            wait_cycles(delay);
+            $display("CHECK reset %0d (%0s) %0d cycles into a stream of hits, with %0d records expected",
+                     k, k[0] ? "soft reset" : "rst_n", delay, model.expected.size());
+            if (k[0]) begin
+                start_soft_reset(32'h3);
+                wait_soft_reset_done(32'h1);
+                rebaseline();
+            end else begin
+                assert_reset();
+                repeat (5) @(posedge clk_reg);
+                release_reset();
+                wait_core_out_of_reset();
+                enable_block();
+            end
+            plan_new();
+            base = new_position_base();
+            list_indices(128, 40, 0);
+            index_base = add_draw(128, 0, 0, 0, base, INDEX_LIST, 0, 0);
+            add_draw_at(128, 0, 0, 0, base, index_base);
+            void'(add_draw(70, 1, 1, 2, base, INDEX_RANDOM, 0, 300));
+            plan_default_mode = CHUNK_RANDOM;
+            send_bin(100);
+            wait_quiet($sformatf("bin after reset %0d", k));
+            check_counters($sformatf("bin after reset %0d", k));
+        end
     endtask
 
     // =================================================================
@@ -2376,6 +2834,8 @@ module vsr_tb;
             "reset":     test_reset();
             default:     fail({"unknown test ", test_name});
         endcase
+        $display("CHECK L2 requests: %0d accepted since the last reset, %0d at an address that is not a 16-byte beat",
+                 l2_accepted_total, l2_unaligned);
         $display("BENCH %0d records, %0d draw words, %0d L2 reads, %0d register accesses, %0d cycles",
                  records_seen, draw_words_accepted, l2_accepted_total, reg_accesses, cycle);
         if (!finished) begin
