@@ -557,6 +557,12 @@ primitive visible, 16-bit indices of stride 1, about 25% misses,
 1,000 ``clk_core`` cycles from the 64th record to the last. The
 specification requires 1,000.
 
+The L2 stress run makes every lookup a miss, once at an L2 latency of
+100 cycles and once at latencies drawn from 60 to 140, and requires each
+phase to reach 96% of the bound 4 x 8 / R of section 5.1 (282 per 1,000
+cycles at R = 109). A fill entry that is lost or held back lowers the
+figure below that limit.
+
 The project's own checks cover what the sign-off command does not
 measure: the SLVT share, slice utilization, top channel widths, the
 floorplan and scan targets, a flush of every scan chain in mode

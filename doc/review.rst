@@ -55,8 +55,8 @@ in the slice against 1%, and 1.22% from the bumps against 2% at the top.
 
 R-2 stays open after its run passes. The run measures the throughput at
 an L2 latency of 100 cycles (292 records per 1,000 cycles against the
-bound of 294 of the plan, section 5.1) and does not close the limit
-itself. The same limit keeps the workload at 999 of the required 1,000.
+bound of 294 of the plan, section 5.1, and its limit of 282) and does
+not close the limit itself. The same limit keeps the workload at 999 of the required 1,000.
 
 3. Model cases
 ==============
