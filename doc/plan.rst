@@ -492,8 +492,8 @@ outline is frozen.
   the logic and over every macro (whose supply pins are M4 stripes). The
   M5 straps are the slice's supply pins.
 
-The placed slice of run ``slice-route-2`` (commit 4ef5fe8) is shown
-below, with the position macro on the west edge and the other three in
+The placed slice of run ``slice-route-3`` (commit 6dd01ff, RTL of
+commit 4ef5fe8) is shown below, with the position macro on the west edge and the other three in
 a row along the north edge.
 
 .. image:: figures/vsr_slice_placed.png
@@ -526,8 +526,8 @@ The top is an L-shaped die of 315.3 x 411.8 um, with the notch
   staggered by 20 um, 123 in all. They are the feed points of the IR
   analysis.
 
-The placed top of run ``top-place-1`` (commit 1422265, on the placed
-slice's views) is shown below.
+The placed top of run ``top-route-4`` (commit 9fa4a24, on the routed
+views of ``slice-route-3``) is shown below.
 
 .. image:: figures/vsr_top_placed.png
    :width: 240
