@@ -73,6 +73,14 @@ set_output_delay {*}$reg_edge -min 0    $reg_outputs
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Slice reset pins
+# In mode shift rst_n runs on inside each slice, past its synchronizer,
+# to the registers' reset logic: about 0.67 ns at SS, which the slice's
+# timing view does not show. The top's share of the 1.25 ns is therefore
+# 0.4 ns to each slice's rst_n pin, set in both modes so that the flow's
+# repairs, made in mode func, keep it.
+set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
+
 # Register clock crossings
 # The functional crossings of the register port stay bounded as in the
 # functional mode; the chains themselves never cross, since each chain
