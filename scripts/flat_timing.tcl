@@ -38,10 +38,13 @@ foreach corner $corners {
 }
 
 # Worst slack of the paths through the given pins, or of all paths.
-proc path_slack {side corner {through {}}} {
+proc path_slack {side corner {through {}} {between {}}} {
     set options [list -path_delay $side -scenes $corner -group_path_count 1 -format end]
     if {[llength $through]} {
         lappend options -through $through
+    }
+    if {[llength $between]} {
+        lappend options -from $between -to $between
     }
     with_output_to_variable text [list report_checks {*}$options]
     set worst ""
@@ -66,8 +69,12 @@ foreach slice $slices {
 }
 
 # Figures of each mode
+# The registers column takes only paths between registers. A port's
+# delay counts from the mean clock arrival at the registers, which flat
+# timing takes over the slices' registers too, so port paths are judged
+# by the top's own sign-off and shown here only in the column all.
 set report [open $::env(REPORTS)/flat_timing.rpt w]
-puts $report [format "%-6s %-6s %-6s %12s %12s %12s" mode corner check all into_slices out_of_slices]
+puts $report [format "%-6s %-6s %-6s %12s %12s %12s %12s" mode corner check all registers into_slices out_of_slices]
 foreach entry $::env(MODES) {
     lassign [split $entry :] mode sdc
     set ::clock_tree_built 1
@@ -75,8 +82,9 @@ foreach entry $::env(MODES) {
     set_propagated_clock [all_clocks]
     foreach corner $corners {
         foreach {check side} {setup max hold min} {
-            puts $report [format "%-6s %-6s %-6s %12s %12s %12s" $mode $corner $check \
-                [path_slack $side $corner] [path_slack $side $corner $inputs] [path_slack $side $corner $outputs]]
+            puts $report [format "%-6s %-6s %-6s %12s %12s %12s %12s" $mode $corner $check \
+                [path_slack $side $corner] [path_slack $side $corner {} [all_registers]] \
+                [path_slack $side $corner $inputs] [path_slack $side $corner $outputs]]
         }
         report_checks -path_delay max -scenes $corner -through $inputs -group_path_count 5 -format full -digits 1 \
             > $::env(REPORTS)/flat_${mode}_${corner}_into_setup.rpt

@@ -147,6 +147,7 @@ flat-timing: $(TOP)/final/vsr_top.odb
 	    $(call layout,scripts/flat_timing.tcl,$(FLAT)/$${mode%%:*}/flat_timing.log) || exit 1; \
 	done
 	@cat $(FLAT)/func/flat_timing.rpt $(FLAT)/shift/flat_timing.rpt
+	python3 scripts/check_flat_timing.py --report func:$(FLAT)/func/flat_timing.rpt --report shift:$(FLAT)/shift/flat_timing.rpt
 
 # Sign-off of the final layout, whole or its timing alone
 signoff-top: $(TOP)/final/vsr_top.gds

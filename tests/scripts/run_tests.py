@@ -21,7 +21,17 @@ CASES = [
     ("check_channels", ["--def", "channels_bad.def", "--lef", VIEWS], 1),
     ("check_floorplan", ["--def", "floorplan_good.def", "--lef", VIEWS], 0),
     ("check_floorplan", ["--def", "floorplan_bad.def", "--lef", VIEWS], 1),
+    ("check_flat_timing", ["--report", "func:flat_timing_good.rpt"], 0),
+    ("check_flat_timing", ["--report", "shift:flat_timing_bad.rpt"], 1),
 ]
+
+
+def case_word(word):
+    """A case file's name becomes its path in the cases folder."""
+    mode, colon, name = word.rpartition(":")
+    if name.endswith((".v", ".def", ".rpt")):
+        return mode + colon + os.path.join(CASES_DIR, name)
+    return word
 
 
 def main():
@@ -32,7 +42,7 @@ def main():
 
     mismatches = 0
     for check, words, wanted in CASES:
-        words = [os.path.join(CASES_DIR, word) if word.endswith((".v", ".def")) else word for word in words]
+        words = [case_word(word) for word in words]
         result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", check + ".py")] + words,
                                 cwd=ROOT, capture_output=True, text=True)
         case = os.path.splitext(os.path.basename(words[1]))[0]
