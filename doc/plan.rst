@@ -526,7 +526,7 @@ The top is an L-shaped die of 315.3 x 411.8 um, with the notch
   staggered by 20 um, 123 in all. They are the feed points of the IR
   analysis.
 
-The placed top of run ``top-route-4`` (commit 9fa4a24, on the routed
+The placed top of run ``top-route-5`` (commit e091aa5, on the routed
 views of ``slice-route-3``) is shown below.
 
 .. image:: figures/vsr_top_placed.png
