@@ -47,3 +47,42 @@ each mode now runs in a session of its own. A trial that timed
 ``rst_n`` in mode shift as a port at 40% of the period instead of
 bounding it at 1.25 ns made its paths to the ``clk_reg`` registers cross
 clocks under the 1.25 ns crossing bound (-3.4 ns), so the bound was kept.
+
+4. Layout with spare cells
+==========================
+
+The first flat run of the layouts with spare cells (``slice-route-3``
+and ``top-route-4``) missed the 1.25 ns bound on ``rst_n`` in mode shift::
+
+    shift  ss     setup       -106.22      -106.22      5447.80
+
+The path ran 0.66 ns through nine buffers from the ``rst_n`` pin to slice
+3's pin, and 0.67 ns inside the slice through the reset bypass to a fill
+entry's register. The top's flow repairs in mode func, where ``rst_n``
+only reaches the slices' reset synchronizers, and the slice's timing view
+shows only that short path, so no repair saw the bypass. The top's
+constraints now keep 0.4 ns from ``rst_n`` to each slice's pin in both
+modes (commit e091aa5).
+
+The flat figures of ``top-route-5`` are given below, in ps, with a
+column for paths between registers only. Since this run, ``make
+flat-timing`` fails when that column or either boundary column is
+negative.
+
+======  ======  ======  ======  =========  ===========  ============
+Mode    Corner  Check   All     Registers  Into slices  Out of them
+======  ======  ======  ======  =========  ===========  ============
+func    SS      setup   +94.6   +94.6      +269.1       +199.5
+func    FF      hold    -3.9    +6.8       +22.2        +41.9
+func    TT      hold    -2.2    +13.0      +35.3        +61.8
+shift   SS      setup   +281.6  +1,000.3   +281.6       +5,449.5
+shift   FF      hold    -3.9    +6.8       +22.2        +41.9
+======  ======  ======  ======  =========  ===========  ============
+
+The negative figures of the column all are top input ports into their
+port registers (``l2_ret_valid`` and ``l2_ret_data`` into the return
+register, -3.9 ps). Their input delays count from the mean clock arrival
+at the registers, which the flat session takes over the slices' 40,000
+registers as well as the top's, so they differ from the top's own
+analysis, where the same paths have +4.3 ps in the flow's report. The
+top's sign-off judges those ports.
