@@ -84,5 +84,5 @@ port registers (``l2_ret_valid`` and ``l2_ret_data`` into the return
 register, -3.9 ps). Their input delays count from the mean clock arrival
 at the registers, which the flat session takes over the slices' 40,000
 registers as well as the top's, so they differ from the top's own
-analysis, where the same paths have +4.3 ps in the flow's report. The
+analysis, whose worst hold at FF is +4.3 ps in the flow's report. The
 top's sign-off judges those ports.
