@@ -13,3 +13,4 @@ slice-route-3,2026-12-20,6dd01ff,vsr_slice,final,+0.095,0,+0.007,0,0,7127,spare 
 top-route-3,2026-12-20,927b4a0,vsr_top,final,-0.027,-0.065,+0.008,,,5001,M8 at 5.4 um over the whole die; incremental global route overflowed (6070) at the inner corner; grid change taken back
 top-route-4,2026-12-20,9fa4a24,vsr_top,final,+0.156,0,+0.008,0,,4864,second M8 straps over the slices and bumps at 40 um; spare cells beside the merge status logic
 top-route-5,2026-12-20,e091aa5,vsr_top,final,+0.167,0,+0.004,0,,4788,0.4 ns from rst_n to each slice pin; flat shift reset path +282 ps (was -106 ps on top-route-4)
+slice-signoff-4,2026-12-21,982b850,vsr_slice,final,+0.100,0,+0.006,0,0,7127,SIGNOFF PASS (27 checks) with spare cells; mutants 29 of 30 and 20 of 20
