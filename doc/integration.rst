@@ -76,4 +76,16 @@ the top's ``clk_core`` flip-flops (bits 32 to 28) and one for its
 ``clk_reg`` flip-flops (bit 33). Each chain holds at most 1,500
 flip-flops. The flip-flops of the kit have only an inverting output, so
 each stage inverts the shifted value. Shift with ``scan_en`` and
-``scan_mode`` at 1 and both clocks at 100 MHz.
+``scan_mode`` at 1 and both clocks at 100 MHz. In scan mode ``rst_n``
+bypasses the reset synchronizers, and its paths from the pin to the
+registers take at most 1.25 ns.
+
+7. Spare cells
+==============
+
+Each slice has 32 spare gates and 4 spare flip-flops beside its
+run-length decoder, and the top has the same set beside the merge's
+reorder occupancy logic (plan, section 17). The spare flip-flops are on
+``clk_core`` and on the scan chains, with their data inputs tied low, so
+they shift like any other stage. The spare gates have their inputs tied
+low and their outputs open.
