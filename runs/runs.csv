@@ -14,3 +14,4 @@ top-route-3,2026-12-20,927b4a0,vsr_top,final,-0.027,-0.065,+0.008,,,5001,M8 at 5
 top-route-4,2026-12-20,9fa4a24,vsr_top,final,+0.156,0,+0.008,0,,4864,second M8 straps over the slices and bumps at 40 um; spare cells beside the merge status logic
 top-route-5,2026-12-20,e091aa5,vsr_top,final,+0.167,0,+0.004,0,,4788,0.4 ns from rst_n to each slice pin; flat shift reset path +282 ps (was -106 ps on top-route-4)
 slice-signoff-4,2026-12-21,982b850,vsr_slice,final,+0.100,0,+0.006,0,0,7127,SIGNOFF PASS (27 checks) with spare cells; mutants 29 of 30 and 20 of 20
+top-signoff-4,2026-12-21,e091aa5,vsr_top,final,+0.182,0,+0.001,0,0,4788,whole sign-off: 29 checks pass; open: goals (workload 999); drop 1.67%
