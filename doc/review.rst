@@ -50,13 +50,17 @@ M-2         ``test=cache``, model ``ptc_fill``                          closed
 ==========  ==========================================================  ===========
 
 A row is closed when its run passes on the design of commit 4ef5fe8.
-DR-13 was closed by the sign-off ir check on the layouts at freeze: 0.32%
-in the slice against 1%, and 1.22% from the bumps against 2% at the top.
+DR-13 is closed by the sign-off ir check of the layouts with spare
+cells, ``slice-route-3`` and ``top-route-5``: 0.32% in the slice against
+1%, and 1.67% from the bumps against 2% at the top, where each slice
+draws its whole 29.6 mW at its centre. The earlier figure of 1.22% at
+the top had counted only the top's own power.
 
 R-2 stays open after its run passes. The run measures the throughput at
 an L2 latency of 100 cycles (292 records per 1,000 cycles against the
 bound of 294 of the plan, section 5.1, and its limit of 282) and does
-not close the limit itself. The same limit keeps the workload at 999 of the required 1,000.
+not close the limit itself. The same limit keeps the workload at 999 of
+the required 1,000.
 
 3. Model cases
 ==============
