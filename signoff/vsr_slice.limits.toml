@@ -29,3 +29,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x128 = 1.5, fakeram7_128x64 = 0.8, fakeregfile_64x64 = 0.8, fakeregfile_128x64 = 0.8 }
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 179.118 x 94.230 um at 46% utilization
+max = 16879

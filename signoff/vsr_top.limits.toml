@@ -72,3 +72,7 @@ macro_mw = { fakeram_256x64 = 0.8, fakeregfile_128x64 = 0.8 }
 [[goal]]
 figure = "bench_visible_per_kcycle"   # FIGURE visible_per_kcycle, printed by the workload run
 min = 1000                            # one visible primitive per cycle
+
+[[goal]]
+figure = "die_area_um2"               # bounding box of the L outline frozen with the slice: 315.252 x 411.750 um
+max = 129806
