@@ -22,15 +22,15 @@ module vsr_ia (
     input  logic [3:0]   ret_entry,
     input  logic [127:0] ret_data,
 
-    output logic         idx_avail,
-    input  logic         idx_pop,
-    output logic [31:0]  idx_index,
-    output logic         idx_clear
+    output logic         lk_valid,
+    input  logic         lk_ready,
+    output logic [31:0]  lk_index,
+    output logic         lk_clear
 );
 
-    localparam int SLOTS       = 8;
+    localparam int SLOTS       = 16;
+    localparam int SLOT_BITS   = $clog2(SLOTS);
     localparam int QUEUE_DEPTH = 4;
-    localparam int FIFO_DEPTH  = 128;
 
     // Accept stage
     logic                 vis_ready_q;
@@ -73,19 +73,20 @@ module vsr_ia (
     logic [7:0]           slot_clear   [SLOTS];
     logic [127:0]         slot_data    [SLOTS];
     logic [SLOTS-1:0]     ret_onehot;
-    logic [2:0]           tail_slot;
+    logic [SLOT_BITS-1:0] tail_slot;
     logic [43:0]          tail_beat;
-    logic [2:0]           open_slot;
+    logic [SLOT_BITS-1:0] open_slot;
     logic                 tail_open;
     logic                 append;
     logic                 open;
     logic                 commit;
-    logic [2:0]           commit_slot;
+    logic [SLOT_BITS-1:0] commit_slot;
     logic [2:0]           commit_position;
 
-    // Drain into the index FIFO
-    logic [2:0]           drain_slot;
+    // Drain to the cache bank
+    logic [SLOT_BITS-1:0] drain_slot;
     logic [3:0]           drain_position;
+    logic                 avail;
     logic                 emit;
     logic                 closed;
     logic                 done;
@@ -96,28 +97,14 @@ module vsr_ia (
     logic [31:0]          drain_index;
 
     // Requests
-    logic [2:0]           request_slot;
+    logic [SLOT_BITS-1:0] request_slot;
     logic                 req_load;
     logic                 req_valid_q;
     logic [43:0]          req_beat_q;
-    logic [2:0]           req_entry_q;
-
-    // Index FIFO
-    logic [6:0]           fifo_wr_ptr;
-    logic [6:0]           fifo_rd_ptr;
-    logic [7:0]           fifo_count;
-    logic [7:0]           fifo_count_next;
-    logic [7:0]           used;
-    logic [7:0]           used_next;
-    logic                 idx_avail_q;
-    logic                 pop;
-    logic [63:0]          fifo_wr_data;
-    logic [63:0]          fifo_rd_data;
+    logic [SLOT_BITS-1:0] req_entry_q;
 
     assign accept    = vis_valid && vis_ready_q;
     assign vis_ready = vis_ready_q;
-    assign pop       = idx_avail_q && idx_pop;
-    assign idx_avail = idx_avail_q;
 
     // Accept register
     always_ff @(posedge clk) begin
@@ -166,7 +153,7 @@ module vsr_ia (
     // Commit to the newest slot when in its beat, else open the next slot
     always_comb begin
         queue_valid     = queue_count != 3'd0;
-        open_slot       = tail_slot + 3'd1;
+        open_slot       = tail_slot + 1'b1;
         tail_open       = slot_busy[tail_slot] && (slot_count[tail_slot] != 4'd8);
         append          = queue_valid && tail_open && (queue_beat[queue_head] == tail_beat);
         open            = queue_valid && !append && !slot_busy[open_slot];
@@ -180,7 +167,7 @@ module vsr_ia (
             queue_head  <= '0;
             queue_tail  <= '0;
             queue_count <= '0;
-            tail_slot   <= 3'd7;
+            tail_slot   <= '1;
         end else begin
             queue_count <= queue_count + 3'(b_valid) - 3'(commit);
             if (b_valid) begin
@@ -224,19 +211,19 @@ module vsr_ia (
             end
         end else begin
             for (int s = 0; s < SLOTS; s++) begin
-                if (open && (open_slot == 3'(s))) begin
+                if (open && (open_slot == SLOT_BITS'(s))) begin
                     slot_busy[s]      <= 1'b1;
                     slot_requested[s] <= 1'b0;
                     slot_returned[s]  <= 1'b0;
                     slot_count[s]     <= 4'd1;
                 end else begin
-                    if (done && (drain_slot == 3'(s))) begin
+                    if (done && (drain_slot == SLOT_BITS'(s))) begin
                         slot_busy[s] <= 1'b0;
                     end
-                    if (append && (tail_slot == 3'(s))) begin
+                    if (append && (tail_slot == SLOT_BITS'(s))) begin
                         slot_count[s] <= slot_count[s] + 4'd1;
                     end
-                    if (req_load && (request_slot == 3'(s))) begin
+                    if (req_load && (request_slot == SLOT_BITS'(s))) begin
                         slot_requested[s] <= 1'b1;
                     end
                     if (ret_onehot[s]) begin
@@ -255,7 +242,7 @@ module vsr_ia (
         end
     end
 
-    // Requests in slot order; every slot already holds its FIFO words
+    // Requests in slot order
     assign req_load = slot_busy[request_slot] && !slot_requested[request_slot] && (!req_valid_q || req_ready);
 
     always_ff @(posedge clk) begin
@@ -263,7 +250,7 @@ module vsr_ia (
             request_slot <= '0;
             req_valid_q  <= 1'b0;
         end else if (req_load) begin
-            request_slot <= request_slot + 3'd1;
+            request_slot <= request_slot + 1'b1;
             req_valid_q  <= 1'b1;
         end else if (req_ready) begin
             req_valid_q  <= 1'b0;
@@ -279,11 +266,12 @@ module vsr_ia (
 
     assign req_valid = req_valid_q;
     assign req_addr  = {req_beat_q, 4'd0};
-    assign req_entry = {1'b0, req_entry_q};
+    assign req_entry = req_entry_q;
 
     // Drain the oldest slot, one primitive a cycle
     always_comb begin
-        emit   = slot_busy[drain_slot] && slot_returned[drain_slot] && (drain_position != slot_count[drain_slot]);
+        avail  = slot_busy[drain_slot] && slot_returned[drain_slot] && (drain_position != slot_count[drain_slot]);
+        emit   = avail && lk_ready;
         closed = (drain_slot != tail_slot) || (slot_count[drain_slot] == 4'd8);
         done   = slot_busy[drain_slot] && slot_returned[drain_slot] && closed
                  && ((drain_position + 4'(emit)) == slot_count[drain_slot]);
@@ -294,7 +282,7 @@ module vsr_ia (
             drain_slot     <= '0;
             drain_position <= '0;
         end else if (done) begin
-            drain_slot     <= drain_slot + 3'd1;
+            drain_slot     <= drain_slot + 1'b1;
             drain_position <= '0;
         end else if (emit) begin
             drain_position <= drain_position + 4'd1;
@@ -312,48 +300,22 @@ module vsr_ia (
         end else begin
             drain_index = {16'd0, drain_data[{drain_half, 4'd0} +: 16]};
         end
-        fifo_wr_data = {31'd0, drain_clear, drain_index};
     end
 
-    vsr_mem_rf128x64 u_fifo (
-        .clk     (clk),
-        .wr_en   (emit),
-        .wr_addr (fifo_wr_ptr),
-        .wr_data (fifo_wr_data),
-        .rd_en   (pop),
-        .rd_addr (fifo_rd_ptr),
-        .rd_data (fifo_rd_data)
-    );
+    assign lk_valid = avail;
+    assign lk_index = drain_index;
+    assign lk_clear = drain_clear;
 
-    assign idx_index = fifo_rd_data[31:0];
-    assign idx_clear = fifo_rd_data[32];
-
-    // Credits: every accepted primitive holds a FIFO word until it is popped
+    // Accepted primitives wait in the queue until a slot takes them
     always_comb begin
-        fifo_count_next = fifo_count + 8'(emit) - 8'(pop);
-        used_next       = used + 8'(accept) - 8'(pop);
-        inflight_next   = 3'(accept) + 3'(a_valid) + queue_count + 3'(b_valid) - 3'(commit);
+        inflight_next = 3'(accept) + 3'(a_valid) + queue_count + 3'(b_valid) - 3'(commit);
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            fifo_wr_ptr <= '0;
-            fifo_rd_ptr <= '0;
-            fifo_count  <= '0;
-            used        <= '0;
-            idx_avail_q <= 1'b0;
             vis_ready_q <= 1'b0;
         end else begin
-            fifo_count  <= fifo_count_next;
-            used        <= used_next;
-            idx_avail_q <= fifo_count_next != 8'd0;
-            vis_ready_q <= (inflight_next != 3'(QUEUE_DEPTH)) && (used_next != 8'(FIFO_DEPTH));
-            if (emit) begin
-                fifo_wr_ptr <= fifo_wr_ptr + 7'd1;
-            end
-            if (pop) begin
-                fifo_rd_ptr <= fifo_rd_ptr + 7'd1;
-            end
+            vis_ready_q <= inflight_next != 3'(QUEUE_DEPTH);
         end
     end
 

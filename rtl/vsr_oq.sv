@@ -2,7 +2,7 @@
 // vsr_oq.sv : in-order output queue of records and hints
 // =====================================================================
 module vsr_oq #(
-    parameter  int OQ_DEPTH   = 8,
+    parameter  int OQ_DEPTH   = 6,
     localparam int ENTRY_BITS = $clog2(OQ_DEPTH),
     localparam int COUNT_BITS = $clog2(OQ_DEPTH + 1)
 ) (
@@ -10,21 +10,13 @@ module vsr_oq #(
     input  logic                  reset,
     input  logic                  scan_en,
 
-    input  logic                  alloc_avail,
-    input  logic                  alloc_take,
-    output logic [ENTRY_BITS-1:0] tail,
+    input  logic                  alloc,
     output logic [COUNT_BITS-1:0] used,
     output logic                  drain,
 
-    input  logic                  hint_valid,
-    input  logic [ENTRY_BITS-1:0] hint_entry,
-    input  logic [8:0]            hint_value,
     input  logic                  data_valid,
-    input  logic [ENTRY_BITS-1:0] data_entry,
     input  logic [127:0]          data_value,
-    input  logic                  fill_valid,
-    input  logic [OQ_DEPTH-1:0]   fill_mask,
-    input  logic [127:0]          fill_data,
+    input  logic [8:0]            data_hint,
 
     output logic                  out_valid,
     input  logic                  out_ready,
@@ -33,12 +25,10 @@ module vsr_oq #(
 );
 
     logic [ENTRY_BITS-1:0] head;
-    logic [ENTRY_BITS-1:0] tail_q;
+    logic [ENTRY_BITS-1:0] tail;
     logic [COUNT_BITS-1:0] used_q;
-    logic                  alloc;
     logic [OQ_DEPTH-1:0]   entry_ready;
     logic [OQ_DEPTH-1:0]   entry_write;
-    logic [OQ_DEPTH-1:0]   entry_fill;
     logic [OQ_DEPTH-1:0]   entry_clock;
     logic [127:0]          entry_data [OQ_DEPTH];
     logic [8:0]            entry_hint [OQ_DEPTH];
@@ -51,21 +41,20 @@ module vsr_oq #(
     logic [8:0]            skid_hint;
     logic                  out_take;
 
-    assign alloc = alloc_avail && alloc_take;
     assign drain = entry_ready[head] && !skid_valid;
-    assign tail  = tail_q;
     assign used  = used_q;
 
-    // Allocation and drain pointers
+    // Entries are allocated at the index FIFO read and written in the same
+    // order a fixed number of cycles later
     always_ff @(posedge clk) begin
         if (reset) begin
             head   <= '0;
-            tail_q <= '0;
+            tail   <= '0;
             used_q <= '0;
         end else begin
             used_q <= used_q + COUNT_BITS'(alloc) - COUNT_BITS'(drain);
-            if (alloc) begin
-                tail_q <= (tail_q == ENTRY_BITS'(OQ_DEPTH - 1)) ? '0 : tail_q + 1'b1;
+            if (data_valid) begin
+                tail <= (tail == ENTRY_BITS'(OQ_DEPTH - 1)) ? '0 : tail + 1'b1;
             end
             if (drain) begin
                 head <= (head == ENTRY_BITS'(OQ_DEPTH - 1)) ? '0 : head + 1'b1;
@@ -73,11 +62,9 @@ module vsr_oq #(
         end
     end
 
-    // Entry writes
     always_comb begin
         for (int i = 0; i < OQ_DEPTH; i++) begin
-            entry_fill[i]  = fill_valid && fill_mask[i];
-            entry_write[i] = entry_fill[i] || (data_valid && (data_entry == ENTRY_BITS'(i)));
+            entry_write[i] = data_valid && (tail == ENTRY_BITS'(i));
         end
     end
 
@@ -97,8 +84,8 @@ module vsr_oq #(
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < OQ_DEPTH; i++) begin
-            if (hint_valid && (hint_entry == ENTRY_BITS'(i))) begin
-                entry_hint[i] <= hint_value;
+            if (entry_write[i]) begin
+                entry_hint[i] <= data_hint;
             end
         end
     end
@@ -114,7 +101,7 @@ module vsr_oq #(
         logic [127:0] bank;
 
         always_ff @(posedge entry_clock[i]) begin
-            bank <= entry_fill[i] ? fill_data : data_value;
+            bank <= data_value;
         end
 
         assign entry_data[i] = bank;

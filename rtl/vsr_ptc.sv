@@ -1,19 +1,18 @@
 // =====================================================================
-// vsr_ptc.sv : post-transform cache bank with fill buffer
+// vsr_ptc.sv : cache bank with lookups ahead of the index FIFO
 // =====================================================================
 module vsr_ptc #(
-    parameter  int OQ_DEPTH   = 8,
-    localparam int ENTRY_BITS = $clog2(OQ_DEPTH),
+    parameter  int OQ_DEPTH   = 6,
     localparam int COUNT_BITS = $clog2(OQ_DEPTH + 1)
 ) (
     input  logic                  clk,
     input  logic                  reset,
     input  logic                  scan_en,
 
-    input  logic                  idx_avail,
-    output logic                  idx_pop,
-    input  logic [31:0]           idx_index,
-    input  logic                  idx_clear,
+    input  logic                  lk_valid,
+    output logic                  lk_ready,
+    input  logic [31:0]           lk_index,
+    input  logic                  lk_clear,
 
     input  logic                  base_valid,
     output logic                  base_ready,
@@ -22,179 +21,153 @@ module vsr_ptc #(
     output logic                  req_valid,
     input  logic                  req_ready,
     output logic [47:0]           req_addr,
-    output logic [3:0]            req_entry,
+    output logic [4:0]            req_entry,
     input  logic                  ret_valid,
-    input  logic [3:0]            ret_entry,
+    input  logic [4:0]            ret_entry,
     input  logic [127:0]          ret_data,
 
-    input  logic [ENTRY_BITS-1:0] oq_tail,
     input  logic [COUNT_BITS-1:0] oq_used,
     input  logic                  oq_drain,
-    output logic                  oq_hint_valid,
-    output logic [ENTRY_BITS-1:0] oq_hint_entry,
-    output logic [8:0]            oq_hint_value,
+    output logic                  oq_alloc,
     output logic                  oq_data_valid,
-    output logic [ENTRY_BITS-1:0] oq_data_entry,
     output logic [127:0]          oq_data_value,
-    output logic                  oq_fill_valid,
-    output logic [OQ_DEPTH-1:0]   oq_fill_mask,
-    output logic [127:0]          oq_fill_data,
+    output logic [8:0]            oq_data_hint,
 
     output logic                  sts_hit,
     output logic                  sts_miss
 );
 
-    localparam int FILLS = 8;
+    localparam int FILLS       = 32;
+    localparam int MISS_DEPTH  = 4;
+    localparam int FIFO_DEPTH  = 128;
+    localparam int STAGES      = 4;
 
     // Line state, indexed {way, set}
-    logic [255:0]                line_valid;
-    logic [255:0]                line_pending;
-    logic [127:0]                lru_way;
+    logic [255:0]           line_live;
+    logic [255:0]           line_protected;
+    logic [6:0]             line_reference [256];
+    logic [127:0]           lru_way;
 
     // Base queue and bank base
-    logic [43:0]                 base_queue [4];
-    logic [1:0]                  base_head;
-    logic [1:0]                  base_tail;
-    logic [2:0]                  base_count;
-    logic [2:0]                  base_count_next;
-    logic                        base_push;
-    logic                        base_pop;
-    logic [43:0]                 base_current;
-    logic                        base_ready_q;
+    logic [43:0]            base_queue [4];
+    logic [1:0]             base_head;
+    logic [1:0]             base_tail;
+    logic [2:0]             base_count;
+    logic [2:0]             base_count_next;
+    logic                   base_push;
+    logic                   base_pop;
+    logic [43:0]            base_current;
+    logic                   base_ready_q;
 
-    // Lookup pipeline
-    logic                        pop_ready_q;
-    logic                        transfer;
-    logic                        p1_valid;
-    logic [ENTRY_BITS-1:0]       p1_entry;
-    logic                        p2_valid;
-    logic [ENTRY_BITS-1:0]       p2_entry;
-    logic [31:0]                 p2_index;
-    logic                        p2_clear;
-    logic                        p3_valid;
-    logic [ENTRY_BITS-1:0]       p3_entry;
-    logic [8:0]                  p3_hint;
-    logic                        p3_read_macro;
-    logic                        p3_read_fill;
-    logic [2:0]                  p3_fill;
-    logic                        p4_valid;
-    logic [ENTRY_BITS-1:0]       p4_entry;
-    logic                        p4_read_macro;
-    logic [2:0]                  p4_fill;
+    // Input queue
+    logic [31:0]            in_index [2];
+    logic [1:0]             in_clear;
+    logic                   in_head;
+    logic                   in_tail;
+    logic [1:0]             in_count;
+    logic [1:0]             in_count_next;
+    logic                   in_push;
+    logic                   in_pop;
+    logic                   lk_ready_q;
 
-    // Fill buffer
-    logic [FILLS-1:0]            fill_busy;
-    logic [FILLS-1:0]            fill_stale;
-    logic [FILLS-1:0]            fill_request;
-    logic [FILLS-1:0]            fill_returned;
-    logic [FILLS-1:0]            fill_tag_done;
-    logic [FILLS-1:0]            fill_pos_done;
-    logic [FILLS-1:0]            fill_way;
-    logic [24:0]                 fill_tag     [FILLS];
-    logic [6:0]                  fill_set     [FILLS];
-    logic [24:0]                 fill_other   [FILLS];
-    logic [43:0]                 fill_addr    [FILLS];
-    logic [OQ_DEPTH-1:0]         fill_waiters [FILLS];
-    logic [127:0]                fill_data    [FILLS];
-    logic [FILLS-1:0]            fill_clock;
+    // Tag port
+    logic                   write_due;
+    logic [6:0]             write_set;
+    logic [63:0]            write_line;
+    logic                   retry_read;
+    logic                   head_read;
+    logic                   tag_enable;
+    logic [6:0]             tag_addr;
+    logic [63:0]            tag_rd_data;
 
-    // Completion of waiting output-queue entries
-    logic                        complete_valid;
-    logic [2:0]                  complete_fill;
-    logic [OQ_DEPTH-1:0]         complete_mask;
+    // Decision stage
+    logic                   r2_valid;
+    logic                   r2_fresh;
+    logic [31:0]            r2_index;
+    logic                   r2_clear;
+    logic [6:0]             r2_set;
+    logic [24:0]            r2_tag;
+    logic [63:0]            r2_line;
+    logic                   live0;
+    logic                   live1;
+    logic                   match0;
+    logic                   match1;
+    logic                   present;
+    logic                   alloc_way;
+    logic                   way;
+    logic [7:0]             slot;
+    logic                   chosen_protected;
+    logic                   fifo_room;
+    logic                   fill_free;
+    logic [4:0]             fill_new;
+    logic                   miss_room;
+    logic                   r2_advance;
+    logic                   miss;
+    logic [43:0]            lookup_base;
+    logic [43:0]            miss_addr;
+    logic [63:0]            new_line;
 
-    // Request register
-    logic                        req_valid_q;
-    logic [43:0]                 req_addr_q;
-    logic [2:0]                  req_entry_q;
+    // Fill entries
+    logic [FILLS-1:0]       fill_busy;
+    logic [7:0]             fill_slot  [FILLS];
+    logic [6:0]             fill_alloc [FILLS];
 
-    // Macros
-    logic                        tag_enable;
-    logic [6:0]                  tag_addr;
-    logic [63:0]                 tag_wr_data;
-    logic [63:0]                 tag_rd_data;
-    logic                        pos_enable;
-    logic [7:0]                  pos_addr;
-    logic [127:0]                pos_rd_data;
+    // Miss queue
+    logic [43:0]            miss_addr_queue  [MISS_DEPTH];
+    logic [4:0]             miss_entry_queue [MISS_DEPTH];
+    logic [1:0]             miss_head;
+    logic [1:0]             miss_tail;
+    logic [2:0]             miss_count;
+    logic                   req_load;
+    logic                   req_valid_q;
+    logic [43:0]            req_addr_q;
+    logic [4:0]             req_entry_q;
 
-    // Compare and way select
-    logic [6:0]                  p2_set;
-    logic [24:0]                 p2_tag;
-    logic                        set_valid0;
-    logic                        set_valid1;
-    logic                        set_pending0;
-    logic                        set_pending1;
-    logic                        macro_match0;
-    logic                        macro_match1;
-    logic [FILLS-1:0]            fill_same_set;
-    logic [FILLS-1:0]            fill_match;
-    logic [FILLS-1:0]            fill_arrived;
-    logic                        fill_match_any;
-    logic                        fill_match_way;
-    logic                        fill_match_ready;
-    logic [2:0]                  fill_match_index;
-    logic                        present;
-    logic                        hit_way;
-    logic                        alloc_way;
-    logic                        way;
-    logic                        miss;
-    logic                        attach;
-    logic                        clear_now;
-    logic [FILLS-1:0]            supersede;
-    logic [2:0]                  fill_new;
-    logic [43:0]                 lookup_base;
-    logic [43:0]                 miss_addr;
-    logic [24:0]                 other_from_macro;
+    // Index FIFO of records {way, set, hit}
+    logic [7:0]             wr_ptr;
+    logic [7:0]             rd_ptr;
+    logic [7:0]             done_ptr;
+    logic [63:0]            fifo_wr_data;
+    logic [63:0]            fifo_rd_data;
+    logic                   head_avail;
+    logic                   head_blocked;
+    logic                   fifo_read;
+    logic                   pop_ready_q;
+    logic [COUNT_BITS:0]    oq_next;
 
-    // Fill writes
-    logic [FILLS-1:0]            tag_candidate;
-    logic [FILLS-1:0]            pos_candidate;
-    logic                        tag_write;
-    logic                        pos_write;
-    logic [2:0]                  tag_index;
-    logic [2:0]                  pos_index;
-    logic [FILLS-1:0]            tag_write_onehot;
-    logic [FILLS-1:0]            pos_write_onehot;
-    logic [FILLS-1:0]            finish;
-    logic [FILLS-1:0]            release_fill;
-    logic [FILLS-1:0]            ret_onehot;
-    logic [255:0]                alloc_lines;
-    logic [255:0]                finish_lines;
+    // Read pipeline
+    logic                   q1_valid;
+    logic [6:0]             q1_addr;
+    logic                   q2_valid;
+    logic [6:0]             q2_addr;
+    logic [8:0]             q2_record;
+    logic [7:0]             q2_slot;
+    logic                   q3_valid;
+    logic [8:0]             q3_record;
+    logic                   release_reference;
 
-    // Request select
-    logic                        req_load;
-    logic [2:0]                  req_index;
+    // Fill staging
+    logic [127:0]           stage_data  [STAGES];
+    logic [7:0]             stage_slot  [STAGES];
+    logic [4:0]             stage_entry [STAGES];
+    logic [1:0]             stage_head;
+    logic [1:0]             stage_tail;
+    logic [2:0]             stage_count;
+    logic [2:0]             stage_next;
+    logic                   stage_write;
+    logic [STAGES-1:0]      stage_clock;
 
-    // Pop decision
-    logic [COUNT_BITS:0]         oq_next;
-    logic [3:0]                  fill_free;
-    logic [3:0]                  fill_need;
+    // Position macro
+    logic                   pos_enable;
+    logic [7:0]             pos_addr;
+    logic [127:0]           pos_rd_data;
 
-    assign idx_pop    = pop_ready_q;
     assign base_ready = base_ready_q;
-    assign transfer   = idx_avail && pop_ready_q;
-
-    // Pop only with an output-queue entry and a fill entry for every lookup in flight
-    always_comb begin
-        oq_next   = (COUNT_BITS + 1)'(oq_used) + (COUNT_BITS + 1)'(transfer) - (COUNT_BITS + 1)'(oq_drain);
-        fill_free = '0;
-        for (int e = 0; e < FILLS; e++) begin
-            fill_free = fill_free + 4'(!fill_busy[e]);
-        end
-        fill_need = 4'd1 + 4'(p1_valid) + 4'(p2_valid) + 4'(transfer);
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            pop_ready_q <= 1'b0;
-        end else begin
-            pop_ready_q <= (oq_next < (COUNT_BITS + 1)'(OQ_DEPTH)) && (fill_free >= fill_need);
-        end
-    end
+    assign lk_ready   = lk_ready_q;
 
     // Base queue
     assign base_push       = base_valid && base_ready_q;
-    assign base_pop        = p2_valid && p2_clear;
+    assign base_pop        = r2_advance && r2_clear;
     assign base_count_next = base_count + 3'(base_push) - 3'(base_pop);
 
     always_ff @(posedge clk) begin
@@ -224,304 +197,241 @@ module vsr_ptc #(
         end
     end
 
-    // Stage 1: index FIFO read, tag read
+    // Input queue of two, with a registered ready
+    assign in_push       = lk_valid && lk_ready_q;
+    assign in_count_next = in_count + 2'(in_push) - 2'(in_pop);
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            p1_valid <= 1'b0;
+            in_head    <= 1'b0;
+            in_tail    <= 1'b0;
+            in_count   <= '0;
+            lk_ready_q <= 1'b0;
         end else begin
-            p1_valid <= transfer;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (transfer) begin
-            p1_entry <= oq_tail;
-        end
-    end
-
-    // Stage 2: compare and way select
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            p2_valid <= 1'b0;
-        end else begin
-            p2_valid <= p1_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (p1_valid) begin
-            p2_entry <= p1_entry;
-            p2_index <= idx_index;
-            p2_clear <= idx_clear;
-        end
-    end
-
-    assign p2_set    = p2_index[6:0];
-    assign p2_tag    = p2_index[31:7];
-    assign clear_now = p2_valid && p2_clear;
-
-    always_comb begin
-        for (int e = 0; e < FILLS; e++) begin
-            ret_onehot[e]    = ret_valid && (ret_entry == 4'(e));
-            fill_arrived[e]  = fill_returned[e] || ret_onehot[e];
-            fill_same_set[e] = fill_busy[e] && !fill_stale[e] && !p2_clear && (fill_set[e] == p2_set);
-            fill_match[e]    = fill_same_set[e] && (fill_tag[e] == p2_tag);
-        end
-    end
-
-    always_comb begin
-        fill_match_index = '0;
-        for (int e = 0; e < FILLS; e++) begin
-            if (fill_match[e]) begin
-                fill_match_index = 3'(e);
+            in_count   <= in_count_next;
+            lk_ready_q <= in_count_next != 2'd2;
+            if (in_push) begin
+                in_tail <= !in_tail;
+            end
+            if (in_pop) begin
+                in_head <= !in_head;
             end
         end
     end
 
-    always_comb begin
-        set_valid0       = line_valid[{1'b0, p2_set}] && !p2_clear;
-        set_valid1       = line_valid[{1'b1, p2_set}] && !p2_clear;
-        set_pending0     = line_pending[{1'b0, p2_set}] && !p2_clear;
-        set_pending1     = line_pending[{1'b1, p2_set}] && !p2_clear;
-        macro_match0     = set_valid0 && (tag_rd_data[24:0] == p2_tag);
-        macro_match1     = set_valid1 && (tag_rd_data[56:32] == p2_tag);
-        fill_match_any   = |fill_match;
-        fill_match_way   = |(fill_match & fill_way);
-        fill_match_ready = |(fill_match & fill_arrived);
-        present          = macro_match0 || macro_match1 || fill_match_any;
-        hit_way          = macro_match1 || fill_match_way;
-        if (!set_valid0 && !set_pending0) begin
-            alloc_way = 1'b0;
-        end else if (!set_valid1 && !set_pending1) begin
-            alloc_way = 1'b1;
-        end else begin
-            alloc_way = lru_way[p2_set];
+    always_ff @(posedge clk) begin
+        if (in_push) begin
+            in_index[in_tail] <= lk_index;
+            in_clear[in_tail] <= lk_clear;
         end
-        way    = present ? hit_way : alloc_way;
-        miss   = p2_valid && !present;
-        attach = p2_valid && fill_match_any && !fill_match_ready;
     end
 
-    // A miss whose way is still pending takes the way at once; the older fill
-    // becomes stale, so it still completes its entries but never becomes valid.
+    // Tag port: the tag write of a miss, then a repeated read for a waiting
+    // lookup, then the read of the next lookup
     always_comb begin
-        for (int e = 0; e < FILLS; e++) begin
-            supersede[e] = miss && fill_same_set[e] && (fill_way[e] == alloc_way);
+        retry_read = !write_due && r2_valid && !r2_fresh;
+        head_read  = !write_due && !retry_read && (in_count != 2'd0);
+        tag_enable = write_due || retry_read || head_read;
+        if (write_due) begin
+            tag_addr = write_set;
+        end else if (retry_read) begin
+            tag_addr = r2_index[6:0];
+        end else begin
+            tag_addr = in_index[in_head][6:0];
         end
+    end
+
+    assign in_pop = head_read && (!r2_valid || r2_advance);
+
+    vsr_mem_sp128x64 u_tag (
+        .clk     (clk),
+        .enable  (tag_enable),
+        .write   (write_due),
+        .addr    (tag_addr),
+        .wr_data (write_line),
+        .rd_data (tag_rd_data)
+    );
+
+    // Decision stage
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            r2_valid <= 1'b0;
+            r2_fresh <= 1'b0;
+        end else if (in_pop) begin
+            r2_valid <= 1'b1;
+            r2_fresh <= 1'b1;
+        end else if (r2_advance) begin
+            r2_valid <= 1'b0;
+            r2_fresh <= 1'b0;
+        end else begin
+            r2_fresh <= retry_read;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_pop) begin
+            r2_index <= in_index[in_head];
+            r2_clear <= in_clear[in_head];
+        end
+    end
+
+    // The lookup read in the cycle before a tag write of its own set sees
+    // the old line, so the written line is forwarded
+    assign r2_set  = r2_index[6:0];
+    assign r2_tag  = r2_index[31:7];
+    assign r2_line = (write_due && (write_set == r2_set)) ? write_line : tag_rd_data;
+
+    always_comb begin
+        live0     = line_live[{1'b0, r2_set}] && !r2_clear;
+        live1     = line_live[{1'b1, r2_set}] && !r2_clear;
+        match0    = live0 && (r2_line[24:0] == r2_tag);
+        match1    = live1 && (r2_line[56:32] == r2_tag);
+        present   = match0 || match1;
+        if (live0 != live1) begin
+            alloc_way = live0;
+        end else begin
+            alloc_way = lru_way[r2_set];
+        end
+        way              = present ? match1 : alloc_way;
+        slot             = {way, r2_set};
+        chosen_protected = line_protected[{alloc_way, r2_set}];
     end
 
     always_comb begin
         fill_new = '0;
         for (int e = FILLS - 1; e >= 0; e--) begin
             if (!fill_busy[e]) begin
-                fill_new = 3'(e);
+                fill_new = 5'(e);
             end
         end
     end
 
-    assign lookup_base      = p2_clear ? base_queue[base_head] : base_current;
-    assign miss_addr        = lookup_base + {12'd0, p2_index};
-    assign other_from_macro = alloc_way ? tag_rd_data[24:0] : tag_rd_data[56:32];
+    // A miss waits while its chosen way is protected; it never takes the
+    // other way, so the way stays a function of the lookup order
+    assign fill_free  = !(&fill_busy);
+    assign miss_room  = miss_count != 3'(MISS_DEPTH);
+    assign fifo_room  = (wr_ptr - done_ptr) != 8'(FIFO_DEPTH);
+    assign r2_advance = r2_valid && r2_fresh && fifo_room
+                        && (present || (!chosen_protected && fill_free && miss_room));
+    assign miss       = r2_advance && !present;
 
-    // Fill write selection
+    assign lookup_base = r2_clear ? base_queue[base_head] : base_current;
+    assign miss_addr   = lookup_base + {12'd0, r2_index};
+
     always_comb begin
-        for (int e = 0; e < FILLS; e++) begin
-            tag_candidate[e] = fill_busy[e] && !fill_stale[e] && !fill_tag_done[e];
-            pos_candidate[e] = fill_busy[e] && !fill_stale[e] && fill_returned[e] && !fill_pos_done[e];
-        end
-        tag_index = '0;
-        pos_index = '0;
-        for (int e = FILLS - 1; e >= 0; e--) begin
-            if (tag_candidate[e]) begin
-                tag_index = 3'(e);
-            end
-            if (pos_candidate[e]) begin
-                pos_index = 3'(e);
-            end
-        end
-        tag_write = !p1_valid && (|tag_candidate);
-        pos_write = !p3_read_macro && (|pos_candidate);
-        for (int e = 0; e < FILLS; e++) begin
-            tag_write_onehot[e] = tag_write && (tag_index == 3'(e));
-            pos_write_onehot[e] = pos_write && (pos_index == 3'(e));
-            finish[e]           = fill_busy[e] && !fill_stale[e] && fill_returned[e]
-                                  && (fill_tag_done[e] || tag_write_onehot[e])
-                                  && (fill_pos_done[e] || pos_write_onehot[e]);
-            release_fill[e]     = finish[e] || (fill_busy[e] && fill_stale[e] && fill_returned[e]);
+        new_line = r2_line;
+        if (alloc_way) begin
+            new_line[63:32] = {7'd0, r2_tag};
+        end else begin
+            new_line[31:0] = {7'd0, r2_tag};
         end
     end
 
-    always_comb begin
-        alloc_lines  = '0;
-        finish_lines = '0;
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_due <= 1'b0;
+        end else begin
+            write_due <= miss;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (miss) begin
-            alloc_lines[{alloc_way, p2_set}] = 1'b1;
+            write_set  <= r2_set;
+            write_line <= new_line;
         end
-        if (tag_write && finish[tag_index]) begin
-            finish_lines[{fill_way[tag_index], fill_set[tag_index]}] = 1'b1;
-        end
-        if (pos_write && finish[pos_index]) begin
-            finish_lines[{fill_way[pos_index], fill_set[pos_index]}] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sts_hit  <= 1'b0;
+            sts_miss <= 1'b0;
+        end else begin
+            sts_hit  <= r2_advance && present;
+            sts_miss <= miss;
         end
     end
 
     // Line state
+    assign release_reference = q2_valid && (line_reference[q2_slot] == q2_addr);
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            line_valid   <= '0;
-            line_pending <= '0;
+            line_live      <= '0;
+            line_protected <= '0;
+            lru_way        <= '0;
         end else begin
-            for (int l = 0; l < 256; l++) begin
-                if (alloc_lines[l]) begin
-                    line_valid[l]   <= 1'b0;
-                    line_pending[l] <= 1'b1;
-                end else if (clear_now) begin
-                    line_valid[l]   <= 1'b0;
-                    line_pending[l] <= 1'b0;
-                end else if (finish_lines[l]) begin
-                    line_valid[l]   <= 1'b1;
-                    line_pending[l] <= 1'b0;
+            if (r2_advance && r2_clear) begin
+                line_live <= '0;
+            end
+            if (miss) begin
+                line_live[slot] <= 1'b1;
+            end
+            if (release_reference) begin
+                line_protected[q2_slot] <= 1'b0;
+            end
+            if (r2_advance) begin
+                line_protected[slot] <= 1'b1;
+                lru_way[r2_set]      <= !way;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (r2_advance) begin
+            line_reference[slot] <= wr_ptr[6:0];
+        end
+    end
+
+    // Fill entries
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fill_busy <= '0;
+        end else begin
+            for (int e = 0; e < FILLS; e++) begin
+                if (miss && (fill_new == 5'(e))) begin
+                    fill_busy[e] <= 1'b1;
+                end else if (stage_write && (stage_entry[stage_head] == 5'(e))) begin
+                    fill_busy[e] <= 1'b0;
                 end
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            lru_way <= '0;
-        end else if (p2_valid) begin
-            lru_way[p2_set] <= !way;
-        end
-    end
-
-    // Fill buffer control
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            fill_busy     <= '0;
-            fill_stale    <= '0;
-            fill_request  <= '0;
-            fill_returned <= '0;
-            fill_tag_done <= '0;
-            fill_pos_done <= '0;
-        end else begin
-            for (int e = 0; e < FILLS; e++) begin
-                if (miss && (fill_new == 3'(e))) begin
-                    fill_busy[e]     <= 1'b1;
-                    fill_stale[e]    <= 1'b0;
-                    fill_request[e]  <= 1'b1;
-                    fill_returned[e] <= 1'b0;
-                    fill_tag_done[e] <= 1'b0;
-                    fill_pos_done[e] <= 1'b0;
-                end else begin
-                    if (release_fill[e]) begin
-                        fill_busy[e] <= 1'b0;
-                    end
-                    if (clear_now || supersede[e]) begin
-                        fill_stale[e] <= 1'b1;
-                    end
-                    if (req_load && (req_index == 3'(e))) begin
-                        fill_request[e] <= 1'b0;
-                    end
-                    if (ret_onehot[e]) begin
-                        fill_returned[e] <= 1'b1;
-                    end
-                    if (tag_write_onehot[e]) begin
-                        fill_tag_done[e] <= 1'b1;
-                    end
-                    if (pos_write_onehot[e]) begin
-                        fill_pos_done[e] <= 1'b1;
-                    end
-                end
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            for (int e = 0; e < FILLS; e++) begin
-                fill_waiters[e] <= '0;
-            end
-        end else begin
-            for (int e = 0; e < FILLS; e++) begin
-                if (miss && (fill_new == 3'(e))) begin
-                    fill_waiters[e] <= OQ_DEPTH'(1) << p2_entry;
-                end else if (ret_onehot[e]) begin
-                    fill_waiters[e] <= '0;
-                end else if (attach && fill_match[e]) begin
-                    fill_waiters[e] <= fill_waiters[e] | (OQ_DEPTH'(1) << p2_entry);
-                end
-            end
-        end
-    end
-
-    // A tag write rewrites both ways of the set, so each entry follows the
-    // tag of the other way as the macro holds it
     always_ff @(posedge clk) begin
         for (int e = 0; e < FILLS; e++) begin
-            if (miss && (fill_new == 3'(e))) begin
-                fill_way[e]  <= alloc_way;
-                fill_set[e]  <= p2_set;
-                fill_tag[e]  <= p2_tag;
-                fill_addr[e] <= miss_addr;
-                if (tag_write && (fill_set[tag_index] == p2_set) && (fill_way[tag_index] != alloc_way)) begin
-                    fill_other[e] <= fill_tag[tag_index];
-                end else begin
-                    fill_other[e] <= other_from_macro;
-                end
-            end else if (tag_write && (fill_set[tag_index] == fill_set[e]) && (fill_way[tag_index] != fill_way[e])) begin
-                fill_other[e] <= fill_tag[tag_index];
+            if (miss && (fill_new == 5'(e))) begin
+                fill_slot[e]  <= slot;
+                fill_alloc[e] <= wr_ptr[6:0];
             end
         end
     end
 
-    // Fill data banks, clocked only on a return
-    for (genvar e = 0; e < FILLS; e++) begin : g_fill_bank
-        vsr_ckgate u_ckgate (
-            .clk         (clk),
-            .enable      (ret_onehot[e] || reset),
-            .test_enable (scan_en),
-            .gated_clk   (fill_clock[e])
-        );
-
-        logic [127:0] bank;
-
-        always_ff @(posedge fill_clock[e]) begin
-            bank <= ret_data;
-        end
-
-        assign fill_data[e] = bank;
-    end
-
-    // Completion one cycle after the return, from the fill buffer
+    // Miss queue and L2 request register
     always_ff @(posedge clk) begin
         if (reset) begin
-            complete_valid <= 1'b0;
+            miss_head  <= '0;
+            miss_tail  <= '0;
+            miss_count <= '0;
         end else begin
-            complete_valid <= ret_valid;
+            miss_count <= miss_count + 3'(miss) - 3'(req_load);
+            if (miss) begin
+                miss_tail <= miss_tail + 2'd1;
+            end
+            if (req_load) begin
+                miss_head <= miss_head + 2'd1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (ret_valid) begin
-            complete_fill <= ret_entry[2:0];
-            complete_mask <= fill_waiters[ret_entry[2:0]];
+        if (miss) begin
+            miss_addr_queue[miss_tail]  <= miss_addr;
+            miss_entry_queue[miss_tail] <= fill_new;
         end
     end
 
-    assign oq_fill_valid = complete_valid;
-    assign oq_fill_mask  = complete_mask;
-    assign oq_fill_data  = fill_data[complete_fill];
-
-    // L2 request
-    always_comb begin
-        req_index = '0;
-        for (int e = FILLS - 1; e >= 0; e--) begin
-            if (fill_request[e]) begin
-                req_index = 3'(e);
-            end
-        end
-        req_load = (|fill_request) && (!req_valid_q || req_ready);
-    end
+    assign req_load = (miss_count != 3'd0) && (!req_valid_q || req_ready);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -535,103 +445,192 @@ module vsr_ptc #(
 
     always_ff @(posedge clk) begin
         if (req_load) begin
-            req_addr_q  <= fill_addr[req_index];
-            req_entry_q <= req_index;
+            req_addr_q  <= miss_addr_queue[miss_head];
+            req_entry_q <= miss_entry_queue[miss_head];
         end
     end
 
     assign req_valid = req_valid_q;
     assign req_addr  = {req_addr_q, 4'd0};
-    assign req_entry = {1'b0, req_entry_q};
+    assign req_entry = req_entry_q;
 
-    // Tag macro: lookup reads have the port, tag writes take free cycles
-    always_comb begin
-        tag_enable = p1_valid || tag_write;
-        tag_addr   = p1_valid ? idx_index[6:0] : fill_set[tag_index];
-        if (fill_way[tag_index]) begin
-            tag_wr_data = {7'd0, fill_tag[tag_index], 7'd0, fill_other[tag_index]};
-        end else begin
-            tag_wr_data = {7'd0, fill_other[tag_index], 7'd0, fill_tag[tag_index]};
-        end
-    end
+    // Index FIFO
+    assign fifo_wr_data = {55'd0, way, r2_set, present};
 
-    vsr_mem_sp128x64 u_tag (
+    vsr_mem_rf128x64 u_fifo (
         .clk     (clk),
-        .enable  (tag_enable),
-        .write   (tag_write),
-        .addr    (tag_addr),
-        .wr_data (tag_wr_data),
-        .rd_data (tag_rd_data)
+        .wr_en   (r2_advance),
+        .wr_addr (wr_ptr[6:0]),
+        .wr_data (fifo_wr_data),
+        .rd_en   (fifo_read),
+        .rd_addr (rd_ptr[6:0]),
+        .rd_data (fifo_rd_data)
     );
 
-    // Stage 3: position read
+    // The head waits for the fill that its own miss allocated; later records
+    // of that line follow it in order, so they find the line written
+    always_comb begin
+        head_blocked = 1'b0;
+        for (int e = 0; e < FILLS; e++) begin
+            if (fill_busy[e] && (fill_alloc[e] == rd_ptr[6:0])) begin
+                head_blocked = 1'b1;
+            end
+        end
+    end
+
+    // A read takes the position port two cycles later, so reads stop while
+    // three fills wait or arrive: two more returns can come before the port
+    // is free, and the staging never holds more than four. A waiting fill is
+    // written before its own allocating record can be read.
+    assign stage_next = stage_count + 3'(ret_valid);
+    assign head_avail = wr_ptr != rd_ptr;
+    assign fifo_read  = pop_ready_q && head_avail && !head_blocked && (stage_next < 3'd3);
+    assign oq_alloc   = fifo_read;
+
+    always_comb begin
+        oq_next = (COUNT_BITS + 1)'(oq_used) + (COUNT_BITS + 1)'(fifo_read) - (COUNT_BITS + 1)'(oq_drain);
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            p3_valid      <= 1'b0;
-            p3_read_macro <= 1'b0;
-            p3_read_fill  <= 1'b0;
-            sts_hit       <= 1'b0;
-            sts_miss      <= 1'b0;
+            pop_ready_q <= 1'b0;
         end else begin
-            p3_valid      <= p2_valid;
-            p3_read_macro <= p2_valid && (macro_match0 || macro_match1);
-            p3_read_fill  <= p2_valid && fill_match_any && fill_match_ready;
-            sts_hit       <= p2_valid && present;
-            sts_miss      <= miss;
+            pop_ready_q <= oq_next < (COUNT_BITS + 1)'(OQ_DEPTH);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (p2_valid) begin
-            p3_entry <= p2_entry;
-            p3_hint  <= {way, p2_set, present};
-            p3_fill  <= fill_match_index;
+        if (reset) begin
+            wr_ptr   <= '0;
+            rd_ptr   <= '0;
+            done_ptr <= '0;
+        end else begin
+            if (r2_advance) begin
+                wr_ptr <= wr_ptr + 8'd1;
+            end
+            if (fifo_read) begin
+                rd_ptr <= rd_ptr + 8'd1;
+            end
+            if (q2_valid) begin
+                done_ptr <= done_ptr + 8'd1;
+            end
         end
     end
 
-    assign oq_hint_valid = p3_valid;
-    assign oq_hint_entry = p3_entry;
-    assign oq_hint_value = p3_hint;
+    // Read pipeline: FIFO read, record register, position read
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            q1_valid <= 1'b0;
+            q2_valid <= 1'b0;
+            q3_valid <= 1'b0;
+        end else begin
+            q1_valid <= fifo_read;
+            q2_valid <= q1_valid;
+            q3_valid <= q2_valid;
+        end
+    end
 
-    assign pos_enable = p3_read_macro || pos_write;
-    assign pos_addr   = p3_read_macro ? p3_hint[8:1] : {fill_way[pos_index], fill_set[pos_index]};
+    always_ff @(posedge clk) begin
+        if (fifo_read) begin
+            q1_addr <= rd_ptr[6:0];
+        end
+        if (q1_valid) begin
+            q2_addr   <= q1_addr;
+            q2_record <= fifo_rd_data[8:0];
+        end
+        if (q2_valid) begin
+            q3_record <= q2_record;
+        end
+    end
+
+    assign q2_slot = q2_record[8:1];
+
+    // Fill staging
+    assign stage_write = !q2_valid && (stage_count != 3'd0);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            stage_head  <= '0;
+            stage_tail  <= '0;
+            stage_count <= '0;
+        end else begin
+            stage_count <= stage_next - 3'(stage_write);
+            if (ret_valid) begin
+                stage_tail <= stage_tail + 2'd1;
+            end
+            if (stage_write) begin
+                stage_head <= stage_head + 2'd1;
+            end
+        end
+    end
+
+    for (genvar s = 0; s < STAGES; s++) begin : g_stage_bank
+        logic push;
+
+        assign push = ret_valid && (stage_tail == 2'(s));
+
+        vsr_ckgate u_ckgate (
+            .clk         (clk),
+            .enable      (push || reset),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clock[s])
+        );
+
+        logic [127:0] bank;
+
+        always_ff @(posedge stage_clock[s]) begin
+            bank <= ret_data;
+        end
+
+        assign stage_data[s] = bank;
+
+        always_ff @(posedge clk) begin
+            if (push) begin
+                stage_slot[s]  <= fill_slot[ret_entry];
+                stage_entry[s] <= ret_entry;
+            end
+        end
+    end
+
+    // Position macro: record reads have the port, fills take the rest
+    assign pos_enable = q2_valid || stage_write;
+    assign pos_addr   = q2_valid ? q2_slot : stage_slot[stage_head];
 
     vsr_mem_sp256x128 u_position (
         .clk     (clk),
         .enable  (pos_enable),
-        .write   (pos_write),
+        .write   (stage_write),
         .addr    (pos_addr),
-        .wr_data (fill_data[pos_index]),
+        .wr_data (stage_data[stage_head]),
         .rd_data (pos_rd_data)
     );
 
-    // Stage 4: output-queue write
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            p4_valid <= 1'b0;
-        end else begin
-            p4_valid <= p3_read_macro || p3_read_fill;
-        end
-    end
+    assign oq_data_valid = q3_valid;
+    assign oq_data_value = pos_rd_data;
+    assign oq_data_hint  = q3_record;
 
-    always_ff @(posedge clk) begin
-        if (p3_valid) begin
-            p4_entry      <= p3_entry;
-            p4_read_macro <= p3_read_macro;
-            p4_fill       <= p3_fill;
-        end
-    end
-
-    assign oq_data_valid = p4_valid;
-    assign oq_data_entry = p4_entry;
-    assign oq_data_value = p4_read_macro ? pos_rd_data : fill_data[p4_fill];
-
-    // No set holds one tag in both ways
+    // No set holds one tag in both live ways
     property one_way_per_tag;
         @(posedge clk) disable iff (reset)
-        p2_valid |-> !((macro_match0 || |(fill_match & ~fill_way)) && (macro_match1 || |(fill_match & fill_way)));
+        (r2_valid && r2_fresh) |-> !(match0 && match1);
     endproperty
 
     assert property (one_way_per_tag);
+
+    // A line whose fill is not yet written is protected
+    property unwritten_fill_protected;
+        @(posedge clk) disable iff (reset)
+        (fill_busy[ret_entry] && ret_valid) |-> line_protected[fill_slot[ret_entry]];
+    endproperty
+
+    assert property (unwritten_fill_protected);
+
+    // The staging takes every return
+    property staging_room;
+        @(posedge clk) disable iff (reset)
+        ret_valid |-> ((stage_count != 3'(STAGES)) || stage_write);
+    endproperty
+
+    assert property (staging_room);
 
 endmodule

@@ -2,7 +2,7 @@
 // vsr_slice.sv : one replay slice with registered ports
 // =====================================================================
 module vsr_slice #(
-    parameter int OQ_DEPTH = 12
+    parameter int OQ_DEPTH = 6
 ) (
     input  logic         clk_core,
     input  logic         rst_n,
@@ -49,7 +49,6 @@ module vsr_slice #(
     output logic         sts_error
 );
 
-    localparam int ENTRY_BITS = $clog2(OQ_DEPTH);
     localparam int COUNT_BITS = $clog2(OQ_DEPTH + 1);
     localparam int CMD_BITS   = 128;
 
@@ -114,35 +113,29 @@ module vsr_slice #(
     logic                  ia_req_ready;
     logic [47:0]           ia_req_addr;
     logic [3:0]            ia_req_entry;
-    logic                  idx_avail;
-    logic                  idx_pop;
-    logic [31:0]           idx_index;
-    logic                  idx_clear;
+    logic                  lk_valid;
+    logic                  lk_ready;
+    logic [31:0]           lk_index;
+    logic                  lk_clear;
     logic                  ptc_req_valid;
     logic                  ptc_req_ready;
     logic [47:0]           ptc_req_addr;
-    logic [3:0]            ptc_req_entry;
+    logic [4:0]            ptc_req_entry;
 
     // L2 returns
     logic                  sf_ret_valid;
     logic                  ia_ret_valid;
     logic                  ptc_ret_valid;
-    logic [3:0]            ret_entry;
+    logic [4:0]            ret_entry;
     logic [127:0]          ret_data;
 
     // Output queue
-    logic [ENTRY_BITS-1:0] oq_tail;
     logic [COUNT_BITS-1:0] oq_used;
     logic                  oq_drain;
-    logic                  oq_hint_valid;
-    logic [ENTRY_BITS-1:0] oq_hint_entry;
-    logic [8:0]            oq_hint_value;
+    logic                  oq_alloc;
     logic                  oq_data_valid;
-    logic [ENTRY_BITS-1:0] oq_data_entry;
     logic [127:0]          oq_data_value;
-    logic                  oq_fill_valid;
-    logic [OQ_DEPTH-1:0]   oq_fill_mask;
-    logic [127:0]          oq_fill_data;
+    logic [8:0]            oq_data_hint;
 
     assign scan_out = 7'd0;
 
@@ -246,7 +239,7 @@ module vsr_slice #(
         .req_addr    (sf_req_addr),
         .req_entry   (sf_req_entry),
         .ret_valid   (sf_ret_valid),
-        .ret_entry   (ret_entry),
+        .ret_entry   (ret_entry[3:0]),
         .ret_data    (ret_data),
         .word_valid  (word_valid),
         .word_ready  (word_ready),
@@ -284,12 +277,12 @@ module vsr_slice #(
         .req_addr       (ia_req_addr),
         .req_entry      (ia_req_entry),
         .ret_valid      (ia_ret_valid),
-        .ret_entry      (ret_entry),
+        .ret_entry      (ret_entry[3:0]),
         .ret_data       (ret_data),
-        .idx_avail      (idx_avail),
-        .idx_pop        (idx_pop),
-        .idx_index      (idx_index),
-        .idx_clear      (idx_clear)
+        .lk_valid       (lk_valid),
+        .lk_ready       (lk_ready),
+        .lk_index       (lk_index),
+        .lk_clear       (lk_clear)
     );
 
     vsr_ptc #(
@@ -298,10 +291,10 @@ module vsr_slice #(
         .clk           (clk_core),
         .reset         (reset),
         .scan_en       (scan_en),
-        .idx_avail     (idx_avail),
-        .idx_pop       (idx_pop),
-        .idx_index     (idx_index),
-        .idx_clear     (idx_clear),
+        .lk_valid      (lk_valid),
+        .lk_ready      (lk_ready),
+        .lk_index      (lk_index),
+        .lk_clear      (lk_clear),
         .base_valid    (base_valid),
         .base_ready    (base_ready),
         .base_value    (base_value),
@@ -312,18 +305,12 @@ module vsr_slice #(
         .ret_valid     (ptc_ret_valid),
         .ret_entry     (ret_entry),
         .ret_data      (ret_data),
-        .oq_tail       (oq_tail),
         .oq_used       (oq_used),
         .oq_drain      (oq_drain),
-        .oq_hint_valid (oq_hint_valid),
-        .oq_hint_entry (oq_hint_entry),
-        .oq_hint_value (oq_hint_value),
+        .oq_alloc      (oq_alloc),
         .oq_data_valid (oq_data_valid),
-        .oq_data_entry (oq_data_entry),
         .oq_data_value (oq_data_value),
-        .oq_fill_valid (oq_fill_valid),
-        .oq_fill_mask  (oq_fill_mask),
-        .oq_fill_data  (oq_fill_data),
+        .oq_data_hint  (oq_data_hint),
         .sts_hit       (sts_hit),
         .sts_miss      (sts_miss)
     );
@@ -331,27 +318,19 @@ module vsr_slice #(
     vsr_oq #(
         .OQ_DEPTH (OQ_DEPTH)
     ) u_oq (
-        .clk         (clk_core),
-        .reset       (reset),
-        .scan_en     (scan_en),
-        .alloc_avail (idx_avail),
-        .alloc_take  (idx_pop),
-        .tail        (oq_tail),
-        .used        (oq_used),
-        .drain       (oq_drain),
-        .hint_valid  (oq_hint_valid),
-        .hint_entry  (oq_hint_entry),
-        .hint_value  (oq_hint_value),
-        .data_valid  (oq_data_valid),
-        .data_entry  (oq_data_entry),
-        .data_value  (oq_data_value),
-        .fill_valid  (oq_fill_valid),
-        .fill_mask   (oq_fill_mask),
-        .fill_data   (oq_fill_data),
-        .out_valid   (out_rec_valid),
-        .out_ready   (out_rec_ready),
-        .out_data    (out_rec_data),
-        .out_hint    (out_rec_hint)
+        .clk        (clk_core),
+        .reset      (reset),
+        .scan_en    (scan_en),
+        .alloc      (oq_alloc),
+        .used       (oq_used),
+        .drain      (oq_drain),
+        .data_valid (oq_data_valid),
+        .data_value (oq_data_value),
+        .data_hint  (oq_data_hint),
+        .out_valid  (out_rec_valid),
+        .out_ready  (out_rec_ready),
+        .out_data   (out_rec_data),
+        .out_hint   (out_rec_hint)
     );
 
     vsr_slice_l2 u_l2 (

@@ -16,12 +16,12 @@ module vsr_slice_l2 (
     input  logic         req2_valid,
     output logic         req2_ready,
     input  logic [47:0]  req2_addr,
-    input  logic [3:0]   req2_entry,
+    input  logic [4:0]   req2_entry,
 
     output logic         ret0_valid,
     output logic         ret1_valid,
     output logic         ret2_valid,
-    output logic [3:0]   ret_entry,
+    output logic [4:0]   ret_entry,
     output logic [127:0] ret_data,
 
     output logic         l2_req_valid,
@@ -117,7 +117,7 @@ module vsr_slice_l2 (
             end
             default: begin
                 grant_addr = req2_addr;
-                grant_tag  = {2'd2, req2_entry};
+                grant_tag  = {1'b1, req2_entry};
             end
         endcase
     end
@@ -170,8 +170,8 @@ module vsr_slice_l2 (
 
     assign ret0_valid = ret_valid_q && (ret_tag_q[5:4] == 2'd0);
     assign ret1_valid = ret_valid_q && (ret_tag_q[5:4] == 2'd1);
-    assign ret2_valid = ret_valid_q && (ret_tag_q[5:4] == 2'd2);
-    assign ret_entry  = ret_tag_q[3:0];
+    assign ret2_valid = ret_valid_q && ret_tag_q[5];
+    assign ret_entry  = ret_tag_q[4:0];
     assign ret_data   = ret_data_q;
 
 endmodule

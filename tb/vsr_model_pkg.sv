@@ -317,6 +317,9 @@ package vsr_model_pkg;
                 clear_due[s] = 1;
                 index_known[s] = 0;
                 clear_bank(s);
+                for (int set = 0; set < SETS; set++) begin
+                    recent_way[s][set] = 1;
+                end
             end
         endfunction
 
@@ -333,7 +336,6 @@ package vsr_model_pkg;
             for (int set = 0; set < SETS; set++) begin
                 line_used[slice][set][0] = 0;
                 line_used[slice][set][1] = 0;
-                recent_way[slice][set] = 0;
             end
         endfunction
 
@@ -515,10 +517,10 @@ package vsr_model_pkg;
             end
             pos_addr = pos_base + {index, 4'h0};
             if (!hit) begin
-                if (!line_used[slice][set][0]) begin
-                    way = 0;
-                end else if (!line_used[slice][set][1]) begin
-                    way = 1;
+                // one free way is taken; with both free or both used, the
+                // least recently used one
+                if (line_used[slice][set][0] != line_used[slice][set][1]) begin
+                    way = line_used[slice][set][0];
                 end else begin
                     way = !recent_way[slice][set];
                 end
