@@ -28,7 +28,7 @@ module vsr_ia (
     output logic         lk_clear
 );
 
-    localparam int SLOTS       = 16;
+    localparam int SLOTS       = 10;
     localparam int SLOT_BITS   = $clog2(SLOTS);
     localparam int QUEUE_DEPTH = 4;
 
@@ -103,6 +103,10 @@ module vsr_ia (
     logic [43:0]          req_beat_q;
     logic [SLOT_BITS-1:0] req_entry_q;
 
+    function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+        return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
+    endfunction
+
     assign accept    = vis_valid && vis_ready_q;
     assign vis_ready = vis_ready_q;
 
@@ -153,7 +157,7 @@ module vsr_ia (
     // Commit to the newest slot when in its beat, else open the next slot
     always_comb begin
         queue_valid     = queue_count != 3'd0;
-        open_slot       = tail_slot + 1'b1;
+        open_slot       = next_slot(tail_slot);
         tail_open       = slot_busy[tail_slot] && (slot_count[tail_slot] != 4'd8);
         append          = queue_valid && tail_open && (queue_beat[queue_head] == tail_beat);
         open            = queue_valid && !append && !slot_busy[open_slot];
@@ -167,7 +171,7 @@ module vsr_ia (
             queue_head  <= '0;
             queue_tail  <= '0;
             queue_count <= '0;
-            tail_slot   <= '1;
+            tail_slot   <= SLOT_BITS'(SLOTS - 1);
         end else begin
             queue_count <= queue_count + 3'(b_valid) - 3'(commit);
             if (b_valid) begin
@@ -250,7 +254,7 @@ module vsr_ia (
             request_slot <= '0;
             req_valid_q  <= 1'b0;
         end else if (req_load) begin
-            request_slot <= request_slot + 1'b1;
+            request_slot <= next_slot(request_slot);
             req_valid_q  <= 1'b1;
         end else if (req_ready) begin
             req_valid_q  <= 1'b0;
@@ -282,7 +286,7 @@ module vsr_ia (
             drain_slot     <= '0;
             drain_position <= '0;
         end else if (done) begin
-            drain_slot     <= drain_slot + 1'b1;
+            drain_slot     <= next_slot(drain_slot);
             drain_position <= '0;
         end else if (emit) begin
             drain_position <= drain_position + 4'd1;

@@ -20,14 +20,15 @@ module vsr_sf (
     output logic         stream_done
 );
 
-    localparam int SLOTS = 8;
+    localparam int SLOTS     = 4;
+    localparam int SLOT_BITS = $clog2(SLOTS);
 
     logic [127:0] slot_data    [SLOTS];
     logic [SLOTS-1:0] slot_busy;
     logic [SLOTS-1:0] slot_full;
     logic [SLOTS-1:0] slot_stale;
-    logic [2:0]   alloc_slot;
-    logic [2:0]   drain_slot;
+    logic [SLOT_BITS-1:0] alloc_slot;
+    logic [SLOT_BITS-1:0] drain_slot;
     logic         drain_high;
     logic [15:0]  beats_left;
     logic [43:0]  next_beat;
@@ -42,7 +43,7 @@ module vsr_sf (
     logic         done_q;
     logic         req_valid_q;
     logic [43:0]  req_beat_q;
-    logic [2:0]   req_slot_q;
+    logic [SLOT_BITS-1:0] req_slot_q;
 
     logic         issue;
     logic [SLOTS-1:0] ret_hit;
@@ -84,7 +85,7 @@ module vsr_sf (
 
     assign req_valid = req_valid_q;
     assign req_addr  = {req_beat_q, 4'b0000};
-    assign req_entry = {1'b0, req_slot_q};
+    assign req_entry = 4'(req_slot_q);
 
     // Slot state
     // A request still waiting at bin_start keeps its slot busy, so its
@@ -104,7 +105,7 @@ module vsr_sf (
             slot_stale <= '0;
         end else begin
             for (int s = 0; s < SLOTS; s++) begin
-                if (issue && alloc_slot == 3'(s)) begin
+                if (issue && alloc_slot == SLOT_BITS'(s)) begin
                     slot_busy[s] <= 1'b1;
                 end else if (ret_hit[s]) begin
                     slot_busy[s] <= 1'b0;
@@ -118,7 +119,7 @@ module vsr_sf (
                     slot_full[s] <= 1'b0;
                 end else if (ret_hit[s] && !slot_stale[s]) begin
                     slot_full[s] <= 1'b1;
-                end else if (drain && drain_high && drain_slot == 3'(s)) begin
+                end else if (drain && drain_high && drain_slot == SLOT_BITS'(s)) begin
                     slot_full[s] <= 1'b0;
                 end
             end
@@ -146,14 +147,14 @@ module vsr_sf (
             beats_left <= bin_beats;
         end else begin
             if (issue) begin
-                alloc_slot <= alloc_slot + 3'd1;
+                alloc_slot <= alloc_slot + 1'b1;
                 beats_left <= beats_left - 16'd1;
             end
             if (drain) begin
                 drain_high <= ~drain_high;
             end
             if (drain && drain_high) begin
-                drain_slot <= drain_slot + 3'd1;
+                drain_slot <= drain_slot + 1'b1;
             end
         end
     end
