@@ -2,11 +2,12 @@
 # spares.tcl : spare gates and flops for functional ECOs
 # =====================================================================
 
-# Each level keeps spare gates and scan flops beside the logic that a
-# functional ECO is expected to change: the run-length decoder in the
-# slice, the merge status logic at the top. A metal-only change can then
-# rewire them without moving other cells, and the free sites kept beside
-# them take any new cells with little displacement.
+# Each level keeps spare gates and scan flops beside the registers whose
+# D-input logic its functional ECO changes (plan, section 17): the skip
+# unit in the slice, the register block's read data and the merge's
+# occupancy registers at the top. A metal-only change can then rewire
+# them without moving other cells, and the free sites kept beside them
+# take any new cells with little displacement.
 #
 # The spares are made after global placement, once the logic that they
 # serve has a place, and before scan stitching, so that the spare flops
@@ -129,58 +130,66 @@ proc spare_tie {index} {
     return [list $tie $net]
 }
 
-# spare_cells LEVEL PATTERNS: spares for the level, centred on the
-# centroid of the instances whose names match any of the glob PATTERNS.
+# spare_cells LEVEL GROUPS: spares for the level. GROUPS is a list of
+# groups, each a list of glob patterns of instance names; the spares
+# are dealt to the groups in turn, kind by kind, and each group's share
+# is centred on the centroid of the instances that its patterns match.
 # Gate inputs and flop data inputs are tied low, gate outputs are left
 # open. The flops take the ungated clk_core port net, so the clock tree
 # takes them as ordinary sinks, and the scan enable; the stitcher then
 # gives them their scan input and output.
-proc spare_cells {level patterns} {
+proc spare_cells {level groups} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
 
-    # Centroid of the logic that the spares serve
-    set served {}
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                lappend served $inst
-                break
+    # Centroid of the logic that each group serves
+    set centres {}
+    foreach patterns $groups {
+        set served {}
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    lappend served $inst
+                    break
+                }
             }
         }
+        if {[llength $served] == 0} {
+            error "spare cells of $level: no instance matches $patterns"
+        }
+        lappend centres [list {*}[spare_centre $served] [llength $served]]
     }
-    if {[llength $served] == 0} {
-        error "spare cells of $level: no instance matches $patterns"
-    }
-    lassign [spare_centre $served] centre_x centre_y
+    set group_count [llength $groups]
 
     set clock_port [$block findBTerm clk_core]
     if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
         error "spare cells of $level: no clk_core port net"
     }
-    set clock_net  [$clock_port getNet]
-    set enable_net [spare_scan_enable_net $centre_x $centre_y]
+    set clock_net [$clock_port getNet]
 
     # Gates, interleaved by kind so that each tie serves a mix of them,
     # each group of gates after its tie cell in placement order.
     set gates {}
     for {set n 0} {$n < $::spare_gates_per_kind} {incr n} {
         foreach {kind master} $::spare_gate_kinds {
-            lappend gates [list spare_${kind}_$n $master]
+            lappend gates [list spare_${kind}_$n $master [expr {$n % $group_count}]]
         }
     }
-    set order     {}
+    set orders    [lrepeat $group_count {}]
+    set counts    [lrepeat $group_count 0]
     set tie_nets  {}
     set tie_index 0
-    set count     0
+    set group_tie [lrepeat $group_count ""]
     foreach entry $gates {
-        if {$count % $::spare_gates_per_tie == 0} {
+        lassign $entry name master_name group
+        if {[lindex $counts $group] % $::spare_gates_per_tie == 0} {
             lassign [spare_tie $tie_index] tie tie_net
-            lappend order $tie
+            lset orders $group [concat [lindex $orders $group] [list $tie]]
+            lset group_tie $group $tie_net
             lappend tie_nets $tie_net
             incr tie_index
         }
-        lassign $entry name master_name
+        set tie_net [lindex $group_tie $group]
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spare cells of $level: no master $master_name"
@@ -191,38 +200,49 @@ proc spare_cells {level patterns} {
                 [$gate findITerm [$mterm getName]] connect $tie_net
             }
         }
-        lappend order $gate
-        incr count
+        lset orders $group [concat [lindex $orders $group] [list $gate]]
+        lset counts $group [expr {[lindex $counts $group] + 1}]
     }
 
-    # Flops, with tie cells for their data inputs
+    # Flops, with tie cells for their data inputs, and the scan enable
+    # of the scan flop nearest to their group's centre
     set flop_master [$db findMaster $::spare_flop_master]
+    set flop_counts [lrepeat $group_count 0]
     for {set n 0} {$n < $::spare_flop_count} {incr n} {
-        if {$n % $::spare_flops_per_tie == 0} {
+        set group [expr {$n % $group_count}]
+        if {[lindex $flop_counts $group] % $::spare_flops_per_tie == 0} {
             lassign [spare_tie $tie_index] tie tie_net
-            lappend order $tie
+            lset orders $group [concat [lindex $orders $group] [list $tie]]
+            lset group_tie $group $tie_net
             lappend tie_nets $tie_net
             incr tie_index
         }
+        lassign [lindex $centres $group] centre_x centre_y
         set flop [odb::dbInst_create $block $flop_master spare_flop_$n]
         [$flop findITerm CLK] connect $clock_net
-        [$flop findITerm D]   connect $tie_net
-        [$flop findITerm SE]  connect $enable_net
-        lappend order $flop
+        [$flop findITerm D]   connect [lindex $group_tie $group]
+        [$flop findITerm SE]  connect [spare_scan_enable_net $centre_x $centre_y]
+        lset orders $group [concat [lindex $orders $group] [list $flop]]
+        lset flop_counts $group [expr {[lindex $flop_counts $group] + 1}]
     }
 
-    # Starting grid around the centroid
+    # Starting grid around each group's centroid
     set pitch_x [ord::microns_to_dbu $::spare_grid_pitch_x]
     set pitch_y [ord::microns_to_dbu $::spare_grid_pitch_y]
-    set rows    [expr {int(ceil([llength $order] / double($::spare_grid_columns)))}]
-    set left    [expr {$centre_x - $pitch_x * $::spare_grid_columns / 2}]
-    set bottom  [expr {$centre_y - $pitch_y * $rows / 2}]
-    set index 0
-    foreach inst $order {
-        set column [expr {$index % $::spare_grid_columns}]
-        set row    [expr {$index / $::spare_grid_columns}]
-        spare_place $inst [expr {$left + $column * $pitch_x}] [expr {$bottom + $row * $pitch_y}]
-        incr index
+    set ::spare_groups {}
+    foreach order $orders centre $centres {
+        lassign $centre centre_x centre_y
+        set rows   [expr {int(ceil([llength $order] / double($::spare_grid_columns)))}]
+        set left   [expr {$centre_x - $pitch_x * $::spare_grid_columns / 2}]
+        set bottom [expr {$centre_y - $pitch_y * $rows / 2}]
+        set index 0
+        foreach inst $order {
+            set column [expr {$index % $::spare_grid_columns}]
+            set row    [expr {$index / $::spare_grid_columns}]
+            spare_place $inst [expr {$left + $column * $pitch_x}] [expr {$bottom + $row * $pitch_y}]
+            incr index
+        }
+        lappend ::spare_groups [lmap inst $order {$inst getName}]
     }
 
     # The layout tool's repairs resize, remove and rebuild cells made by
@@ -230,17 +250,23 @@ proc spare_cells {level patterns} {
     # their nets are kept under dont_touch. The flops stay free: the clock
     # tree builder stops on a sink under dont_touch, and the repairs may
     # size them as any other flop.
-    set kept [lmap inst $order {
-        if {[string match SDFH* [[$inst getMaster] getName]]} continue
-        $inst getName
-    }]
+    set kept {}
+    foreach order $orders {
+        foreach inst $order {
+            if {![string match SDFH* [[$inst getMaster] getName]]} {
+                lappend kept [$inst getName]
+            }
+        }
+    }
     set_dont_touch $kept
     set_dont_touch [lmap net $tie_nets {$net getName}]
     spare_padding
 
-    puts [format "spare cells of %s: %d gates, %d flops, %d ties around (%.2f, %.2f) um, centroid of %d instances" \
-        $level [llength $gates] $::spare_flop_count [llength $tie_nets] \
-        [microns $centre_x] [microns $centre_y] [llength $served]]
+    foreach order $orders centre $centres {
+        lassign $centre centre_x centre_y served
+        puts [format "spare cells of %s: %d cells around (%.2f, %.2f) um, centroid of %d instances" \
+            $level [llength $order] [microns $centre_x] [microns $centre_y] $served]
+    }
 }
 
 # Padding keeps free sites beside every spare in each legalization.
@@ -255,10 +281,13 @@ proc spare_padding {} {
 }
 
 # Spare gates, spare flops and free sites (those under no cell but
-# fill) in the square of spare_box_side centred on the spares' centroid.
-proc spare_figures {} {
+# fill) in the square of spare_box_side centred on the centroid of the
+# given spares, all of them by default.
+proc spare_figures {{spares {}}} {
     set block  [ord::get_db_block]
-    set spares [spare_instances]
+    if {[llength $spares] == 0} {
+        set spares [spare_instances]
+    }
     set gates  0
     set flops  0
     foreach inst $spares {
@@ -305,9 +334,23 @@ proc spare_overlap {rect box} {
     return [expr {wide($dx) * $dy}]
 }
 
-# The line for a stage's placement report
+# The lines for a stage's placement report, one for each group of
+# spares made in this session, else one for all of them.
 proc spare_report_line {} {
-    lassign [spare_figures] gates flops free x y
-    return [format "%-28s %d gates, %d flops, %d free sites in the %.0f um square at (%.1f, %.1f) um" \
-        "spare cells" $gates $flops $free $::spare_box_side $x $y]
+    set block [ord::get_db_block]
+    set groups {}
+    if {[info exists ::spare_groups]} {
+        foreach names $::spare_groups {
+            lappend groups [lmap name $names {$block findInst $name}]
+        }
+    } else {
+        lappend groups [spare_instances]
+    }
+    set lines {}
+    foreach spares $groups {
+        lassign [spare_figures $spares] gates flops free x y
+        lappend lines [format "%-28s %d gates, %d flops, %d free sites in the %.0f um square at (%.1f, %.1f) um" \
+            "spare cells" $gates $flops $free $::spare_box_side $x $y]
+    }
+    return [join $lines \n]
 }

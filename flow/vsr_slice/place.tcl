@@ -22,10 +22,19 @@ estimate_parasitics -placement
 repair_design
 
 # Spare cells
-# Spare gates and scan flops beside the run-length decoder, for the
-# functional ECOs that the architecture allows. They are made before
-# stitching, so that the spare flops join the chains.
-spare_cells slice {u_rld.*}
+# Spare gates and scan flops beside the skip unit's registers whose
+# D-input logic ECO 1 changes: those that a draw-end code steps,
+# loads or ends, found by comparing each register's next-state logic
+# before and after the change. The run-length decoder already gives
+# the reserved code its own kind and is not changed. They are made
+# before stitching, so that the spare flops join the chains.
+set eco_registers {
+    u_skip.slot_pos* u_skip.share_pos* u_skip.share_rest* u_skip.run_*
+    u_skip.next_* u_skip.failed* u_skip.end_chunk* u_skip.chunk_visible*
+    u_skip.frontier* u_skip.event_* u_skip.base_value* u_skip.cur_*
+    u_skip.queue_* u_skip.vis_* u_skip.sts_culled* u_skip.sts_error*
+}
+spare_cells slice [list $eco_registers]
 
 # Scan chains
 # One chain for each scan_in port, at most 1,500 flops each, stitched by

@@ -35,12 +35,14 @@ estimate_parasitics -placement
 repair_design
 
 # Spare cells
-# Spare gates and scan flops beside the merge status logic, for the
-# functional ECOs that the architecture allows: around the reorder
-# queues' occupancy registers, and the reorder count's where synthesis
-# keeps them (the top leaves that output unread). They are made before
-# stitching, so that the spare flops join the clk_core chains.
-spare_cells top {u_mrg.queue_fill* u_mrg.rob_count* u_mrg.rob_total*}
+# ECO 2 changes the D-input logic of one register, the register block's
+# read data bit 2, which takes the new sticky flag, and brings back the
+# merge's reorder count, which synthesis drops while the top leaves it
+# unread, beside the queues' occupancy registers that step it. The
+# spares are dealt to both places, about 150 um apart. They are made
+# before stitching, so that the spare flops join the clk_core chains.
+# The database escapes the brackets of a register's bit, hence the ?.
+spare_cells top [list {u_mrg.queue_fill* u_mrg.rob_total*} {u_regs.rdata_hold??2??$*}]
 
 # Scan chains
 # The top's own chains are the scan_out bits that the netlist ties off.
