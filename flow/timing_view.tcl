@@ -43,3 +43,50 @@ if {$routed} {
 }
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design $::env(VIEW)
+
+# Insertion delay
+# The model's clock tree paths are the earliest register's early
+# arrival and the latest register's late one, derates included. A top
+# that balances the level's clock pin against the latest then clocks
+# the level's registers on average well before its own. Both tables of
+# each clock port are moved so that they give, at the port's own slew,
+# the mean arrival at the level's registers, which the port budgets
+# also count from; the slope of each table stays. Before the tree there
+# is no mean, and the tables stay as written.
+proc view_insertion_delay {file clock mean} {
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set start [string first "pin(\"$clock\")" $text]
+    if {$start < 0} {
+        error "timing view: no pin $clock in $file"
+    }
+    set moved 0
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text $start]
+        if {$at < 0} {
+            error "timing view: no $kind on $clock in $file"
+        }
+        set shift ""
+        foreach edge {cell_rise cell_fall} {
+            set table [string first $edge $text $at]
+            regexp -indices -start $table {values\("([^"]*)"\)} $text -> range
+            set values [split [string range $text {*}$range] ,]
+            if {$shift eq ""} {
+                set shift [expr {$mean - [lindex $values 0]}]
+            }
+            set values [join [lmap value $values {format %.2f [expr {$value + $shift}]}] ,]
+            set text [string replace $text {*}$range $values]
+        }
+        incr moved
+    }
+    set output [open $file w]
+    puts -nonewline $output $text
+    close $output
+    return $moved
+}
+if {$routed} {
+    set mean [mean_clock_arrival clk_core]
+    view_insertion_delay $::env(VIEW) clk_core $mean
+    puts [format "clk_core insertion delay at %s: %.2f ps, the registers' mean arrival" $::env(CORNER) $mean]
+}
