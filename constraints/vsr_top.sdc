@@ -35,11 +35,19 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set reg_edge  [at_mean_arrival clk_reg]
 
+# Hold margin of the clk_core inputs
+# The mean arrival that the port delays count from is taken over the
+# top's own registers here and over the slices' registers too in flat
+# timing, which read some picoseconds apart, and flat timing loses 4 to
+# 6 ps of hold against a level's own analysis. The inputs' early delay
+# keeps that margin.
+set core_hold_margin -5
+
 # L2 read port
 set l2_inputs  [get_ports -filter "direction == input" l2_*]
 set l2_outputs [get_ports -filter "direction == output" l2_*]
 set_input_delay  {*}$core_edge -max 650 $l2_inputs
-set_input_delay  {*}$core_edge -min 0   $l2_inputs
+set_input_delay  {*}$core_edge -min $core_hold_margin $l2_inputs
 set_output_delay {*}$core_edge -max 650 $l2_outputs
 set_output_delay {*}$core_edge -min 0   $l2_outputs
 
@@ -47,7 +55,7 @@ set_output_delay {*}$core_edge -min 0   $l2_outputs
 set draw_inputs  [get_ports -filter "direction == input" draw_*]
 set draw_outputs [get_ports -filter "direction == output" draw_*]
 set_input_delay  {*}$core_edge -max 550 $draw_inputs
-set_input_delay  {*}$core_edge -min 0   $draw_inputs
+set_input_delay  {*}$core_edge -min $core_hold_margin $draw_inputs
 set_output_delay {*}$core_edge -max 550 $draw_outputs
 set_output_delay {*}$core_edge -min 0   $draw_outputs
 
@@ -55,7 +63,7 @@ set_output_delay {*}$core_edge -min 0   $draw_outputs
 set prim_inputs  [get_ports -filter "direction == input" prim_*]
 set prim_outputs [get_ports -filter "direction == output" prim_*]
 set_input_delay  {*}$core_edge -max 440 $prim_inputs
-set_input_delay  {*}$core_edge -min 0   $prim_inputs
+set_input_delay  {*}$core_edge -min $core_hold_margin $prim_inputs
 set_output_delay {*}$core_edge -max 440 $prim_outputs
 set_output_delay {*}$core_edge -min 0   $prim_outputs
 
