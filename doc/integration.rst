@@ -83,9 +83,10 @@ registers take at most 1.25 ns.
 7. Spare cells
 ==============
 
-Each slice has 32 spare gates and 4 spare flip-flops beside its
-run-length decoder, and the top has the same set beside the merge's
-reorder occupancy logic (plan, section 17). The spare flip-flops are on
+Each slice has 32 spare gates and 4 spare flip-flops beside its skip
+unit, and the top has the same set in two halves, beside the merge's
+reorder occupancy logic and beside the register block's read data
+(plan, section 17). The spare flip-flops are on
 ``clk_core`` and on the scan chains, with their data inputs tied low, so
 they shift like any other stage. The spare gates have their inputs tied
 low and their outputs open.

@@ -412,7 +412,9 @@ register map.
 ============================
 
 * One ``clk_core`` tree per level. The top balances its registers against
-  the slices' insertion delay as given by their timing views.
+  the slices' insertion delay as given by their timing views, which give
+  the mean clock arrival at the slice's registers, the point that the
+  port budgets count from.
 * Flip-flops have no asynchronous reset. Each level synchronizes
   ``rst_n`` for each clock domain in ``vsr_rstsync``, which asserts and
   releases on clock edges and is bypassed by ``scan_mode``.
@@ -616,11 +618,14 @@ ECO    Level      Change                                              Size (esti
 17.1 Spare cells
 ----------------
 
-Each level carries one set of spare cells beside the logic that its ECO
-changes: in the slice around the run-length decoder's registers, at the
-top around the merge's reorder occupancy registers. The spares are made
-after global placement, before scan stitching, and every legalization
-keeps two free sites on each side of each spare.
+Each level carries one set of spare cells beside the registers whose
+D-input logic its ECO changes: in the slice around the skip unit's
+pointer, run, draw and output registers (the run-length decoder already
+gives the reserved code its own kind), at the top in two halves, one
+beside the merge's reorder occupancy registers and one beside the
+register block's read data register. The spares are made after global
+placement, before scan stitching, and every legalization keeps two free
+sites on each side of each spare.
 
 The spare set of each level is listed in the following table.
 

@@ -15,3 +15,5 @@ top-route-4,2026-12-20,9fa4a24,vsr_top,final,+0.156,0,+0.008,0,,4864,second M8 s
 top-route-5,2026-12-20,e091aa5,vsr_top,final,+0.167,0,+0.004,0,,4788,0.4 ns from rst_n to each slice pin; flat shift reset path +282 ps (was -106 ps on top-route-4)
 slice-signoff-4,2026-12-21,982b850,vsr_slice,final,+0.100,0,+0.006,0,0,7127,SIGNOFF PASS (27 checks) with spare cells; mutants 29 of 30 and 20 of 20
 top-signoff-4,2026-12-21,e091aa5,vsr_top,final,+0.182,0,+0.001,0,0,4788,whole sign-off: 29 checks pass; open: goals (workload 999); drop 1.67%
+phys-top-trial-1,2026-12-21,690cdf6,vsr_top,final,+0.158,0,+0.008,0,292,4709,top-route-5 placement again from the tree on slice views giving the mean register arrival; hold buffers 5440 to 4655; flat hold at FF +6.4 ps (was -3.9); runs/2026-12-21-top-hold-buffers.rst
+phys-top-route-1,2026-12-21,95445c4,vsr_top,final,+0.182,0,+0.005,0,292,4660,whole top flow with mean-arrival slice views and -5 ps input hold margin and split spares; hold buffers 3991 (tree 2679 and global routes 1312); flat hold at FF +6.8 ps; 292 markers all at the notch pins (runs/2026-12-21-notch-pin-markers.rst)
