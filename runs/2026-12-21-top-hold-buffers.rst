@@ -134,13 +134,19 @@ reference is the right one; the top's sign-off can only agree with it
 when the slices' registers are balanced to the top's, which section 3
 restores. The figures of this path are given below.
 
-=====================  ==============  ==============  ===============
+=====================  ==============  ==============  ===================
 Analysis               top-route-5     trial-1         route-1
-=====================  ==============  ==============  ===============
+=====================  ==============  ==============  ===================
 Top's own, FF          +16.5 ps        +52.2 ps        +29.9 ps
-Flat, FF               -3.8 ps         +70.0 ps        see below
-Sign-off, FF           +1.3 ps         not run         see below
-=====================  ==============  ==============  ===============
+Flat, FF               -3.8 ps         +70.0 ps        +35.6 ps
+Sign-off, FF           +1.3 ps         not run         over +11.8 ps
+=====================  ==============  ==============  ===================
+
+The route-1 figures count the -5 ps early input delay of the next
+paragraph. In its sign-off (``--only slack,electrical,clocks``) every
+slack item passed, the worst hold at FF was +8.8 ps on a scan hop in the
+merge, and this path was not among the ten worst, the last of which
+held by +11.8 ps.
 
 The top's own figures come from one session with the three corners,
 which picks another reference register than sign-off's one-corner
