@@ -31,6 +31,11 @@ set upper_layer_cap     1.47e-1
 set route_adjustment    {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set route_setup_limit   25
 set route_hold_limit    5
+# Share of each slew and load limit, in percent, that the repair on the
+# global routes keeps in hand for what detailed routing and extraction
+# add. Without it a scan enable net into a clock gate ended 1.7 ps over
+# its 320 ps limit at sign-off.
+set route_design_margin 5
 set planar_pin_memories {fakeregfile_128x64}
 set pin_column_reach    0.028
 set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

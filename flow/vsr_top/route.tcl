@@ -54,7 +54,7 @@ report_stage_figures $report
 
 # Repairs on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
