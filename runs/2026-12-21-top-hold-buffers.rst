@@ -15,7 +15,7 @@ buffers in its clock tree stage and 2,428 more on the global routes,
 5,496 cells named ``hold*`` in all, for 22,266 cells of its own. The
 failing hold endpoints were grouped by start and end, before hold
 repair at the tree stage and again on global routes, with the clock
-arrival at both ends of each path. Then three layouts were compared:
+arrival at both ends of each path. Then these layouts were compared:
 
 * ``top-route-5``, the integrator's (eight threads);
 * ``phys-top-trial-1``: the tree stage and all later stages again from
@@ -23,7 +23,9 @@ arrival at both ends of each path. Then three layouts were compared:
   register arrival as insertion delay (four threads);
 * ``phys-top-route-1``: the whole top flow from synthesis with every
   fix of this record and the spares of the run record 'Spare cells
-  beside the ECOs' registers' (four threads).
+  beside the ECOs' registers' (four threads);
+* ``phys-top-route-2``: the same from the tree stage on, with the route
+  stage's repair margin given at the end of section 5.
 
 2. Which endpoints take the buffers
 ===================================
@@ -155,6 +157,14 @@ hold against a level's own analysis. The top's constraints now give the
 ``clk_core`` inputs an early input delay of -5 ps, so that sign-off and
 the flow's repairs keep that margin on every input port register
 (``core_hold_margin`` in the top's functional constraints).
+
+On ``phys-top-route-1`` sign-off's electrical check failed on one pin,
+the scan enable into a register-block clock gate (321.7 ps against
+320 ps at SS), driven by a buffer 127 um away that the repair on the
+global routes had left at its limit. With a 5% slew and load margin in
+that repair, ``phys-top-route-2`` passed sign-off's slack (36 items),
+electrical (13) and clocks (16) checks, at +199.9 ps setup and +7.3 ps
+hold (``top-route-5``: +181.8 and +1.3 ps).
 
 6. Open
 =======
