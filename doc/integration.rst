@@ -58,7 +58,9 @@ its return. It accepts every return in the cycle in which it arrives, so
 the L2 must not hold returns back for a ready. Memory read by the block
 must not change while a bin is replayed. Positions may change between
 bins at the same position base (the cache bank is cleared at the first
-lookup of each bin).
+lookup of each bin). The L2 latency that the block hides and the reads
+that it keeps in flight are given in the interface specification, section
+1.1.
 
 5. Power
 ========

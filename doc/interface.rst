@@ -51,14 +51,17 @@ Port                Dir   Width  Clock        Function
 
 A request is issued only when the space for its return is reserved, and
 every return is accepted in the cycle in which ``l2_ret_valid`` is high.
-Returns may come in any order and back to back. At most one request per
-tag is outstanding, and a tag is reused only after its return. The order
-of requests is free: position reads of misses need not follow the lookup
-order, and an index beat that is still held may serve later primitives
-of the same bin without a new read. Index beats are read again in every
-new bin. Memory at
-every address read is taken to be constant while a bin is replayed.
-Between bins, the memory may change.
+Returns may come in any order and back to back. The block hides the L2
+read latency given in the plan, section 5. At most one request per tag is
+outstanding, and a tag is reused only after its return. A slice has at
+most 48 reads outstanding: 8 of its stream fetcher, 8 of its index
+assembler and 32 cache reads, with the slice tags of the plan, section
+7.1. The block has at most 192. The order of requests is free: position
+reads of misses need not follow the lookup order, and an index beat that
+is still held may serve later primitives of the same bin without a new
+read. Index beats are read again in every new bin. Memory at every
+address read is taken to be constant while a bin is replayed. Between
+bins, the memory may change.
 
 1.2 Draw stream
 ---------------
@@ -143,8 +146,10 @@ another request meet on one register or resource.
 * A register access during a soft reset is served normally.
 * A register request that is raised while the core domain is in reset
   is served after the reset ends. No ``reg_ack`` rises while it lasts.
-* A lookup that meets an outstanding fill of the same line attaches to
-  that fill. A fill that meets a lookup read of the position macro waits.
+* A lookup of a line whose fill is still in L2 finds the line present and
+  makes no L2 read. Its record is read from the position macro after that
+  fill is written. A fill that meets a position read waits in the fill
+  staging and is written within two cycles of its return.
 * A return whose tag belongs to a request that was issued before a soft
   reset is dropped. Only returns of issued tags arrive.
 
@@ -191,7 +196,7 @@ Port                    Dir   Width  Function
 ``l2_req_valid``        out   1      L2 request valid
 ``l2_req_ready``        in    1      the top accepts the request
 ``l2_req_addr``         out   48     beat address
-``l2_req_tag``          out   6      {requester[1:0], entry[3:0]}
+``l2_req_tag``          out   6      slice tag (plan, section 7.1)
 ``l2_ret_valid``        in    1      return beat for this slice
 ``l2_ret_tag``          in    6      slice tag of the return
 ``l2_ret_data``         in    128    return data

@@ -43,7 +43,7 @@ Throughput                     one visible record per ``clk_core`` cycle
 Culled run                     one slice cycle, whatever its length
 Slice size (estimate)          28,000 cells, 4 SRAM macros
 Top size (estimate)            18,000 cells of its own, 3 SRAM macros
-Output queue (``OQ_DEPTH``)    8 entries (4 to 12 accepted)
+Output queue (``OQ_DEPTH``)    6 entries (4 to 12 accepted)
 Static IR drop                 top 2%, slice 1% of the supply
 =============================  ==========================================
 
@@ -194,33 +194,69 @@ end of the draw, is known.
 Each slice has a 2-way cache bank of 128 sets. The set is index[6:0], and
 the tag is index[31:7]. Tags are held in the 128x64 tag macro (way 0 in
 bits [24:0], way 1 in bits [56:32]); positions in the 256x128 position
-macro at address {way, set}. Present, pending and replacement bits are
-flip-flops.
+macro at address {way, set}.
+
+The bank looks up each visible primitive as its provoking index arrives
+from the index assembler, ahead of the index FIFO. The lookup writes the
+primitive's cache slot {hit, way, set} to the 128-entry index FIFO and,
+on a miss, queues the L2 read of the position. Slots are read out of the
+FIFO in order, and each reads its position from the position macro once
+the fill of its line has been written. The FIFO therefore holds up to 128
+looked-up primitives of the slice while their fills are in L2.
+
+The line state is held in flip-flops indexed {way, set}, as listed in
+the following table.
+
+==============  ========  ====================================================
+State           Bits      Meaning
+==============  ========  ====================================================
+live            256       the line can match a lookup
+protected       256       a slot in the FIFO or in the position read refers
+                          to the line
+last reference  256 x 7   FIFO address of the newest slot that refers to the
+                          line
+lru             128       most recently used way of the set
+==============  ========  ====================================================
+
+A line becomes live at the miss that allocates it and stops being live at
+a clear (section 4.2). It becomes protected when a slot that refers to it
+is written to the FIFO, and its last reference becomes that slot's FIFO
+address. It stops being protected at the position read of the slot at its
+last reference, unless a new slot that refers to the line is written in
+the same cycle, in which case the new reference holds. The FIFO counts an
+entry as occupied until its position read, so no FIFO address is reused
+while an older slot of that address is in flight. A line whose fill is not
+yet written is always protected, since the slot that allocated it is read
+only after the fill is written.
 
 4.1 Lookup
 ----------
 
-Lookups are made one a cycle, in the slice's visible-primitive order.
+Lookups are made in the slice's visible-primitive order. Each lookup sees
+the tags, live bits and lru bits as every earlier lookup left them; the
+tag line written in the previous cycle is forwarded when the sets are
+equal. A hit takes one cycle of the tag port and a miss two, the second
+for its tag write.
 
-* A lookup finds its line **present** when a way of its set holds its tag
-  and is either valid (position in the macro) or pending (from the miss
-  until the returned position and the tag are written into the macros,
-  so a fill that has returned and waits in the fill buffer is still
-  pending). The hint's
-  hit bit is 1, and no L2 read is made. A lookup that finds its line
-  pending takes its position from that fill.
-* Otherwise the lookup **misses**: the hit bit is 0, a way is allocated,
-  its line becomes pending with the new tag, and one L2 read of 16 bytes
-  is issued at position base + index x 16.
-* The way allocated is the first way that is neither valid nor pending
-  (way 0 before way 1), else the least recently used way of the set. If
-  that way is still pending, its outstanding fill becomes stale (section
-  4.2) and the new miss takes the way at once.
-* Every lookup makes its way the most recently used one.
+* A lookup finds its line **present** when a live way of its set holds
+  its tag. The hint's hit bit is 1, and no L2 read is made, whether or not
+  the line's fill has arrived. Slots are read in order, so the slot that
+  allocated the line is read first, and the fill is written by then.
+* Otherwise the lookup **misses**. The hit bit is 0, a way is chosen, its
+  line becomes live with the new tag, a fill entry is taken and one L2
+  read of 16 bytes is queued at position base + index x 16 (section 4.3).
+* The way chosen is the first way that is not live (way 0 before way 1),
+  else the least recently used way of the set. If the chosen way is
+  protected, the lookup waits (section 4.4) and tries again every two
+  cycles. It never takes the other way instead. When both ways are
+  protected, the chosen way is protected as well, and the lookup waits.
+* A lookup also waits while the FIFO is full, while no fill entry is free
+  and while the miss queue is full.
+* A lookup makes its way the most recently used one when it completes.
 
-These rules depend only on the order of lookups, so the hit bit, the way
-and the set of every record follow from the draw stream and the memory
-image alone.
+A wait delays a lookup but does not change its outcome. The rules depend
+only on the order of lookups, so the hit bit, the way and the set of every
+record follow from the draw stream and the memory image alone.
 
 4.2 Clear
 ---------
@@ -231,35 +267,91 @@ The bank is cleared, in lookup order, before the lookup of:
 * any visible primitive whose draw's position base differs from the base
   of the bank's contents (held in a register of the slice).
 
-A clear makes every line neither valid nor pending, and makes every fill
-then outstanding or buffered **stale**. A stale fill still completes the
-output-queue entries that wait for it, but it matches no later lookup,
-writes nothing to the position macro and changes no valid or pending bit.
-Reset and soft reset clear the bank as well.
+The skip unit marks such a primitive, and the mark travels with its index
+through the index assembler. A clear makes every line not live. It changes
+neither the protected bits nor the fill entries. Slots already in the FIFO
+still read their lines, and the fills then in flight, which are
+**stale**, are still written to the position macro, since those slots wait
+for them. No fill changes a live bit, so a stale fill makes no line live.
 
-4.3 Fills and contention
-------------------------
+A stale fill can never land on a reallocated line. The line of an
+unwritten fill is protected, so a miss that chooses its way waits until
+the fill is written and every slot that refers to the line has been read.
 
-Lookup reads have priority over fills. A fill entry is reserved at the
-miss and is the L2 tag of its read, so at most 8 misses are in flight in
-a slice, and a lookup waits when no entry is free. A returned fill waits
-in its entry and is written to the position macro, and its tag to the
-tag macro, in cycles without a lookup read of that macro. It has already
-completed its output-queue entries, so a hit never waits for a fill. A
-stale fill frees its entry when its read returns.
+Reset and soft reset clear the line state, the fill entries, the fill
+staging and the FIFO.
 
-A fill whose macro write falls in the same cycle as the miss or clear
-that makes it stale still writes in that cycle. The new miss or clear
-takes priority on the valid and pending bits, and the line becomes valid
-only after the new fill has written both macros, so no record is
-affected.
+4.3 Fills and the position port
+-------------------------------
+
+A slice has 32 fill entries. Each holds {busy, way, set, FIFO address of
+the allocating slot}, and its number is the bank's L2 tag entry (section
+7.1). A miss takes a free entry and queues its L2 read, with the entry
+number, in a 4-entry miss queue to the slice's L2 port. A return goes to
+a fill staging buffer of two entries (position data, slot and entry). The
+staging head is written to the position macro at {way, set} in any cycle
+without a position read, and the fill entry is freed at that write.
+
+Fill writes and slot reads share the single port of the 256x128 position
+macro. A slot is read out of the FIFO when all of the following hold:
+
+* the FIFO head has been written,
+* the head is not the allocating slot of a fill that is not yet written,
+* the output queue has room,
+* no fill waits, that is the staging is empty and no return arrives in
+  this cycle.
+
+The last condition keeps every slot's position read free of fill writes,
+so a hit reaches its output-queue entry in the L cycles of the hit path
+(section 7.2), without contention. It also writes each fill within two
+cycles of its return, so no fill is starved and the staging never needs a
+third entry.
+
+4.4 Progress of a waiting lookup
+--------------------------------
+
+A waiting lookup always proceeds. Every slot that protects a line was
+written to the FIFO before the waiting lookup, so it is ahead of the
+waiting primitive in the slice's order. The FIFO is read in order, and a
+read waits only for:
+
+1. the fill of its own or an earlier slot, which L2 always returns and
+   which is written within two cycles of its return (section 4.3);
+2. room in the output queue, which drains in order to the merge. The
+   merge takes records in draw order, and the oldest record that it has
+   not yet taken depends only on records ahead of it in its own slice and
+   on commands that every slice has received. The merge therefore takes
+   the records of this slice that are ahead of the waiting one without
+   waiting for it;
+3. returns to the bank and the fill staging. No miss is made once the FIFO
+   is full, so returns stop once the misses in flight, at most 32, have
+   returned, and the staging empties within two cycles of the last
+   return.
+
+None of these waits for the waiting lookup, so the protecting slots are
+read, their lines stop being protected and the lookup proceeds.
+
+4.5 Misses in flight of a slice
+-------------------------------
+
+A miss holds its fill entry from its lookup until its fill is written,
+for the round trip R of section 5.1. The 32 entries cover the workload
+run (section 15) at the longest L2 latency with a wide margin. Its miss
+rate is about 0.26 and a slice averages a quarter record a cycle. At the
+longest latency R is about 155 cycles, so a slice needs about
+0.25 x 0.26 x 155 = 10 misses in flight. At 1/8 index beat a record the
+index assembler needs about 5 of its 8 index entries, and the FIFO's 128
+slots hold about 500 cycles of a slice's average share.
 
 5. Throughput and L2 budget
 ===========================
 
-The block delivers one record a cycle at ``prim_`` when every slice keeps
-up with its share. Each record costs L2 beats for its index, the miss rate
-m and the bitstream:
+The L2 answers each read 60 to 140 ``clk_core`` cycles after its request,
+and its returns may come in any order. The block hides this latency. It
+delivers one record a cycle at ``prim_`` when every slice keeps up with
+its share and the L2 budget below holds. Each record costs L2 beats for
+its index, the miss rate m and the bitstream, with index beats as listed
+in the following table.
 
 ================  ==========  ===================
 Index size        Stride      Index beats/record
@@ -273,24 +365,32 @@ Index size        Stride      Index beats/record
 With L2 delivering one beat a cycle, the block delivers at most
 1 / (index beats + m + bitstream beats) records a cycle. One record a cycle
 is required wherever that sum is at most 1. For a larger sum the bound is
-its inverse. The L2 latency under which one record a cycle holds is
-given in section 5.1.
+its inverse. The misses in flight that the L2 latency needs are given in
+section 5.1.
 
 5.1 Misses in flight
 --------------------
 
-Output-queue entries are allocated at the index FIFO read, in lookup
-order, and drained in order. Each slice therefore holds at most
-``OQ_DEPTH`` lookups in flight, and the four slices at most
-4 x ``OQ_DEPTH``. With a miss round trip of R cycles (L2 latency plus the
-block's own registers), a stream whose misses are spread evenly delivers
-about 4 x ``OQ_DEPTH`` / R records a cycle. One record a cycle therefore
-needs R at most 4 x ``OQ_DEPTH``. Since a slice also holds at most 8
-misses in flight (section 4.3), the bound for ``OQ_DEPTH`` above 8 is
-4 x 8 / R where every lookup misses. The workload (section 15) runs the L2
-model at a fixed latency of 16 cycles, which this bound covers. Longer
-L2 latencies are a known limit of this revision, listed in the review
-table.
+Lookups run ahead of the index FIFO, so a slice holds as many misses in
+flight as it has fill entries, 32, whatever the depth of its output queue,
+and the four slices hold 128. A miss holds its entry for a round trip of
+R cycles, the L2 latency plus the block's own registers on the way out and
+back, about 15 cycles. The four slices therefore complete at most
+4 x 32 / R misses a cycle, when the misses are spread evenly over the
+slices and the sets.
+A slice holds at most two misses of one set in flight, one for each way,
+since a miss waits for a protected way (section 4.1).
+
+A stream in which every lookup misses is bounded both by the fill entries
+and by the L2 budget::
+
+    records per cycle <= min(4 x 32 / R, 1 / (1 + index beats + bitstream beats))
+
+At a mean L2 latency of 100 cycles 4 x 32 / R is above 1, so the L2 budget
+binds, at about 1 / 1.13 = 0.88 records a cycle for 16-bit indices of
+stride 1. This is the bound of the L2 stress run (section 15). The
+testbench measures the register part of R and prints the bound that it
+uses.
 
 6. Soft reset
 =============
@@ -327,30 +427,52 @@ Unit                Function
                     chunk progress to the merge.
 ``vsr_ia``          Index assembler. Beat requests for provoking indices,
                     consecutive primitives in one beat coalesced, returns
-                    staged and the provoking indices written to the 128x64
-                    index FIFO in primitive order, one a cycle.
-``vsr_ptc``         Post-transform cache bank (section 4).
-``vsr_oq``          Output queue of ``OQ_DEPTH`` entries.
+                    staged and the provoking indices sent to the cache bank
+                    in primitive order, one a cycle, each with its clear
+                    mark.
+``vsr_ptc``         Post-transform cache bank (section 4). Input queue of
+                    two entries, tag lookup, miss queue, 32 fill entries,
+                    fill staging, the 128x64 index FIFO of cache slots and
+                    the position read.
+``vsr_oq``          Output queue of ``OQ_DEPTH`` entries, allocated at the
+                    index FIFO read.
 ``vsr_slice_l2``    One L2 request port for the three requesters.
 ==================  ============================================================
 
 7.1 L2 tags
 -----------
 
-A slice request carries a 6-bit tag {requester[1:0], entry[3:0]}. The
-requesters are the stream fetcher (0), the index assembler (1) and the
-cache bank (2). Every request is issued with the space for its return
-reserved, since ``l2_ret_`` has no ready. The top adds the slice number
-above the slice tag.
+A slice request carries a 6-bit slice tag. Its codes are split between the
+three requesters as listed in the following table.
+
+=================  ==================  ==============================
+Requester          Slice tag           Entries in use
+=================  ==================  ==============================
+stream fetcher     {00, entry[3:0]}    8 of the 16 codes
+index assembler    {01, entry[3:0]}    8 of the 16 codes
+cache bank         {1, entry[4:0]}     32, the fill entries
+=================  ==================  ==============================
+
+Every request is issued with the space for its return reserved, since
+``l2_ret_`` has no ready. For the stream fetcher and the index assembler
+that space is a staging entry. For the cache bank it is the line that the
+miss allocates, reached through the fill staging, which takes a return in
+every cycle (section 4.3). The top adds the slice number above the slice
+tag.
 
 7.2 Hit path
 ------------
 
 The hit path runs from the index FIFO read to the output-queue entry in
-the following stages: FIFO read, tag read, compare and way select,
-position read, output-queue write. It takes L = 5 cycles. With
-``OQ_DEPTH`` = 8, L + 1 <= ``OQ_DEPTH`` holds, so a slice of hits
-delivers one record a cycle.
+four stages: FIFO read, slot register, position read and output-queue
+write. It takes L = 4 cycles, and no fill write delays it (section 4.3).
+An output-queue entry is held from the FIFO read until its record leaves
+the queue, so a slice of hits at one record a cycle needs
+L + 1 <= ``OQ_DEPTH``. The FIFO read sees a freed entry one cycle later,
+through a registered credit. ``OQ_DEPTH`` is accepted from 4 to 12 and is
+set to 6, that is L + 1 = 5 plus one cycle for the registered credit. It
+is the smallest depth that keeps a slice of hits at one record a cycle,
+chosen for the cell count. Misses hold no output-queue entries.
 
 7.3 Progress
 ------------
@@ -418,7 +540,7 @@ register map.
   releases on clock edges and is bypassed by ``scan_mode``.
 * Clock gates are the kit's ICG behind ``vsr_ckgate``, with the test
   enable from ``scan_en`` and the functional enable ORed with the level's
-  reset. Output-queue entries, fill buffer, reorder hints and counters are
+  reset. Output-queue entries, fill staging, reorder hints and counters are
   gated.
 * Every flip-flop but those of synchronizers is on a scan chain. Chains
   are per level and per clock, at most 1,500 flip-flops, and never end on
@@ -446,7 +568,7 @@ Every memory is instantiated only through its wrapper.
 Wrapper                Macro                Per       Use
 =====================  ===================  ========  ==========================
 ``vsr_mem_rf64x64``    fakeregfile_64x64    slice     stream FIFO
-``vsr_mem_rf128x64``   fakeregfile_128x64   slice     index FIFO
+``vsr_mem_rf128x64``   fakeregfile_128x64   slice     index FIFO of cache slots
 ``vsr_mem_sp128x64``   fakeram7_128x64      slice     cache tags
 ``vsr_mem_sp256x128``  fakeram_256x128      slice     cache positions
 ``vsr_mem_sp256x64``   fakeram_256x64       top       draw table
@@ -551,17 +673,17 @@ closure table. The slice is tested where it stands, all four copies, by
 the same bench.
 
 The workload run replays 110 draws of 8 to 160 primitives with every
-primitive visible, 16-bit indices of stride 1, about 25% misses,
-``prim_ready`` high and an L2 latency of 16 cycles. It prints
+primitive visible, 16-bit indices of stride 1 (miss rate in section 4.5)
+and ``prim_ready`` high. Its L2 latencies are drawn uniformly from the
+range of section 5, and its returns come in any order. It prints
 ``FIGURE visible_per_kcycle N``, the records accepted at ``prim_`` per
 1,000 ``clk_core`` cycles from the 64th record to the last. The
-specification requires 1,000.
+specification requires 1,000. The testbench also runs a short phase at a
+fixed L2 latency of 16 cycles as a functional case.
 
 The L2 stress run makes every lookup a miss, once at an L2 latency of
-100 cycles and once at latencies drawn from 60 to 140, and requires each
-phase to reach 96% of the bound 4 x 8 / R of section 5.1 (282 per 1,000
-cycles at R = 109). A fill entry that is lost or held back lowers the
-figure below that limit.
+100 cycles and once at latencies drawn from the range of section 5. It
+requires each phase to reach 96% of the bound of section 5.1.
 
 The project's own checks cover what the sign-off command does not
 measure: the SLVT share, slice utilization, top channel widths, the
