@@ -9,12 +9,13 @@ Fukuoka-VSR design review of the plan
 1. Review
 =========
 
-The plan of Fukuoka-VSR was reviewed twice before its RTL was written.
+The plan of Fukuoka-VSR was reviewed twice before its RTL was written,
+and once more when the order of the slice cache was changed (section 5).
 Each review took the requirements and the plan, worked concrete cases
 through them and reported only faults that could be shown with a failing
-case. Every fault changed the plan, and none eased a requirement. The
-cache fill protocol and the merge order were then model-checked
-(section 4).
+case. In the first two reviews every fault changed the plan, and none
+eased a requirement. The cache fill protocol and the merge order were
+then model-checked (section 4).
 
 The severity of a case is graded as follows.
 
@@ -24,6 +25,8 @@ Severity  Meaning
 high      wrong, lost or repeated records, a hang, or a limit that the
           layout or sign-off cannot meet
 medium    a stated throughput or budget missed in some cases
+low       a gap in the wording of the specification: a design built on one
+          reading of it fails, the design as intended does not
 ========  ===================================================================
 
 Bench runs are named by their test (``test=cache``). The closure state of
@@ -187,10 +190,12 @@ The cases of the second review are listed in the following table.
        trip of 100 cycles the block gives about 0.32 records a cycle,
        although the L2 budget asks for one.
      - medium
-     - None in this revision. The plan states the latency bound of 4 x
-       ``OQ_DEPTH`` cycles (section 5.1), and the workload runs the L2 at
-       16 cycles. The case is a known limit and stays open.
-     - ``test=bounds``
+     - The tag lookup and the miss request move ahead of the index FIFO,
+       so a slice holds 32 misses in flight whatever ``OQ_DEPTH`` is, and
+       the block hides an L2 latency of 60 to 140 cycles (the plan,
+       sections 4 and 5). Section 5 lists the review of that change.
+     - ``test=l2stress`` against the bound of the plan, section 5.1,
+       ``test=workload`` at L2 latencies of 60 to 140
    * - R-3
      - Draw A (base P) misses on index 5. Draw B (base Q) clears the bank
        and misses on index 5 into the same way. If P's data returns first,
@@ -334,3 +339,155 @@ The models leave the following out.
   one-cycle read latency of the reorder macros is left to the bench. Draw
   table flow control, zero-primitive draws, format errors and soft reset
   are not modeled.
+
+5. Review of the cache order change
+===================================
+
+The change of the slice cache order, which moves the tag lookup and the
+miss request ahead of the index FIFO (the plan, section 4), was reviewed
+in one round on its specification, the plan and the interface
+specification. The round worked concrete cases through them. R is the
+round trip of the plan, section 5.1: about 75 cycles at the shortest L2
+latency, 115 at a latency of 100 and 155 at the longest. Two findings,
+R2-1 and R2-2, end in a stated limit of the design rather than in a
+change of the hardware, and the reason is given with each.
+
+The cases of this review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A slice has 8 index reads and 32 fill reads in flight, and the
+       bound of the plan left both out. 32-bit indices of stride 3, all
+       visible, m = 0.2: the L2 budget asks for one record a cycle, but
+       8 index reads give at most 32 / (155 x 0.75) = 0.28 at R = 155.
+       16-bit indices of stride 1 with every other primitive culled cost
+       1/4 index beat a record, not the 1/8 of the table, and need 9.7
+       index reads at R = 155. With m = 0.85 a slice needs 33 fill
+       entries.
+     - medium
+     - No hardware change: an index assembler of 32 entries would cost
+       about 6,000 flip-flops a slice, since each entry holds a 128-bit
+       beat. The bound of the plan, section 5, gains the terms
+       4 x 8 / (R x b_idx), 4 x 32 / (R x m) and 4 x 8 / (R x b_bs),
+       with index beats counted per visible record on the actual visible
+       pattern. One record a cycle is required where every term is at
+       least 1, as in the workload. Index-heavy formats at long latency
+       are a known limit.
+     - ``test=workload`` at L2 latencies of 60 to 140. Planned: the
+       32-bit stride-3 phase of ``test=workload`` checked against the
+       full bound; it is checked now against the L2 budget term alone.
+   * - R2-2
+     - Each chunk of slice 0 looks up A, B, A, B, ..., A and then C, all
+       in set 0, at one position base. B's way is still referenced by
+       C's unread slot, whose fill is in L2, so B waits about R, and C
+       then waits for B's last slot. Slice 0 takes about 2R + 34 cycles a
+       chunk, and the block gives 128 / (2R + 34), 0.37 at R = 155,
+       where the L2 budget asks for one record a cycle.
+     - medium
+     - No hardware change: the wait keeps a stale fill off a reallocated
+       line, and with two ways it cannot be avoided. The plan, section 5,
+       states the wait as a known limit, and its bound assumes that no
+       miss chooses a way that an unread slot refers to within R of its
+       lookup.
+     - ``test=cache``, case of both ways of a set protected and a third
+       tag looked up, once with the records held behind a stalled
+       output and once with a fill held 400 cycles in L2.
+       ``test=order``, case of slices far ahead while the output waits.
+   * - R2-3
+     - Draws of 8 primitives, each with its own position base and
+       indices 0 to 7. Every draw of slice 0 clears the bank, and the
+       first way that was not live, way 0, was always chosen. It is
+       still protected by the previous draw's unread slot, so each miss
+       waits about R and way 1 stays unused. The block gives about 32 / R
+       records a cycle, a third of the stress run's requirement at a
+       latency of 100, whose stream the plan had not defined.
+     - medium
+     - The way choice changes in the RTL and in the reference model:
+       with exactly one way live the other way is taken, otherwise the
+       least recently used way. The lru bits change only when a lookup
+       completes and are reset only by reset and soft reset, not by a
+       clear, so the choice still follows from the lookup order. The
+       stress stream is defined: every lookup a miss, distinct indices
+       over all 128 sets, one position base (the plan, sections 4.1 and
+       5.1).
+     - ``test=l2stress`` against the bound of the plan, section 5.1, at
+       a latency of 100 and at 60 to 140. ``test=cache``, DR-1 case
+       (equal indices with alternating position bases).
+   * - R2-4
+     - A hit may take 11 cycles from the index FIFO read to the slice's
+       output register, and the plan stated neither this allowance nor
+       the path it supports. With ``OQ_DEPTH`` >= L + 2 and depths of 4
+       to 12, a path of 11 cycles to the output-queue entry needs 13
+       entries, and a slice of hits falls below one record a cycle.
+     - medium
+     - The plan, section 7.2, states the allowance and the path: L = 4
+       to the output-queue entry, the output register one cycle later,
+       ``OQ_DEPTH`` = L + 2 = 6. The accepted depths support L up to 10,
+       the whole allowance to the output register.
+     - ``test=cache``, all-hit stream into slice 0 of DR-9 (one slice of
+       hits at one record a cycle)
+   * - R2-5
+     - The bank holds base P1. Draw D1 (base P2) is followed by D2
+       (base P1), whose first visible index equals one of D1. A base
+       register loaded at the lookup still holds P1 when the skip unit,
+       running ahead, compares D2's first primitive with it, so that
+       primitive is not marked. Its lookup hits a line filled from P2,
+       and its record carries the wrong position.
+     - low
+     - The register sits in the skip unit and is loaded with the draw's
+       position base at every primitive that the unit marks for a clear,
+       the first after a bin begin included (the plan, section 4.2).
+     - ``test=cache``, DR-1 case (equal indices with alternating
+       position bases) and R-1 case (base changed by a fully culled
+       draw and by a draw without a lookup in slice 0)
+   * - R2-6
+     - Lookup H hits line {way 0, set 5}, which is not protected. The
+       next lookup M is marked for a clear, misses in set 5 and chooses
+       way 0. If M's way check does not yet see H's protection, M takes
+       the way, its fill (latency 60) is written before H's slot is read
+       behind an older miss (latency 140), and H's record carries M's
+       position. Under the way choice of R2-3 the case needs H's lru
+       update to be missed as well.
+     - low
+     - The live, protected, last-reference and lru bits are flip-flops
+       set when a lookup completes, and the next lookup's way check
+       comes at least one cycle later, so lookup n + 1 sees what lookup
+       n set (the plan, section 4.1).
+     - Planned: a ``test=cache`` case of a hit followed in the next
+       lookup by a clear and a miss in the same set, with an older miss
+       held in L2. Not yet in the bench.
+   * - R2-7
+     - 32 misses are in flight and the next 20 lookups are hits. Read
+       literally, the plan held the hits until a fill entry was free, up
+       to R cycles. The hit bits are the same either way, but the
+       throughput figures differ.
+     - low
+     - Only a miss waits for a free fill entry or room in the miss queue.
+       Every lookup waits while the FIFO is full (the plan, section 4.1).
+     - ``test=workload`` figure at L2 latencies of 60 to 140. Planned: a
+       ``test=cache`` case of hits behind 32 misses in flight, checking
+       that the hits are looked up before the first fill returns. Not
+       yet in the bench.
+   * - R2-8
+     - Draw D has 4,096 primitives. Slice 1's whole share of D is one
+       culled run that continues into D + 1, and slices 0, 2 and 3 see
+       all of their share. With room for one command, slice 1 waits for
+       D + 1 before it reports, the merge waits for that report, and
+       slice 2 fills its reorder queue, output queue and FIFO and keeps
+       D + 1 from being presented. The block hangs.
+     - low
+     - The skip unit reports every chunk that a culled run has covered
+       while it holds no command, without waiting for the next command
+       (the plan, section 7.3, and the interface specification, section
+       4).
+     - Planned: a ``test=order`` case of a culled run of slice 1 across
+       the end of a long draw while the other slices are full. Not yet
+       in the bench.

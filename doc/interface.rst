@@ -52,7 +52,8 @@ Port                Dir   Width  Clock        Function
 A request is issued only when the space for its return is reserved, and
 every return is accepted in the cycle in which ``l2_ret_valid`` is high.
 Returns may come in any order and back to back. The block hides the L2
-read latency given in the plan, section 5. At most one request per tag is
+read latency given in the plan, section 5, within the bound and the
+known limits stated there. At most one request per tag is
 outstanding, and a tag is reused only after its return. A slice has at
 most 48 reads outstanding: 8 of its stream fetcher, 8 of its index
 assembler and 32 cache reads, with the slice tags of the plan, section
@@ -217,3 +218,10 @@ Port                    Dir   Width  Function
 
 The top ties nothing: every slice input is driven by the top's logic or
 by a top port.
+
+The top presents each command to all four slices and presents the next
+one only when every slice has taken it, so a slice without room for a
+command holds back the others. A slice therefore sends every progress
+report that the commands it holds allow without waiting for a further
+command, including the report of a culled run that reaches the end of
+its last command (the plan, section 7.3).

@@ -39,7 +39,8 @@ Item                           Target
 =============================  ==========================================
 ``clk_core``                   800 MHz (1.25 ns) at SS, 0.63 V, 100 C
 ``clk_reg``                    100 MHz, asynchronous to ``clk_core``
-Throughput                     one visible record per ``clk_core`` cycle
+Throughput                     one visible record per ``clk_core`` cycle,
+                               within the bound of section 5
 Culled run                     one slice cycle, whatever its length
 Slice size (estimate)          28,000 cells, 4 SRAM macros
 Top size (estimate)            18,000 cells of its own, 3 SRAM macros
@@ -219,11 +220,12 @@ lru             128       most recently used way of the set
 ==============  ========  ====================================================
 
 A line becomes live at the miss that allocates it and stops being live at
-a clear (section 4.2). It becomes protected when a slot that refers to it
-is written to the FIFO, and its last reference becomes that slot's FIFO
-address. It stops being protected at the position read of the slot at its
-last reference, unless a new slot that refers to the line is written in
-the same cycle, in which case the new reference holds. The FIFO counts an
+a clear (section 4.2). It becomes protected when a lookup whose slot
+refers to it completes and writes that slot to the FIFO, and its last
+reference becomes that slot's FIFO address. It stops being protected at
+the position read of the slot at its last reference, unless a new slot
+that refers to the line is written in the same cycle, in which case the
+new reference holds. The FIFO counts an
 entry as occupied until its position read, so no FIFO address is reused
 while an older slot of that address is in flight. A line whose fill is not
 yet written is always protected, since the slot that allocated it is read
@@ -232,11 +234,13 @@ only after the fill is written.
 4.1 Lookup
 ----------
 
-Lookups are made in the slice's visible-primitive order. Each lookup sees
-the tags, live bits and lru bits as every earlier lookup left them; the
-tag line written in the previous cycle is forwarded when the sets are
-equal. A hit takes one cycle of the tag port and a miss two, the second
-for its tag write.
+Lookups are made in the slice's visible-primitive order. The live,
+protected, last-reference and lru bits are flip-flops that a lookup sets
+when it completes, and the way check of the next lookup comes at least
+one cycle later. Each lookup therefore sees the line state as every
+earlier lookup left it, and the tag line written in the previous cycle
+is forwarded when the sets are equal. A hit takes one cycle of the tag
+port and a miss two, the second for its tag write.
 
 * A lookup finds its line **present** when a live way of its set holds
   its tag. The hint's hit bit is 1, and no L2 read is made, whether or not
@@ -245,14 +249,19 @@ for its tag write.
 * Otherwise the lookup **misses**. The hit bit is 0, a way is chosen, its
   line becomes live with the new tag, a fill entry is taken and one L2
   read of 16 bytes is queued at position base + index x 16 (section 4.3).
-* The way chosen is the first way that is not live (way 0 before way 1),
-  else the least recently used way of the set. If the chosen way is
-  protected, the lookup waits (section 4.4) and tries again every two
-  cycles. It never takes the other way instead. When both ways are
-  protected, the chosen way is protected as well, and the lookup waits.
-* A lookup also waits while the FIFO is full, while no fill entry is free
-  and while the miss queue is full.
+* The way chosen is the other way when exactly one way of the set is
+  live. Otherwise, with both ways live or neither, it is the least
+  recently used way of the set. If the chosen way is protected, the
+  lookup waits (section 4.4) and tries again every two cycles. It never
+  takes the other way instead. When both ways are protected, the chosen
+  way is protected as well, and the lookup waits.
+* Every lookup waits while the FIFO is full. A lookup that misses also
+  waits while no fill entry is free or the miss queue is full. A hit does
+  not wait for either.
 * A lookup makes its way the most recently used one when it completes.
+  The lru bits change only then, in lookup order. Reset and soft reset
+  make way 0 the least recently used way of every set, and a clear leaves
+  the lru bits as they are.
 
 A wait delays a lookup but does not change its outcome. The rules depend
 only on the order of lookups, so the hit bit, the way and the set of every
@@ -265,21 +274,29 @@ The bank is cleared, in lookup order, before the lookup of:
 
 * the first visible primitive of the slice after a bin begin, and
 * any visible primitive whose draw's position base differs from the base
-  of the bank's contents (held in a register of the slice).
+  of the bank's contents.
 
 The skip unit marks such a primitive, and the mark travels with its index
-through the index assembler. A clear makes every line not live. It changes
-neither the protected bits nor the fill entries. Slots already in the FIFO
-still read their lines, and the fills then in flight, which are
-**stale**, are still written to the position macro, since those slots wait
-for them. No fill changes a live bit, so a stale fill makes no line live.
+through the index assembler. The base of the bank's contents is a
+register of the skip unit, not of the bank. The skip unit loads it with
+the draw's position base at every primitive that it marks, the first
+after a bin begin included. The register therefore holds the base of the
+latest marked primitive in the slice's order, which is the base of the
+bank's contents when the lookups of the following primitives are made,
+however far the skip unit runs ahead of them.
+
+A clear makes every line not live. It changes neither the protected bits,
+the lru bits nor the fill entries. Slots already in the FIFO still read
+their lines, and the fills then in flight, which are **stale**, are still
+written to the position macro, since those slots wait for them. No fill changes a live bit, so a stale fill makes no line live.
 
 A stale fill can never land on a reallocated line. The line of an
 unwritten fill is protected, so a miss that chooses its way waits until
 the fill is written and every slot that refers to the line has been read.
 
-Reset and soft reset clear the line state, the fill entries, the fill
-staging and the FIFO.
+Reset and soft reset clear the live and protected bits, the fill
+entries, the fill staging and the FIFO, and set the lru bits as section
+4.1 gives.
 
 4.3 Fills and the position port
 -------------------------------
@@ -347,11 +364,14 @@ slots hold about 500 cycles of a slice's average share.
 ===========================
 
 The L2 answers each read 60 to 140 ``clk_core`` cycles after its request,
-and its returns may come in any order. The block hides this latency. It
-delivers one record a cycle at ``prim_`` when every slice keeps up with
-its share and the L2 budget below holds. Each record costs L2 beats for
-its index, the miss rate m and the bitstream, with index beats as listed
-in the following table.
+and its returns may come in any order. The block hides this latency
+within the bound below. Each record costs L2 beats for its index, the
+miss rate m and the bitstream.
+
+The index beats b_idx are counted per visible record on the actual
+visible pattern: the index assembler reads one beat for the provoking
+indices of the visible primitives that share it. The following table
+gives b_idx when the visible primitives are consecutive.
 
 ================  ==========  ===================
 Index size        Stride      Index beats/record
@@ -362,11 +382,35 @@ Index size        Stride      Index beats/record
 32 bits           3           3/4
 ================  ==========  ===================
 
-With L2 delivering one beat a cycle, the block delivers at most
-1 / (index beats + m + bitstream beats) records a cycle. One record a cycle
-is required wherever that sum is at most 1. For a larger sum the bound is
-its inverse. The misses in flight that the L2 latency needs are given in
-section 5.1.
+With sparse visibility b_idx is higher, up to 1 when no two visible
+primitives share a beat. For 16-bit indices of stride 1 with every other
+primitive culled it is 1/4.
+
+L2 delivers one beat a cycle. A slice has 8 index reads, 32 fill reads
+and 8 bitstream reads in flight (section 7.1), each held for the round
+trip R of section 5.1. With b_bs the bitstream beats per record, the
+block delivers::
+
+    records per cycle <= min(1 / (b_idx + m + b_bs),
+                             4 x 8 / (R x b_idx),
+                             4 x 32 / (R x m),
+                             4 x 8 / (R x b_bs))
+
+One record a cycle is required wherever every term is at least 1, and
+the bound applies elsewhere. The workload run (section 15) is such a
+case at every latency of the range.
+
+The design has two known limits.
+
+* Index-heavy formats at long latency are held by the 8 index reads of a
+  slice. 32-bit indices of stride 3 with every primitive visible give
+  about 0.28 records a cycle at the longest latency.
+* A miss whose chosen way an unread slot still refers to waits until
+  that slot's position read (section 4.1), up to a round trip when the
+  slot itself waits for a fill. The bound assumes that no miss chooses a
+  way that an unread slot refers to within R of its lookup. A slice
+  whose chunks look up A, B, A, B, ..., A and then C, all in one set,
+  waits about R for B and again for C in every chunk.
 
 5.1 Misses in flight
 --------------------
@@ -381,16 +425,18 @@ slices and the sets.
 A slice holds at most two misses of one set in flight, one for each way,
 since a miss waits for a protected way (section 4.1).
 
-A stream in which every lookup misses is bounded both by the fill entries
-and by the L2 budget::
+The L2 stress run (section 15) makes every lookup a miss, m = 1, with
+distinct indices spread over all 128 sets and one position base, so that
+no miss waits for a protected way and the only clear is the one at the
+bin begin. Its index and bitstream terms are above 1, and the bound of
+section 5 becomes::
 
-    records per cycle <= min(4 x 32 / R, 1 / (1 + index beats + bitstream beats))
+    records per cycle <= min(4 x 32 / R, 1 / (1 + b_idx + b_bs))
 
 At a mean L2 latency of 100 cycles 4 x 32 / R is above 1, so the L2 budget
 binds, at about 1 / 1.13 = 0.88 records a cycle for 16-bit indices of
-stride 1. This is the bound of the L2 stress run (section 15). The
-testbench measures the register part of R and prints the bound that it
-uses.
+stride 1. The testbench measures the register part of R and prints the
+bound that it uses.
 
 6. Soft reset
 =============
@@ -463,16 +509,21 @@ tag.
 7.2 Hit path
 ------------
 
-The hit path runs from the index FIFO read to the output-queue entry in
-four stages: FIFO read, slot register, position read and output-queue
-write. It takes L = 4 cycles, and no fill write delays it (section 4.3).
+A hit may take at most 11 cycles from its index FIFO read to the slice's
+output register. The hit path runs from the index FIFO read to the
+output-queue entry in four stages: FIFO read, slot register, position
+read and output-queue write. It takes L = 4 cycles, and no fill write
+delays it (section 4.3). The record reaches the output register one
+cycle later, 5 cycles after its FIFO read.
+
 An output-queue entry is held from the FIFO read until its record leaves
-the queue, so a slice of hits at one record a cycle needs
-L + 1 <= ``OQ_DEPTH``. The FIFO read sees a freed entry one cycle later,
-through a registered credit. ``OQ_DEPTH`` is accepted from 4 to 12 and is
-set to 6, that is L + 1 = 5 plus one cycle for the registered credit. It
-is the smallest depth that keeps a slice of hits at one record a cycle,
-chosen for the cell count. Misses hold no output-queue entries.
+the queue, L + 1 cycles, and the FIFO read sees a freed entry one cycle
+later, through a registered credit. A slice of hits at one record a cycle
+therefore needs ``OQ_DEPTH`` >= L + 2. The accepted depths of section 1.1
+support a hit path of L = 10 at most, which is the whole allowance to
+the output register. ``OQ_DEPTH`` is set to L + 2, the smallest depth that
+keeps a slice of hits at one record a cycle, chosen for the cell count.
+Misses hold no output-queue entries.
 
 7.3 Progress
 ------------
@@ -482,6 +533,15 @@ chunks. A report {chunks, visible} says that the next ``chunks`` local
 chunks of the slice are finished, that all but the last of them have no
 visible record, and that the last has ``visible`` (0 to 32). A culled
 run over many chunks gives one report, up to 4,095 chunks.
+
+The skip unit reports every chunk that a culled run has covered while it
+holds no command. When the run reaches the end of the last command that
+the slice holds, the report of the chunks covered so far is sent at once,
+without waiting for the next command, and the run goes on in the next
+report. The draw sequencer broadcasts each command to all four slices
+(section 8), so a slice whose command buffer is full holds back the
+others. A report that waited for the next command could then wait on a
+slice that waits on the merge, which waits for the report.
 
 8. Top
 ======
@@ -679,11 +739,14 @@ range of section 5, and its returns come in any order. It prints
 ``FIGURE visible_per_kcycle N``, the records accepted at ``prim_`` per
 1,000 ``clk_core`` cycles from the 64th record to the last. The
 specification requires 1,000. The testbench also runs a short phase at a
-fixed L2 latency of 16 cycles as a functional case.
+fixed L2 latency of 16 cycles as a functional case, and a phase of 32-bit
+indices of stride 3 whose figure is checked against the bound of section
+5 with its index term.
 
-The L2 stress run makes every lookup a miss, once at an L2 latency of
-100 cycles and once at latencies drawn from the range of section 5. It
-requires each phase to reach 96% of the bound of section 5.1.
+The L2 stress run replays the stream of section 5.1, in which every
+lookup misses, once at an L2 latency of 100 cycles and once at latencies
+drawn from the range of section 5. It requires each phase to reach 96%
+of the bound of section 5.1.
 
 The project's own checks cover what the sign-off command does not
 measure: the SLVT share, slice utilization, top channel widths, the
@@ -728,10 +791,10 @@ The planned changes are listed in the following table.
 =====  =========  ==================================================  ====================
 ECO    Level      Change                                              Size (estimate)
 =====  =========  ==================================================  ====================
-1      vsr_slice  The reserved run code skips to the end of the      80 gates, 2 flops
+1      vsr_slice  The reserved run code skips to the end of the       80 gates, 2 flops
                   draw, loading the skip pointer from the draw's
                   share count, instead of a format error
-2      vsr_top    Sticky status flag set when the reorder buffer     40 gates, 3 flops
+2      vsr_top    Sticky status flag set when the reorder buffer      40 gates, 3 flops
                   holds 96 of its 128 entries, cleared on read
 =====  =========  ==================================================  ====================
 

@@ -40,13 +40,22 @@ DR-11       ``test=workload`` (32-bit stride 3 against its bound)       closed
 DR-12       slice floorplan run with its layout picture                 closed
 DR-13       sign-off ir at the slice and at the top                     closed
 R-1         ``test=cache``, model ``ptc_fill``                          closed
-R-2         ``test=l2stress`` (known limit of this revision)            open
+R-2         ``test=workload`` (60 to 140), ``test=l2stress``            open
 R-3         ``test=cache``, model ``ptc_fill``                          closed
 R-4         ``test=cache``, model ``ptc_fill``                          closed
 R-5         ``test=errors``                                             closed
 R-6         ``test=order``, model ``mrg_order``                         closed
 M-1         ``test=cache``, model ``ptc_fill``                          closed
 M-2         ``test=cache``, model ``ptc_fill``                          closed
+R2-1        ``test=workload`` (60 to 140; stride 3, planned bound)      open
+R2-2        ``test=cache`` (both ways protected), ``test=order``        open
+R2-3        ``test=l2stress``, ``test=cache`` (DR-1 case)               open
+R2-4        ``test=cache`` (one slice of hits)                          open
+R2-5        ``test=cache`` (DR-1 and R-1 cases)                         open
+R2-6        ``test=cache`` (hit, then clear in the same set), planned   open
+R2-7        ``test=workload``, ``test=cache`` (hits behind misses),     open
+            planned
+R2-8        ``test=order`` (culled run across a draw's end), planned    open
 ==========  ==========================================================  ===========
 
 A row is closed when its run passes on the design of commit 4ef5fe8.
@@ -56,11 +65,21 @@ cells, ``slice-route-3`` and ``top-route-5``: 0.32% in the slice against
 draws its whole 29.6 mW at its centre. The earlier figure of 1.22% at
 the top had counted only the top's own power.
 
-R-2 stays open after its run passes. The run measures the throughput at
-an L2 latency of 100 cycles (292 records per 1,000 cycles against the
-bound of 294 of the plan, section 5.1, and its limit of 282) and does
-not close the limit itself. The same limit keeps the workload at 999 of
-the required 1,000.
+R-2 is fixed by the change of the slice cache order, which moves the
+lookup ahead of the index FIFO (the plan, section 4). It is planned to be
+closed by the runs of the new freeze: ``test=workload`` at L2 latencies
+drawn from 60 to 140 cycles, against the required 1,000 records per
+1,000 cycles, and ``test=l2stress`` against the bound of the plan,
+section 5.1. It stays open until those runs pass on the design as it
+stands.
+
+R2-1 to R2-8 are the findings of the review of that change (the design
+review, section 5), each open until its run passes on the new freeze.
+R2-1 and R2-2 end in known limits of the plan, section 5, and their runs
+check the design against the bound and the limit as stated. The cases
+marked planned are not yet in the bench. The stride-3 phase of
+``test=workload`` is checked against the L2 budget term alone until its
+check takes the full bound of the plan, section 5.
 
 3. Model cases
 ==============
