@@ -2,10 +2,11 @@
 # model.mk : build and run the Murphi protocol models
 # =====================================================================
 
-MODEL_DIR    := build/formal
-MODEL_NAMES  := ptc_fill mrg_order
-MODEL_CFLAGS := -O2 -mcx16
-MODEL_LIBS   := -lpthread
+MODEL_DIR     := build/formal
+MODEL_NAMES   := ptc_fill mrg_order
+MODEL_CFLAGS  := -O2 -mcx16
+MODEL_THREADS := 4
+MODEL_LIBS    := -lpthread
 
 .PHONY: model
 
@@ -15,7 +16,7 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODEL_NAMES)))
 $(MODEL_DIR)/%.c: formal/%.m
 	mkdir -p $(MODEL_DIR)
 	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
-	rumur --deadlock-detection stuck --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	cc $(MODEL_CFLAGS) -o $@ $< $(MODEL_LIBS)

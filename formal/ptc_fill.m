@@ -2,99 +2,122 @@
 -- ptc_fill.m : cache bank lookups, fills and clears
 -- =====================================================================
 
--- One set of two ways, three tags, two position bases, a fill buffer of
--- two entries and three output-queue entries. A fill-buffer entry is the
--- bank's L2 tag entry. It is reserved at the miss, and a miss waits while
--- no entry is free. The entry is freed when its fill has written both the
--- tag store and the position store, or, for a stale fill, when its L2
--- read has returned. The L2 returns outstanding fills in any order. Tag
--- writes and position writes take any free step, and a tag write may come
--- before or after the return. The tag and position stores of a way are
--- made undefined at its miss and at a clear, and so is a stale fill's
--- copy of the other way's tag. The design never uses these values, and a
--- read of an undefined value is an error of the run. Memory versions
--- count modulo two, so a position from two bins back is not told apart.
+-- The lookup and the miss request come before the index FIFO. Two sets
+-- of two ways, three tags, two position bases, an index FIFO of three
+-- records, two fill entries and a fill staging of two entries. A line is
+-- live from its miss until a clear, and protected from the write of a
+-- record that refers to it until the position read of its last-reference
+-- record. A miss takes the first way that is not live, else the least
+-- recently used way, and waits while that way is protected, no fill
+-- entry is free or the FIFO is full. The L2 returns reads in any order.
+--
+-- One set holds at most two unwritten fills, since an unwritten fill
+-- protects its line, so the second set is what lets the fill entries run
+-- out while the chosen way is free.
+--
+-- The "cycle" rule is one clock cycle of the position port. Its
+-- parameters are the inputs of that cycle: which fill the L2 returns, if
+-- any, and whether the output queue takes a record (a FIFO read). A FIFO
+-- read reserves the position port two cycles later, where the record is
+-- checked against the data of its own lookup. Index arrivals, clears and
+-- lookups are steps between cycles, any number of them in a cycle.
+--
+-- Left out: soft reset; the tag port and its forwarding (a lookup is one
+-- step, and a waiting lookup retries at every step); the miss queue (the
+-- L2 read is issued at the miss); the output queue and the merge (the
+-- read input stands for the output queue's room). Memory versions count
+-- modulo two and change only with the bank idle. With two fill entries
+-- the staging cannot overflow, so the staging check holds by size alone;
+-- the rule that stops FIFO reads while the staging holds a fill is not
+-- exercised here.
+--
+-- FIFO addresses are relative to the oldest record whose position read
+-- has not happened, so the model shifts the FIFO at each position read
+-- and lowers every stored address by one. The FIFO counts a record until
+-- its position read, as the design does. Fields that no later step may
+-- read are undefined, and a read of one is an error of the run.
 
 const
+  SETS     : 2;
   WAYS     : 2;
   TAGS     : 3;
   BASES    : 2;
   VERSIONS : 2;
+  DEPTH    : 3;
   FILLS    : 2;
-  OQ_DEPTH : 3;
+  STAGING  : 2;
 
 type
-  way_t     : 0 .. WAYS - 1;
-  tag_t     : scalarset(TAGS);
-  base_t    : scalarset(BASES);
-  version_t : 0 .. VERSIONS - 1;
-  fill_t    : 0 .. FILLS - 1;
-  slot_t    : 0 .. OQ_DEPTH - 1;
-  count_t   : 0 .. OQ_DEPTH;
+  set_t       : scalarset(SETS);
+  way_t       : 0 .. WAYS - 1;
+  way_find_t  : 0 .. WAYS;
+  tag_t       : scalarset(TAGS);
+  base_t      : scalarset(BASES);
+  version_t   : 0 .. VERSIONS - 1;
+  fill_t      : 0 .. FILLS - 1;
+  fill_find_t : 0 .. FILLS;
+  address_t   : 0 .. DEPTH - 1;
+  count_t     : 0 .. DEPTH;
+  stage_t     : 0 .. STAGING - 1;
+  staged_t    : 0 .. STAGING;
 
   position_t : record
     base    : base_t;
+    set     : set_t;
     tag     : tag_t;
     version : version_t;
   end;
 
-  -- The valid and pending bits are the design's flip-flops. The fill of a
-  -- pending line is kept by the model only. The design finds it by set
-  -- and way among the fill-buffer entries that are not stale.
+  -- Flip-flops, tag store and position store of one line
   line_t : record
-    valid   : boolean;
-    pending : boolean;
-    fill    : fill_t;
+    live           : boolean;
+    protected      : boolean;
+    last_reference : address_t;
+    tag            : tag_t;
+    position       : position_t;
   end;
 
-  fill_state_t : enum { FILL_FREE, FILL_OUTSTANDING, FILL_RETURNED };
+  fill_state_t : enum { FILL_FREE, FILL_L2, FILL_STAGED };
 
-  -- The position record holds the fill's tag and the data that its L2
-  -- read returns. The other field is the tag of the other way as the tag
-  -- store holds it, since a tag write rewrites both ways of the set.
+  -- The position field is the data that the L2 read returns.
   fill_entry_t : record
-    state    : fill_state_t;
-    stale    : boolean;
-    tag_done : boolean;
-    pos_done : boolean;
-    way      : way_t;
-    other    : tag_t;
-    position : position_t;
+    state          : fill_state_t;
+    set            : set_t;
+    way            : way_t;
+    record_address : address_t;
+    position       : position_t;
   end;
 
-  entry_state_t : enum { ENTRY_FREE, ENTRY_LOOKUP, ENTRY_WAITING, ENTRY_DONE };
-
-  entry_t : record
-    state    : entry_state_t;
-    fill     : fill_t;
+  -- The expected field is the model's copy of the lookup's data.
+  record_t : record
+    hit      : boolean;
+    set      : set_t;
+    way      : way_t;
     expected : position_t;
   end;
 
   lookup_t : record
     valid : boolean;
     first : boolean;
+    set   : set_t;
     tag   : tag_t;
     base  : base_t;
-    slot  : slot_t;
   end;
 
-  lines_t     : array [way_t] of line_t;
-  tags_t      : array [way_t] of tag_t;
-  positions_t : array [way_t] of position_t;
-
 var
-  line           : lines_t;
-  lru            : way_t;
+  line           : array [set_t] of array [way_t] of line_t;
+  lru            : array [set_t] of way_t;
   bank_base      : base_t;
-  tag_store      : tags_t;
-  position_store : positions_t;
   fill           : array [fill_t] of fill_entry_t;
-  queue          : array [slot_t] of entry_t;
+  staging        : array [stage_t] of fill_t;
+  staged         : staged_t;
+  fifo           : array [address_t] of record_t;
   count          : count_t;
+  read_now       : boolean;
+  read_next      : boolean;
   lookup         : lookup_t;
-  draw_base      : base_t;
   memory_version : version_t;
-  bin_first      : boolean;
+  bin_pending    : boolean;
 
 -- Functions
 
@@ -103,31 +126,11 @@ begin
   return WAYS - 1 - w;
 end;
 
--- A fill is live from its miss until it finishes, unless it is stale.
-function live (k : fill_t) : boolean;
-begin
-  return fill[k].state != FILL_FREE & !fill[k].stale;
-end;
-
--- The lookup compares its tag with the fills that are not stale and with
--- the tag store of the valid ways, as the design does.
-function matching_fill (t : tag_t) : 0 .. FILLS;
-begin
-  for k : fill_t do
-    if live(k) then
-      if fill[k].position.tag = t then
-        return k;
-      end;
-    end;
-  end;
-  return FILLS;
-end;
-
-function valid_way (t : tag_t) : 0 .. WAYS;
+function present_way (s : set_t; t : tag_t) : way_find_t;
 begin
   for w : way_t do
-    if line[w].valid then
-      if tag_store[w] = t then
+    if line[s][w].live then
+      if line[s][w].tag = t then
         return w;
       end;
     end;
@@ -135,41 +138,18 @@ begin
   return WAYS;
 end;
 
-function present (t : tag_t) : boolean;
-begin
-  return matching_fill(t) != FILLS | valid_way(t) != WAYS;
-end;
-
--- A way holds tag t when it is valid with t in the tag store, or when a
--- live fill of the way has tag t.
-function holds (w : way_t; t : tag_t) : boolean;
-begin
-  if line[w].valid then
-    if tag_store[w] = t then
-      return true;
-    end;
-  end;
-  for k : fill_t do
-    if live(k) & fill[k].way = w then
-      if fill[k].position.tag = t then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
-function victim_way () : way_t;
+-- First way that is not live, way 0 first, else the least recently used
+function chosen_way (s : set_t) : way_t;
 begin
   for w : way_t do
-    if !line[w].valid & !line[w].pending then
+    if !line[s][w].live then
       return w;
     end;
   end;
-  return lru;
+  return lru[s];
 end;
 
-function free_fill () : 0 .. FILLS;
+function free_fill () : fill_find_t;
 begin
   for k : fill_t do
     if fill[k].state = FILL_FREE then
@@ -177,6 +157,11 @@ begin
     end;
   end;
   return FILLS;
+end;
+
+function busy (k : fill_t) : boolean;
+begin
+  return fill[k].state != FILL_FREE;
 end;
 
 function needs_clear () : boolean;
@@ -190,23 +175,107 @@ begin
   return lookup.base != bank_base;
 end;
 
--- A miss waits while no fill-buffer entry is free. It never waits for the
--- fill of the way that it takes.
-function lookup_can_finish () : boolean;
+function is_miss () : boolean;
 begin
-  if present(lookup.tag) then
-    return true;
-  end;
-  return free_fill() != FILLS;
+  return present_way(lookup.set, lookup.tag) = WAYS;
 end;
 
-procedure complete (s : slot_t; p : position_t);
+-- A present tag needs FIFO room only. A miss also needs its chosen way
+-- unprotected and a free fill entry.
+function lookup_can_finish () : boolean;
 begin
-  assert queue[s].state = ENTRY_LOOKUP | queue[s].state = ENTRY_WAITING "entry completed twice";
-  assert queue[s].expected = p "record carries a wrong position";
-  queue[s].state := ENTRY_DONE;
-  undefine queue[s].fill;
-  undefine queue[s].expected;
+  if count = DEPTH then
+    return false;
+  end;
+  if !is_miss() then
+    return true;
+  end;
+  return !line[lookup.set][chosen_way(lookup.set)].protected & free_fill() != FILLS;
+end;
+
+-- Records read out of the FIFO whose position read has not happened
+function issued () : count_t;
+var
+  n : count_t;
+begin
+  n := 0;
+  if read_now then
+    n := n + 1;
+  end;
+  if read_next then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function allocating (a : address_t) : boolean;
+begin
+  for k : fill_t do
+    if busy(k) then
+      if fill[k].record_address = a then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- FIFO read condition, taken at the start of the cycle
+function can_read (r : fill_find_t) : boolean;
+begin
+  if r != FILLS | staged != 0 | count <= issued() then
+    return false;
+  end;
+  return !allocating(issued());
+end;
+
+function newest_reference (s : set_t; w : way_t) : count_t;
+var
+  n : count_t;
+begin
+  n := DEPTH;
+  for a : address_t do
+    if a < count then
+      if fifo[a].set = s & fifo[a].way = w then
+        n := a;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function fill_of (s : set_t; w : way_t) : fill_find_t;
+begin
+  for k : fill_t do
+    if busy(k) then
+      if fill[k].set = s & fill[k].way = w then
+        return k;
+      end;
+    end;
+  end;
+  return FILLS;
+end;
+
+-- Idle fields
+
+procedure forget_idle ();
+begin
+  for s : set_t do
+    for w : way_t do
+      if !line[s][w].live then
+        undefine line[s][w].tag;
+      end;
+      if !line[s][w].protected then
+        undefine line[s][w].last_reference;
+      end;
+      if !line[s][w].live & !line[s][w].protected then
+        undefine line[s][w].position;
+      end;
+    end;
+    if !(line[s][0].live & line[s][1].live) then
+      undefine lru[s];
+    end;
+  end;
 end;
 
 procedure free_entry (k : fill_t);
@@ -215,443 +284,339 @@ begin
   fill[k].state := FILL_FREE;
 end;
 
--- A fill finishes when it has returned and written both stores. Its line
--- becomes valid, and its entry is freed.
-procedure finish (k : fill_t);
+-- Position read of the oldest record, then the FIFO lets it go.
+procedure position_read ();
 var
+  s : set_t;
   w : way_t;
 begin
-  w := fill[k].way;
-  assert line[w].pending & line[w].fill = k "a fill finishes a line that does not wait for it";
-  line[w].valid := true;
-  line[w].pending := false;
-  undefine line[w].fill;
-  free_entry(k);
-end;
+  s := fifo[0].set;
+  w := fifo[0].way;
+  assert !isundefined(line[s][w].position.tag) "a record reads a line whose data is not written";
+  assert line[s][w].position = fifo[0].expected "a record reads data other than its lookup's";
 
--- Every step of a fill compares the bank after the step with a copy taken
--- before it. A stale fill may complete output-queue entries and free its
--- entry, and nothing else.
-procedure check_stale_step (was_stale     : boolean;
-                            old_line      : lines_t;
-                            old_tags      : tags_t;
-                            old_positions : positions_t);
-begin
-  if was_stale then
-    assert old_positions = position_store "a stale fill writes the position store";
-    assert old_tags = tag_store "a stale fill writes the tag store";
-    for w : way_t do
-      assert old_line[w].valid = line[w].valid & old_line[w].pending = line[w].pending
-        "a stale fill changes a valid or pending bit";
+  if line[s][w].protected then
+    if line[s][w].last_reference = 0 then
+      line[s][w].protected := false;
     end;
   end;
-end;
 
--- Index FIFO read with output-queue allocation
-
-ruleset t : tag_t do
-  rule "index read"
-    !lookup.valid & count < OQ_DEPTH
-  ==>
-  var
-    s : slot_t;
-  begin
-    s := count;
-    queue[s].state := ENTRY_LOOKUP;
-    queue[s].expected.base := draw_base;
-    queue[s].expected.tag := t;
-    queue[s].expected.version := memory_version;
-    count := count + 1;
-
-    lookup.valid := true;
-    lookup.first := bin_first;
-    lookup.tag := t;
-    lookup.base := draw_base;
-    lookup.slot := s;
-    bin_first := false;
+  for a : 0 .. DEPTH - 2 do
+    if a + 1 < count then
+      fifo[a] := fifo[a + 1];
+    end;
   end;
-end;
+  count := count - 1;
+  undefine fifo[count];
 
--- Clear in lookup order
-
-rule "clear"
-  lookup.valid & needs_clear()
-==>
-begin
-  for w : way_t do
-    line[w].valid := false;
-    line[w].pending := false;
-    undefine line[w].fill;
-    undefine tag_store[w];
-    undefine position_store[w];
+  for u : set_t do
+    for v : way_t do
+      if line[u][v].protected then
+        assert line[u][v].last_reference != 0 "a line stays protected by a record that has left";
+        line[u][v].last_reference := line[u][v].last_reference - 1;
+      end;
+    end;
   end;
-
   for k : fill_t do
-    if fill[k].state != FILL_FREE then
-      fill[k].stale := true;
-      undefine fill[k].other;
+    if busy(k) then
+      assert fill[k].record_address != 0 "a record is read before its fill is written";
+      fill[k].record_address := fill[k].record_address - 1;
     end;
   end;
+end;
 
+-- The staging head is written to the position store, and its entry is
+-- freed at that write.
+procedure staging_write ();
+var
+  k : fill_t;
+begin
+  k := staging[0];
+  line[fill[k].set][fill[k].way].position := fill[k].position;
+  free_entry(k);
+
+  for e : 0 .. STAGING - 2 do
+    if e + 1 < staged then
+      staging[e] := staging[e + 1];
+    end;
+  end;
+  staged := staged - 1;
+  undefine staging[staged];
+end;
+
+-- Clear in lookup order. It touches no protection and no fill.
+
+procedure clear_lines ();
+begin
+  for s : set_t do
+    for w : way_t do
+      line[s][w].live := false;
+    end;
+  end;
   bank_base := lookup.base;
   lookup.first := false;
 end;
 
--- Lookup
+-- Lookup and miss request
 
-rule "lookup"
-  lookup.valid & !needs_clear() & lookup_can_finish()
-==>
+procedure look_up ();
 var
-  w : 0 .. WAYS;
-  k : 0 .. FILLS;
-  s : slot_t;
+  s : set_t;
+  w : way_find_t;
+  k : fill_find_t;
+  a : address_t;
 begin
-  s := lookup.slot;
-  k := matching_fill(lookup.tag);
+  s := lookup.set;
+  a := count;
+  fifo[a].set := s;
+  fifo[a].expected.base := lookup.base;
+  fifo[a].expected.set := s;
+  fifo[a].expected.tag := lookup.tag;
+  fifo[a].expected.version := memory_version;
 
-  if k != FILLS then
-    -- The line is pending. A returned fill gives its position from the
-    -- fill buffer, and an outstanding one completes the entry on return.
-    w := fill[k].way;
-    if fill[k].state = FILL_RETURNED then
-      complete(s, fill[k].position);
-    else
-      queue[s].state := ENTRY_WAITING;
-      queue[s].fill := k;
-    end;
+  w := present_way(s, lookup.tag);
+  if w != WAYS then
+    fifo[a].hit := true;
   else
-    w := valid_way(lookup.tag);
-    if w != WAYS then
-      complete(s, position_store[w]);
-    else
-      -- Miss. The fill that the way still waits for becomes stale, and
-      -- the miss takes the way at once.
-      w := victim_way();
-      k := free_fill();
-      for j : fill_t do
-        if live(j) & fill[j].way = w then
-          fill[j].stale := true;
-          undefine fill[j].other;
-        end;
-      end;
+    w := chosen_way(s);
+    k := free_fill();
+    assert k != FILLS "a miss finds no free fill entry";
+    assert !line[s][w].protected "a miss takes a protected line";
+    line[s][w].live := true;
+    line[s][w].tag := lookup.tag;
+    undefine line[s][w].position;
 
-      line[w].valid := false;
-      line[w].pending := true;
-      line[w].fill := k;
-      undefine tag_store[w];
-      undefine position_store[w];
-
-      fill[k].state := FILL_OUTSTANDING;
-      fill[k].stale := false;
-      fill[k].tag_done := false;
-      fill[k].pos_done := false;
-      fill[k].way := w;
-      if isundefined(tag_store[other(w)]) then
-        undefine fill[k].other;
-      else
-        fill[k].other := tag_store[other(w)];
-      end;
-      fill[k].position.base := lookup.base;
-      fill[k].position.tag := lookup.tag;
-      fill[k].position.version := memory_version;
-      queue[s].state := ENTRY_WAITING;
-      queue[s].fill := k;
-    end;
+    fill[k].state := FILL_L2;
+    fill[k].set := s;
+    fill[k].way := w;
+    fill[k].record_address := a;
+    fill[k].position := fifo[a].expected;
+    fifo[a].hit := false;
   end;
 
-  lru := other(w);
+  fifo[a].way := w;
+  count := count + 1;
+  line[s][w].protected := true;
+  line[s][w].last_reference := a;
+
+  lru[s] := other(w);
   undefine lookup;
   lookup.valid := false;
 end;
 
--- L2 return, in any order. Every fill completes its waiting entries.
+-- Index arrival with the bin-begin flag. The clear and the lookup follow
+-- at once unless the lookup has to wait, and a waiting lookup is held.
 
-ruleset k : fill_t do
-  rule "l2 return"
-    fill[k].state = FILL_OUTSTANDING
-  ==>
-  var
-    was_stale     : boolean;
-    old_line      : lines_t;
-    old_tags      : tags_t;
-    old_positions : positions_t;
-  begin
-    was_stale := fill[k].stale;
-    old_line := line;
-    old_tags := tag_store;
-    old_positions := position_store;
-
-    for s : slot_t do
-      if queue[s].state = ENTRY_WAITING then
-        if queue[s].fill = k then
-          complete(s, fill[k].position);
-        end;
-      end;
-    end;
-    fill[k].state := FILL_RETURNED;
-
-    check_stale_step(was_stale, old_line, old_tags, old_positions);
-  end;
-end;
-
--- A stale fill frees its entry once its read has returned.
-
-ruleset k : fill_t do
-  rule "stale fill release"
-    fill[k].state = FILL_RETURNED & fill[k].stale
-  ==>
-  var
-    was_stale     : boolean;
-    old_line      : lines_t;
-    old_tags      : tags_t;
-    old_positions : positions_t;
-  begin
-    was_stale := fill[k].stale;
-    old_line := line;
-    old_tags := tag_store;
-    old_positions := position_store;
-
-    free_entry(k);
-
-    check_stale_step(was_stale, old_line, old_tags, old_positions);
-  end;
-end;
-
--- Tag write, in a cycle without a lookup tag read. It rewrites both ways
--- of the set, and every live entry of the other way takes the new tag as
--- its copy of the other way's tag.
-
-ruleset k : fill_t do
-  rule "tag write"
-    fill[k].state != FILL_FREE & !fill[k].stale & !fill[k].tag_done
-  ==>
-  var
-    w             : way_t;
-    was_stale     : boolean;
-    old_line      : lines_t;
-    old_tags      : tags_t;
-    old_positions : positions_t;
-  begin
-    was_stale := fill[k].stale;
-    old_line := line;
-    old_tags := tag_store;
-    old_positions := position_store;
-
-    w := fill[k].way;
-    tag_store[w] := fill[k].position.tag;
-    if isundefined(fill[k].other) then
-      undefine tag_store[other(w)];
-    else
-      tag_store[other(w)] := fill[k].other;
-    end;
-    for j : fill_t do
-      if live(j) then
-        if fill[j].way != w then
-          fill[j].other := fill[k].position.tag;
-        end;
-      end;
-    end;
-
-    fill[k].tag_done := true;
-    if fill[k].state = FILL_RETURNED & fill[k].pos_done then
-      finish(k);
-    end;
-
-    check_stale_step(was_stale, old_line, old_tags, old_positions);
-  end;
-end;
-
--- Position write, in a cycle without a lookup position read
-
-ruleset k : fill_t do
-  rule "position write"
-    fill[k].state = FILL_RETURNED & !fill[k].stale & !fill[k].pos_done
-  ==>
-  var
-    w             : way_t;
-    was_stale     : boolean;
-    old_line      : lines_t;
-    old_tags      : tags_t;
-    old_positions : positions_t;
-  begin
-    was_stale := fill[k].stale;
-    old_line := line;
-    old_tags := tag_store;
-    old_positions := position_store;
-
-    w := fill[k].way;
-    position_store[w] := fill[k].position;
-    fill[k].pos_done := true;
-    if fill[k].tag_done then
-      finish(k);
-    end;
-
-    check_stale_step(was_stale, old_line, old_tags, old_positions);
-  end;
-end;
-
--- Output-queue drain
-
--- The queue is kept shifted to slot 0, which spares the model a head
--- pointer that the hardware has.
-rule "drain"
-  count > 0 & queue[0].state = ENTRY_DONE
-==>
-begin
-  for s : 0 .. OQ_DEPTH - 2 do
-    queue[s] := queue[s + 1];
-  end;
-  undefine queue[OQ_DEPTH - 1];
-  queue[OQ_DEPTH - 1].state := ENTRY_FREE;
-  count := count - 1;
-
-  if lookup.valid then
-    lookup.slot := lookup.slot - 1;
-  end;
-end;
-
--- Draw stream
-
+ruleset s : set_t do
+ruleset t : tag_t do
 ruleset b : base_t do
-  rule "draw with another position base"
-    draw_base != b
+ruleset f : boolean do
+  rule "index"
+    !lookup.valid & (bin_pending -> f)
   ==>
   begin
-    draw_base := b;
+    lookup.valid := true;
+    lookup.first := f;
+    lookup.set := s;
+    lookup.tag := t;
+    lookup.base := b;
+    bin_pending := false;
+
+    if needs_clear() then
+      clear_lines();
+    end;
+    if lookup_can_finish() then
+      look_up();
+    end;
+    forget_idle();
   end;
 end;
-
-rule "bin begin"
-  !bin_first
-==>
-begin
-  bin_first := true;
+end;
+end;
 end;
 
--- Memory may change only between bins, after every record of the bin has
--- left and every read has returned.
-rule "bin begin after a memory change"
-  !bin_first & count = 0 & !lookup.valid & forall k : fill_t do fill[k].state != FILL_OUTSTANDING end
+rule "waiting lookup"
+  lookup.valid & lookup_can_finish()
 ==>
 begin
-  bin_first := true;
+  look_up();
+  forget_idle();
+end;
+
+-- One cycle of the position port
+
+ruleset r : fill_find_t do
+ruleset rd : boolean do
+  rule "cycle"
+    (r = FILLS | fill[r].state = FILL_L2) &
+    (rd -> can_read(r)) &
+    (rd | r != FILLS | read_now | read_next | staged != 0)
+  ==>
+  begin
+    if read_now then
+      position_read();
+    elsif staged != 0 then
+      staging_write();
+    end;
+
+    if r != FILLS then
+      assert staged < STAGING "the fill staging overflows";
+      staging[staged] := r;
+      staged := staged + 1;
+      fill[r].state := FILL_STAGED;
+    end;
+
+    read_now := read_next;
+    read_next := rd;
+    forget_idle();
+  end;
+end;
+end;
+
+-- Memory may change only between bins, with the bank idle.
+
+rule "memory change"
+  !lookup.valid & !bin_pending & count = 0 & forall k : fill_t do !busy(k) end
+==>
+begin
   memory_version := (memory_version + 1) % VERSIONS;
+  bin_pending := true;
 end;
 
 -- Reset state
 
-ruleset b : base_t do
 startstate
 begin
   undefine line;
-  undefine fill;
-  undefine queue;
-  undefine lookup;
-  undefine tag_store;
-  undefine position_store;
+  undefine lru;
   undefine bank_base;
+  undefine fill;
+  undefine staging;
+  undefine fifo;
+  undefine lookup;
 
-  for w : way_t do
-    line[w].valid := false;
-    line[w].pending := false;
+  for s : set_t do
+    for w : way_t do
+      line[s][w].live := false;
+      line[s][w].protected := false;
+    end;
   end;
   for k : fill_t do
     fill[k].state := FILL_FREE;
   end;
-  for s : slot_t do
-    queue[s].state := ENTRY_FREE;
-  end;
-
-  lru := 0;
+  staged := 0;
   count := 0;
+  read_now := false;
+  read_next := false;
   lookup.valid := false;
-  draw_base := b;
   memory_version := 0;
-  bin_first := true;
-end;
+  bin_pending := false;
 end;
 
 -- Properties
 
-invariant "no set holds one tag twice"
-  forall t : tag_t do
-    !(holds(0, t) & holds(1, t))
+invariant "no two live ways of a set hold one tag"
+  forall s : set_t do
+    !(line[s][0].live & line[s][1].live & line[s][0].tag = line[s][1].tag)
   end;
 
-invariant "every waiting entry has its fill outstanding"
-  forall s : slot_t do
-    queue[s].state = ENTRY_WAITING -> fill[queue[s].fill].state = FILL_OUTSTANDING
-  end;
-
-invariant "every live fill belongs to its line"
+invariant "a line with an unwritten fill is protected"
   forall k : fill_t do
-    live(k) ->
-      (line[fill[k].way].pending & !line[fill[k].way].valid & line[fill[k].way].fill = k)
+    busy(k) -> line[fill[k].set][fill[k].way].protected
   end;
 
-invariant "every pending line has its live fill"
-  forall w : way_t do
-    line[w].pending -> (!line[w].valid & live(line[w].fill) & fill[line[w].fill].way = w)
+invariant "no two unwritten fills have one line"
+  forall j : fill_t do
+    forall k : fill_t do
+      (j != k & busy(j) & busy(k)) -> !(fill[j].set = fill[k].set & fill[j].way = fill[k].way)
+    end
   end;
 
-invariant "every valid line holds its tag and a position of the bank base"
-  forall w : way_t do
-    line[w].valid ->
-      (!isundefined(tag_store[w]) & position_store[w].tag = tag_store[w] & position_store[w].base = bank_base)
+invariant "an unwritten fill's allocating record is a miss still in the FIFO"
+  forall k : fill_t do
+    busy(k) ->
+      (fill[k].record_address >= issued() & fill[k].record_address < count &
+       !fifo[fill[k].record_address].hit &
+       fifo[fill[k].record_address].set = fill[k].set &
+       fifo[fill[k].record_address].way = fill[k].way &
+       fifo[fill[k].record_address].expected = fill[k].position)
   end;
 
-liveness "the output queue drains"
-  count = 0 & !lookup.valid;
+invariant "a line is protected exactly while a record refers to it"
+  forall s : set_t do
+    forall w : way_t do
+      (line[s][w].protected -> newest_reference(s, w) = line[s][w].last_reference) &
+      (!line[s][w].protected -> newest_reference(s, w) = DEPTH)
+    end
+  end;
+
+invariant "a live line holds or awaits its own index at the bank base"
+  forall s : set_t do
+    forall w : way_t do
+      line[s][w].live ->
+        (fill_of(s, w) != FILLS |
+         (line[s][w].position.base = bank_base & line[s][w].position.set = s &
+          line[s][w].position.tag = line[s][w].tag &
+          -- a memory change leaves lines live until the next clear
+          (line[s][w].position.version = memory_version | bin_pending)))
+    end
+  end;
+
+invariant "the staging holds exactly the returned fills"
+  forall k : fill_t do
+    fill[k].state = FILL_STAGED ->
+      exists e : stage_t do e < staged & staging[e] = k end
+  end;
+
+liveness "the bank drains"
+  !lookup.valid & count = 0 & staged = 0;
 
 -- Collisions that the run must reach
 
-cover "a miss takes a way whose fill is outstanding"
-  lookup.valid & !needs_clear() & !present(lookup.tag) & free_fill() != FILLS &
-  line[victim_way()].pending & fill[line[victim_way()].fill].state = FILL_OUTSTANDING;
+cover "a miss waits for its protected way while the other way is not live"
+  lookup.valid & is_miss() &
+  line[lookup.set][chosen_way(lookup.set)].protected &
+  !line[lookup.set][other(chosen_way(lookup.set))].live;
 
-cover "a miss takes a way whose fill waits in the fill buffer"
-  lookup.valid & !needs_clear() & !present(lookup.tag) & free_fill() != FILLS &
-  line[victim_way()].pending & fill[line[victim_way()].fill].state = FILL_RETURNED;
+cover "a miss waits for the unwritten fill of its way"
+  lookup.valid & is_miss() &
+  fill_of(lookup.set, chosen_way(lookup.set)) != FILLS;
 
-cover "a miss waits for a fill buffer entry"
-  lookup.valid & !needs_clear() & !present(lookup.tag) & free_fill() = FILLS;
+cover "a miss waits for a fill entry"
+  lookup.valid & is_miss() & count < DEPTH &
+  !line[lookup.set][chosen_way(lookup.set)].protected & free_fill() = FILLS;
 
-cover "a lookup takes its position from the fill buffer"
-  lookup.valid & !needs_clear() & matching_fill(lookup.tag) != FILLS &
-  fill[matching_fill(lookup.tag)].state = FILL_RETURNED;
+cover "a lookup waits for FIFO room"
+  lookup.valid & count = DEPTH;
 
-cover "two entries wait for one fill"
-  exists s : 0 .. OQ_DEPTH - 2 do
-    queue[s].state = ENTRY_WAITING & queue[s + 1].state = ENTRY_WAITING & queue[s].fill = queue[s + 1].fill
+cover "a line whose fill is in the L2 has a second record"
+  exists s : set_t do
+    exists w : way_t do
+      fill_of(s, w) != FILLS & line[s][w].last_reference != fill[fill_of(s, w)].record_address
+    end
   end;
 
-cover "an entry waits for a stale fill"
-  exists s : slot_t do
-    queue[s].state = ENTRY_WAITING & fill[queue[s].fill].stale
-  end;
-
-cover "a stale fill is outstanding while its way is pending again"
+cover "a stale fill is in the L2"
   exists k : fill_t do
-    fill[k].state = FILL_OUTSTANDING & fill[k].stale & line[fill[k].way].pending
+    fill[k].state = FILL_L2 & !line[fill[k].set][fill[k].way].live
   end;
 
-cover "a stale fill waits in the buffer while its way is valid again"
-  exists k : fill_t do
-    fill[k].state = FILL_RETURNED & fill[k].stale & line[fill[k].way].valid
+cover "a record reads a line that a clear has made not live"
+  read_now & !line[fifo[0].set][fifo[0].way].live;
+
+cover "the staging holds two fills"
+  staged = STAGING;
+
+cover "a fill returns before an older one"
+  exists j : fill_t do
+    exists k : fill_t do
+      fill[j].state = FILL_L2 & fill[k].state = FILL_STAGED &
+      fill[j].record_address < fill[k].record_address
+    end
   end;
 
-cover "a fill writes its tag before it returns"
-  exists k : fill_t do
-    live(k) & fill[k].state = FILL_OUTSTANDING & fill[k].tag_done
-  end;
+cover "the FIFO head waits for its fill"
+  count > issued() & allocating(issued());
 
-cover "a fill writes its position before its tag"
-  exists k : fill_t do
-    live(k) & fill[k].pos_done & !fill[k].tag_done
-  end;
-
-cover "a stale fill has written its tag"
-  exists k : fill_t do
-    fill[k].state != FILL_FREE & fill[k].stale & fill[k].tag_done
-  end;
+cover "two records are between FIFO read and position read"
+  read_now & read_next;
