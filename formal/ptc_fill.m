@@ -7,9 +7,9 @@
 -- records, two fill entries and a fill staging of two entries. A line is
 -- live from its miss until a clear, and protected from the write of a
 -- record that refers to it until the position read of its last-reference
--- record. A miss takes the first way that is not live, else the least
--- recently used way, and waits while that way is protected, no fill
--- entry is free or the FIFO is full. The L2 returns reads in any order.
+-- record. A miss takes the way that is not live when only one is, else
+-- the least recently used way, and waits while that way is protected, no
+-- fill entry is free or the FIFO is full. The L2 returns reads in any order.
 --
 -- One set holds at most two unwritten fills, since an unwritten fill
 -- protects its line, so the second set is what lets the fill entries run
@@ -27,9 +27,9 @@
 -- L2 read is issued at the miss); the output queue and the merge (the
 -- read input stands for the output queue's room). Memory versions count
 -- modulo two and change only with the bank idle. With two fill entries
--- the staging cannot overflow, so the staging check holds by size alone;
--- the rule that stops FIFO reads while the staging holds a fill is not
--- exercised here.
+-- the staging cannot overflow, so the staging check holds by size alone,
+-- and the rule that stops FIFO reads while three fills wait never acts:
+-- reads and fill returns interleave freely, which the data check covers.
 --
 -- FIFO addresses are relative to the oldest record whose position read
 -- has not happened, so the model shifts the FIFO at each position read
@@ -38,6 +38,7 @@
 -- read are undefined, and a read of one is an error of the run.
 
 const
+  READ_STOP : 3;
   SETS     : 2;
   WAYS     : 2;
   TAGS     : 3;
@@ -138,12 +139,14 @@ begin
   return WAYS;
 end;
 
--- First way that is not live, way 0 first, else the least recently used
+-- The way that is not live when only one is, else the least recently used
 function chosen_way (s : set_t) : way_t;
 begin
-  for w : way_t do
-    if !line[s][w].live then
-      return w;
+  if line[s][0].live != line[s][1].live then
+    if line[s][0].live then
+      return 1;
+    else
+      return 0;
     end;
   end;
   return lru[s];
@@ -223,7 +226,14 @@ end;
 -- FIFO read condition, taken at the start of the cycle
 function can_read (r : fill_find_t) : boolean;
 begin
-  if r != FILLS | staged != 0 | count <= issued() then
+  if count <= issued() then
+    return false;
+  end;
+  -- reads stop while three fills wait in the staging or arrive
+  if r != FILLS & staged + 1 >= READ_STOP then
+    return false;
+  end;
+  if staged >= READ_STOP then
     return false;
   end;
   return !allocating(issued());
@@ -271,9 +281,6 @@ begin
       if !line[s][w].live & !line[s][w].protected then
         undefine line[s][w].position;
       end;
-    end;
-    if !(line[s][0].live & line[s][1].live) then
-      undefine lru[s];
     end;
   end;
 end;
@@ -488,7 +495,9 @@ end;
 startstate
 begin
   undefine line;
-  undefine lru;
+  for s : set_t do
+    lru[s] := 0;
+  end;
   undefine bank_base;
   undefine fill;
   undefine staging;
