@@ -105,7 +105,8 @@ Address   Name         Access  Reset       Contents
 0x000     ``ID``       RO      0x56535201  identification
 0x004     ``CONTROL``  RW      0x0         bit 0 enable, bit 1 soft_reset
 0x008     ``STATUS``   RO      0x0         bit 0 busy (BIN_BEGIN accepted, BIN_END not yet), bit 1 soft
-                                           reset running
+                                           reset running, bit 2 reorder high-water
+                                           (ECO revision only, see 2.5)
 0x00C     ``ERROR``    W1C     0x0         bits [3:0] slice format error, bit 4
                                            draw-stream error
 0x100     counters     RO      0x0         slice i at 0x100 + 0x20 x i, see 2.3
@@ -121,7 +122,8 @@ given in the following table. They wrap at 2^32.
 Offset  Counter      Counts
 ======  ===========  ==============================================================
 0x00    visible      visible primitives of the slice sent to the merge
-0x04    culled       culled run codes taken by the skip unit (not the reserved code or an error)
+0x04    culled       culled run codes taken by the skip unit (not the reserved code or an error
+                     in the base revision; the draw-end code counts once in the ECO revision)
 0x08    hits         lookups whose line was present (hint hit bit 1)
 0x0C    misses       lookups that allocated a line (hint hit bit 0)
 0x10    l2_requests  L2 read requests of the slice that the L2 accepted
@@ -147,6 +149,28 @@ another request meet on one register or resource.
   that fill. A fill that meets a lookup read of the position macro waits.
 * A return whose tag belongs to a request that was issued before a soft
   reset is dropped. Only returns of issued tags arrive.
+
+2.5 Reorder high-water flag (ECO revision)
+------------------------------------------
+
+In the ECO revision, ``STATUS`` bit 2 (address 0x008, read value mask
+0x4) is ``rob_high``, the plan's section 17.3. It is set at the end of
+each ``clk_core`` cycle in which the reorder buffer holds 96 or more of
+its 128 entries, and stays set until a read of ``STATUS`` returns it.
+That read clears it in the cycle in which the block performs the access.
+Where the setting condition holds in that same cycle, the flag is set
+again after the read, so the next read returns 1. Its value under each
+reset is given in the following table.
+
+==================================  =======================================
+Reset                               ``STATUS`` bit 2
+==================================  =======================================
+``rst_n``                           0
+Soft reset                          kept
+Register domain's reset alone       kept
+==================================  =======================================
+
+In the base revision the bit reads 0.
 
 3. Resets
 =========

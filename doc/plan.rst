@@ -134,15 +134,18 @@ is ``11``, a culled run of one is ``01``. The bits after the end of the
 share in the last beat are padding and are ignored.
 
 The code with type 0, 16 zero bits and a 17-bit value of all ones
-(131,071) is reserved for the draw-end skip. Every other 17-bit value
-above 65,536 is a format error.
+(131,071) is reserved for the draw-end skip. In the base revision it is a
+format error (section 2.5); in the ECO revision it is the draw-end code
+of section 17.2. Every other 17-bit value above 65,536 is a format error
+in both revisions.
 
 2.5 Format errors
 -----------------
 
 A slice detects four format errors:
 
-* the reserved code (in this revision),
+* the reserved code (in the base revision; section 17.2 gives its
+  meaning in the ECO revision),
 * a length prefix of more than 16 zero bits, or a length above 65,536,
 * a run that is still open when the slice reaches the end of its share of
   the bin (``BIN_END``),
@@ -603,15 +606,18 @@ chains.
 
 The planned changes are listed in the following table.
 
-=====  =========  ==================================================  ====================
-ECO    Level      Change                                              Size (estimate)
-=====  =========  ==================================================  ====================
-1      vsr_slice  The reserved run code skips to the end of the      80 gates, 2 flops
+=====  =========  ===================================================  ====================
+ECO    Level      Change                                               Size (estimate)
+=====  =========  ===================================================  ====================
+1      vsr_slice  The reserved run code skips to the end of the        80 gates, 2 flops
                   draw, loading the skip pointer from the draw's
                   share count, instead of a format error
-2      vsr_top    Sticky status flag set when the reorder buffer     40 gates, 3 flops
+2      vsr_top    Sticky status flag set when the reorder buffer       40 gates, 3 flops
                   holds 96 of its 128 entries, cleared on read
-=====  =========  ==================================================  ====================
+=====  =========  ===================================================  ====================
+
+Sections 17.2 and 17.3 specify the two changes, and section 17.4 the
+ECO revision that holds them.
 
 17.1 Spare cells
 ----------------
@@ -640,3 +646,108 @@ top's, and every flop that either change needs. The rest of an ECO is
 placed as new cells in the free sites beside the spares. The spare flops
 are clocked and on the scan chains from the start, so an ECO that uses
 them changes neither the clock tree nor the chain order.
+
+17.2 ECO 1: draw-end skip
+-------------------------
+
+In the ECO revision the reserved code of section 2.4 (type 0, 16 zero
+bits, 17 one bits) is the draw-end code. It is not a format error. The
+base revision keeps the rules of section 2.5 for it.
+
+The draw-end code applies to the current draw of the slice, the draw
+that holds the slice's next primitive, which is the first primitive that
+no earlier code has covered. Draws whose share in the slice is empty are
+never current: they hold no primitive of the slice. The skip unit takes
+the code as a culled run that ends exactly at the end of the current
+draw's share. It loads its skip pointer with the draw's end, computed
+from the draw's primitive count and first chunk when the draw was loaded
+(section 2.3), so that the walk leaves the draw, and the next code
+applies from the first primitive of the slice's next draw that has a
+share. The code never covers a primitive of a later draw, unlike a
+culled run whose length reaches past the draw's end.
+
+The cases are fixed as follows.
+
+* **Inside a draw.** The primitives from the code's place to the end of
+  the share are culled. The chunk in which the code falls closes with the
+  visible records that it already has, and the draw's later chunks of the
+  slice close empty. Progress reports follow section 7.3, as for a culled
+  run.
+* **At a chunk boundary.** When the code stands at the first primitive
+  of a chunk (the previous code ended a chunk, or the share starts
+  there), that chunk and the draw's later chunks of the slice all close
+  empty. At the first primitive of the share, the whole share is culled.
+* **As the slice's last code of a draw.** The draw-end code ends the
+  draw's share. The next code starts the share of the slice's next draw
+  with primitives in the slice, from that draw's first primitive of the
+  slice.
+* **No further primitive in the current draw.** A code that ends
+  exactly at the end of a share leaves no primitive of that draw to the
+  slice, so a draw-end code that follows it applies to the next draw that
+  has a share in the slice, and culls all of that share. Where no later
+  draw of the bin has a primitive in the slice, the code lies after the
+  end of the slice's share of the bin. It is then ignored, as the padding
+  is (section 2.4), and ``BIN_END`` finds no open run and sets no error.
+* **Long shares.** The walk passes at most 65,536 primitives a cycle, so
+  a draw-end code over a longer share takes one cycle for each 65,536
+  primitives or part of them, as the culled walk after an error does.
+
+Counters: the slice's ``culled`` counter counts the draw-end code as one
+culled run code taken, once, however many primitives, chunks or cycles it
+covers. The ``visible``, ``hits``, ``misses`` and ``l2_requests``
+counters and the ``ERROR`` bits do not change for it. The code changes
+only the skip unit (``vsr_skip``), since the run-length decoder already
+tells the reserved code from the format errors.
+
+17.3 ECO 2: reorder high-water flag
+-----------------------------------
+
+In the ECO revision ``STATUS`` bit 2 (address 0x008) is the reorder
+high-water flag ``rob_high``. In the base revision the bit reads 0.
+
+* **Set.** The flag is set at the end of every ``clk_core`` cycle in which
+  the reorder buffer holds 96 or more of its 128 entries, counting the
+  records that wait in the four reorder queues (section 8.2). It then
+  stays set.
+* **Clear.** A read of ``STATUS`` through the register port returns the
+  flag and clears it, in the ``clk_core`` cycle in which the block
+  performs the access (interface specification, section 2.1). Writes to
+  ``STATUS`` are ignored and do not clear it.
+* **Set and read in the same cycle.** Setting wins. The read returns the
+  flag's value before that cycle, and the flag is set after it, so the
+  next read of ``STATUS`` returns 1 and the event is never lost. The
+  same holds for a read while the buffer stays at 96 entries or more.
+
+The flag's value under each reset is given in the following table.
+
+=======================================  ========================================
+Reset                                    Flag
+=======================================  ========================================
+``rst_n`` (core domain reset)            0, from the first cycle of the reset
+Soft reset (``CONTROL.soft_reset``)      kept, as the other registers are
+                                         (section 6); the reorder buffer is
+                                         emptied, so the flag is set again only
+                                         when it refills to 96 entries
+Register domain's reset (``clk_reg``)    kept, since it resets the port's
+                                         handshake registers alone and the flag
+                                         is in the core domain
+=======================================  ========================================
+
+The flag is a register of the register block (``vsr_regs``), fed by the
+merge's occupancy count (``vsr_mrg``, unchanged), with the connection in
+``vsr_top``.
+
+17.4 ECO revision
+-----------------
+
+The ECO revision is the frozen RTL with the patches of the eco folder
+applied, ECO 1 then ECO 2, to a copy under build/eco, which make builds
+without changing the frozen files. Each ECO is a stage of its own that
+changes its level's routed database of the base revision. The patched
+RTL is synthesized, the fan-in cones of the registers that it changes
+are copied into the database, the logic left dead is removed, the spare
+cells take the new gates and flops where their kinds fit, and
+incremental placement and routing, fill and GDS follow. The floorplan,
+pins, macros, clock tree and power grid stay as they are, and each ECO
+adds or moves at most 2% of its level's cells. The ECO top is built on
+the views of the ECO slice.
