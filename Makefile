@@ -209,6 +209,7 @@ clean-slice:
 -include flow/vsr_top/top.mk
 -include tests/checks.mk
 -include formal/model.mk
+-include eco/eco.mk
 
 ifeq ($(wildcard flow/vsr_top/top.mk),)
 top:
