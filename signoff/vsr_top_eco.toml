@@ -1,0 +1,152 @@
+# =====================================================================
+# vsr_top_eco.toml : sign-off of the top's ECO revision (ECO 2)
+# =====================================================================
+include = ["signoff/vsr_top.limits.toml", "signoff/vsr_top_bumps.toml"]
+design  = "designs/vsr_top_eco.json"
+
+[files]
+synth = "build/eco/vsr_top/synth/vsr_top.v"
+def   = "build/eco/vsr_top/final/vsr_top.def"
+gds   = "build/eco/vsr_top/final/vsr_top.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsr_top_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Scan ports in mode func
+# ---------------------------------------------------------------------
+# The specification budgets scan ports only in mode shift. In mode func
+# they are timed like the other clk_core ports at 0.5 ns, and the
+# clk_reg chain at 40% of the clk_reg period.
+[[timing.port]]
+name      = ["scan_in[33]", "scan_out[33]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ---------------------------------------------------------------------
+# Generated views that must match their build
+# ---------------------------------------------------------------------
+[[rebuilt]]
+committed = "signoff/vsr_top_bumps.toml"
+built     = "build/vsr_top/pdn/bumps.toml"
+
+# ---------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "vsr_slice"
+lef   = "build/eco/vsr_slice/final/vsr_slice.lef"
+gds   = "build/eco/vsr_slice/final/vsr_slice.gds"
+lib   = { slow = "build/eco/vsr_slice/final/vsr_slice_ss.lib", typical = "build/eco/vsr_slice/final/vsr_slice_tt.lib", fast = "build/eco/vsr_slice/final/vsr_slice_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------------
+# Scan and crossings
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*"]
+modes  = ["func"]
+reason = "each slice synchronizes rst_n in its own reset synchronizer, which the slice's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, synchronized for each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_cross", "u_regs.ack_cross"]
+reason = "request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.addr_cross", "u_regs.wdata_cross", "u_regs.we_cross"]
+reason = "address, write data and write enable are held stable while the synchronized request qualifies them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata_hold"]
+reason = "read data are held stable while the synchronized acknowledge qualifies them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizer so that the tester drives reset directly"
+
+# ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]",
+          "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+          "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+          "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register block decodes word addresses, reg_addr[11:2], and its writable fields take reg_wdata[4:0] alone"
+
+# ---------------------------------------------------------------------
+# ECO: frozen base database and size of the change
+# ---------------------------------------------------------------------
+# The ECO stage changes the routed base database in place, on the ECO
+# slice's views; everything but its own cells stays where the base put
+# it (plan, section 17.4).
+[frozen]
+start  = "build/vsr_top/final/vsr_top.def"
+keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["eco2_*", "spare_*"]
+reason = "ECO 2 adds its gates as eco2_* cells and takes a spare_* flop beside the merge as the rob_high register; the cells of the old read multiplexer cone that the change leaves dead are removed"
+
+# At most 2% of the base top's cells added and 2% moved: 66,586 cells
+# without fill and taps in top-route-5.
+[[goal]]
+figure = "cells_added"
+max = 1331
+
+[[goal]]
+figure = "cells_moved"
+max = 1331
