@@ -793,13 +793,6 @@ chains.
 
 The planned changes are listed in the following table.
 
-ECO    Level      Change                                              Size (estimate)
-=====  =========  ==================================================  ====================
-1      vsr_slice  The reserved run code skips to the end of the       80 gates, 2 flops
-                  draw, loading the skip pointer from the draw's
-                  share count, instead of a format error
-2      vsr_top    Sticky status flag set when the reorder buffer      40 gates, 3 flops
-=======
 =====  =========  ===================================================  ====================
 ECO    Level      Change                                               Size (estimate)
 =====  =========  ===================================================  ====================
