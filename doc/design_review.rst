@@ -127,8 +127,9 @@ The cases of the first review are listed in the following table.
        drain. With 8 entries and an 11-cycle hit path a slice delivers
        8/12 of a record a cycle, and under 0.6 with 4 entries.
      - medium
-     - The hit path is L = 5 cycles and L + 1 <= ``OQ_DEPTH`` holds (the
-       plan, section 7.2).
+     - The hit path to the output-queue entry is L = 4 cycles, and
+       ``OQ_DEPTH`` = L + 1 = 5 keeps one record a cycle (the plan,
+       section 7.2).
      - ``test=bounds``
    * - DR-10
      - Chunk numbers restarted at every draw, so every draw of 32
@@ -349,8 +350,8 @@ in one round on its specification, the plan and the interface
 specification. The round worked concrete cases through them. R is the
 round trip of the plan, section 5.1: about 75 cycles at the shortest L2
 latency, 115 at a latency of 100 and 155 at the longest. Two findings,
-R2-1 and R2-2, end in a stated limit of the design rather than in a
-change of the hardware, and the reason is given with each.
+R2-1 and R2-2, end in a stated limit of the design, and the reason is
+given with each.
 
 The cases of this review are listed in the following table.
 
@@ -364,19 +365,21 @@ The cases of this review are listed in the following table.
      - Fix
      - Covered by
    * - R2-1
-     - A slice has 8 index reads and 32 fill reads in flight, and the
+     - A slice had 8 index reads and 32 fill reads in flight, and the
        bound of the plan left both out. 32-bit indices of stride 3, all
        visible, m = 0.2: the L2 budget asks for one record a cycle, but
-       8 index reads give at most 32 / (155 x 0.75) = 0.28 at R = 155.
+       8 index reads gave at most 32 / (155 x 0.75) = 0.28 at R = 155.
        16-bit indices of stride 1 with every other primitive culled cost
        1/4 index beat a record, not the 1/8 of the table, and need 9.7
        index reads at R = 155. With m = 0.85 a slice needs 33 fill
        entries.
      - medium
-     - No hardware change: an index assembler of 32 entries would cost
-       about 6,000 flip-flops a slice, since each entry holds a 128-bit
-       beat. The bound of the plan, section 5, gains the terms
-       4 x 8 / (R x b_idx), 4 x 32 / (R x m) and 4 x 8 / (R x b_bs),
+     - The index assembler has 10 entries and the stream fetcher 4 (the
+       plan, section 7.1), which covers the 9.7 index reads of the sparse
+       case. An index assembler of 32 entries would cost about 6,000
+       flip-flops a slice, since each entry holds a 128-bit beat. The
+       bound of the plan, section 5, gains the terms
+       4 x 10 / (R x b_idx), 4 x 32 / (R x m) and 4 x 4 / (R x b_bs),
        with index beats counted per visible record on the actual visible
        pattern. One record a cycle is required where every term is at
        least 1, as in the workload. Index-heavy formats at long latency
@@ -424,13 +427,14 @@ The cases of this review are listed in the following table.
    * - R2-4
      - A hit may take 11 cycles from the index FIFO read to the slice's
        output register, and the plan stated neither this allowance nor
-       the path it supports. With ``OQ_DEPTH`` >= L + 2 and depths of 4
-       to 12, a path of 11 cycles to the output-queue entry needs 13
-       entries, and a slice of hits falls below one record a cycle.
+       the path it supports. With ``OQ_DEPTH`` >= L + 1 and depths of 4
+       to 12, a path of 11 cycles to the output-queue entry needs 12
+       entries, the largest accepted depth, and a slice of hits at any
+       smaller depth falls below one record a cycle.
      - medium
      - The plan, section 7.2, states the allowance and the path: L = 4
        to the output-queue entry, the output register one cycle later,
-       ``OQ_DEPTH`` = L + 2 = 6. The accepted depths support L up to 10,
+       ``OQ_DEPTH`` = L + 1 = 5. The accepted depths support L up to 10,
        the whole allowance to the output register.
      - ``test=cache``, all-hit stream into slice 0 of DR-9 (one slice of
        hits at one record a cycle)

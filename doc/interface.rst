@@ -55,9 +55,9 @@ Returns may come in any order and back to back. The block hides the L2
 read latency given in the plan, section 5, within the bound and the
 known limits stated there. At most one request per tag is
 outstanding, and a tag is reused only after its return. A slice has at
-most 48 reads outstanding: 8 of its stream fetcher, 8 of its index
+most 46 reads outstanding: 4 of its stream fetcher, 10 of its index
 assembler and 32 cache reads, with the slice tags of the plan, section
-7.1. The block has at most 192. The order of requests is free: position
+7.1. The block has at most 184. The order of requests is free: position
 reads of misses need not follow the lookup order, and an index beat that
 is still held may serve later primitives of the same bin without a new
 read. Index beats are read again in every new bin. Memory at every
@@ -150,7 +150,8 @@ another request meet on one register or resource.
 * A lookup of a line whose fill is still in L2 finds the line present and
   makes no L2 read. Its record is read from the position macro after that
   fill is written. A fill that meets a position read waits in the fill
-  staging and is written within two cycles of its return.
+  staging and is written in the next cycle without a position read,
+  always before that record is read (plan, section 4.3).
 * A return whose tag belongs to a request that was issued before a soft
   reset is dropped. Only returns of issued tags arrive.
 

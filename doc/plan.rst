@@ -44,7 +44,7 @@ Throughput                     one visible record per ``clk_core`` cycle,
 Culled run                     one slice cycle, whatever its length
 Slice size (estimate)          28,000 cells, 4 SRAM macros
 Top size (estimate)            18,000 cells of its own, 3 SRAM macros
-Output queue (``OQ_DEPTH``)    6 entries (4 to 12 accepted)
+Output queue (``OQ_DEPTH``)    5 entries (4 to 12 accepted)
 Static IR drop                 top 2%, slice 1% of the supply
 =============================  ==========================================
 
@@ -305,9 +305,10 @@ A slice has 32 fill entries. Each holds {busy, way, set, FIFO address of
 the allocating slot}, and its number is the bank's L2 tag entry (section
 7.1). A miss takes a free entry and queues its L2 read, with the entry
 number, in a 4-entry miss queue to the slice's L2 port. A return goes to
-a fill staging buffer of two entries (position data, slot and entry). The
-staging head is written to the position macro at {way, set} in any cycle
-without a position read, and the fill entry is freed at that write.
+a fill staging buffer of four entries (position data, slot and entry).
+The staging head is written to the position macro at {way, set} in any
+cycle in which the position port has no record read, and the fill entry
+is freed at that write.
 
 Fill writes and slot reads share the single port of the 256x128 position
 macro. A slot is read out of the FIFO when all of the following hold:
@@ -315,14 +316,20 @@ macro. A slot is read out of the FIFO when all of the following hold:
 * the FIFO head has been written,
 * the head is not the allocating slot of a fill that is not yet written,
 * the output queue has room,
-* no fill waits, that is the staging is empty and no return arrives in
-  this cycle.
+* fewer than three fills wait in the staging or arrive in this cycle,
+  that is the staging count plus this cycle's return is below 3.
 
-The last condition keeps every slot's position read free of fill writes,
-so a hit reaches its output-queue entry in the L cycles of the hit path
-(section 7.2), without contention. It also writes each fill within two
-cycles of its return, so no fill is starved and the staging never needs a
-third entry.
+Record reads have the position port, so a hit reaches its output-queue
+entry in the L cycles of the hit path (section 7.2), without contention.
+A FIFO read takes the port two cycles later, so at most two more returns
+arrive before the port is free, and the staging never holds more than
+four fills.
+
+No fill is starved. A fill waits only while records are read in every
+cycle, and the slot that allocated its line cannot be read before the
+fill is written (second condition). No fill therefore waits longer than
+the FIFO takes to reach that slot, and in practice a fill is written
+within a few cycles of its return.
 
 4.4 Progress of a waiting lookup
 --------------------------------
@@ -333,7 +340,8 @@ waiting primitive in the slice's order. The FIFO is read in order, and a
 read waits only for:
 
 1. the fill of its own or an earlier slot, which L2 always returns and
-   which is written within two cycles of its return (section 4.3);
+   which is written before the slot that allocated its line is read
+   (section 4.3);
 2. room in the output queue, which drains in order to the merge. The
    merge takes records in draw order, and the oldest record that it has
    not yet taken depends only on records ahead of it in its own slice and
@@ -342,8 +350,9 @@ read waits only for:
    waiting for it;
 3. returns to the bank and the fill staging. No miss is made once the FIFO
    is full, so returns stop once the misses in flight, at most 32, have
-   returned, and the staging empties within two cycles of the last
-   return.
+   returned. The port is then free of record reads two cycles later and
+   takes one fill a cycle, so the staging falls below three fills within
+   a few cycles of the last return.
 
 None of these waits for the waiting lookup, so the protecting slots are
 read, their lines stop being protected and the lookup proceeds.
@@ -357,8 +366,9 @@ run (section 15) at the longest L2 latency with a wide margin. Its miss
 rate is about 0.26 and a slice averages a quarter record a cycle. At the
 longest latency R is about 155 cycles, so a slice needs about
 0.25 x 0.26 x 155 = 10 misses in flight. At 1/8 index beat a record the
-index assembler needs about 5 of its 8 index entries, and the FIFO's 128
-slots hold about 500 cycles of a slice's average share.
+index assembler needs about 5 of its index entries once the slice runs
+at its average share (section 7.1 gives the reason for its size), and
+the FIFO's 128 slots hold about 500 cycles of that share.
 
 5. Throughput and L2 budget
 ===========================
@@ -386,15 +396,15 @@ With sparse visibility b_idx is higher, up to 1 when no two visible
 primitives share a beat. For 16-bit indices of stride 1 with every other
 primitive culled it is 1/4.
 
-L2 delivers one beat a cycle. A slice has 8 index reads, 32 fill reads
-and 8 bitstream reads in flight (section 7.1), each held for the round
+L2 delivers one beat a cycle. A slice has 10 index reads, 32 fill reads
+and 4 bitstream reads in flight (section 7.1), each held for the round
 trip R of section 5.1. With b_bs the bitstream beats per record, the
 block delivers::
 
     records per cycle <= min(1 / (b_idx + m + b_bs),
-                             4 x 8 / (R x b_idx),
+                             4 x 10 / (R x b_idx),
                              4 x 32 / (R x m),
-                             4 x 8 / (R x b_bs))
+                             4 x 4 / (R x b_bs))
 
 One record a cycle is required wherever every term is at least 1, and
 the bound applies elsewhere. The workload run (section 15) is such a
@@ -402,9 +412,10 @@ case at every latency of the range.
 
 The design has two known limits.
 
-* Index-heavy formats at long latency are held by the 8 index reads of a
-  slice. 32-bit indices of stride 3 with every primitive visible give
-  about 0.28 records a cycle at the longest latency.
+* Index-heavy formats at long latency are held by the 10 index reads of
+  a slice. 32-bit indices of stride 3 with every primitive visible give
+  about 0.38 records a cycle, 4 x 10 / (R x 0.75) at a round trip R of
+  about 140 cycles.
 * A miss whose chosen way an unread slot still refers to waits until
   that slot's position read (section 4.1), up to a round trip when the
   slot itself waits for a fill. The bound assumes that no miss chooses a
@@ -494,8 +505,8 @@ three requesters as listed in the following table.
 =================  ==================  ==============================
 Requester          Slice tag           Entries in use
 =================  ==================  ==============================
-stream fetcher     {00, entry[3:0]}    8 of the 16 codes
-index assembler    {01, entry[3:0]}    8 of the 16 codes
+stream fetcher     {00, entry[3:0]}    4, entries 0 to 3
+index assembler    {01, entry[3:0]}    10, entries 0 to 9
 cache bank         {1, entry[4:0]}     32, the fill entries
 =================  ==================  ==============================
 
@@ -504,26 +515,39 @@ Every request is issued with the space for its return reserved, since
 that space is a staging entry. For the cache bank it is the line that the
 miss allocates, reached through the fill staging, which takes a return in
 every cycle (section 4.3). The top adds the slice number above the slice
-tag.
+tag. The reads in flight of a slice and of the block are given in the
+interface specification, section 1.1.
+
+The index assembler is sized for L2 latencies of 60 to 140 cycles. After
+a bin begins, the lookahead that a slice builds is set by its index
+reads in flight. With 8 entries the workload run (section 15) showed
+startup gaps, 999 records per 1,000 cycles at 2 of 12 seeds. With 16
+entries the placed slice utilization rose to 55.9%, against 46% with a
+tolerance of 2 points (section 14.1). 10 entries, with a stream fetcher
+of 4, give 47.1% placed. A record costs few bitstream beats, so 4 stream
+fetcher entries suffice for the workload.
 
 7.2 Hit path
 ------------
 
 A hit may take at most 11 cycles from its index FIFO read to the slice's
 output register. The hit path runs from the index FIFO read to the
-output-queue entry in four stages: FIFO read, slot register, position
-read and output-queue write. It takes L = 4 cycles, and no fill write
-delays it (section 4.3). The record reaches the output register one
-cycle later, 5 cycles after its FIFO read.
+output-queue entry in four stages. A hit read from the FIFO in cycle t
+has its slot registered in t + 1, its position read in t + 2 and its
+output-queue entry written at the end of t + 3, so the path takes L = 4
+cycles, and no fill write delays it (section 4.3). The entry is drained
+in t + 4, and the record is in the output register in t + 5, 5 cycles
+after its FIFO read.
 
-An output-queue entry is held from the FIFO read until its record leaves
-the queue, L + 1 cycles, and the FIFO read sees a freed entry one cycle
-later, through a registered credit. A slice of hits at one record a cycle
-therefore needs ``OQ_DEPTH`` >= L + 2. The accepted depths of section 1.1
-support a hit path of L = 10 at most, which is the whole allowance to
-the output register. ``OQ_DEPTH`` is set to L + 2, the smallest depth that
-keeps a slice of hits at one record a cycle, chosen for the cell count.
-Misses hold no output-queue entries.
+An output-queue entry is held from its allocation at the FIFO read
+(cycle t) to its drain (cycle t + 4), L + 1 cycles. The output-queue
+credit is registered, but it counts the read and the drain of its own
+cycle, so an entry drained in one cycle can be allocated in the next. A
+slice of hits at one record a cycle therefore needs ``OQ_DEPTH`` >= L + 1.
+The accepted depths of section 1.1 cover a hit path of L = 10, which is
+the whole allowance to the output register. ``OQ_DEPTH`` is set to
+L + 1, the smallest depth that keeps a slice of hits at one record a
+cycle, chosen for the cell count. Misses hold no output-queue entries.
 
 7.3 Progress
 ------------
