@@ -210,6 +210,7 @@ clean-slice:
 -include tests/checks.mk
 -include formal/model.mk
 -include eco/eco.mk
+include flow/handoff.mk
 
 ifeq ($(wildcard flow/vsr_top/top.mk),)
 top:
