@@ -6,89 +6,290 @@
 Fukuoka-VSR integration notes
 ==================================
 
-1. Deliverables
-===============
+1. Revisions and hand-off views
+===============================
 
-Fukuoka-VSR is delivered as one hard macro (``vsr_top``) that contains
-four instances of the hardened slice (``vsr_slice``). The views below are
-built by ``make`` from this repository. None of them is committed.
+Fukuoka-VSR is one hard macro, ``vsr_top``, that holds four instances of
+the hardened slice, ``vsr_slice``. It exists in two revisions. The base
+revision is the frozen RTL (the plan, section 16). The ECO revision is
+the base with ECO 1 in the slice and ECO 2 at the top, made on the base's
+routed databases (the plan, section 17.4).
 
-=====================  ============================================  =================
-View                   File                                          Made by
-=====================  ============================================  =================
-GDS                    build/vsr_top/final/vsr_top.gds               ``make top``
-Abstract               build/vsr_top/final/vsr_top.lef               ``make views``
-Timing, per corner     build/vsr_top/final/vsr_top_{ss,tt,ff}.lib    ``make views``
-Netlist                build/vsr_top/final/vsr_top.v                 ``make top``
-Parasitics             build/vsr_top/final/vsr_top_{ss,ff}.spef      ``make views``
-Constraints            constraints/vsr_top.sdc, ..._shift.sdc        committed
-=====================  ============================================  =================
+``make handoff`` writes the views of both revisions and both levels
+under build/handoff/REVISION/LEVEL, REVISION being ``base`` or ``eco``;
+``make handoff-base`` and ``make handoff-eco`` write one revision. None
+of them is committed. The views of each level are listed in the
+following table.
 
-The slice's own views are built beside them under build/vsr_slice/final.
+===================  =========================================  ==============================================
+View                 File                                       Source
+===================  =========================================  ==============================================
+GDS                  LEVEL.gds                                  final stage
+Abstract             LEVEL.lef                                  slice: final stage; top: written from its
+                                                                final database (flow/vsr_top/abstract.tcl)
+Timing, per corner   LEVEL_{ss,ff,tt}.lib                       slice: final stage; top: written from its
+                                                                final database and parasitics
+                                                                (flow/vsr_top/timing_view.tcl)
+Netlist              LEVEL.v                                    final stage
+Parasitics           LEVEL_{ss,ff,tt}.spef                      final stage's one extraction
+Constraints          LEVEL_func.sdc, LEVEL_shift.sdc            constraints folder
+Slice view SDC       vsr_slice_view_{ss,ff,tt}.sdc              slice's final stage
+Source list          views.txt (one for each revision)          ``make handoff``
+===================  =========================================  ==============================================
 
-2. Placement in the chip
-========================
+The base views come from build/vsr_slice/final and build/vsr_top/final,
+the ECO views from build/eco/vsr_slice/final and build/eco/vsr_top/final.
 
-The macro is L-shaped. The notch at its northeast corner (x above 0.6 W,
-y above 0.55 H) is reserved for the primitive setup unit, which abuts the
-notch's west and south edges, where the ``prim_`` pins are placed. The
-L2 pins are on the west edge between the second and third slices. The
-draw stream, register port, clocks, reset and scan pins are on the south
-edge. Signal pins use M4 to M6. M8 and M9 carry power only.
+* ``make handoff`` takes the final stages' outputs as they are and
+  starts no layout stage. Build the levels first (``make slice top`` for the base,
+  the ECO stage for the ECO revision). Each view is redone only when
+  its source is newer.
+* The ECO stage writes the same files in its final folders as the
+  base's final stages. Until it has run, ``make handoff-eco`` fails.
+* A revision whose final outputs are missing fails with their list.
+  The views of one revision are never taken for the other's.
+* ASAP7 has one set of extraction rules (rcx_patterns.rules) and one
+  set of wire values. The SPEF of each corner is therefore the same
+  extraction under the corner's name, as views.txt states.
+* The slice view SDCs are the functional constraints that the slice's
+  timing views were written with, without their ``set_driving_cell``
+  lines.
+* The constraints source /opt/signoff/sdc.tcl for ``at_mean_arrival``,
+  which counts the port budgets from the registers' mean clock arrival.
 
-3. Clocks and reset
-===================
+2. Differences between the revisions
+====================================
 
-* ``clk_core`` runs at 800 MHz and ``clk_reg`` at 100 MHz with no phase
-  relation. In scan shift both run at 100 MHz.
-* ``rst_n`` is asynchronous. Both clocks must run while it is low, for at
-  least four ``clk_reg`` cycles.
-* ``rst_n`` may be asserted only while no L2 return is outstanding, or
-  while the L2 return path is reset together with the block. Otherwise a
-  late return can arrive at a slice whose tag has been reused. A soft
-  reset through ``CONTROL.soft_reset`` drains outstanding returns itself
-  and needs no such care.
-* After any reset, the draw source starts with a BIN_BEGIN.
+The two revisions have the same outline, pins, macros, clock trees,
+power grid, scan ports and constraints. What differs is listed in the
+following table.
 
-4. L2 port
-==========
+=====================  ==========================================  ==========================================
+Item                   Base                                        ECO
+=====================  ==========================================  ==========================================
+Reserved run code      format error (the plan, section 2.5)        draw-end code, culls the rest of the
+                                                                   draw's share (the plan, section 17.2)
+``culled`` counter     culled run codes                            also the draw-end code, once
+``STATUS`` bit 2       reads 0                                     ``rob_high``, the reorder high-water flag
+                                                                   (section 7)
+Cells                  as routed                                   at most 2% of a level's cells added and
+                                                                   2% moved; new cells named ``eco1_*``
+                                                                   (slice) and ``eco2_*`` (top)
+Sign-off               slice signed off, top open on the           not done
+                       workload figure (the README, section 2)
+=====================  ==========================================  ==========================================
 
-The block issues at most one request per tag and reuses a tag only after
-its return. It accepts every return in the cycle in which it arrives, so
-the L2 must not hold returns back for a ready. Memory read by the block
-must not change while a bin is replayed. Positions may change between
-bins at the same position base (the cache bank is cleared at the first
-lookup of each bin). The L2 latency that the block hides and the reads
-that it keeps in flight are given in the interface specification, section
-1.1.
+3. Pins
+=======
+
+3.1 Top
+-------
+
+The macro is L-shaped, 315.252 x 411.750 um with the notch at its
+northeast corner from (189.108, 226.260) left free of cells and wires
+(the plan, section 14.2). The notch is reserved for the primitive setup
+unit, which abuts its south and west edges. The abstract gives the
+bounding box as its size and leaves the notch free on every layer. The
+signal pins use M4 to M6 and are placed as in the following table.
+
+==============================  ===============  =====  ======================================
+Pins                            Edge             Layer  Place (um)
+==============================  ===============  =====  ======================================
+``l2_*``                        west             M6     y 193.4 to 218.3, at the channel
+                                                        between slices 1 and 2
+``scan_*``                      south            M5     x 191.1 to 207.7
+``rst_n``, ``clk_core``         south            M5     x 209.9 and 211.9
+``draw_*``                      south            M5     x 213.9 to 229.5
+``clk_reg``                     south            M5     x 231.8
+``reg_*``                       south            M5     x 233.8 to 252.5
+``prim_valid``, ``prim_ready``  notch, south     M5     y 226.26, x 188.9 to 202.4
+``prim_record[62:0]``           notch, south     M5     y 226.26, x 188.9 to 202.4
+``prim_record[127:63]``         notch, west      M4     x 189.108, y 226.1 to 242.6
+``prim_hint``                   notch, west      M4     x 189.108, y 226.1 to 242.6
+``VDD``, ``VSS``                bumps            M9     section 5
+==============================  ===============  =====  ======================================
+
+The figures are those of the base abstract. Both revisions keep the
+pins and their order.
+
+3.2 Slice
+---------
+
+The slice is 179.118 x 94.230 um. All its signal pins are on the east
+edge on M4, from north to south the L2 port, the descriptors,
+configuration, reset and scan, then records, progress and counters, with
+``clk_core`` at mid-edge (y 47.1 um). Its supply pins are its M5 straps.
+The ports are listed in the interface specification, section 4.
+
+4. Clocks and timing views
+==========================
+
+4.1 Clocks
+----------
+
+The clocks of each mode are given in the following table.
+
+==========  ===========  ===========  ===================================
+Clock       Mode func    Mode shift   Relation
+==========  ===========  ===========  ===================================
+clk_core    800 MHz      100 MHz      one tree for each level
+clk_reg     100 MHz      100 MHz      asynchronous to clk_core, top only
+==========  ===========  ===========  ===================================
+
+Uncertainty is 40 ps for setup and 10 ps for hold. Cell and net delays
+are derated by 5%, the memories' cells by 10%, since they have a
+typical view only.
+
+4.2 Port budgets
+----------------
+
+The port budgets, the delay given to the outside of each port, count
+from the mean clock arrival at the level's registers. They are given in
+the following table.
+
+=========  ==============================  ==========  ===========
+Level      Ports                           Mode func   Mode shift
+=========  ==============================  ==========  ===========
+vsr_top    ``l2_*``                        0.65 ns     4.0 ns
+vsr_top    ``draw_*``                      0.55 ns     4.0 ns
+vsr_top    ``prim_*``                      0.44 ns     4.0 ns
+vsr_top    ``reg_*`` (clk_reg)             4.0 ns      4.0 ns
+vsr_top    ``scan_*`` on clk_core          0.5 ns      4.0 ns
+vsr_top    ``scan_in[33]``,                4.0 ns      4.0 ns
+           ``scan_out[33]`` (clk_reg)
+vsr_slice  every port                      0.7 ns      4.0 ns
+=========  ==============================  ==========  ===========
+
+``rst_n`` is bounded at 1.25 ns from the pin, with no clock latency,
+and at the top at 0.4 ns to each slice's ``rst_n`` pin. Paths between
+the two clocks are bounded at 1.25 ns and have no hold check. Inputs
+are driven by BUFx4 and outputs load 5 fF.
+
+4.3 Timing views
+----------------
+
+The slice's Liberty views are written from its routed database with
+its extracted parasitics, one for each corner. Their ``clk_core``
+insertion delay is the mean arrival at the slice's registers, the point
+that the port budgets count from (the plan, section 10).
+
+The top's Liberty views are written in mode func from its final
+database and SPEF, on the same revision's slice views. Their limits are
+these.
+
+* Their clock tree paths are the timer's earliest and latest register
+  arrivals, not the mean.
+* The timer leaves out path exceptions with ``-through`` or ``-to``,
+  among them the 0.4 ns bound to the slices' ``rst_n`` pins and the
+  bounds between the clocks, so the view may be tighter than the
+  constraints.
+* Mode shift has no Liberty view. It is timed with LEVEL_shift.sdc on
+  the netlist and SPEF.
 
 5. Power
 ========
 
-The supply bumps are on M9, VDD and VSS staggered at a pitch of 40 um for
-each net. Their places are listed in signoff/vsr_top_bumps.toml. The
-static drop budget is 2% from the bumps to the slices' pins and 1% inside
-a slice.
+The supply bumps are on M9, 123 in all (68 VDD, 55 VSS), 40 um apart
+for each net with VDD and VSS staggered by 20 um. Their places are
+listed in signoff/vsr_top_bumps.toml, which the top's power grid stage
+writes. An M8/M9 mesh over the whole L reaches the slices' M5 supply
+pins through via stacks.
+
+The static drop budget of 3% is shared between the levels, as given in
+the following table (the plan, section 14.3).
+
+==========  ==================================  ======  ================================
+Level       Span                                Limit   Measured, base
+==========  ==================================  ======  ================================
+vsr_top     bumps to the slices' M5 pins        2%      1.67% (``top-route-5``)
+vsr_slice   slice's M5 pins to its cells        1%      0.32% (``slice-route-3``)
+==========  ==================================  ======  ================================
+
+The measured figures are those of the README, section 1. The ECO
+revision has not been measured.
 
 6. Scan
 =======
 
-There are 34 chains: seven for each slice (``scan_in[7i+6:7i]``), five for
-the top's ``clk_core`` flip-flops (bits 32 to 28) and one for its
-``clk_reg`` flip-flops (bit 33). Each chain holds at most 1,500
-flip-flops. The flip-flops of the kit have only an inverting output, so
-each stage inverts the shifted value. Shift with ``scan_en`` and
-``scan_mode`` at 1 and both clocks at 100 MHz. In scan mode ``rst_n``
-bypasses the reset synchronizers, and its paths from the pin to the
-registers take at most 1.25 ns.
+There are 34 chains at the top: bits 7i+6 to 7i are the seven chains of
+slice i, bits 32 to 28 the top's five ``clk_core`` chains and bit 33 its
+``clk_reg`` chain (the plan, section 10.1). Each chain holds at most
+1,500 flip-flops. The kit's flip-flops have only an inverting output,
+so each stage inverts the shifted value. The modes are set as given in
+the following table.
 
-7. Spare cells
-==============
+======  =============  ===============  ================================================
+Mode    ``scan_en``    ``scan_mode``    Clocks and reset
+======  =============  ===============  ================================================
+func    0              0                as in section 4.1; ``rst_n`` synchronized
+shift   1              1                both at 100 MHz; ``rst_n`` bypasses the reset
+                                        synchronizers, at most 1.25 ns to the registers
+======  =============  ===============  ================================================
+
+The spare flip-flops are on the chains. The ECO revision keeps the
+chains and their ports; its new flip-flops join existing chains (the
+plan, section 17).
+
+7. Resets
+=========
+
+* ``rst_n`` is asynchronous and resets both clock domains. Each domain
+  enters reset two edges of its clock after ``rst_n`` falls and leaves it
+  two edges after it rises. Both clocks must run while ``rst_n`` is low,
+  for at least four ``clk_reg`` cycles.
+* Each slice synchronizes ``rst_n`` itself.
+* ``rst_n`` may be asserted only while no L2 return is outstanding, or
+  while the L2 return path is reset with the block. A soft reset through
+  ``CONTROL.soft_reset`` drains the outstanding returns itself.
+* After any reset the draw source starts with a BIN_BEGIN.
+
+The interface specification, section 3, gives the ports' state during
+reset.
+
+8. Register map
+===============
+
+The register port is a four-phase handshake on ``clk_reg`` (the
+interface specification, section 2.1). Addresses not listed read 0 and
+ignore writes. The registers are listed in the following table.
+
+========  ===========  ======  ==========  ==============================================
+Address   Name         Access  Reset       Contents
+========  ===========  ======  ==========  ==============================================
+0x000     ``ID``       RO      0x56535201  identification
+0x004     ``CONTROL``  RW      0x0         bit 0 enable, bit 1 soft_reset
+0x008     ``STATUS``   RO      0x0         bit 0 busy, bit 1 soft reset running, bit 2
+                                           ``rob_high`` (ECO revision; 0 in the base)
+0x00C     ``ERROR``    W1C     0x0         bits [3:0] slice format error, bit 4
+                                           draw-stream error
+0x100     counters     RO      0x0         slice i at 0x100 + 0x20 x i: visible, culled,
+                                           hits, misses, l2_requests
+========  ===========  ======  ==========  ==============================================
+
+``STATUS`` bit 2 (read mask 0x4) is set at the end of each ``clk_core``
+cycle in which the reorder buffer holds 96 or more of its 128 entries.
+A read of ``STATUS`` returns it and clears it; a setting cycle wins over
+the clearing read. ``rst_n`` clears it, and a soft reset or the register
+domain's reset alone keeps it (the interface specification, section
+2.5).
+
+9. L2 port
+==========
+
+The block issues at most one request per tag and reuses a tag only after
+its return. It accepts every return in the cycle in which it arrives, so
+the L2 must not hold returns back. Memory read by the block must not
+change while a bin is replayed. A slice keeps at most 48 reads in
+flight and the block 192 (the interface specification, section 1.1).
+
+10. Spare cells
+===============
 
 Each slice has 32 spare gates and 4 spare flip-flops beside its skip
 unit, and the top has the same set in two halves, beside the merge's
-reorder occupancy logic and beside the register block's read data
-(plan, section 17). The spare flip-flops are on
-``clk_core`` and on the scan chains, with their data inputs tied low, so
-they shift like any other stage. The spare gates have their inputs tied
-low and their outputs open.
+reorder occupancy logic and beside the register block's read data (the
+plan, section 17.1). The spare flip-flops are on ``clk_core`` and on the
+scan chains with their data inputs tied low. The spare gates have their
+inputs tied low and their outputs open. In the ECO revision the changes
+take spare cells where their kinds fit, so the spares left differ from
+the base's.
