@@ -164,7 +164,9 @@ the scan enable into a register-block clock gate (321.7 ps against
 global routes had left at its limit. With a 5% slew and load margin in
 that repair, ``phys-top-route-2`` passed sign-off's slack (36 items),
 electrical (13) and clocks (16) checks, at +199.9 ps setup and +7.3 ps
-hold (``top-route-5``: +181.8 and +1.3 ps).
+hold (``top-route-5``: +181.8 and +1.3 ps). Its sdc (23 items),
+constrained (19) and exceptions (3) checks passed with the early input
+delay of -5 ps.
 
 6. Open
 =======
