@@ -280,6 +280,7 @@ package vsr_model_pkg;
         int unsigned     hits         [SLICES];
         int unsigned     misses       [SLICES];
         longint unsigned stream_beats_total;
+        longint unsigned index_beats_total;
         bit [4:0]        error;
         int unsigned     bin_number;
         int unsigned     draw_number;
@@ -301,6 +302,7 @@ package vsr_model_pkg;
                 misses[s] = 0;
             end
             stream_beats_total = 0;
+            index_beats_total = 0;
         endfunction
 
         // Parser and slices restart, as at a soft reset or reset; records
@@ -317,6 +319,10 @@ package vsr_model_pkg;
                 clear_due[s] = 1;
                 index_known[s] = 0;
                 clear_bank(s);
+                // way 0 least recently used in every set
+                for (int set = 0; set < SETS; set++) begin
+                    recent_way[s][set] = 1;
+                end
             end
         endfunction
 
@@ -329,11 +335,11 @@ package vsr_model_pkg;
             end
         endfunction
 
+        // A clear makes every line not live; the recently used ways stay.
         function void clear_bank(int slice);
             for (int set = 0; set < SETS; set++) begin
                 line_used[slice][set][0] = 0;
                 line_used[slice][set][1] = 0;
-                recent_way[slice][set] = 0;
             end
         endfunction
 
@@ -493,6 +499,7 @@ package vsr_model_pkg;
             // consecutive primitives in one beat share a read
             if (!index_known[slice] || index_beat[slice] != {index_addr[47:4], 4'h0}) begin
                 index_address[slice].push_back({index_addr[47:4], 4'h0});
+                index_beats_total++;
                 index_beat[slice] = {index_addr[47:4], 4'h0};
                 index_known[slice] = 1;
             end
@@ -514,11 +521,13 @@ package vsr_model_pkg;
                 end
             end
             pos_addr = pos_base + {index, 4'h0};
+            // a miss takes the way that is not live when the other is, else
+            // the least recently used way
             if (!hit) begin
-                if (!line_used[slice][set][0]) begin
-                    way = 0;
-                end else if (!line_used[slice][set][1]) begin
+                if (line_used[slice][set][0] && !line_used[slice][set][1]) begin
                     way = 1;
+                end else if (!line_used[slice][set][0] && line_used[slice][set][1]) begin
+                    way = 0;
                 end else begin
                     way = !recent_way[slice][set];
                 end

@@ -12,17 +12,23 @@ module vsr_tb;
     localparam bit [11:0] REG_COUNTERS = 12'h100;
     localparam bit [31:0] ID_VALUE     = 32'h5653_5201;
 
-    localparam int OQ_DEPTH = 8;
-
     // Fill entries of a slice's cache bank, the misses it holds in flight
     // (plan, sections 4.3 and 5.1)
-    localparam int FILL_ENTRIES = 8;
+    localparam int FILL_ENTRIES = 32;
+
+    // Entries of a slice's index FIFO, the looked-up records it holds
+    localparam int FIFO_ENTRIES = 128;
+
+    // Index and bitstream reads a slice holds in flight
+    localparam int INDEX_READS  = 8;
+    localparam int STREAM_READS = 8;
 
     // Registers of the block in a miss round trip, added to the L2 latency
     // to give R (plan, section 5.1)
     localparam int BLOCK_REGISTERS = 9;
 
-    // An all-miss stream must reach this share of the bound 4 x 8 / R
+    // An all-miss stream must reach this share of the bound
+    // min(4 x 32 / R, 1 / (1 + index beats + bitstream beats))
     localparam real MISS_BOUND_SHARE = 0.96;
 
     localparam int INDEX_HASH   = 0;
@@ -192,6 +198,14 @@ module vsr_tb;
     int          return_run_length;
     int          return_run_longest [16];
     longint      return_last_cycle;
+    longint      cache_requests [4];
+    bit          watch_on;
+    longint      watch_request [bit [43:0]];
+    longint      watch_return [bit [43:0]];
+    int          drawn_low;
+    int          drawn_high;
+    longint      drawn_sum;
+    longint      drawn_count;
 
     // expected request streams
     bit [47:0]   stream_next   [4];
@@ -226,8 +240,55 @@ module vsr_tb;
         for (int i = 0; i < 16; i++) begin
             return_run_longest[i] = 0;
         end
+        for (int s = 0; s < 4; s++) begin
+            cache_requests[s] = 0;
+        end
+        watch_on = 0;
+        latency_stats_start();
         flush_request_checks();
     end
+
+    // Slice tag space: {00, entry[3:0]} stream fetcher, {01, entry[3:0]}
+    // index assembler, {1, entry[4:0]} cache bank.
+    function automatic int tag_requester(bit [7:0] tag);
+        return tag[5] ? 2 : int'(tag[4]);
+    endfunction
+
+    function automatic void latency_stats_start();
+        drawn_low = 1 << 30;
+        drawn_high = 0;
+        drawn_sum = 0;
+        drawn_count = 0;
+    endfunction
+
+    function automatic string latency_stats();
+        if (drawn_count == 0) begin
+            return "no latency drawn";
+        end
+        return $sformatf("%0d L2 latencies drawn from %0d to %0d, mean %0.1f",
+                         drawn_count, drawn_low, drawn_high, real'(drawn_sum) / real'(drawn_count));
+    endfunction
+
+    // Requests and returns of chosen beats, for cases that order them
+    function automatic void watch_start();
+        watch_request.delete();
+        watch_return.delete();
+        watch_on = 1;
+    endfunction
+
+    function automatic longint requested_at(bit [47:0] address);
+        if (!watch_request.exists(address[47:4])) begin
+            return -1;
+        end
+        return watch_request[address[47:4]];
+    endfunction
+
+    function automatic longint returned_at(bit [47:0] address);
+        if (!watch_return.exists(address[47:4])) begin
+            return -1;
+        end
+        return watch_return[address[47:4]];
+    endfunction
 
     function automatic void flush_request_checks();
         for (int s = 0; s < 4; s++) begin
@@ -288,9 +349,9 @@ module vsr_tb;
             2: begin
                 // Misses allocate in lookup order, but the order in which
                 // their reads leave is not specified: accept any of the
-                // next 16, one per request entry.
+                // next FILL_ENTRIES, one per fill entry.
                 found = 0;
-                for (int i = 0; i < model.fill_address[slice].size() && i < 16; i++) begin
+                for (int i = 0; i < model.fill_address[slice].size() && i < FILL_ENTRIES; i++) begin
                     if ({model.fill_address[slice][i][47:4], 4'h0} == beat) begin
                         model.fill_address[slice].delete(i);
                         found = 1;
@@ -299,11 +360,11 @@ module vsr_tb;
                 end
                 if (!found) begin
                     fail($sformatf("slice %0d position read 0x%012h is none of the next %0d misses in lookup order",
-                                   slice, address, model.fill_address[slice].size() < 16 ? model.fill_address[slice].size() : 16));
+                                   slice, address, model.fill_address[slice].size() < FILL_ENTRIES ? model.fill_address[slice].size() : FILL_ENTRIES));
                 end
             end
             default: begin
-                fail($sformatf("L2 request tag 0x%02h names requester 3", {slice[1:0], requester[1:0], 4'h0}));
+                fail($sformatf("slice %0d L2 request 0x%012h from unknown requester %0d", slice, address, requester));
             end
         endcase
     endfunction
@@ -313,7 +374,7 @@ module vsr_tb;
         int requester;
         int latency;
         slice = tag[7:6];
-        requester = tag[5:4];
+        requester = tag_requester(tag);
         if (l2_slot[tag].busy) begin
             fail($sformatf("L2 tag 0x%02h issued again before its return", tag));
         end
@@ -330,6 +391,14 @@ module vsr_tb;
             check_request(slice, requester, address);
         end
         latency = l2_latency_low + int'(timing_rng.below(l2_latency_high - l2_latency_low + 1));
+        if (latency < drawn_low) begin
+            drawn_low = latency;
+        end
+        if (latency > drawn_high) begin
+            drawn_high = latency;
+        end
+        drawn_sum += latency;
+        drawn_count++;
         if (slow_slice >= 0 && slice == slow_slice && (slow_requester < 0 || requester == slow_requester)) begin
             latency = slow_latency;
         end
@@ -338,6 +407,12 @@ module vsr_tb;
         end
         if (address_latency.exists(address[47:4])) begin
             latency = address_latency[address[47:4]];
+        end
+        if (requester == 2) begin
+            cache_requests[slice]++;
+        end
+        if (watch_on && !watch_request.exists(address[47:4])) begin
+            watch_request[address[47:4]] = cycle;
         end
         l2_slot[tag].busy = 1;
         l2_slot[tag].address = address;
@@ -350,6 +425,7 @@ module vsr_tb;
 
     task automatic l2_step();
         int pick;
+        int owner;
         int candidates;
         if (l2_req_valid && l2_req_ready) begin
             l2_accept(l2_req_tag, l2_req_addr);
@@ -382,15 +458,19 @@ module vsr_tb;
             end
         end
         if (pick >= 0) begin
-            if (pick[7:4] == return_run_owner && return_last_cycle == cycle - 1) begin
+            owner = 4 * int'(pick[7:6]) + tag_requester(pick[7:0]);
+            if (owner == return_run_owner && return_last_cycle == cycle - 1) begin
                 return_run_length++;
             end else begin
                 return_run_length = 1;
             end
-            return_run_owner = pick[7:4];
+            return_run_owner = owner;
             return_last_cycle = cycle;
-            if (return_run_length > return_run_longest[pick[7:4]]) begin
-                return_run_longest[pick[7:4]] = return_run_length;
+            if (return_run_length > return_run_longest[owner]) begin
+                return_run_longest[owner] = return_run_length;
+            end
+            if (watch_on && !watch_return.exists(l2_slot[pick].address[47:4])) begin
+                watch_return[l2_slot[pick].address[47:4]] = cycle;
             end
             l2_ret_valid <= 1'b1;
             l2_ret_tag <= pick[7:0];
@@ -828,6 +908,28 @@ module vsr_tb;
         prim_ready_permille = prim_permille;
         prim_stall_permille = stall_permille;
         prim_stall_max = stall_max;
+    endfunction
+
+    // Records per 1000 cycles that the L2 allows (plan, section 5): one
+    // beat a cycle, and the reads each of the four slices holds in flight
+    // over a round trip of R cycles (index, fill and bitstream reads).
+    function automatic real l2_bound(real index_rate, real miss_rate, real stream_rate, int round_trip,
+                                     output string text);
+        real terms [4];
+        real least;
+        terms[0] = 1000.0 / (index_rate + miss_rate + stream_rate);
+        terms[1] = (index_rate > 0.0) ? 1000.0 * 4.0 * INDEX_READS / (real'(round_trip) * index_rate) : 1.0e9;
+        terms[2] = (miss_rate > 0.0) ? 1000.0 * 4.0 * FILL_ENTRIES / (real'(round_trip) * miss_rate) : 1.0e9;
+        terms[3] = (stream_rate > 0.0) ? 1000.0 * 4.0 * STREAM_READS / (real'(round_trip) * stream_rate) : 1.0e9;
+        least = terms[0];
+        for (int i = 1; i < 4; i++) begin
+            if (terms[i] < least) begin
+                least = terms[i];
+            end
+        end
+        text = $sformatf("min(1 / (b_idx + m + b_bs), 4 x %0d / (R b_idx), 4 x %0d / (R m), 4 x %0d / (R b_bs)) = min(%0.0f, %0.0f, %0.0f, %0.0f)",
+                         INDEX_READS, FILL_ENTRIES, STREAM_READS, terms[0], terms[1], terms[2], terms[3]);
+        return least;
     endfunction
 
     // =================================================================
@@ -1566,10 +1668,18 @@ module vsr_tb;
         real         bound;
         int unsigned records;
         int unsigned misses;
+        real         index_rate;
+        real         bound_high;
+        string       terms;
+        string       terms_high;
+        int          latency_mean;
         enable_block();
-        set_timing(16, 16, 0, 1000, 0, 1000, 0, 1);
 
-        // saturating phase
+        // Saturating phase, the figure: L2 latencies drawn uniformly from
+        // 60 to 140 cycles, the range the block hides; returns leave in
+        // order of their due cycles, so not in the order of the requests.
+        set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
+        latency_stats_start();
         rebaseline();
         plan_new();
         base = new_position_base();
@@ -1596,10 +1706,37 @@ module vsr_tb;
         end
         miss_rate = real'(misses) / real'(records);
         stream_rate = real'(model.stream_beats_total) / real'(records);
-        $display("CHECK workload: %0d records, miss rate %0.3f, L2 beats a record %0.3f (index 0.125)",
-                 records, miss_rate, 0.125 + miss_rate + stream_rate);
+        $display("CHECK workload at L2 latencies of 60 to 140 (%s): %0d records, miss rate %0.3f, L2 beats a record %0.3f (index 0.125), %0d per 1000 cycles",
+                 latency_stats(), records, miss_rate, 0.125 + miss_rate + stream_rate, figure);
+        if (drawn_low < 60 || drawn_high > 140) begin
+            fail("the L2 model drew a latency outside 60 to 140; the case is built wrongly");
+        end
         $display("FIGURE visible_per_kcycle %0d", figure);
         check_counters("workload");
+
+        // The same traffic, shorter, at a fixed L2 latency of 16 cycles: a
+        // functional case, not the figure.
+        set_timing(16, 16, 0, 1000, 0, 1000, 0, 1);
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        vertex = 0;
+        for (int d = 0; d < 30; d++) begin
+            case (rng.below(4))
+                0: count = rng.range(8, 31);
+                1: count = rng.range(32, 40);
+                2: count = rng.range(41, 96);
+                default: count = rng.range(97, 160);
+            endcase
+            void'(add_draw(count, 0, 0, 0, base, INDEX_LINEAR, vertex, 4));
+            vertex = (vertex + (count + 3) / 4) % 60000;
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("workload at a fixed latency");
+        check_counters("workload at a fixed latency");
+        $display("CHECK workload traffic at a fixed L2 latency of 16: %0d records match, %0d per 1000 cycles",
+                 phase_records, phase_rate());
 
         // draws of 1 to 40 primitives
         rebaseline();
@@ -1618,38 +1755,55 @@ module vsr_tb;
                  phase_records, phase_rate());
         check_counters("small draws");
 
-        // 32-bit stride-3 indices above the L2 budget
-        rebaseline();
-        plan_new();
-        base = new_position_base();
-        vertex = 0;
-        for (int d = 0; d < 30; d++) begin
-            count = rng.range(40, 100);
-            void'(add_draw(count, 1, 1, rng.below(3), base, INDEX_LINEAR, vertex, 2));
-            vertex = vertex + (count + 1) / 2;
+        // 32-bit stride-3 indices above the L2 budget, at a fixed L2 latency
+        // of 16 and at latencies of 60 to 140; the bound of plan, section 5,
+        // with the reads each slice holds in flight (index_rate measured on
+        // the visible pattern by the model). The lower limit takes R with the
+        // block's registers, the upper one R without them.
+        for (int spread = 0; spread < 2; spread++) begin
+            if (spread == 0) begin
+                set_timing(16, 16, 0, 1000, 0, 1000, 0, 1);
+                latency_mean = 16;
+            end else begin
+                set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
+                latency_mean = 100;
+            end
+            latency_stats_start();
+            rebaseline();
+            plan_new();
+            base = new_position_base();
+            vertex = 0;
+            for (int d = 0; d < 30; d++) begin
+                count = rng.range(40, 100);
+                void'(add_draw(count, 1, 1, rng.below(3), base, INDEX_LINEAR, vertex, 2));
+                vertex = vertex + (count + 1) / 2;
+            end
+            phase_start();
+            send_bin(0);
+            wait_quiet("stride-3 phase");
+            records = 0;
+            misses = 0;
+            for (int s = 0; s < 4; s++) begin
+                records += model.visible[s];
+                misses += model.misses[s];
+            end
+            miss_rate = real'(misses) / real'(records);
+            index_rate = real'(model.index_beats_total) / real'(records);
+            stream_rate = real'(model.stream_beats_total) / real'(records);
+            bound = l2_bound(index_rate, miss_rate, stream_rate, latency_mean + BLOCK_REGISTERS, terms);
+            bound_high = l2_bound(index_rate, miss_rate, stream_rate, latency_mean, terms_high);
+            figure = phase_rate();
+            $display("CHECK DR-11 32-bit stride-3 indices at %0s (%s): miss rate %0.3f, index beats a record %0.3f, bound %s = %0.0f (R = %0d + %0d), limits %0.0f to %0.0f, measured %0d per 1000 cycles",
+                     spread == 0 ? "an L2 latency of 16" : "L2 latencies of 60 to 140", latency_stats(),
+                     miss_rate, index_rate, terms, bound, latency_mean, BLOCK_REGISTERS, 0.9 * bound, 1.02 * bound_high, figure);
+            if (real'(figure) > bound_high * 1.02) begin
+                fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, above the L2 bound %0.0f (R without the block's registers)", figure, bound_high));
+            end
+            if (real'(figure) < bound * 0.9) begin
+                fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, under 90%% of the L2 bound %0.0f", figure, bound));
+            end
+            check_counters("stride-3 phase");
         end
-        phase_start();
-        send_bin(0);
-        wait_quiet("stride-3 phase");
-        records = 0;
-        misses = 0;
-        for (int s = 0; s < 4; s++) begin
-            records += model.visible[s];
-            misses += model.misses[s];
-        end
-        miss_rate = real'(misses) / real'(records);
-        stream_rate = real'(model.stream_beats_total) / real'(records);
-        bound = 1000.0 / (0.75 + miss_rate + stream_rate);
-        figure = phase_rate();
-        $display("CHECK DR-11 32-bit stride-3 indices: miss rate %0.3f, bound %0.0f, measured %0d per 1000 cycles",
-                 miss_rate, bound, figure);
-        if (real'(figure) > bound * 1.02) begin
-            fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, above the L2 bound %0.0f", figure, bound));
-        end
-        if (real'(figure) < bound * 0.9) begin
-            fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, under 90%% of the L2 bound %0.0f", figure, bound));
-        end
-        check_counters("stride-3 phase");
         $display("FIGURE cycles %0d", cycle);
     endtask
 
@@ -1675,6 +1829,11 @@ module vsr_tb;
         bit [31:0] index_a;
         bit [31:0] index_c;
         bit [31:0] index_m;
+        longint    release_cycle;
+        longint    wait_p;
+        longint    wait_c;
+        longint    wait_end;
+        int        early;
 
         // first lookups after a scan shift and a reset
         scan_shift_then_reset(1600);
@@ -1928,6 +2087,235 @@ module vsr_tb;
         check_counters("DR-9");
         $display("CHECK DR-9 all-hit stream into slice 0: %0d records, %0d per 1000 cycles (one slice of hits: 1000)",
                  phase_records, figure);
+
+        // Both ways of a set protected and a third tag of that set looked up.
+        // Slice 0 looks up 96 misses of sets 16 to 111, then P and Q (set 9,
+        // ways 0 and 1), ten hits and C (set 9). In the first variant the
+        // output is held (prim_ready low) so that the records of P and Q stay
+        // in the index FIFO behind the 96; in the second P's read is held in
+        // L2 for 400 cycles, so that P's record, and Q's behind it, stay
+        // unread. The way chosen for C is protected: C waits until P's
+        // record is read, so its L2 read comes after the release or after
+        // P's return. A second draw looks up C, P, Q and C again.
+        set_timing(4, 12, 0, 1000, 0, 1000, 0, 1);
+        index_p = (32'd1 << 7) | 32'd9;
+        index_q = (32'd2 << 7) | 32'd9;
+        index_c = (32'd3 << 7) | 32'd9;
+        for (int variant = 0; variant < 2; variant++) begin
+            plan_new();
+            base_a = new_position_base();
+            index_list.delete();
+            for (int p = 0; p < 512; p++) begin
+                index_list.push_back(32'(16 + p % 96));
+            end
+            index_list[384] = index_p;
+            index_list[385] = index_q;
+            index_list[396] = index_c;
+            void'(add_draw(512, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            index_list.delete();
+            index_list.push_back(index_c);
+            index_list.push_back(index_p);
+            index_list.push_back(index_q);
+            index_list.push_back(index_c);
+            void'(add_draw(32, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            chunk_modes("ANNN ANNN ANNN ANNN A");
+            if (variant == 0) begin
+                prim_stall_left = 1500;
+                release_cycle = cycle + 1500;
+            end else begin
+                beat = (base_a + 48'(index_p * 16)) >> 4;
+                address_latency[beat] = 400;
+            end
+            watch_start();
+            send_bin(0);
+            wait_quiet("both ways of a set protected");
+            watch_on = 0;
+            address_latency.delete();
+            check_counters("both ways of a set protected");
+            wait_p = requested_at(base_a + 48'(index_p * 16));
+            wait_c = requested_at(base_a + 48'(index_c * 16));
+            wait_end = (variant == 0) ? release_cycle : returned_at(base_a + 48'(index_p * 16));
+            $display("CHECK both ways of set 9 protected (%0s), third tag C looked up: records and hints match; P read at cycle %0d, %0s at %0d, C read at %0d",
+                     variant == 0 ? "records of P and Q held in the FIFO behind a stalled output" : "P's fill held 400 cycles in L2",
+                     wait_p, variant == 0 ? "output released" : "P returned", wait_end, wait_c);
+            if (wait_p < 0 || wait_c < 0 || wait_end < 0 || wait_p >= wait_end) begin
+                fail("both ways of a set protected: P's read or return not seen as planned; the case is built wrongly");
+            end
+            if (wait_c <= wait_end) begin
+                fail($sformatf("both ways of a set protected: C's read at cycle %0d, before %0s at %0d; the lookup of C did not wait for its protected way",
+                               wait_c, variant == 0 ? "the output was released" : "P's fill returned", wait_end));
+            end
+        end
+
+        // A clear while protected lines are unread. At base A slice 0 misses
+        // tags 1 and 2 of sets 40 to 55, so that both ways of each set are
+        // live and tag 1's way is the least recently used; the reads are
+        // held 300 cycles in L2 and the output for 600. A draw at base B
+        // then looks up the same indices, so that the clear comes in lookup
+        // order while the records of base A wait in the FIFO and their fills
+        // are in L2. Each miss at base B takes the way its index had at base
+        // A and must wait until base A's fill of that line is written: its
+        // read comes after that return.
+        plan_new();
+        base_a = new_position_base();
+        base_b = new_position_base();
+        index_list.delete();
+        for (int k = 0; k < 32; k++) begin
+            index_list.push_back(((32'd1 + 32'(k / 16)) << 7) | 32'(40 + k % 16));
+        end
+        shared_index = add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0);
+        add_draw_at(128, 0, 0, 0, base_b, shared_index);
+        add_draw_at(128, 0, 0, 0, base_a, shared_index);
+        chunk_modes("ANNN ANNN ANNN");
+        for (int k = 0; k < 32; k++) begin
+            beat = (base_a + 48'(index_list[k] * 16)) >> 4;
+            address_latency[beat] = 300;
+        end
+        prim_stall_left = 600;
+        watch_start();
+        send_bin(0);
+        wait_quiet("clear with protected lines unread");
+        watch_on = 0;
+        address_latency.delete();
+        check_counters("clear with protected lines unread");
+        early = 0;
+        for (int k = 0; k < 32; k++) begin
+            wait_p = returned_at(base_a + 48'(index_list[k] * 16));
+            wait_c = requested_at(base_b + 48'(index_list[k] * 16));
+            if (wait_p < 0 || wait_c < 0) begin
+                fail("clear with protected lines unread: a read of base A or B not seen; the case is built wrongly");
+            end
+            if (wait_c <= wait_p) begin
+                early++;
+            end
+            if (k == 0) begin
+                wait_end = wait_c - wait_p;
+            end
+        end
+        $display("CHECK clear (base change) with 32 lines of base A protected, their fills in L2 and the output stalled, then base B's lookups of the same indices: records and hints match, %0d of 32 base-B reads before base A's fill of the line (first base-B read %0d cycles after its line's return)",
+                 early, wait_end);
+        if (early != 0) begin
+            fail($sformatf("clear with protected lines unread: %0d base-B reads issued before base A's fill of the same line returned", early));
+        end
+
+        // A stale fill that returns after its line would be reallocated.
+        // At base A slice 0 misses M = (5 << 7) | 70 and then N = (7 << 7) | 70,
+        // M's read held 400 cycles in L2, so that M's way is the least
+        // recently used of set 70. A draw at base B clears the bank and
+        // misses, in M's way again, M itself (first variant) or another tag
+        // (second). The record of base A must carry base A's data, the one
+        // of base B base B's; base B's read waits for the stale fill.
+        for (int variant = 0; variant < 2; variant++) begin
+            plan_new();
+            base_a = new_position_base();
+            base_b = new_position_base();
+            index_m = (32'd5 << 7) | 32'd70;
+            index_list.delete();
+            index_list.push_back(index_m);
+            index_list.push_back((32'd7 << 7) | 32'd70);
+            void'(add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            index_c = (variant == 0) ? index_m : ((32'd6 << 7) | 32'd70);
+            list_indices(128, 1, index_c);
+            void'(add_draw(128, 0, 0, 0, base_b, INDEX_LIST, 0, 0));
+            void'(add_draw(128, 0, 0, 0, base_b, INDEX_LIST, 0, 0));
+            chunk_modes("ANNN FNNN FNNN");
+            beat = (base_a + 48'(index_m * 16)) >> 4;
+            address_latency[beat] = 400;
+            watch_start();
+            send_bin(0);
+            wait_quiet("stale fill after its line would be reallocated");
+            watch_on = 0;
+            address_latency.delete();
+            wait_p = returned_at(base_a + 48'(index_m * 16));
+            wait_c = requested_at(base_b + 48'(index_c * 16));
+            $display("CHECK stale fill of base A held 400 cycles across a clear, then a miss of %0s in the same set and way at base B: records carry their own base's data, base A returned at cycle %0d, base B read at %0d",
+                     variant == 0 ? "the same index" : "another tag", wait_p, wait_c);
+            if (wait_p < 0 || wait_c < 0) begin
+                fail("stale fill case: a read of base A or B not seen; the case is built wrongly");
+            end
+            if (wait_c <= wait_p) begin
+                fail($sformatf("stale fill case: base B's read at cycle %0d, before base A's fill of the same line returned at %0d", wait_c, wait_p));
+            end
+        end
+        check_counters("stale fill after its line would be reallocated");
+
+        // A miss whose way is still referenced by unread records (plan's
+        // known limit): in every chunk of slice 0, indices A B A B ... A at
+        // positions 0 to 30 and C at 31, all in set 0, so that B and C each
+        // wait for the other's records; slices 1 to 3 hit one index each. At
+        // L2 latencies of 60 to 140, records and hints must match.
+        set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base_a = new_position_base();
+        index_list.delete();
+        for (int p = 0; p < 512; p++) begin
+            if ((p / 32) % 4 != 0) begin
+                index_list.push_back(32'(1000 + (p / 32) % 4));
+            end else if (p % 32 == 31) begin
+                index_list.push_back(32'd256);
+            end else begin
+                index_list.push_back((p % 2 == 0) ? 32'd0 : 32'd128);
+            end
+        end
+        void'(add_draw(512, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+        phase_start();
+        send_bin(0);
+        wait_quiet("A B A B ... C in one set");
+        figure = phase_rate();
+        check_counters("A B A B ... C in one set");
+        $display("CHECK pattern A B A B ... C in set 0 of slice 0 at L2 latencies of 60 to 140: records and hints match, %0d per 1000 cycles (a known limit, about 128 / (2 R + 34))",
+                 figure);
+
+        // The protection set by hits, seen by a miss after a clear. At base
+        // A slice 0 looks up X = (1 << 7) | 5 and Y = (2 << 7) | 5 (both ways
+        // of set 5 live); a second draw looks up S = (3 << 7) | 60, held 400
+        // cycles in L2, then hits X and Y in turn, ending with Y (first
+        // variant) or X (second); a draw at base B then misses the other one,
+        // M, whose way is the least recently used and is referenced by the
+        // unread hits behind S. M's read must come after S returns, and every
+        // hit must carry base A's data.
+        set_timing(4, 12, 0, 1000, 0, 1000, 0, 1);
+        for (int variant = 0; variant < 2; variant++) begin
+            plan_new();
+            base_a = new_position_base();
+            base_b = new_position_base();
+            index_p = (32'd1 << 7) | 32'd5;
+            index_q = (32'd2 << 7) | 32'd5;
+            index_a = (32'd3 << 7) | 32'd60;
+            index_list.delete();
+            index_list.push_back(index_p);
+            index_list.push_back(index_q);
+            void'(add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            index_list.delete();
+            index_list.push_back(index_a);
+            for (int j = 1; j < 32; j++) begin
+                index_list.push_back(((j % 2 == 0) ^ (variant == 1)) ? index_p : index_q);
+            end
+            void'(add_draw(128, 0, 0, 0, base_a, INDEX_LIST, 0, 0));
+            index_m = (variant == 0) ? index_p : index_q;
+            list_indices(128, 1, index_m);
+            void'(add_draw(128, 0, 0, 0, base_b, INDEX_LIST, 0, 0));
+            chunk_modes("ANNN ANNN FNNN");
+            beat = (base_a + 48'(index_a * 16)) >> 4;
+            address_latency[beat] = 400;
+            watch_start();
+            send_bin(0);
+            wait_quiet("hits then a clear in the same set");
+            watch_on = 0;
+            address_latency.delete();
+            wait_p = returned_at(base_a + 48'(index_a * 16));
+            wait_c = requested_at(base_b + 48'(index_m * 16));
+            $display("CHECK REVIEW R2-6 hits of both ways of set 5 behind a miss held 400 cycles, then a clear and a miss of %0s: records match, the held miss returned at cycle %0d, the miss after the clear read at %0d",
+                     variant == 0 ? "X" : "Y", wait_p, wait_c);
+            if (wait_p < 0 || wait_c < 0) begin
+                fail("hits then a clear: a read not seen; the case is built wrongly");
+            end
+            if (wait_c <= wait_p) begin
+                fail($sformatf("hits then a clear: the miss after the clear read at cycle %0d, before the records that refer to its way could be read (held miss returned at %0d)",
+                               wait_c, wait_p));
+            end
+        end
+        check_counters("hits then a clear in the same set");
     endtask
 
     // One bin with a format error in one slice.
@@ -2333,6 +2721,11 @@ module vsr_tb;
     task automatic test_order();
         bit [47:0] base;
         bit [47:0] index_base;
+        bit [47:0] slow_address;
+        longint    ahead [4];
+        longint    start;
+        int        slice;
+        int        local_index;
         enable_block();
 
         // one slice's misses slow while the others run ahead
@@ -2418,13 +2811,100 @@ module vsr_tb;
         wait_quiet("small draws");
         check_counters("small draws");
         $display("CHECK DR-10 draws of 1 to 40 primitives under stalls: order and flags match");
+
+        // Slices far ahead while the output waits. Each slice looks up 160
+        // misses of distinct lines, each 128 consecutive ones in distinct
+        // sets, so that only its index FIFO bounds how far it runs ahead. In
+        // the first variant slice 0's first read (the draw's first record) is
+        // held 1500 cycles in L2, so that the merge waits for slice 0 while
+        // the others run ahead; in the second prim_ready is low for 1500
+        // cycles. Every slice must have looked up at least the 128 records
+        // its FIFO holds before the release, and every record then leaves in
+        // order.
+        set_timing(4, 12, 0, 1000, 0, 1000, 0, 1);
+        for (int variant = 0; variant < 2; variant++) begin
+            plan_new();
+            base = new_position_base();
+            index_list.delete();
+            for (int p = 0; p < 640; p++) begin
+                slice = (p / 32) % 4;
+                local_index = (p / 128) * 32 + p % 32;
+                index_list.push_back(((32'(1 + slice + 4 * (local_index / 128) + 8 * variant)) << 7) | 32'(local_index % 128));
+            end
+            void'(add_draw(640, 0, 0, 0, base, INDEX_LIST, 0, 0));
+            slow_address = base + 48'(index_list[0] * 16);
+            if (variant == 0) begin
+                address_latency[slow_address >> 4] = 1500;
+            end else begin
+                prim_stall_left = 1500;
+            end
+            for (int s = 0; s < 4; s++) begin
+                ahead[s] = cache_requests[s];
+            end
+            watch_start();
+            send_bin(0);
+            start = cycle;
+            while ((variant == 0 ? returned_at(slow_address) < 0 : prim_stall_left > 0) && cycle - start < 5000) begin
+                @(posedge clk_core);
+            end
+            for (int s = 0; s < 4; s++) begin
+                ahead[s] = cache_requests[s] - ahead[s];
+            end
+            wait_quiet("slices far ahead");
+            watch_on = 0;
+            address_latency.delete();
+            check_counters("slices far ahead");
+            $display("CHECK slices far ahead while %0s: lookups made before the release %0d %0d %0d %0d (index FIFO %0d), then every record in order",
+                     variant == 0 ? "the merge waits 1500 cycles for slice 0's first fill" : "prim_ready is low for 1500 cycles",
+                     ahead[0], ahead[1], ahead[2], ahead[3], FIFO_ENTRIES);
+            for (int s = 0; s < 4; s++) begin
+                if (ahead[s] < FIFO_ENTRIES) begin
+                    fail($sformatf("slices far ahead: slice %0d made only %0d lookups while the output waited; its index FIFO holds %0d",
+                                   s, ahead[s], FIFO_ENTRIES));
+                end
+            end
+        end
+
+        // A culled run across draws while the other slices are full: in a
+        // draw of 4,096 primitives slice 1's whole share is culled, and its
+        // run goes on into the next draw; slices 0, 2 and 3 have all of
+        // theirs visible, far more than their FIFOs, output and reorder
+        // queues hold. The merge needs slice 1's report of the culled chunks
+        // before it can pass them.
+        plan_new();
+        base = new_position_base();
+        void'(add_draw(4096, 0, 0, 0, base, INDEX_LINEAR, 0, 4));
+        void'(add_draw(256, 0, 0, 0, base, INDEX_LINEAR, 2000, 4));
+        void'(add_draw(128, 0, 0, 0, base, INDEX_LINEAR, 3000, 4));
+        for (int c = 0; c < 136; c++) begin
+            plan_chunk_mode.push_back((c % 4 == 1) ? CHUNK_NONE : CHUNK_ALL);
+        end
+        plan_visibility();
+        plan_encode(0);
+        if (plan_code[1][0].visible || plan_code[1][0].length != 32 * 34) begin
+            fail("culled run across draws: slice 1's first code is not one culled run over both draws; the case is built wrongly");
+        end
+        emit_begin();
+        foreach (plan_draw[i]) begin
+            emit_draw(i);
+        end
+        emit_end();
+        wait_quiet("culled run across draws");
+        check_counters("culled run across draws");
+        $display("CHECK REVIEW R2-8 slice 1 culled over a draw of 4,096 primitives and into the next while slices 0, 2 and 3 hold 1,024 visible each: no deadlock, every record in order");
     endtask
 
     task automatic test_l2stress();
-        bit [47:0] base;
-        int        figure;
-        real       bound;
-        int        slice;
+        bit [47:0]   base;
+        int          figure;
+        real         bound;
+        real         index_rate;
+        real         stream_rate;
+        int          round_trip;
+        string       terms;
+        int unsigned records;
+        int unsigned misses;
+        int          slice;
         enable_block();
 
         // back-to-back returns to one requester in every index format
@@ -2466,13 +2946,17 @@ module vsr_tb;
         check_counters("back-to-back returns");
 
         // Every lookup a miss, first at a fixed L2 latency of 100 cycles, then
-        // at latencies spread evenly over 60 to 140 cycles (mean 100), where
-        // the returns free the fill entries one at a time. The bound is
-        // 4 x min(OQ_DEPTH, 8) / R with R the mean latency plus the block's
-        // registers. A fill entry lost, or held in reserve until a second one
-        // frees, lowers the rate below the limit.
+        // at latencies spread evenly over 60 to 140 cycles (mean 100). The
+        // bound is min(4 x 32 / R, 1 / (1 + index beats + bitstream beats))
+        // records a cycle, R the mean latency plus the block's registers:
+        // either the fill entries of the four slices or the L2's one beat a
+        // cycle, each record taking its miss beat, its share of an index
+        // beat and of the bitstream (both counted by the model). A fill
+        // entry lost or held back, or a lookup that waits without need,
+        // lowers the rate below the limit.
         for (int spread = 0; spread < 2; spread++) begin
             rebaseline();
+            latency_stats_start();
             if (spread == 0) begin
                 set_timing(100, 100, 0, 1000, 0, 1000, 0, 1);
             end else begin
@@ -2487,14 +2971,23 @@ module vsr_tb;
             send_bin(0);
             wait_quiet("miss-heavy stream");
             figure = phase_rate();
-            bound = 1000.0 * 4.0 * (OQ_DEPTH < FILL_ENTRIES ? OQ_DEPTH : FILL_ENTRIES) / (100.0 + BLOCK_REGISTERS);
-            if (spread == 0) begin
-                $display("CHECK REVIEW-2 every lookup a miss at an L2 latency of 100: %0d per 1000 cycles, bound 4 x 8 / R = %0.0f (R = %0d), limit %0.0f",
-                         figure, bound, 100 + BLOCK_REGISTERS, MISS_BOUND_SHARE * bound);
-            end else begin
-                $display("CHECK every lookup a miss at L2 latencies of 60 to 140: %0d per 1000 cycles, bound 4 x 8 / R = %0.0f (mean R = %0d), limit %0.0f",
-                         figure, bound, 100 + BLOCK_REGISTERS, MISS_BOUND_SHARE * bound);
+            records = 0;
+            misses = 0;
+            for (int s = 0; s < 4; s++) begin
+                records += model.visible[s];
+                misses += model.misses[s];
             end
+            if (misses != records) begin
+                fail($sformatf("miss-heavy stream: %0d misses in %0d records; the case is built wrongly", misses, records));
+            end
+            round_trip = 100 + BLOCK_REGISTERS;
+            index_rate = real'(model.index_beats_total) / real'(records);
+            stream_rate = real'(model.stream_beats_total) / real'(records);
+            bound = l2_bound(index_rate, 1.0, stream_rate, round_trip, terms);
+            $display("CHECK %0severy lookup a miss at %0s (%s): %0d per 1000 cycles, bound min(4 x %0d / R, 1 / (1 + %0.3f + %0.3f)) = %0.0f, from %s (R = %0d + %0d), limit %0.0f",
+                     spread == 0 ? "REVIEW-2 " : "", spread == 0 ? "an L2 latency of 100" : "L2 latencies of 60 to 140",
+                     latency_stats(), figure, FILL_ENTRIES, index_rate, stream_rate, bound, terms,
+                     100, BLOCK_REGISTERS, MISS_BOUND_SHARE * bound);
             if (real'(figure) < MISS_BOUND_SHARE * bound) begin
                 fail($sformatf("miss-heavy stream at %0d per 1000 cycles, under %0.0f%% of the bound of %0.0f",
                                figure, 100.0 * MISS_BOUND_SHARE, bound));
