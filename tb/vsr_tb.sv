@@ -199,6 +199,8 @@ module vsr_tb;
     int          return_run_longest [16];
     longint      return_last_cycle;
     longint      cache_requests [4];
+    int          cache_in_flight [4];
+    int          cache_in_flight_most [4];
     bit          watch_on;
     longint      watch_request [bit [43:0]];
     longint      watch_return [bit [43:0]];
@@ -242,6 +244,8 @@ module vsr_tb;
         end
         for (int s = 0; s < 4; s++) begin
             cache_requests[s] = 0;
+            cache_in_flight[s] = 0;
+            cache_in_flight_most[s] = 0;
         end
         watch_on = 0;
         latency_stats_start();
@@ -305,6 +309,9 @@ module vsr_tb;
         end
         l2_outstanding = 0;
         l2_bursting = 0;
+        for (int s = 0; s < 4; s++) begin
+            cache_in_flight[s] = 0;
+        end
     endfunction
 
     function automatic void check_request(int slice, int requester, bit [47:0] address);
@@ -410,6 +417,10 @@ module vsr_tb;
         end
         if (requester == 2) begin
             cache_requests[slice]++;
+            cache_in_flight[slice]++;
+            if (cache_in_flight[slice] > cache_in_flight_most[slice]) begin
+                cache_in_flight_most[slice] = cache_in_flight[slice];
+            end
         end
         if (watch_on && !watch_request.exists(address[47:4])) begin
             watch_request[address[47:4]] = cycle;
@@ -477,6 +488,9 @@ module vsr_tb;
             l2_ret_data <= l2_slot[pick].data;
             l2_slot[pick].busy = 0;
             l2_outstanding--;
+            if (tag_requester(pick[7:0]) == 2) begin
+                cache_in_flight[pick[7:6]]--;
+            end
         end else begin
             l2_ret_valid <= 1'b0;
             l2_ret_tag <= timing_rng.next64();
@@ -2316,6 +2330,306 @@ module vsr_tb;
             end
         end
         check_counters("hits then a clear in the same set");
+
+        test_model_cases();
+    endtask
+
+    // =================================================================
+    // Cases from the model of the cache bank's fills
+    // =================================================================
+    // In slice 0 of set 5: A = 0x005, A' = 0x085, A'' = 0x105; B = 0x006.
+    localparam bit [31:0] CASE_A   = 32'h005;
+    localparam bit [31:0] CASE_A1  = 32'h085;
+    localparam bit [31:0] CASE_A2  = 32'h105;
+    localparam bit [31:0] CASE_B   = 32'h006;
+
+    // A draw of 512 primitives in which slice 0 has 96 misses of sets 20 to
+    // 115 in its chunks 0, 4 and 8, then `tail` at the start of chunk 12,
+    // so that with the output stalled the records of `tail` stay in the
+    // index FIFO behind them. The next draw starts at slice 0.
+    function automatic void draw_behind_fillers(bit [47:0] base, bit [31:0] tail [$]);
+        index_list.delete();
+        for (int p = 0; p < 512; p++) begin
+            index_list.push_back(32'(20 + p % 96));
+        end
+        foreach (tail[i]) begin
+            index_list[384 + i] = tail[i];
+        end
+        void'(add_draw(512, 0, 0, 0, base, INDEX_LIST, 0, 0));
+        chunk_modes("ANNN ANNN ANNN ANNN");
+    endfunction
+
+    // A draw of 128 primitives whose slice-0 chunk repeats `values`.
+    function automatic void draw_slice0(bit [47:0] base, bit [31:0] values [$], string mode);
+        index_list.delete();
+        foreach (values[i]) begin
+            index_list.push_back(values[i]);
+        end
+        void'(add_draw(128, 0, 0, 0, base, INDEX_LIST, 0, 0));
+        chunk_modes(mode);
+    endfunction
+
+    // Waits for the release of a stalled output, then for the last record;
+    // returns the cycles from `start` (the later of the release and a
+    // held return) to the last record, and the records pending then.
+    task automatic drain_after(input longint release_at, output longint pending, output longint start,
+                               output longint took);
+        while (cycle < release_at) begin
+            @(posedge clk_core);
+        end
+        pending = model.expected.size();
+        start = cycle;
+        while (model.expected.size() != 0 && cycle - start < 20000) begin
+            @(posedge clk_core);
+        end
+        took = cycle - start;
+    endtask
+
+    task automatic test_model_cases();
+        bit [47:0] base_p0;
+        bit [47:0] base_p1;
+        bit [31:0] tail [$];
+        bit [31:0] index_second;
+        bit [43:0] beat;
+        longint    release_at;
+        longint    pending;
+        longint    start;
+        longint    took;
+        longint    limit;
+        longint    read_f0;
+        longint    return_f0;
+        longint    read_r;
+        longint    return_x;
+        longint    reads_before;
+
+        // Case 1 and 5: same index (or another tag) at a new base while the
+        // line is protected by an unread record. D0 at P0: A, then A'' so
+        // that A's way is the least recently used. D1 at P1: A (variants 0
+        // and 1) or A' (2 and 3); the clear makes no line live and the miss
+        // chooses A's way, protected by r0. The output is stalled 1500
+        // cycles; F0 returns at once (variants 0 and 2) or after the release
+        // (1 and 3). The miss of D1 waits: its read comes after the release
+        // and after F0's return, and the bin ends within two round trips of
+        // 140 plus 100 cycles and one cycle a pending record after that.
+        set_timing(4, 12, 0, 1000, 0, 1000, 0, 1);
+        for (int variant = 0; variant < 4; variant++) begin
+            plan_new();
+            base_p0 = new_position_base();
+            base_p1 = new_position_base();
+            tail.delete();
+            tail.push_back(CASE_A);
+            tail.push_back(CASE_A2);
+            draw_behind_fillers(base_p0, tail);
+            index_second = (variant < 2) ? CASE_A : CASE_A1;
+            tail.delete();
+            tail.push_back(index_second);
+            draw_slice0(base_p1, tail, "FNNN");
+            if (variant[0]) begin
+                beat = (base_p0 + 48'(CASE_A * 16)) >> 4;
+                address_latency[beat] = 1700;
+            end
+            prim_stall_left = 1500;
+            release_at = cycle + 1500;
+            watch_start();
+            send_bin(0);
+            drain_after(release_at, pending, start, took);
+            return_f0 = returned_at(base_p0 + 48'(CASE_A * 16));
+            read_r = requested_at(base_p1 + 48'(index_second * 16));
+            if (return_f0 > start) begin
+                took = took - (return_f0 - start);
+            end
+            limit = pending + 2 * 140 + 100;
+            wait_quiet("model case 1");
+            watch_on = 0;
+            address_latency.delete();
+            $display("CHECK model case 1%0s: A at P0 then %0s at P1 behind a stalled output, F0 %0s: records match; output released at %0d, F0 returned at %0d, the second miss read at %0d; the last of %0d pending records %0d cycles after the later of both (limit %0d)",
+                     variant < 2 ? "" : "b", variant < 2 ? "A" : "A'", variant[0] ? "held past the release" : "at once",
+                     release_at, return_f0, read_r, pending, took, limit);
+            if (return_f0 < 0 || read_r < 0) begin
+                fail("model case 1: a read not seen; the case is built wrongly");
+            end
+            if (read_r <= release_at || read_r <= return_f0) begin
+                fail($sformatf("model case 1: the miss at P1 read at cycle %0d, before the release (%0d) or F0's return (%0d): it did not wait for its protected way",
+                               read_r, release_at, return_f0));
+            end
+            if (took > limit) begin
+                fail($sformatf("model case 5: the bin took %0d cycles after the release, above %0d", took, limit));
+            end
+        end
+        check_counters("model cases 1 and 5");
+
+        // Case 2: protection lasts until the last reference. D0 at P0: A
+        // (r0, returns at once), X = 0x03c held 400 cycles, A (r1, a hit),
+        // A'' (other way, most recent); D1 at P1: A, which takes A's way,
+        // last referenced by r1. r0 is read early, r1 only after X: the miss
+        // of D1 reads after X's return, and r1 carries P0's data.
+        plan_new();
+        base_p0 = new_position_base();
+        base_p1 = new_position_base();
+        tail.delete();
+        tail.push_back(CASE_A);
+        tail.push_back(32'h03c);
+        tail.push_back(CASE_A);
+        tail.push_back(CASE_A2);
+        draw_slice0(base_p0, tail, "ANNN");
+        tail.delete();
+        tail.push_back(CASE_A);
+        draw_slice0(base_p1, tail, "FNNN");
+        beat = (base_p0 + 48'(32'h03c * 16)) >> 4;
+        address_latency[beat] = 400;
+        watch_start();
+        send_bin(0);
+        wait_quiet("model case 2");
+        watch_on = 0;
+        address_latency.delete();
+        read_f0 = requested_at(base_p0 + 48'(CASE_A * 16));
+        return_f0 = returned_at(base_p0 + 48'(CASE_A * 16));
+        return_x = returned_at(base_p0 + 48'(32'h03c * 16));
+        read_r = requested_at(base_p1 + 48'(CASE_A * 16));
+        $display("CHECK model case 2: A, X (held 400), A, A'' at P0, then A at P1: records match; F0 returned at %0d, X at %0d, the miss at P1 read at %0d",
+                 return_f0, return_x, read_r);
+        if (return_f0 < 0 || return_x < 0 || read_r < 0 || return_f0 >= return_x) begin
+            fail("model case 2: reads not seen as planned; the case is built wrongly");
+        end
+        if (read_r <= return_x) begin
+            fail($sformatf("model case 2: the miss at P1 read at cycle %0d, before X returned at %0d: protection ended before the last reference was read",
+                           read_r, return_x));
+        end
+        check_counters("model case 2");
+
+        // Case 3: the FIFO head waits for its own fill. A single miss in an
+        // otherwise empty slice at an L2 latency of 16, then of 60 to 140,
+        // then A 32 times (one miss, 31 hits of its line while the fill is
+        // in L2): one L2 read, every record with the fill's data.
+        for (int variant = 0; variant < 3; variant++) begin
+            if (variant == 0) begin
+                set_timing(16, 16, 0, 1000, 0, 1000, 0, 1);
+            end else begin
+                set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
+            end
+            plan_new();
+            base_p0 = new_position_base();
+            tail.delete();
+            tail.push_back(CASE_A);
+            draw_slice0(base_p0, tail, variant == 2 ? "ANNN" : "FNNN");
+            reads_before = cache_requests[0];
+            send_bin(0);
+            wait_quiet("model case 3");
+            $display("CHECK model case 3: %0s at %0s: records match, %0d L2 read",
+                     variant == 2 ? "A 32 times" : "a single miss", variant == 0 ? "an L2 latency of 16" : "L2 latencies of 60 to 140",
+                     cache_requests[0] - reads_before);
+            if (cache_requests[0] - reads_before != 1) begin
+                fail($sformatf("model case 3: %0d L2 reads for one miss", cache_requests[0] - reads_before));
+            end
+        end
+        check_counters("model case 3");
+
+        // Case 4: a clear does not touch protection. D0 at P0: A then A''
+        // behind the fillers; then B (clear, set 6) and A' (set 5, takes A's
+        // way, protected by r0) at P1 (variant 0), or at P0 in the next bin
+        // (variant 1, the clear of a bin begin). The output is stalled 1500
+        // cycles: A''s read comes after the release.
+        set_timing(4, 12, 0, 1000, 0, 1000, 0, 1);
+        for (int variant = 0; variant < 2; variant++) begin
+            plan_new();
+            base_p0 = new_position_base();
+            base_p1 = (variant == 0) ? new_position_base() : base_p0;
+            tail.delete();
+            tail.push_back(CASE_A);
+            tail.push_back(CASE_A2);
+            draw_behind_fillers(base_p0, tail);
+            if (variant == 1) begin
+                send_bin(0);
+                plan_new();
+            end
+            tail.delete();
+            tail.push_back(CASE_B);
+            tail.push_back(CASE_A1);
+            draw_slice0(base_p1, tail, "ANNN");
+            prim_stall_left = 1500;
+            release_at = cycle + 1500;
+            watch_start();
+            send_bin(0);
+            wait_quiet("model case 4");
+            watch_on = 0;
+            read_r = requested_at(base_p1 + 48'(CASE_A1 * 16));
+            $display("CHECK model case 4%0s: A, A'' at P0, then %0s B and A': records match; output released at %0d, A' read at %0d",
+                     variant == 0 ? "" : " (bin begin)", variant == 0 ? "a base change to P1 with" : "a bin begin at P0 with",
+                     release_at, read_r);
+            if (read_r < 0) begin
+                fail("model case 4: the read of A' not seen; the case is built wrongly");
+            end
+            if (read_r <= release_at) begin
+                fail($sformatf("model case 4: A' read at cycle %0d, before the release at %0d: the clear dropped the protection of A's way",
+                               read_r, release_at));
+            end
+        end
+        check_counters("model case 4");
+
+        // Case 6: positions changed between bins at an unchanged base. A at
+        // P0 in one bin, its beat rewritten, A at P0 in the next: a miss, a
+        // new L2 read and the new data.
+        plan_new();
+        base_p0 = new_position_base();
+        tail.delete();
+        tail.push_back(CASE_A);
+        draw_slice0(base_p0, tail, "FNNN");
+        send_bin(0);
+        wait_quiet("model case 6");
+        memory.write_beat(base_p0 + 48'(CASE_A * 16), {rng.next64(), rng.next64()});
+        plan_new();
+        draw_slice0(base_p0, tail, "FNNN");
+        reads_before = cache_requests[0];
+        send_bin(0);
+        wait_quiet("model case 6");
+        $display("CHECK model case 6: A at P0, its position rewritten, A at P0 in the next bin: a miss with the new data, %0d L2 read",
+                 cache_requests[0] - reads_before);
+        if (cache_requests[0] - reads_before != 1) begin
+            fail($sformatf("model case 6: %0d L2 reads for the lookup after the rewrite", cache_requests[0] - reads_before));
+        end
+        check_counters("model case 6");
+
+        // Case 7: fill entries run out across sets. At an L2 latency of 140,
+        // 32 misses in sets 0 to 15 (s and s + 0x80), then 0x010 (set 16, both
+        // ways free) waits for a fill entry: its read comes after the first
+        // return, and no 33rd cache read of the slice is in flight.
+        set_timing(140, 140, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base_p0 = new_position_base();
+        index_list.delete();
+        for (int p = 0; p < 160; p++) begin
+            index_list.push_back((p < 16) ? 32'(p) : (p < 32) ? 32'(p - 16 + 128) : 32'h010);
+        end
+        void'(add_draw(160, 0, 0, 0, base_p0, INDEX_LIST, 0, 0));
+        chunk_modes("ANNN F");
+        for (int s = 0; s < 4; s++) begin
+            cache_in_flight_most[s] = 0;
+        end
+        watch_start();
+        send_bin(0);
+        wait_quiet("model case 7");
+        watch_on = 0;
+        return_f0 = -1;
+        for (int p = 0; p < 32; p++) begin
+            return_x = returned_at(base_p0 + 48'(index_list[p] * 16));
+            if (return_x >= 0 && (return_f0 < 0 || return_x < return_f0)) begin
+                return_f0 = return_x;
+            end
+        end
+        read_r = requested_at(base_p0 + 48'(32'h010 * 16));
+        $display("CHECK model case 7: 32 misses in 16 sets at an L2 latency of 140, then 0x010: records match, first return at %0d, 0x010 read at %0d, at most %0d cache reads of slice 0 in flight",
+                 return_f0, read_r, cache_in_flight_most[0]);
+        if (return_f0 < 0 || read_r < 0) begin
+            fail("model case 7: reads not seen; the case is built wrongly");
+        end
+        if (read_r <= return_f0 || cache_in_flight_most[0] > FILL_ENTRIES) begin
+            fail($sformatf("model case 7: 0x010 read at cycle %0d with the first return at %0d, %0d cache reads in flight",
+                           read_r, return_f0, cache_in_flight_most[0]));
+        end
+        if (cache_in_flight_most[0] != FILL_ENTRIES) begin
+            fail($sformatf("model case 7: at most %0d cache reads in flight; the case is built wrongly", cache_in_flight_most[0]));
+        end
+        check_counters("model case 7");
     endtask
 
     // One bin with a format error in one slice.

@@ -13,6 +13,7 @@ module vsr_ptc_tb #(
         logic [31:0] index;
         logic        clear;
         logic [47:0] base;
+        int          gap;
     } lookup_t;
 
     typedef struct {
@@ -109,6 +110,7 @@ module vsr_ptc_tb #(
     int          l2_ready_percent = 100;
     int          latency_min = 1;
     int          latency_max = 1;
+    int          next_gap = 0;
     int          slow_index [logic [31:0]];
     int          slow_address [logic [47:0]];
     longint      first_mark = 0;
@@ -192,6 +194,8 @@ module vsr_ptc_tb #(
         item.index = index;
         item.clear = clear;
         item.base  = {$urandom, 16'($urandom)};
+        item.gap   = next_gap;
+        next_gap   = 0;
         if (clear) begin
             base_offer.push_back(item.base);
             base_model.push_back(item.base);
@@ -250,6 +254,9 @@ module vsr_ptc_tb #(
             end
             if (lk_valid && !lk_ready) begin
                 lk_valid <= 1'b1;
+            end else if (stream.size() > 0 && stream[0].gap > 0) begin
+                stream[0].gap--;
+                lk_valid <= 1'b0;
             end else if (stream.size() > 0 && $urandom_range(99) < lookup_percent) begin
                 lk_valid <= 1'b1;
                 lk_index <= stream[0].index;
@@ -462,6 +469,59 @@ module vsr_ptc_tb #(
             slow_index.delete();
             slow_address.delete();
         end
+
+        // The new reference wins: r0 = A misses and takes the last free
+        // output-queue entry (the queue does not drain, OQ_DEPTH - 1 misses
+        // of other sets ahead of it); r1 = A hits after a gap of 0 to 48
+        // cycles, so that for some gap its reference lands in the cycle of
+        // r0's position read; A'' takes the other way; then a clear and A,
+        // whose way (the least recently used) r1 still refers to. That miss
+        // must wait for r1's read, so r1 reads its line's old position.
+        latency_min = 20;
+        latency_max = 20;
+        for (int gap = 0; gap <= 48; gap++) begin
+            add_lookup(32'd20, 1'b1);
+            for (int i = 1; i < OQ_DEPTH - 1; i++) begin
+                add_lookup(32'(20 + i), 1'b0);
+            end
+            add_lookup(32'h005, 1'b0);
+            next_gap = gap;
+            add_lookup(32'h005, 1'b0);
+            add_lookup(32'h105, 1'b0);
+            add_lookup(32'h005, 1'b1);
+            hold_drain(300);
+            wait_idle();
+        end
+
+        // Returns in consecutive cycles while the FIFO streams hits: 60
+        // hits and three misses of other sets looked up while the queue
+        // does not drain, then 60 hits more; the queue drains after 100
+        // cycles, and the three fills return in consecutive cycles at a
+        // latency from 30 to 90, so at some point of the stream of reads.
+        for (int latency = 30; latency <= 90; latency += 4) begin
+            latency_min = 4;
+            latency_max = 4;
+            add_lookup(32'd30, 1'b1);
+            for (int i = 1; i < 32; i++) begin
+                add_lookup(32'(30 + i), 1'b0);
+            end
+            wait_idle();
+            latency_min = latency;
+            latency_max = latency;
+            for (int i = 0; i < 60; i++) begin
+                add_lookup(32'(30 + i % 32), 1'b0);
+            end
+            add_lookup(32'(70 + latency), 1'b0);
+            add_lookup(32'(71 + latency), 1'b0);
+            add_lookup(32'(72 + latency), 1'b0);
+            for (int i = 0; i < 60; i++) begin
+                add_lookup(32'(30 + i % 32), 1'b0);
+            end
+            hold_drain(100);
+            wait_idle();
+        end
+        latency_min = 4;
+        latency_max = 12;
 
         // Only a miss waits for a fill entry: 32 misses held 300 cycles in
         // L2, then 20 hits of their lines, all looked up before any return
