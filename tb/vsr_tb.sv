@@ -2103,8 +2103,8 @@ module vsr_tb;
                  phase_records, figure);
 
         // Both ways of a set protected and a third tag of that set looked up.
-        // Slice 0 looks up 96 misses of sets 16 to 111, then P and Q (set 9,
-        // ways 0 and 1), ten hits and C (set 9). In the first variant the
+        // Slice 0 looks up 96 misses of sets 16 to 111, then P and Q (both
+        // ways of set 9), ten hits and C (set 9). In the first variant the
         // output is held (prim_ready low) so that the records of P and Q stay
         // in the index FIFO behind the 96; in the second P's read is held in
         // L2 for 400 cycles, so that P's record, and Q's behind it, stay
