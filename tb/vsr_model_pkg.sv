@@ -319,7 +319,6 @@ package vsr_model_pkg;
                 clear_due[s] = 1;
                 index_known[s] = 0;
                 clear_bank(s);
-                // way 0 least recently used in every set
                 for (int set = 0; set < SETS; set++) begin
                     recent_way[s][set] = 1;
                 end
@@ -521,13 +520,11 @@ package vsr_model_pkg;
                 end
             end
             pos_addr = pos_base + {index, 4'h0};
-            // a miss takes the way that is not live when the other is, else
-            // the least recently used way
             if (!hit) begin
-                if (line_used[slice][set][0] && !line_used[slice][set][1]) begin
-                    way = 1;
-                end else if (!line_used[slice][set][0] && line_used[slice][set][1]) begin
-                    way = 0;
+                // one free way is taken; with both free or both used, the
+                // least recently used one
+                if (line_used[slice][set][0] != line_used[slice][set][1]) begin
+                    way = line_used[slice][set][0];
                 end else begin
                     way = !recent_way[slice][set];
                 end
