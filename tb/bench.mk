@@ -22,7 +22,7 @@ BENCH_RUNS := test=smoke \
               test=bounds \
               test=reset
 
-.PHONY: bench bench-build bench-4state
+.PHONY: bench bench-build bench-4state unit
 
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)
@@ -53,3 +53,23 @@ bench-4state: $(BENCH_SOURCES) $(BENCH_RTL)
 	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_SOURCES)) > $(BENCH_DIR)/fourstate/files.f
 	$(SIM_RUN) --timescale 1ns/1ps -f $(BENCH_DIR)/fourstate/files.f --top $(BENCH_TOP) +test=smoke +period_ns=1.25 > $(BENCH_DIR)/fourstate/smoke.log 2>&1; \
 	    tail -n 3 $(BENCH_DIR)/fourstate/smoke.log; [ "$$(grep -v '^- ' $(BENCH_DIR)/fourstate/smoke.log | tail -n 1)" = "BENCH PASS" ]
+
+# Unit benches, one a unit, each built on its own; a bench passes when it
+# exits cleanly and its last line starts with PASS.
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+
+unit:
+	@passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	    top=$$(basename $$bench .sv); dir=$(BENCH_DIR)/unit/$$top; mkdir -p $$dir; \
+	    if verilator $(BENCH_FLAGS) --top-module $$top -Mdir $$dir/obj -o $$top \
+	            $(BENCH_RTL) $$bench > $$dir/build.log 2>&1 && \
+	        $$dir/obj/$$top > $$dir/run.log 2>&1 && \
+	        grep -v '^- ' $$dir/run.log | tail -n 1 | grep -q '^PASS '; then \
+	        passed=$$((passed + 1)); echo "PASS  $$top"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$top  $$(grep -m 1 -E 'ERROR|FAIL|%Error' $$dir/run.log $$dir/build.log | head -n 1)"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

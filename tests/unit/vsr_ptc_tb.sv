@@ -2,7 +2,7 @@
 // vsr_ptc_tb.sv : self-checking unit bench of the cache bank
 // =====================================================================
 module vsr_ptc_tb #(
-    parameter int OQ_DEPTH = 8
+    parameter int OQ_DEPTH = 6
 );
 
     localparam int COUNT_BITS   = $clog2(OQ_DEPTH + 1);
@@ -111,6 +111,8 @@ module vsr_ptc_tb #(
     int          latency_min = 1;
     int          latency_max = 1;
     int          next_gap = 0;
+    int          bases_taken = 0;
+    int          clears_taken = 0;
     int          slow_index [logic [31:0]];
     int          slow_address [logic [47:0]];
     longint      first_mark = 0;
@@ -250,14 +252,20 @@ module vsr_ptc_tb #(
             // index stream, valid held until ready
             if (lk_valid && lk_ready) begin
                 model_lookup(lk_index, lk_clear);
+                clears_taken += int'(lk_clear);
                 void'(stream.pop_front());
+            end
+            if (base_valid && base_ready) begin
+                bases_taken++;
             end
             if (lk_valid && !lk_ready) begin
                 lk_valid <= 1'b1;
             end else if (stream.size() > 0 && stream[0].gap > 0) begin
                 stream[0].gap--;
                 lk_valid <= 1'b0;
-            end else if (stream.size() > 0 && $urandom_range(99) < lookup_percent) begin
+            end else if (stream.size() > 0 && $urandom_range(99) < lookup_percent &&
+                         (!stream[0].clear || bases_taken > clears_taken)) begin
+                // a clear lookup only once its base is in the bank's queue
                 lk_valid <= 1'b1;
                 lk_index <= stream[0].index;
                 lk_clear <= stream[0].clear;
@@ -607,9 +615,9 @@ module vsr_ptc_tb #(
         $display("vsr_ptc_tb: %0d records checked, %0d hits, %0d misses, all-hit stream 400 records in %0d cycles",
                  checked, model_hits, model_misses, last_mark - first_mark + 1);
         if (errors == 0) begin
-            $display("vsr_ptc_tb: 1 passed, 0 failed");
+            $display("PASS vsr_ptc_tb");
         end else begin
-            $display("vsr_ptc_tb: 0 passed, 1 failed (%0d errors)", errors);
+            $display("FAIL vsr_ptc_tb: %0d errors", errors);
             $fatal(1, "vsr_ptc_tb failed");
         end
         $finish;
@@ -618,7 +626,7 @@ module vsr_ptc_tb #(
     // watchdog
     initial begin
         #(20_000_000);
-        $display("vsr_ptc_tb: 0 passed, 1 failed (watchdog)");
+        $display("FAIL vsr_ptc_tb: watchdog");
         $fatal(1, "vsr_ptc_tb watchdog");
     end
 

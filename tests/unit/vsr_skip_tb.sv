@@ -72,7 +72,6 @@ module vsr_skip_tb;
         .cmd_valid      (cmd_valid),
         .cmd_ready      (cmd_ready),
         .cmd_kind       (cmd.kind),
-        .cmd_id         (16'd0),
         .cmd_count      (cmd.count),
         .cmd_index_32   (cmd.index_32),
         .cmd_stride3    (cmd.stride3),
