@@ -199,6 +199,7 @@ module vsr_tb;
     int          return_run_longest [16];
     longint      return_last_cycle;
     longint      cache_requests [4];
+    longint      l2_last_accept;
     int          cache_in_flight [4];
     int          cache_in_flight_most [4];
     bit          watch_on;
@@ -425,6 +426,7 @@ module vsr_tb;
         if (watch_on && !watch_request.exists(address[47:4])) begin
             watch_request[address[47:4]] = cycle;
         end
+        l2_last_accept = cycle;
         l2_slot[tag].busy = 1;
         l2_slot[tag].address = address;
         l2_slot[tag].data = memory.read_beat(address);
@@ -562,6 +564,7 @@ module vsr_tb;
     longint      phase_records;
     longint      phase_first_cycle;
     longint      phase_last_cycle;
+    longint      phase_cycles [$];
 
     initial begin
         prim_ready_permille = 1000;
@@ -575,6 +578,7 @@ module vsr_tb;
             records_slice[s] = 0;
         end
         phase_records = 0;
+        l2_last_accept = 0;
     end
 
     function automatic string hint_text(bit [15:0] hint);
@@ -600,6 +604,7 @@ module vsr_tb;
         records_seen++;
         records_slice[item.hint[15:14]]++;
         phase_records++;
+        phase_cycles.push_back(cycle);
         if (phase_records == 64) begin
             phase_first_cycle = cycle;
         end
@@ -899,6 +904,7 @@ module vsr_tb;
 
     function automatic void phase_start();
         phase_records = 0;
+        phase_cycles.delete();
         phase_first_cycle = cycle;
         phase_last_cycle = cycle;
     endfunction
@@ -910,6 +916,31 @@ module vsr_tb;
         end
         rate = 1000.0 * real'(phase_records - 64) / real'(phase_last_cycle - phase_first_cycle);
         return int'(rate + 0.5);
+    endfunction
+
+    // Records a 1000 cycles from the 64th record of the phase to its last
+    // L2 request. Lookups run up to a FIFO ahead of the output, so after the
+    // last request the records still in the block leave without L2 traffic;
+    // an L2-bound rate is measured before that drain.
+    function automatic int steady_rate();
+        longint first;
+        longint last;
+        longint count;
+        if (phase_cycles.size() <= 64) begin
+            return 0;
+        end
+        first = phase_cycles[63];
+        last = l2_last_accept;
+        if (last <= first) begin
+            return 0;
+        end
+        count = 0;
+        for (int i = 64; i < phase_cycles.size(); i++) begin
+            if (phase_cycles[i] <= last) begin
+                count++;
+            end
+        end
+        return int'(1000.0 * real'(count) / real'(last - first) + 0.5);
     endfunction
 
     function automatic void set_timing(int latency_low, int latency_high, bit out_of_order, int ready_permille,
@@ -1806,10 +1837,10 @@ module vsr_tb;
             stream_rate = real'(model.stream_beats_total) / real'(records);
             bound = l2_bound(index_rate, miss_rate, stream_rate, latency_mean + BLOCK_REGISTERS, terms);
             bound_high = l2_bound(index_rate, miss_rate, stream_rate, latency_mean, terms_high);
-            figure = phase_rate();
-            $display("CHECK DR-11 32-bit stride-3 indices at %0s (%s): miss rate %0.3f, index beats a record %0.3f, bound %s = %0.0f (R = %0d + %0d), limits %0.0f to %0.0f, measured %0d per 1000 cycles",
+            figure = steady_rate();
+            $display("CHECK DR-11 32-bit stride-3 indices at %0s (%s): miss rate %0.3f, index beats a record %0.3f, bound %s = %0.0f (R = %0d + %0d), limits %0.0f to %0.0f, measured %0d per 1000 cycles up to the last L2 request (%0d to the last record)",
                      spread == 0 ? "an L2 latency of 16" : "L2 latencies of 60 to 140", latency_stats(),
-                     miss_rate, index_rate, terms, bound, latency_mean, BLOCK_REGISTERS, 0.9 * bound, 1.02 * bound_high, figure);
+                     miss_rate, index_rate, terms, bound, latency_mean, BLOCK_REGISTERS, 0.9 * bound, 1.02 * bound_high, figure, phase_rate());
             if (real'(figure) > bound_high * 1.02) begin
                 fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, above the L2 bound %0.0f (R without the block's registers)", figure, bound_high));
             end
@@ -3284,7 +3315,7 @@ module vsr_tb;
             phase_start();
             send_bin(0);
             wait_quiet("miss-heavy stream");
-            figure = phase_rate();
+            figure = steady_rate();
             records = 0;
             misses = 0;
             for (int s = 0; s < 4; s++) begin
@@ -3298,10 +3329,10 @@ module vsr_tb;
             index_rate = real'(model.index_beats_total) / real'(records);
             stream_rate = real'(model.stream_beats_total) / real'(records);
             bound = l2_bound(index_rate, 1.0, stream_rate, round_trip, terms);
-            $display("CHECK %0severy lookup a miss at %0s (%s): %0d per 1000 cycles, bound min(4 x %0d / R, 1 / (1 + %0.3f + %0.3f)) = %0.0f, from %s (R = %0d + %0d), limit %0.0f",
+            $display("CHECK %0severy lookup a miss at %0s (%s): %0d per 1000 cycles up to the last L2 request (%0d to the last record), bound min(4 x %0d / R, 1 / (1 + %0.3f + %0.3f)) = %0.0f, from %s (R = %0d + %0d), limits %0.0f to %0.0f",
                      spread == 0 ? "REVIEW-2 " : "", spread == 0 ? "an L2 latency of 100" : "L2 latencies of 60 to 140",
-                     latency_stats(), figure, FILL_ENTRIES, index_rate, stream_rate, bound, terms,
-                     100, BLOCK_REGISTERS, MISS_BOUND_SHARE * bound);
+                     latency_stats(), figure, phase_rate(), FILL_ENTRIES, index_rate, stream_rate, bound, terms,
+                     100, BLOCK_REGISTERS, MISS_BOUND_SHARE * bound, 1.02 * bound);
             if (real'(figure) < MISS_BOUND_SHARE * bound) begin
                 fail($sformatf("miss-heavy stream at %0d per 1000 cycles, under %0.0f%% of the bound of %0.0f",
                                figure, 100.0 * MISS_BOUND_SHARE, bound));
