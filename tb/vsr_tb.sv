@@ -2473,8 +2473,8 @@ module vsr_tb;
             wait_quiet("model case 1");
             watch_on = 0;
             address_latency.delete();
-            $display("CHECK model case 1%0s: A at P0 then %0s at P1 behind a stalled output, F0 %0s: records match; output released at %0d, F0 returned at %0d, the second miss read at %0d; the last of %0d pending records %0d cycles after the later of both (limit %0d)",
-                     variant < 2 ? "" : "b", variant < 2 ? "A" : "A'", variant[0] ? "held past the release" : "at once",
+            $display("CHECK model case %0s: A at P0 then %0s at P1 behind a stalled output, F0 %0s: records match; output released at %0d, F0 returned at %0d, the second miss read at %0d; the last of %0d pending records %0d cycles after the later of both (limit %0d)",
+                     variant < 2 ? "1" : "1b", variant < 2 ? "A" : "A'", variant[0] ? "held past the release" : "at once",
                      release_at, return_f0, read_r, pending, took, limit);
             if (return_f0 < 0 || read_r < 0) begin
                 fail("model case 1: a read not seen; the case is built wrongly");
@@ -2584,8 +2584,8 @@ module vsr_tb;
             wait_quiet("model case 4");
             watch_on = 0;
             read_r = requested_at(base_p1 + 48'(CASE_A1 * 16));
-            $display("CHECK model case 4%0s: A, A'' at P0, then %0s B and A': records match; output released at %0d, A' read at %0d",
-                     variant == 0 ? "" : " (bin begin)", variant == 0 ? "a base change to P1 with" : "a bin begin at P0 with",
+            $display("CHECK model case %0s: A, A'' at P0, then %0s B and A': records match; output released at %0d, A' read at %0d",
+                     variant == 0 ? "4" : "4 (bin begin)", variant == 0 ? "a base change to P1 with" : "a bin begin at P0 with",
                      release_at, read_r);
             if (read_r < 0) begin
                 fail("model case 4: the read of A' not seen; the case is built wrongly");
@@ -3298,7 +3298,9 @@ module vsr_tb;
         // cycle, each record taking its miss beat, its share of an index
         // beat and of the bitstream (both counted by the model). A fill
         // entry lost or held back, or a lookup that waits without need,
-        // lowers the rate below the limit.
+        // lowers the rate below the limit. The index assembler reads up to
+        // 16 beats a slice ahead, about 64 beats before the window opens, so
+        // the stream is long (12,288 records) to keep that share small.
         for (int spread = 0; spread < 2; spread++) begin
             rebaseline();
             latency_stats_start();
@@ -3309,8 +3311,8 @@ module vsr_tb;
             end
             plan_new();
             base = new_position_base();
-            for (int d = 0; d < 12 + 12 * spread; d++) begin
-                void'(add_draw(128, 0, 0, 0, base, INDEX_LINEAR, spread * 4096 + d * 128, 1));
+            for (int d = 0; d < 96; d++) begin
+                void'(add_draw(128, 0, 0, 0, base, INDEX_LINEAR, spread * 16384 + d * 128, 1));
             end
             phase_start();
             send_bin(0);
