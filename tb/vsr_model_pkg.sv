@@ -280,6 +280,7 @@ package vsr_model_pkg;
         int unsigned     hits         [SLICES];
         int unsigned     misses       [SLICES];
         longint unsigned stream_beats_total;
+        longint unsigned index_beats_total;
         bit [4:0]        error;
         int unsigned     bin_number;
         int unsigned     draw_number;
@@ -301,6 +302,7 @@ package vsr_model_pkg;
                 misses[s] = 0;
             end
             stream_beats_total = 0;
+            index_beats_total = 0;
         endfunction
 
         // Parser and slices restart, as at a soft reset or reset; records
@@ -332,6 +334,7 @@ package vsr_model_pkg;
             end
         endfunction
 
+        // A clear makes every line not live; the recently used ways stay.
         function void clear_bank(int slice);
             for (int set = 0; set < SETS; set++) begin
                 line_used[slice][set][0] = 0;
@@ -495,6 +498,7 @@ package vsr_model_pkg;
             // consecutive primitives in one beat share a read
             if (!index_known[slice] || index_beat[slice] != {index_addr[47:4], 4'h0}) begin
                 index_address[slice].push_back({index_addr[47:4], 4'h0});
+                index_beats_total++;
                 index_beat[slice] = {index_addr[47:4], 4'h0};
                 index_known[slice] = 1;
             end
