@@ -367,8 +367,8 @@ A miss holds its fill entry from its lookup until its fill is written,
 for the round trip R of section 5.1. The 32 entries cover the workload
 run (section 15) at the longest L2 latency with a wide margin. Its miss
 rate is about 0.26 and a slice averages a quarter record a cycle. At the
-longest latency R is about 155 cycles, so a slice needs about
-0.25 x 0.26 x 155 = 10 misses in flight. At 1/8 index beat a record the
+longest latency R is 149 cycles, so a slice needs about
+0.25 x 0.26 x 149 = 10 misses in flight. At 1/8 index beat a record the
 index assembler needs about 5 of its index entries once the slice runs
 at its average share (section 7.1 gives the reason for its size), and
 the FIFO's 128 slots hold about 500 cycles of that share.
@@ -409,16 +409,19 @@ block delivers::
                              4 x 32 / (R x m),
                              4 x 4 / (R x b_bs))
 
-One record a cycle is required wherever every term is at least 1, and
-the bound applies elsewhere. The workload run (section 15) is such a
-case at every latency of the range.
+Fill reads complete out of order, so their R is the mean round trip.
+Index and bitstream reads are released in order, so an entry can wait
+for an earlier one, and their R lies between the mean round trip and
+the longest. One record a cycle is required wherever every term is at
+least 1, and the bound applies elsewhere. The workload run (section 15)
+is such a case at every latency of the range.
 
 The design has two known limits.
 
 * Index-heavy formats at long latency are held by the 10 index reads of
   a slice. 32-bit indices of stride 3 with every primitive visible give
-  about 0.38 records a cycle, 4 x 10 / (R x 0.75) at a round trip R of
-  about 140 cycles.
+  0.36 to 0.49 records a cycle, 4 x 10 / (R x 0.75) with R from the
+  mean round trip of 109 cycles to the longest of 149.
 * A miss whose chosen way an unread slot still refers to waits until
   that slot's position read (section 4.1), up to a round trip when the
   slot itself waits for a fill. The bound assumes that no miss chooses a
@@ -433,7 +436,7 @@ Lookups run ahead of the index FIFO, so a slice holds as many misses in
 flight as it has fill entries, 32, whatever the depth of its output queue,
 and the four slices hold 128. A miss holds its entry for a round trip of
 R cycles, the L2 latency plus the block's own registers on the way out and
-back, about 15 cycles. The four slices therefore complete at most
+back, 9 cycles. The four slices therefore complete at most
 4 x 32 / R misses a cycle, when the misses are spread evenly over the
 slices and the sets.
 A slice holds at most two misses of one set in flight, one for each way,
@@ -449,8 +452,7 @@ section 5 becomes::
 
 At a mean L2 latency of 100 cycles 4 x 32 / R is above 1, so the L2 budget
 binds, at about 1 / 1.13 = 0.88 records a cycle for 16-bit indices of
-stride 1. The testbench measures the register part of R and prints the
-bound that it uses.
+stride 1. The testbench prints the bound that it uses.
 
 6. Soft reset
 =============

@@ -20,8 +20,8 @@ module vsr_tb;
     localparam int FIFO_ENTRIES = 128;
 
     // Index and bitstream reads a slice holds in flight
-    localparam int INDEX_READS  = 8;
-    localparam int STREAM_READS = 8;
+    localparam int INDEX_READS  = 10;
+    localparam int STREAM_READS = 4;
 
     // Registers of the block in a miss round trip, added to the L2 latency
     // to give R (plan, section 5.1)
@@ -1718,6 +1718,7 @@ module vsr_tb;
         string       terms;
         string       terms_high;
         int          latency_mean;
+        int          latency_worst;
         enable_block();
 
         // Saturating phase, the figure: L2 latencies drawn uniformly from
@@ -1804,14 +1805,18 @@ module vsr_tb;
         // of 16 and at latencies of 60 to 140; the bound of plan, section 5,
         // with the reads each slice holds in flight (index_rate measured on
         // the visible pattern by the model). The lower limit takes R with the
-        // block's registers, the upper one R without them.
+        // block's registers, the upper one R without them. Index reads are
+        // released in order, so at latencies of 60 to 140 a read can hold its
+        // entry up to the longest latency: the lower limit takes R there.
         for (int spread = 0; spread < 2; spread++) begin
             if (spread == 0) begin
                 set_timing(16, 16, 0, 1000, 0, 1000, 0, 1);
                 latency_mean = 16;
+                latency_worst = 16;
             end else begin
                 set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
                 latency_mean = 100;
+                latency_worst = 140;
             end
             latency_stats_start();
             rebaseline();
@@ -1835,12 +1840,12 @@ module vsr_tb;
             miss_rate = real'(misses) / real'(records);
             index_rate = real'(model.index_beats_total) / real'(records);
             stream_rate = real'(model.stream_beats_total) / real'(records);
-            bound = l2_bound(index_rate, miss_rate, stream_rate, latency_mean + BLOCK_REGISTERS, terms);
+            bound = l2_bound(index_rate, miss_rate, stream_rate, latency_worst + BLOCK_REGISTERS, terms);
             bound_high = l2_bound(index_rate, miss_rate, stream_rate, latency_mean, terms_high);
             figure = steady_rate();
             $display("CHECK DR-11 32-bit stride-3 indices at %0s (%s): miss rate %0.3f, index beats a record %0.3f, bound %s = %0.0f (R = %0d + %0d), limits %0.0f to %0.0f, measured %0d per 1000 cycles up to the last L2 request (%0d to the last record)",
                      spread == 0 ? "an L2 latency of 16" : "L2 latencies of 60 to 140", latency_stats(),
-                     miss_rate, index_rate, terms, bound, latency_mean, BLOCK_REGISTERS, 0.9 * bound, 1.02 * bound_high, figure, phase_rate());
+                     miss_rate, index_rate, terms, bound, latency_worst, BLOCK_REGISTERS, 0.9 * bound, 1.02 * bound_high, figure, phase_rate());
             if (real'(figure) > bound_high * 1.02) begin
                 fail($sformatf("stride-3 phase ran at %0d per 1000 cycles, above the L2 bound %0.0f (R without the block's registers)", figure, bound_high));
             end
