@@ -18,3 +18,5 @@ top-signoff-4,2026-12-21,e091aa5,vsr_top,final,+0.182,0,+0.001,0,0,4788,whole si
 phys-top-trial-1,2026-12-21,690cdf6,vsr_top,final,+0.158,0,+0.008,0,292,4709,top-route-5 placement again from the tree on slice views giving the mean register arrival; hold buffers 5440 to 4655; flat hold at FF +6.4 ps (was -3.9); runs/2026-12-21-top-hold-buffers.rst
 phys-top-route-1,2026-12-21,95445c4,vsr_top,final,+0.182,0,+0.005,0,292,4660,whole top flow with mean-arrival slice views and -5 ps input hold margin and split spares; hold buffers 3991 (tree 2679 and global routes 1312); flat hold at FF +6.8 ps; 292 markers all at the notch pins (runs/2026-12-21-notch-pin-markers.rst)
 phys-top-route-2,2026-12-21,fc8c8f3,vsr_top,final,+0.181,0,+0.008,0,292,4669,phys-top-route-1 from the tree on with a 5% slew and load margin in the global-route repair; sign-off electrical 13 of 13 (one 321.7 ps scan enable pin before) and slack 36 of 36; hold buffers 2679 and 1392
+slice-route-4,2026-12-21,79717a3,vsr_slice,final,+0.097,0,+0.0075,0,0,6970,second RTL freeze (a2732de): lookup ahead of the index FIFO; 37187 cells after synthesis; utilization 47.1% placed; router violations 0
+top-route-6,2026-12-21,79717a3,vsr_top,final,+0.158,0,+0.0083,0,292,4842,on slice-route-4; hold buffers 2931 at the tree and 1754 on the global routes; flat timing setup +97.1 ps and hold +7.5 ps; 292 markers all at the notch pins
