@@ -705,9 +705,9 @@ outline is frozen.
   the logic and over every macro (whose supply pins are M4 stripes). The
   M5 straps are the slice's supply pins.
 
-The placed slice of run ``slice-route-3`` (commit 6dd01ff, RTL of
-commit 4ef5fe8) is shown below, with the position macro on the west edge and the other three in
-a row along the north edge.
+The placed slice of run ``slice-route-4`` (commit 79717a3, RTL of
+commit a2732de) is shown below, with the position macro on the west edge
+and the other three in a row along the north edge.
 
 .. image:: figures/vsr_slice_placed.png
    :width: 400
@@ -739,8 +739,8 @@ The top is an L-shaped die of 315.3 x 411.8 um, with the notch
   staggered by 20 um, 123 in all. They are the feed points of the IR
   analysis.
 
-The placed top of run ``top-route-5`` (commit e091aa5, on the routed
-views of ``slice-route-3``) is shown below.
+The placed top of run ``top-route-6`` (commit 79717a3, on the routed
+views of ``slice-route-4``) is shown below.
 
 .. image:: figures/vsr_top_placed.png
    :width: 240
@@ -789,11 +789,17 @@ once on a bad input.
 16. RTL freeze
 ==============
 
-The RTL is frozen at commit 4ef5fe8. After it, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was first frozen at commit 4ef5fe8. It was reopened for the
+cache order of section 4 (review case R-2 and the workload figure at the
+L2 latencies of section 5) and frozen again at commit a2732de. After it,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 The outlines are frozen in the floorplan scripts with the figures in the
-following table. The slice's width comes from its standard-cell area at
+following table. At the second freeze the slice has 6,378.3 um2 of
+standard cells after scan substitution, 45.5% of the same core less its
+memories, within the two points that the utilization check allows, so
+the outlines stand. The slice's width comes from its standard-cell area at
 freeze, 6,444.9 um2 after scan substitution, at 46% of the core less the
 2,280.6 um2 of its memories over a core height of 92.07 um. The top's
 L-shaped outline follows from the slice outline and the 12 um channels.
