@@ -239,8 +239,9 @@ The cases of the second review are listed in the following table.
 ==================
 
 Two Murphi models check the protocols of the cache bank and the merge.
-The cache bank model follows the fill-buffer entries, stale marking and
-tag writes of ``vsr_ptc``. The models are built and run by ``make
+The cache bank model follows the cache order of the plan, section 4:
+lookups ahead of the index FIFO, line protection, clears, stale fills,
+the fill staging and the position port cycle by cycle. The models are built and run by ``make
 model``, outside CI. Their sizes and results are listed in the following
 table.
 
@@ -253,18 +254,17 @@ table.
      - States, time
      - Checks
    * - ``ptc_fill``
-     - one set of two ways, three tags, two position bases, a fill buffer
-       of two entries that are the bank's L2 tag entries, three
-       output-queue entries, L2 returns, tag writes and position writes
-       in any order
-     - 1,547,945 states, 28 s
-     - no set holds one tag twice, every record carries the position of
-       its base, index and bin, every output entry is completed once by
-       its own fill, every waiting entry has its fill outstanding, every
-       live fill belongs to its pending line, every valid line holds its
-       tag and a position of the bank base, a stale fill writes neither
-       macro and changes no valid or pending bit, the queue can always
-       drain
+     - two sets of two ways, three tags, two position bases, an index
+       FIFO of three records, two fill entries, a fill staging of two,
+       L2 returns in any order, memory versions modulo two; soft reset,
+       the tag port and its forwarding, the miss queue and the output
+       queue are left out
+     - 2,347,098 states, 153 s
+     - no two live ways of a set hold one tag, every record reads the
+       position of its own lookup's base and index, a line with an
+       unwritten fill is protected, fill entries and the staging never
+       overflow (with two fill entries the staging holds by size alone),
+       no deadlock, the bank drains
    * - ``mrg_order``
      - two slices, chunks of two primitives, two draws of one to four
        primitives with every visibility pattern, reorder queues of two
@@ -384,9 +384,9 @@ The cases of this review are listed in the following table.
        pattern. One record a cycle is required where every term is at
        least 1, as in the workload. Index-heavy formats at long latency
        are a known limit.
-     - ``test=workload`` at L2 latencies of 60 to 140. Planned: the
-       32-bit stride-3 phase of ``test=workload`` checked against the
-       full bound; it is checked now against the L2 budget term alone.
+     - ``test=workload`` at L2 latencies of 60 to 140, and its 32-bit
+       stride-3 phase at 16 and at 60 to 140, checked against the full
+       bound (CHECK DR-11).
    * - R2-2
      - Each chunk of slice 0 looks up A, B, A, B, ..., A and then C, all
        in set 0, at one position base. B's way is still referenced by
@@ -404,6 +404,8 @@ The cases of this review are listed in the following table.
        tag looked up, once with the records held behind a stalled
        output and once with a fill held 400 cycles in L2.
        ``test=order``, case of slices far ahead while the output waits.
+       ``test=cache``, the pattern A B A B ... C in set 0 of slice 0,
+       whose figure is printed as the known limit.
    * - R2-3
      - Draws of 8 primitives, each with its own position base and
        indices 0 to 7. Every draw of slice 0 clears the bank, and the
@@ -465,9 +467,9 @@ The cases of this review are listed in the following table.
        set when a lookup completes, and the next lookup's way check
        comes at least one cycle later, so lookup n + 1 sees what lookup
        n set (the plan, section 4.1).
-     - Planned: a ``test=cache`` case of a hit followed in the next
-       lookup by a clear and a miss in the same set, with an older miss
-       held in L2. Not yet in the bench.
+     - ``test=cache``, CHECK REVIEW R2-6: hits of both ways of set 5
+       behind a miss held 400 cycles, then a clear and a miss in set 5,
+       in two variants.
    * - R2-7
      - 32 misses are in flight and the next 20 lookups are hits. Read
        literally, the plan held the hits until a fill entry was free, up
@@ -476,10 +478,9 @@ The cases of this review are listed in the following table.
      - low
      - Only a miss waits for a free fill entry or room in the miss queue.
        Every lookup waits while the FIFO is full (the plan, section 4.1).
-     - ``test=workload`` figure at L2 latencies of 60 to 140. Planned: a
-       ``test=cache`` case of hits behind 32 misses in flight, checking
-       that the hits are looked up before the first fill returns. Not
-       yet in the bench.
+     - The cache bank's unit bench (tests/unit/vsr_ptc_tb.sv), which
+       fails on a copy of the bank in which hits wait for a free fill
+       entry. ``test=workload`` figure at L2 latencies of 60 to 140.
    * - R2-8
      - Draw D has 4,096 primitives. Slice 1's whole share of D is one
        culled run that continues into D + 1, and slices 0, 2 and 3 see
@@ -492,6 +493,6 @@ The cases of this review are listed in the following table.
        while it holds no command, without waiting for the next command
        (the plan, section 7.3, and the interface specification, section
        4).
-     - Planned: a ``test=order`` case of a culled run of slice 1 across
-       the end of a long draw while the other slices are full. Not yet
-       in the bench.
+     - ``test=order``, CHECK REVIEW R2-8: slice 1 culled over a draw of
+       4,096 primitives and into the next while slices 0, 2 and 3 hold
+       1,024 visible records each.

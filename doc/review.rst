@@ -40,25 +40,27 @@ DR-11       ``test=workload`` (32-bit stride 3 against its bound)       closed
 DR-12       slice floorplan run with its layout picture                 closed
 DR-13       sign-off ir at the slice and at the top                     closed
 R-1         ``test=cache``, model ``ptc_fill``                          closed
-R-2         ``test=workload`` (60 to 140), ``test=l2stress``            open
+R-2         ``test=workload`` (60 to 140), ``test=l2stress``            closed
 R-3         ``test=cache``, model ``ptc_fill``                          closed
 R-4         ``test=cache``, model ``ptc_fill``                          closed
 R-5         ``test=errors``                                             closed
 R-6         ``test=order``, model ``mrg_order``                         closed
 M-1         ``test=cache``, model ``ptc_fill``                          closed
 M-2         ``test=cache``, model ``ptc_fill``                          closed
-R2-1        ``test=workload`` (60 to 140; stride 3, planned bound)      open
-R2-2        ``test=cache`` (both ways protected), ``test=order``        open
-R2-3        ``test=l2stress``, ``test=cache`` (DR-1 case)               open
-R2-4        ``test=cache`` (one slice of hits)                          open
-R2-5        ``test=cache`` (DR-1 and R-1 cases)                         open
-R2-6        ``test=cache`` (hit, then clear in the same set), planned   open
-R2-7        ``test=workload``, ``test=cache`` (hits behind misses),     open
-            planned
-R2-8        ``test=order`` (culled run across a draw's end), planned    open
+R2-1        ``test=workload`` (60 to 140, stride 3 against the bound)   closed
+R2-2        ``test=cache`` (both ways protected, A B A B ... C)          closed
+R2-3        ``test=l2stress``, ``test=cache`` (DR-1 case)               closed
+R2-4        ``test=cache`` (one slice of hits)                          closed
+R2-5        ``test=cache`` (DR-1 and R-1 cases)                         closed
+R2-6        ``test=cache`` (REVIEW R2-6 case)                           closed
+R2-7        cache bank unit bench, ``test=workload``                    closed
+R2-8        ``test=order`` (REVIEW R2-8 case)                           closed
+M2-1 to 7   ``test=cache`` (model cases 1 to 7), model ``ptc_fill``     closed
 ==========  ==========================================================  ===========
 
-A row is closed when its run passes on the design of commit 4ef5fe8.
+The rows up to M-2 were closed on the design of commit 4ef5fe8 and pass
+again on the second freeze, commit a2732de; the later rows are closed by
+runs on the second freeze.
 DR-13 is closed by the sign-off ir check of the layouts with spare
 cells, ``slice-route-3`` and ``top-route-5``: 0.32% in the slice against
 1%, and 1.67% from the bumps against 2% at the top, where each slice
@@ -66,20 +68,20 @@ draws its whole 29.6 mW at its centre. The earlier figure of 1.22% at
 the top had counted only the top's own power.
 
 R-2 is fixed by the change of the slice cache order, which moves the
-lookup ahead of the index FIFO (the plan, section 4). It is planned to be
-closed by the runs of the new freeze: ``test=workload`` at L2 latencies
-drawn from 60 to 140 cycles, against the required 1,000 records per
-1,000 cycles, and ``test=l2stress`` against the bound of the plan,
-section 5.1. It stays open until those runs pass on the design as it
-stands.
+lookup ahead of the index FIFO (the plan, section 4). ``test=workload``
+at L2 latencies drawn from 60 to 140 cycles gives 1,001 records per
+1,000 cycles against the required 1,000, and ``test=l2stress`` gives 870
+against the bound of 868 of the plan, section 5.1 (run record 'Cache
+lookup ahead of the index FIFO').
 
 R2-1 to R2-8 are the findings of the review of that change (the design
-review, section 5), each open until its run passes on the new freeze.
-R2-1 and R2-2 end in known limits of the plan, section 5, and their runs
-check the design against the bound and the limit as stated. The cases
-marked planned are not yet in the bench. The stride-3 phase of
-``test=workload`` is checked against the L2 budget term alone until its
-check takes the full bound of the plan, section 5.
+review, section 5). R2-1 and R2-2 end in known limits of the plan,
+section 5, and their runs check the design against the bound and the
+limit as stated: the stride-3 phase at 60 to 140 cycles against the
+full bound, and the pattern A B A B ... C at 551 records per 1,000
+cycles, printed as the limit. R2-7 is checked by the cache bank's unit
+bench, which fails on a copy of the bank whose hits wait for a free fill
+entry.
 
 3. Model cases
 ==============
@@ -108,9 +110,34 @@ R-4    A (base P) is cached in one bin. The memory at P is rewritten, and the ne
        bin looks up A at base P. The lookup misses and carries the new position.
 =====  ================================================================================
 
-The model ``ptc_fill`` follows the fill-buffer entries of ``vsr_ptc``, which
-are the bank's L2 tag entries. For M-1 it checks that a lookup of a pending
-line takes the position of its fill, whether the fill is in L2 or in the fill
-buffer. For M-2 it checks that a stale fill completes the entries that wait
-for it, writes neither macro and changes no valid or pending bit. The design
-review, section 4, lists the model's size and checks.
+M-1, M-2, R-3 and R-4 were found with the model of the first cache order,
+whose lookups came after the index FIFO; their bench cases still pass on
+the second freeze. The model ``ptc_fill`` now follows the cache order of
+the plan, section 4, with the lookup ahead of the FIFO. Its
+counterexamples, each found on a copy of the model with one rule broken,
+are the bench cases below (``test=cache``, CHECK model case n).
+
+=====  ================================================================================
+Case   Sequence and expected outcome
+=====  ================================================================================
+M2-1   A at base P0, then A at P1 behind a stalled output. The second miss chooses
+       way 0, which A's unread record protects, and waits; A's record reads the P0
+       position, the second the P1 position (broken copy: a miss ignores protection).
+       Run with P0's fill returning at once and held past the release, and with a
+       second tag A' in place of A.
+M2-2   A, A at P0, then A at P1. The line stays protected until the second record of
+       A has read it, not the first (broken copy: any read of the line ends it).
+M2-3   A single miss, and A 32 times: the head record waits for its own fill, and one
+       L2 read serves them all (broken copy: no wait at the head).
+M2-4   A and A'' at P0, then a base change to P1 (and a bin begin) with B and A'. The
+       clear leaves A's protection, so A' waits for A's read (broken copy: a clear
+       also ends protection).
+M2-5   The stimulus of M2-1 must complete: FIFO reads never wait for a waiting lookup
+       (broken copy: the reads wait too, and the model's deadlock check fires).
+M2-6   A at P0, its position rewritten in memory, A at P0 in the next bin: a miss with
+       the new data, since the bin begin clears before the next lookup.
+M2-7   32 misses in 16 sets at an L2 latency of 140, then an index of a free set: it
+       waits for a fill entry, and no 33rd cache read is in flight.
+=====  ================================================================================
+
+The design review, section 4, lists the model's size and checks.
