@@ -1,19 +1,19 @@
 name,figure,value
-vsr_slice,bench_cycles,19155
-vsr_slice,bench_visible_per_kcycle,999
-vsr_slice,cell_area_um2,7127.36
+vsr_slice,bench_cycles,31963
+vsr_slice,bench_visible_per_kcycle,1001
+vsr_slice,cell_area_um2,6970.25
 vsr_slice,core_area_um2,16292.5
 vsr_slice,die_area_um2,16878.3
 vsr_slice,excepted_endpoints,4
 vsr_slice,exceptions,5
-vsr_slice,hold_slack_ns,0.006351
+vsr_slice,hold_slack_ns,0.00703
 vsr_slice,max_delays_ns,1.25
 vsr_slice,period_ns,1.25
-vsr_slice,power_mw,29.6395
-vsr_slice,setup_slack_ns,0.10011
-vsr_slice,synth_cells,36633
-vsr_slice,timed_endpoints,51870
-vsr_slice,wire_length_um,282315
+vsr_slice,power_mw,31.4448
+vsr_slice,setup_slack_ns,0.102299
+vsr_slice,synth_cells,37183
+vsr_slice,timed_endpoints,52622
+vsr_slice,wire_length_um,266097
 vsr_top,bench_cycles,19155
 vsr_top,bench_visible_per_kcycle,999
 vsr_top,cell_area_um2,4787.56
