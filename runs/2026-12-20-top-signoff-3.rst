@@ -2,9 +2,9 @@
 .. 2026-12-20-top-signoff-3.rst : whole top sign-off on the frozen layout
 .. =====================================================================
 
-==================================================
+===================================================
 Run record: whole top sign-off on the frozen layout
-==================================================
+===================================================
 
 1. Run
 ======

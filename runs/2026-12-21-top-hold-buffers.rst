@@ -34,17 +34,17 @@ Before hold repair at the tree stage, 2,170 endpoints at FF had less
 than the repair's 10 ps margin. They are listed below by group, with
 the mean slack and the mean clock skew (capture less launch) of each.
 
-=======================================  =========  ==========  =========
-Start and end                            Endpoints  Mean slack  Mean skew
-=======================================  =========  ==========  =========
-merge register to merge scan input (SI)  1,345      +6.2 ps     +0.2 ps
-register block, scan input to scan input 248        +6.6 ps     +1.3 ps
-other scan hops                          about 140  +5 ps       +1 to +13 ps
-``l2_ret_`` port to its port registers   127        -14.4 ps    (port)
-``draw_data`` port to its port registers 64         -40.7 ps    (port)
-registers to the three memories          183        -16.6 ps worst
-slice outputs to merge and arbiter       25         +4 to +8 ps 0
-=======================================  =========  ==========  =========
+========================================  =========  ==============  ============
+Start and end                             Endpoints  Mean slack      Mean skew
+========================================  =========  ==============  ============
+merge register to merge scan input (SI)   1,345      +6.2 ps         +0.2 ps
+register block, scan input to scan input  248        +6.6 ps         +1.3 ps
+other scan hops                           about 140  +5 ps           +1 to +13 ps
+``l2_ret_`` port to its port registers    127        -14.4 ps        (port)
+``draw_data`` port to its port registers  64         -40.7 ps        (port)
+registers to the three memories           183        -16.6 ps worst
+slice outputs to merge and arbiter        25         +4 to +8 ps     0
+========================================  =========  ==============  ============
 
 The scan hops are neighbours on one clock leaf. Their slack is the
 scan flop's clock-to-output at FF less the 10 ps hold uncertainty, and
@@ -168,7 +168,26 @@ hold (``top-route-5``: +181.8 and +1.3 ps). Its sdc (23 items),
 constrained (19) and exceptions (3) checks passed with the early input
 delay of -5 ps.
 
-6. Open
+6. Second freeze
+================
+
+The first top of the second freeze, ``top-route-6`` (commit 79717a3, on
+the views of ``slice-route-4``), was built with all of these fixes. Its
+hold buffers are compared below with those of ``top-route-5``.
+
+======================================  ================  ================
+Figure                                  ``top-route-5``   ``top-route-6``
+======================================  ================  ================
+Hold buffers at the tree stage          3,012             2,931
+Hold buffers on the global routes       2,428             1,754
+Worst hold at FF, top's own analysis    +4.3 ps           +8.3 ps
+Flat timing, hold at FF, all paths      -3.9 ps           +7.5 ps
+======================================  ================  ================
+
+The slices' clock pins arrive within -9.2 to +3.5 ps of the top's mean
+register arrival at SS (final report of ``top-route-6``).
+
+7. Open
 =======
 
 * The 1,990 scan-hop buffers are the largest group left. They follow
