@@ -14,18 +14,18 @@ vsr_slice,setup_slack_ns,0.102299
 vsr_slice,synth_cells,37183
 vsr_slice,timed_endpoints,52622
 vsr_slice,wire_length_um,266097
-vsr_top,bench_cycles,19155
-vsr_top,bench_visible_per_kcycle,999
-vsr_top,cell_area_um2,4787.56
+vsr_top,bench_cycles,31963
+vsr_top,bench_visible_per_kcycle,1001
+vsr_top,cell_area_um2,4842.15
 vsr_top,core_area_um2,129805
 vsr_top,die_area_um2,129805
 vsr_top,excepted_endpoints,2730
 vsr_top,exceptions,18
-vsr_top,hold_slack_ns,0.001345
+vsr_top,hold_slack_ns,0.008092
 vsr_top,max_delays_ns,1.65
 vsr_top,period_ns,1.25
-vsr_top,power_mw,142.654
-vsr_top,setup_slack_ns,0.181794
-vsr_top,synth_cells,22266
+vsr_top,power_mw,149.556
+vsr_top,setup_slack_ns,0.157036
+vsr_top,synth_cells,22915
 vsr_top,timed_endpoints,28493
-vsr_top,wire_length_um,471404
+vsr_top,wire_length_um,467914
