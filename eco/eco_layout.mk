@@ -21,10 +21,12 @@ eco-change-slice: $(ECO_SLICE)/eco/change.tcl
 eco-change-top:   $(ECO_TOP)/eco/change.tcl
 
 $(ECO_SLICE)/synth/vsr_slice.v: $(ECO_RTL_DIR)/.patched tools/synth.tcl $(SLICE_SDC)
+	@mkdir -p $(@D)
 	$(call synthesize,vsr_slice,$@,$(SLICE_SDC),$(ECO_SLICE)/synth,$(SS_LIB_FILES),$(ECO_SLICE_RTL),$(ECO_SLICE)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst)" $(ECO_SLICE)/synth/results.rpt
 
 $(ECO_TOP)/synth/vsr_top.v: $(ECO_RTL_DIR)/.patched tools/synth.tcl $(TOP_SDC) $(ECO_SLICE_LIB)
+	@mkdir -p $(@D)
 	$(call synthesize,vsr_top,$@,$(TOP_SDC),$(ECO_TOP)/synth,$(SS_LIB_FILES) $(ECO_SLICE_LIB),$(ECO_TOP_RTL),$(ECO_TOP)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst)" $(ECO_TOP)/synth/results.rpt
 

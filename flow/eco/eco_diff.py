@@ -9,6 +9,7 @@ whose key the base netlist also has is taken from the base's driver, so
 only logic that the change needs is new."""
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -85,6 +86,12 @@ class Netlist:
             if not match:
                 raise SystemExit("eco_diff: cannot read: %s" % statement[:120])
             cell, name, pins = match.group(1), clean(match.group(2)), match.group(3)
+            # Physical cells of a routed netlist (taps, fill) have no
+            # Liberty view and no logic.
+            if cell not in cells:
+                if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
+                    continue
+                raise SystemExit("eco_diff: no Liberty view of %s (%s)" % (cell, name))
             connections = {}
             for pin, net in re.findall(r"\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)", pins):
                 if net.startswith("{"):
@@ -214,7 +221,11 @@ def tcl_list(items):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="base revision's synthesized netlist")
+    parser.add_argument("--base", required=True, help="base revision's synthesized or routed netlist")
+    parser.add_argument("--spares", default=r"^spare_(inv|nand2|nor2|and2|or2|aoi22|oai22|xor2|flop|tie)_\d+$",
+                        help="names of the base's spare cells, which are neither removed registers nor drivers")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
+                        help="output ports that the layout drives (scan chains), not compared")
     parser.add_argument("--eco", required=True, help="ECO revision's synthesized netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="Tcl file of the change")
@@ -222,16 +233,35 @@ def main():
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
+    spare = re.compile(args.spares)
+
+    def is_spare(name):
+        return bool(spare.match(name))
+
     base = Netlist(args.base, cells)
     eco = Netlist(args.eco, cells)
     base_keys = Keys(base, cells)
     eco_keys = Keys(eco, cells)
 
-    # Nets of the base by key, each with its driver
+    # Nets of the base by key, each with its driver. A port is taken
+    # first, then a gate, then a buffer or inverter pair, so that new
+    # logic taps a net ahead of repair and hold buffers. Spare cells,
+    # whose outputs are constant, never serve, nor do the clock tree's
+    # nets.
+    def rank(inst):
+        if inst == "":
+            return 0
+        cell = base.insts[inst][0]
+        if cell.startswith(("BUF", "HB")):
+            return 2
+        return 1
+
     base_by_key = {}
-    for net, (inst, pin) in base.driver.items():
+    for net, (inst, pin) in sorted(base.driver.items()):
+        if inst != "" and (is_spare(inst) or net.startswith("clknet_")):
+            continue
         key = base_keys.key(net)
-        if key not in base_by_key or inst == "":
+        if key not in base_by_key or rank(inst) < rank(base_by_key[key][0]):
             base_by_key[key] = (inst, pin, net)
 
     def is_register(netlist, name):
@@ -239,7 +269,9 @@ def main():
         pins, sequential = cells[cell]
         return sequential or not pins
 
-    # Registers whose inputs differ, new registers, removed registers
+    # Registers whose inputs differ, new registers, removed registers.
+    # Only the pins that the ECO's register has are compared: the scan
+    # pins of the routed base's flops stay as they are.
     changed = []
     new_registers = []
     for name, (cell, connections) in sorted(eco.insts.items()):
@@ -255,9 +287,10 @@ def main():
                 changed.append((name, pin))
             elif eco_keys.key(connections[pin]) != base_keys.key(base_connections[pin]):
                 changed.append((name, pin))
-    removed = sorted(n for n in base.insts if is_register(base, n) and n not in eco.insts)
+    removed = sorted(n for n in base.insts if is_register(base, n) and n not in eco.insts and not is_spare(n))
     ports_changed = sorted(p for p in eco.outputs
-                           if eco_keys.key(p) != base_keys.key(p))
+                           if not any(fnmatch.fnmatchcase(p, pattern) for pattern in args.inserted)
+                           and eco_keys.key(p) != base_keys.key(p))
 
     # Copy cones back to nets that the base has
     new_gates = {}
