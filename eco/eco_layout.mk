@@ -4,9 +4,11 @@
 
 # Each level's patched RTL is synthesized as the base is (tools/synth.tcl),
 # the slice first, since the ECO top is synthesized on the ECO slice's
-# timing view. flow/eco/eco_diff.py then lists, against the base's
-# synthesized netlist, the registers whose next state changes and the new
-# gates of their fan-in cones, for the ECO stage on the routed base.
+# timing view. flow/eco/eco_diff.py then lists, against the base's routed
+# netlist, the registers whose next state changes and the new gates of
+# their fan-in cones, and the ECO stage (flow/vsr_*/eco.tcl) changes the
+# routed base database with them. The base's finish stage, GDS and views
+# follow, as for the base.
 ECO_SLICE       := $(ECO)/vsr_slice
 ECO_TOP         := $(ECO)/vsr_top
 ECO_SLICE_RTL    = $(sort $(wildcard $(foreach unit,$(SLICE_UNITS),$(ECO_RTL_DIR)/$(unit).sv $(ECO_RTL_DIR)/$(unit)_*.sv)))
@@ -30,12 +32,91 @@ $(ECO_TOP)/synth/vsr_top.v: $(ECO_RTL_DIR)/.patched tools/synth.tcl $(TOP_SDC) $
 	$(call synthesize,vsr_top,$@,$(TOP_SDC),$(ECO_TOP)/synth,$(SS_LIB_FILES) $(ECO_SLICE_LIB),$(ECO_TOP_RTL),$(ECO_TOP)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst)" $(ECO_TOP)/synth/results.rpt
 
-$(ECO_SLICE)/eco/change.tcl: $(SLICE)/synth/vsr_slice.v $(ECO_SLICE)/synth/vsr_slice.v flow/eco/eco_diff.py
+$(ECO_SLICE)/eco/change.tcl: $(SLICE)/final/vsr_slice.v $(ECO_SLICE)/synth/vsr_slice.v flow/eco/eco_diff.py
 	@mkdir -p $(@D)
-	$(ECO_DIFF) --base $(SLICE)/synth/vsr_slice.v --eco $(ECO_SLICE)/synth/vsr_slice.v \
+	$(ECO_DIFF) --base $(SLICE)/final/vsr_slice.v --eco $(ECO_SLICE)/synth/vsr_slice.v \
 	    --liberty $(SS_LIB_FILES) --out $@ --report $(@D)/change.rpt
 
-$(ECO_TOP)/eco/change.tcl: $(TOP)/synth/vsr_top.v $(ECO_TOP)/synth/vsr_top.v flow/eco/eco_diff.py
+$(ECO_TOP)/eco/change.tcl: $(TOP)/final/vsr_top.v $(ECO_TOP)/synth/vsr_top.v flow/eco/eco_diff.py
 	@mkdir -p $(@D)
-	$(ECO_DIFF) --base $(TOP)/synth/vsr_top.v --eco $(ECO_TOP)/synth/vsr_top.v \
+	$(ECO_DIFF) --base $(TOP)/final/vsr_top.v --eco $(ECO_TOP)/synth/vsr_top.v \
 	    --liberty $(SS_LIB_FILES) $(ECO_SLICE_LIB) --out $@ --report $(@D)/change.rpt
+
+# =====================================================================
+# ECO stages on the routed bases
+# =====================================================================
+
+ECO_SLICE_FINAL := $(foreach suffix,odb def v gds lef png,$(ECO_SLICE)/final/vsr_slice.$(suffix)) \
+                   $(foreach corner,ss ff tt,$(ECO_SLICE)/final/vsr_slice_$(corner).lib)
+ECO_TOP_FINAL   := $(foreach suffix,odb def v gds png,$(ECO_TOP)/final/vsr_top.$(suffix))
+
+.PHONY: eco-slice eco-top equiv-eco-slice equiv-eco-top
+eco-slice: $(ECO_SLICE_FINAL)
+eco-top:   $(ECO_TOP_FINAL)
+
+# Slice: ECO 1 on the routed base slice, then the base's finish stage
+$(ECO_SLICE)/eco/vsr_slice.odb: $(SLICE)/final/vsr_slice.odb $(ECO_SLICE)/eco/change.tcl flow/eco/eco.tcl \
+                                flow/spares.tcl flow/vsr_slice/eco.tcl flow/session.tcl $(SLICE_SDC)
+	INPUT=$(SLICE)/final/vsr_slice.odb CHANGE=$(ECO_SLICE)/eco/change.tcl CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_slice/eco.tcl,$(@D)/eco.log)
+	@cat $(@D)/eco.rpt
+
+$(ECO_SLICE)/final/vsr_slice.odb: $(ECO_SLICE)/eco/vsr_slice.odb flow/vsr_slice/finish.tcl
+	@mkdir -p $(@D)
+	INPUT=$< CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_slice/finish.tcl,$(@D)/finish.log)
+	@cat $(@D)/finish.rpt
+
+$(ECO_SLICE)/final/vsr_slice.def $(ECO_SLICE)/final/vsr_slice.v: $(ECO_SLICE)/final/vsr_slice.odb
+
+$(ECO_SLICE)/final/vsr_slice.gds: $(ECO_SLICE)/final/vsr_slice.def
+	$(call stream_gds,$<,vsr_slice,$(SC_LEF) $(ADDITIONAL_LEFS),$(CELL_GDS),fake.*,$@,$(@D)/stream.log)
+
+$(ECO_SLICE)/final/vsr_slice.lef: $(ECO_SLICE)/final/vsr_slice.odb flow/abstract.tcl
+	INPUT=$< VIEW=$@ \
+	$(call layout,flow/abstract.tcl,$(@D)/abstract.log)
+
+$(ECO_SLICE)/final/vsr_slice_%.lib: $(ECO_SLICE)/final/vsr_slice.odb flow/platform.tcl flow/timing_view.tcl $(SLICE_SDC)
+	INPUT=$< VIEW=$@ CORNER=$* SDC=$(SLICE_SDC) \
+	$(call layout,flow/timing_view.tcl,$(@D)/timing_view_$*.log)
+
+$(ECO_SLICE)/final/vsr_slice.png: $(ECO_SLICE)/final/vsr_slice.def flow/picture.tcl
+	DEF=$< IMAGE=$@ \
+	$(call picture,flow/picture.tcl,$(@D)/picture.log)
+
+# Equivalence of the ECO slice's routed netlist with the patched RTL, as
+# equiv-slice does for the base
+equiv-eco-slice: $(ECO_SLICE)/final/vsr_slice.v
+	$(call equivalence,vsr_slice,$<,$(ECO_SLICE)/equiv,$(ECO_SLICE)/synth/stages,clk_core,rst_n,scan_en scan_mode,scan_out,$(SS_LIB_FILES),$(ECO_SLICE_RTL))
+
+# Top: ECO 2 on the routed base top, timed on the ECO slice's views,
+# then the base's finish stage; the GDS takes the ECO slice's GDS.
+ECO_TOP_VIEWS := $(ECO_SLICE)/final/vsr_slice_ss.lib $(ECO_SLICE)/final/vsr_slice_ff.lib \
+                 $(ECO_SLICE)/final/vsr_slice_tt.lib $(ECO_SLICE)/final/vsr_slice.lef
+
+$(ECO_TOP)/eco/vsr_top.odb: $(TOP)/final/vsr_top.odb $(ECO_TOP)/eco/change.tcl $(ECO_TOP_VIEWS) flow/eco/eco.tcl \
+                            flow/spares.tcl flow/vsr_top/eco.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+	SLICE_VIEW_DIR=$(ECO_SLICE)/final INPUT=$(TOP)/final/vsr_top.odb CHANGE=$(ECO_TOP)/eco/change.tcl \
+	CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_top/eco.tcl,$(@D)/eco.log)
+	@cat $(@D)/eco.rpt
+
+$(ECO_TOP)/final/vsr_top.odb: $(ECO_TOP)/eco/vsr_top.odb flow/vsr_top/finish.tcl $(TOP_SHIFT_SDC)
+	@mkdir -p $(@D)
+	SLICE_VIEW_DIR=$(ECO_SLICE)/final INPUT=$< CHECKPOINT=$@ REPORTS=$(@D) \
+	$(call layout,flow/vsr_top/finish.tcl,$(@D)/finish.log)
+	@cat $(@D)/final.rpt
+
+$(ECO_TOP)/final/vsr_top.def $(ECO_TOP)/final/vsr_top.v: $(ECO_TOP)/final/vsr_top.odb
+
+$(ECO_TOP)/final/vsr_top.gds: $(ECO_TOP)/final/vsr_top.odb $(ECO_SLICE)/final/vsr_slice.gds $(ECO_SLICE)/final/vsr_slice.lef tools/merge_gds.py
+	$(call merge_gds,$(ECO_TOP)/final/vsr_top.def,vsr_top,$(SC_LEF) $(ADDITIONAL_LEFS) $(ECO_SLICE)/final/vsr_slice.lef,$(TOP_CELL_GDS) $(ECO_SLICE)/final/vsr_slice.gds,fake.*,$@,$(@D)/gds.log)
+
+$(ECO_TOP)/final/vsr_top.png: $(ECO_TOP)/final/vsr_top.odb flow/picture.tcl
+	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(ECO_SLICE)/final/vsr_slice.lef" DEF=$(ECO_TOP)/final/vsr_top.def IMAGE=$@ \
+	$(call picture,flow/picture.tcl,$(@D)/picture.log)
+
+# Equivalence of the ECO top's routed netlist with the patched RTL, the
+# slice a box at its pins, as the base top's equivalence job has it
+equiv-eco-top: $(ECO_TOP)/final/vsr_top.v
+	$(call equivalence,vsr_top,$<,$(ECO_TOP)/equiv,$(ECO_TOP)/synth/stages,clk_core clk_reg,rst_n,scan_en scan_mode,scan_out,$(SS_LIB_FILES) $(ECO_SLICE_LIB),$(ECO_TOP_RTL))

@@ -249,7 +249,11 @@ proc eco_reference_centre {refs} {
         if {[lindex $ref 0] ne "pin"} {
             continue
         }
-        lassign [eco_centre [eco_find_inst [lindex $ref 1]]] ix iy
+        # New registers are not in the database yet.
+        if {[catch {eco_find_inst [lindex $ref 1]} inst]} {
+            continue
+        }
+        lassign [eco_centre $inst] ix iy
         incr x $ix
         incr y $iy
         incr count
@@ -597,17 +601,35 @@ proc eco_repair {new_cells setup_margin hold_margin} {
             lappend kept $inst
         }
     }
+    # Nets that the change did not touch are kept too, or the repairs
+    # buffer base nets that meet their limits narrowly.
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $::eco_touched [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
     set new_names [lmap inst $new_cells {$inst getName}]
+    set count [llength [$block getInsts]]
     repair_design
+    puts "eco repair: [expr {[llength [$block getInsts]] - $count}] cells from repair_design"
+    set count [llength [$block getInsts]]
     # No cell moves: only the new and resized cells are legalized.
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves {*}$::eco_repair_options
+    puts "eco repair: [expr {[llength [$block getInsts]] - $count}] cells from setup repair"
+    set count [llength [$block getInsts]]
     # Hold is repaired only where it fails: padding the ends that meet
     # it narrowly would cost more cells than the change itself.
-    if {[worst_slack -min -corner $::eco_hold_corner] < 0} {
-        repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+    if {[worst_slack -min {*}$::eco_hold_corner] < 0} {
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
     }
+    puts "eco repair: [expr {[llength [$block getInsts]] - $count}] cells from hold repair"
     foreach inst $kept {
         $inst setDoNotTouch 0
+    }
+    foreach net $kept_nets {
+        $net setDoNotTouch 0
     }
     set added {}
     set resized {}
@@ -645,4 +667,15 @@ proc eco_repair {new_cells setup_margin hold_margin} {
         }
     }
     return [dict create new_cells [concat $kept_new $added] added $added resized $resized removed $removed]
+}
+
+# Cells of the level: blocks, taps and fill aside
+proc eco_cell_count {} {
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && ![eco_is_physical $inst]} {
+            incr cells
+        }
+    }
+    return $cells
 }

@@ -19,7 +19,7 @@ set cells_before [llength [$block getInsts]]
 # Fill goes, so that new cells find free sites; the finish stage puts
 # it back.
 remove_fillers
-set base_cells [lindex [cell_figures] 0]
+set base_cells [eco_cell_count]
 
 # The change, inside one session of incremental global routing
 global_route -start_incremental
@@ -34,10 +34,11 @@ estimate_parasitics -global_routing
 set setup_global [worst_slack -max -corner ss]
 set hold_global  [worst_slack -min -corner ff]
 global_route -start_incremental
-set ::eco_hold_corner ff
-set ::eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set ::eco_repair_options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
-set repair [eco_repair $new_cells $::eco_setup_margin 0]
+# Pins keep their logic and gates are not copied, so that the repair
+# adds few cells; hold is repaired only where it fails.
+set ::eco_hold_corner    {-corner ff}
+set ::eco_repair_options {-skip_pin_swap -skip_gate_cloning}
+set repair [eco_repair $new_cells 0 -0.1]
 set new_cells    [dict get $repair new_cells]
 set repair_cells [dict get $repair added]
 set resized      [dict get $repair resized]
@@ -83,7 +84,6 @@ foreach corner {ss ff} {
 # the base and count as neither added nor moved.
 set added [llength $new_cells]
 set removed [llength $removed_names]
-lassign [cell_figures] cells cell_area utilization
 set report [open $::env(REPORTS)/eco.rpt w]
 puts $report [format "%-32s %10d" "base cells" $base_cells]
 puts $report [format "%-32s %10d" "cells added" $added]
@@ -94,8 +94,7 @@ puts $report [format "%-32s %10d" "cells added by repair" [llength $repair_cells
 puts $report [format "%-32s %10d" "base cells resized" [llength $resized]]
 puts $report [format "%-32s %10d" "cells removed" $removed]
 puts $report [format "%-32s %10d" "spares used" [llength [dict get $change used_spares]]]
-puts $report [format "%-32s %10d" "placed cells" $cells]
-puts $report [format "%-32s %10.1f %%" "utilization" $utilization]
+puts $report [format "%-32s %10d" "cells" [eco_cell_count]]
 puts $report [format "%-32s %10d" "nets touched" $touched]
 puts $report [format "%-32s %10d" "wires cleared" $cleared]
 puts $report [format "%-32s %10.1f ps" "setup slack at global route, ss" $setup_global]
