@@ -3,7 +3,8 @@
 # =====================================================================
 """Prints, as a TOML list, the base cells that an ECO stage removed or
 moved (its eco_cells.rpt), which the [frozen] placement check must
-except, with the given patterns first."""
+except, with the given patterns first. Spares and the stage's own new
+cells (eco<n>_*), which its repair may remove again, are left out."""
 
 import argparse
 import re
@@ -17,7 +18,7 @@ def main():
     names = []
     for line in open(args.listing):
         words = line.split()
-        if len(words) >= 2 and words[0] in ("removed", "moved") and not re.match(r"spare_", words[1]):
+        if len(words) >= 2 and words[0] in ("removed", "moved") and not re.match(r"(spare|eco\d+)_", words[1]):
             names.append(words[1])
     items = list(args.patterns) + sorted(set(names))
     lines = []
