@@ -65,25 +65,34 @@ take the top's spare flops and five are new scan flops.
 
 The figures of the ECO stage reports (eco.rpt) and the finish stage
 (finish.rpt, final.rpt) are listed below. The 2% bound is 871 cells in
-the slice and 678 at the top.
+the slice and 678 at the top. The top was timed on the ECO slice's
+views.
 
 =======================================  ===========  ===========
 Figure                                   Slice        Top
 =======================================  ===========  ===========
-Cells added                              613 (1.41%)  see below
-Cells moved                              49 (0.11%)   see below
-Of the added cells, from repair          204
-Base cells resized                       116
-Cells removed                            251
-Spare cells used                         30 of 36
-Setup slack at SS                        +40.6 ps
+Cells added                              613 (1.41%)  66 (0.19%)
+Cells moved                              49 (0.11%)   5 (0.01%)
+Of the added cells, from repair          204          7
+Base cells resized                       116          3
+Cells removed                            251          12
+Spare cells used                         30 of 36     23 of 36
+Setup slack at SS                        +40.6 ps     +157.1 ps
 Setup slack at TT, FF                    +232.2 ps,
                                          +292.7 ps
-Hold slack at FF                         +7.4 ps
-Hold slack at SS, TT                     +24.4 ps,
-                                         +15.1 ps
-Router violations                        0
+Setup slack at SS, mode shift                         +204.5 ps
+Hold slack at FF                         +7.4 ps      +8.3 ps
+Hold slack at SS                         +24.4 ps     +27.2 ps
+Hold slack at TT                         +15.1 ps
+Router violations                        0            292
 =======================================  ===========  ===========
+
+The top's 292 router violations are the markers where the ``prim_``
+pins meet the notch's edge, which the base's route also reports. Its
+added cells are 54 new gates, five scan flops and seven buffers of the
+repair. The
+base top had +158.0 ps of setup slack at SS and +8.3 ps of hold slack
+at FF.
 
 The base slice had +97.1 ps of setup slack at SS and +7.5 ps of hold
 slack at FF. The copied cones are as synthesized, with a ripple carry
