@@ -9,6 +9,7 @@ whose key the base netlist also has is taken from the base's driver, so
 only logic that the change needs is new."""
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -85,6 +86,12 @@ class Netlist:
             if not match:
                 raise SystemExit("eco_diff: cannot read: %s" % statement[:120])
             cell, name, pins = match.group(1), clean(match.group(2)), match.group(3)
+            # Physical cells of a routed netlist (taps, fill) have no
+            # Liberty view and no logic.
+            if cell not in cells:
+                if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
+                    continue
+                raise SystemExit("eco_diff: no Liberty view of %s (%s)" % (cell, name))
             connections = {}
             for pin, net in re.findall(r"\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)", pins):
                 if net.startswith("{"):
@@ -214,7 +221,11 @@ def tcl_list(items):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="base revision's synthesized netlist")
+    parser.add_argument("--base", required=True, help="base revision's synthesized or routed netlist")
+    parser.add_argument("--spares", default=r"^spare_(inv|nand2|nor2|and2|or2|aoi22|oai22|xor2|flop|tie)_\d+$",
+                        help="names of the base's spare cells, which are neither removed registers nor drivers")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
+                        help="output ports that the layout drives (scan chains), not compared")
     parser.add_argument("--eco", required=True, help="ECO revision's synthesized netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="Tcl file of the change")
@@ -222,16 +233,35 @@ def main():
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
+    spare = re.compile(args.spares)
+
+    def is_spare(name):
+        return bool(spare.match(name))
+
     base = Netlist(args.base, cells)
     eco = Netlist(args.eco, cells)
     base_keys = Keys(base, cells)
     eco_keys = Keys(eco, cells)
 
-    # Nets of the base by key, each with its driver
+    # Nets of the base by key, each with its driver. A port is taken
+    # first, then a gate, then a buffer or inverter pair, so that new
+    # logic taps a net ahead of repair and hold buffers. Spare cells,
+    # whose outputs are constant, never serve, nor do the clock tree's
+    # nets.
+    def rank(inst):
+        if inst == "":
+            return 0
+        cell = base.insts[inst][0]
+        if cell.startswith(("BUF", "HB")):
+            return 2
+        return 1
+
     base_by_key = {}
-    for net, (inst, pin) in base.driver.items():
+    for net, (inst, pin) in sorted(base.driver.items()):
+        if inst != "" and (is_spare(inst) or net.startswith("clknet_")):
+            continue
         key = base_keys.key(net)
-        if key not in base_by_key or inst == "":
+        if key not in base_by_key or rank(inst) < rank(base_by_key[key][0]):
             base_by_key[key] = (inst, pin, net)
 
     def is_register(netlist, name):
@@ -239,7 +269,9 @@ def main():
         pins, sequential = cells[cell]
         return sequential or not pins
 
-    # Registers whose inputs differ, new registers, removed registers
+    # Registers whose inputs differ, new registers, removed registers.
+    # Only the pins that the ECO's register has are compared: the scan
+    # pins of the routed base's flops stay as they are.
     changed = []
     new_registers = []
     for name, (cell, connections) in sorted(eco.insts.items()):
@@ -255,9 +287,10 @@ def main():
                 changed.append((name, pin))
             elif eco_keys.key(connections[pin]) != base_keys.key(base_connections[pin]):
                 changed.append((name, pin))
-    removed = sorted(n for n in base.insts if is_register(base, n) and n not in eco.insts)
+    removed = sorted(n for n in base.insts if is_register(base, n) and n not in eco.insts and not is_spare(n))
     ports_changed = sorted(p for p in eco.outputs
-                           if eco_keys.key(p) != base_keys.key(p))
+                           if not any(fnmatch.fnmatchcase(p, pattern) for pattern in args.inserted)
+                           and eco_keys.key(p) != base_keys.key(p))
 
     # Copy cones back to nets that the base has
     new_gates = {}
@@ -293,9 +326,97 @@ def main():
         return refs[net]
 
     sys.setrecursionlimit(100000)
-    rewire = []
+
+    # Loads of each base net
+    base_loads = {}
+    for inst, (cell, connections) in base.insts.items():
+        pins = cells[cell][0]
+        for p, net in connections.items():
+            if direction(pins, p) == "input":
+                net = base.resolve(net)
+                base_loads[net] = base_loads.get(net, 0) + 1
+    for port in base.outputs:
+        base_loads[base.resolve(port)] = base_loads.get(base.resolve(port), 0) + 1
+
+    def input_pins(netlist, inst):
+        cell, connections = netlist.insts[inst]
+        pins = cells[cell][0]
+        return sorted(p for p in connections if direction(pins, p) == "input")
+
+    # A changed register input is patched in the base's own gate where
+    # that gate drives nothing else and has the ECO gate's function and
+    # pins: its inputs that differ are rewired, recursively, and buffers
+    # of the base (hold and repair buffers) are passed through and kept.
+    # Each patched gate's output leaves the key table, since it carries
+    # another function afterwards.
+    def plan_patch(base_net, eco_net, plan, depth=0):
+        base_net = base.resolve(base_net)
+        eco_net = eco.resolve(eco_net)
+        if eco_keys.key(eco_net) == base_keys.key(base_net):
+            return True
+        if depth > 8 or base_loads.get(base_net, 0) != 1:
+            return False
+        base_driver = base.driver.get(base_net)
+        eco_driver = eco.driver.get(eco_net)
+        if not base_driver or not eco_driver or base_driver[0] == "" or eco_driver[0] == "":
+            return False
+        base_inst, base_pin = base_driver
+        eco_inst, eco_pin = eco_driver
+        if is_spare(base_inst) or is_register(base, base_inst) or is_register(eco, eco_inst):
+            return False
+        base_cell = base.insts[base_inst][0]
+        eco_cell = eco.insts[eco_inst][0]
+        if base_cell.startswith("BUF") and not eco_cell.startswith("BUF"):
+            buffer_input = base.insts[base_inst][1].get("A")
+            if buffer_input is None:
+                return False
+            mark = len(plan)
+            if plan_patch(buffer_input, eco_net, plan, depth + 1):
+                plan.append(("through", base_inst, base_net))
+                return True
+            del plan[mark:]
+            return False
+        if function_of(base_cell) != function_of(eco_cell) or base_pin != eco_pin \
+                or input_pins(base, base_inst) != input_pins(eco, eco_inst):
+            return False
+        plan.append(("gate", base_inst, base_net, eco_net))
+        for p in input_pins(eco, eco_inst):
+            base_input = base.insts[base_inst][1][p]
+            eco_input = eco.insts[eco_inst][1][p]
+            mark = len(plan)
+            if not plan_patch(base_input, eco_input, plan, depth + 1):
+                del plan[mark:]
+                plan.append(("pin", base_inst, p, eco_input))
+        return True
+
+    plans = {}
+    patched_keys = set()
     for name, pin in changed:
-        rewire.append([name, pin, ref(eco.insts[name][1][pin])])
+        plan = []
+        base_net = base.insts[name][1].get(pin)
+        if base_net is not None and plan_patch(base_net, eco.insts[name][1][pin], plan):
+            plans[(name, pin)] = plan
+            for step in plan:
+                if step[0] in ("gate", "through"):
+                    patched_keys.add(base_keys.key(step[2]))
+    for key in patched_keys:
+        base_by_key.pop(key, None)
+
+    rewire = []
+    repin = []
+    patched_gates = 0
+    for name, pin in changed:
+        plan = plans.get((name, pin))
+        if plan is None:
+            rewire.append([name, pin, ref(eco.insts[name][1][pin])])
+            continue
+        for step in plan:
+            if step[0] == "gate":
+                patched_gates += 1
+                refs.setdefault(eco.resolve(step[3]), ["pin", step[1], base.driver[base.resolve(step[2])][1]])
+        for step in plan:
+            if step[0] == "pin":
+                repin.append([step[1], step[2], ref(step[3])])
     flops = []
     for name in new_registers:
         cell, connections = eco.insts[name]
@@ -316,11 +437,14 @@ def main():
         handle.write("# generated by flow/eco/eco_diff.py from %s and %s\n" % (args.base, args.eco))
         handle.write("set eco_gates {%s}\n" % tcl_list([[n, c, e] for n, (c, e) in sorted(new_gates.items())]))
         handle.write("set eco_flops {%s}\n" % tcl_list(flops))
-        handle.write("set eco_rewire {%s}\n" % tcl_list(rewire))
+        handle.write("set eco_rewire {%s}\n" % tcl_list(rewire + repin))
     with open(args.report, "w") as handle:
         handle.write("registers changed   %d\n" % len({n for n, _ in changed}))
         for name, pin in changed:
             handle.write("  changed %s/%s\n" % (name, pin))
+        handle.write("registers patched   %d\n" % len(plans))
+        handle.write("base gates patched  %d\n" % patched_gates)
+        handle.write("gate pins rewired   %d\n" % len(repin))
         handle.write("registers new       %d\n" % len(new_registers))
         for name in new_registers:
             handle.write("  new %s\n" % name)
