@@ -129,3 +129,52 @@ equiv-eco-top: $(ECO_TOP)/final/vsr_top.v
 	sed -i "s/^clock: .*/clock: ['clk_core', 'clk_reg']\ncontrol_rule: off/" $(ECO_TOP)/equiv/job.yaml && \
 	cd "$$(realpath $(ECO_TOP)/equiv)" && { $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; \
 	echo "eqcheck exit $$status" | tee -a equiv.log; exit $$status; }
+
+# =====================================================================
+# Project checks of the ECO revision
+# =====================================================================
+
+# Scan flush of the ECO netlists and the four-state reset run on the
+# patched RTL, with the base's scripts and benches.
+.PHONY: checks-eco scan-flush-eco reset-4state-eco
+scan-flush-eco: $(ECO_SLICE)/final/vsr_slice.v $(ECO_TOP)/final/vsr_top.v
+	$(MAKE) --no-print-directory scan-flush-slice scan-flush-top \
+	    SCAN_FLUSH_SLICE_NETLIST=$(ECO_SLICE)/final/vsr_slice.v SCAN_FLUSH_TOP_NETLIST=$(ECO_TOP)/final/vsr_top.v \
+	    SCAN_FLUSH_SLICE_DIR=$(SCAN_FLUSH)/eco_slice SCAN_FLUSH_TOP_DIR=$(SCAN_FLUSH)/eco_top
+
+reset-4state-eco: eco-rtl
+	$(MAKE) --no-print-directory reset-4state RESET_4STATE_DIR=$(RESET_4STATE)/eco \
+	    RESET_4STATE_RTL="$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)) $(SCAN_MACRO_MODELS)"
+
+checks-eco: scan-flush-eco reset-4state-eco
+
+# Flat timing of the ECO top over the ECO slices, and the Vt, channel and
+# floorplan checks on the ECO layouts. The utilization check judges the
+# placed base slice, whose outline the ECO keeps, so it is not repeated.
+ECO_FLAT := $(ECO_TOP)/flat
+
+flat-timing-eco: $(ECO_TOP)/final/vsr_top.odb $(ECO_SLICE)/final/vsr_slice.odb
+	@mkdir -p $(ECO_FLAT)/func $(ECO_FLAT)/shift
+	for mode in func:$(TOP_SDC) shift:$(TOP_SHIFT_SDC); do \
+	    TOP_NETLIST=$(ECO_TOP)/final/vsr_top.v SLICE_NETLIST=$(ECO_SLICE)/final/vsr_slice.v \
+	    TOP_SPEF_DIR=$(ECO_TOP)/final SLICE_SPEF_DIR=$(ECO_SLICE)/final \
+	    HIER_REPORTS=$(ECO_TOP)/final MODES=$$mode REPORTS=$(ECO_FLAT)/$${mode%%:*} \
+	    $(call layout,scripts/flat_timing.tcl,$(ECO_FLAT)/$${mode%%:*}/flat_timing.log) || exit 1; \
+	done
+	@cat $(ECO_FLAT)/func/flat_timing.rpt $(ECO_FLAT)/shift/flat_timing.rpt
+	python3 scripts/check_flat_timing.py --report func:$(ECO_FLAT)/func/flat_timing.rpt --report shift:$(ECO_FLAT)/shift/flat_timing.rpt
+
+ECO_CHECKS := $(ECO)/checks
+
+check-eco: $(ECO_TOP)/final/vsr_top.odb $(ECO_SLICE)/final/vsr_slice.odb
+	@mkdir -p $(ECO_CHECKS)
+	@rm -f $(ECO_CHECKS)/failed
+	@$(MAKE) --no-print-directory -s CHECKS=$(ECO_CHECKS) eco-check-files
+
+.PHONY: flat-timing-eco check-eco eco-check-files
+eco-check-files:
+	@$(call run_check,check_vt_share.py --def $(ECO_TOP)/final/vsr_top.def,vt_share_top)
+	@$(call run_check,check_vt_share.py --def $(ECO_SLICE)/final/vsr_slice.def,vt_share_slice)
+	@$(call run_check,check_channels.py --def $(ECO_TOP)/final/vsr_top.def --lef $(ECO_SLICE)/final/vsr_slice.lef,channels_top)
+	@$(call run_check,check_floorplan.py --def $(ECO_TOP)/final/vsr_top.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(ECO_SLICE)/final/vsr_slice.lef,floorplan_top)
+	@test ! -e $(CHECKS)/failed
