@@ -145,12 +145,54 @@ next state differs over 16,384 random patterns at either level, where
 the base's routed slice against the same ECO netlist gives the 327
 changed registers of section 2. This is random simulation, not a proof.
 
-5. Open items
+5. Sign-off of the ECO slice
+============================
+
+The integration build ran both ECO stages again on the signed-off bases
+``slice-route-4`` and ``top-route-6`` (commit dd93bda, 8 threads), with
+the figures of section 3, and the whole sign-off of the ECO slice with
+``--record``::
+
+    SIGNOFF FAIL vsr_slice_eco (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir
+
+The frozen check (6 of 6 items, 299 listed changes), the goals (cells
+added and moved, die area), slack (setup +54.0 ps at SS, hold +6.9 ps at
+FF), routing, the deck, LVS, coverage and mutants passed. The bench
+passes on the patched RTL, and the synthesized ECO netlist passes the
+gate-level runs, but the routed ECO netlist fails every gate-level run
+(12 of 24 items pass, those of the synthesized netlist). The first
+failures are::
+
+    fail final/test=random,seed=1: BENCH FAIL slice 1 index read 0x200000001010, next index beat needed is 0x200000001050
+    fail final/test=errors: BENCH FAIL slice 0 position read 0x4000000010c0 is none of the next 32 misses in lookup order
+    fail final/test=smoke: BENCH FAIL watchdog: no transfer on any port for 60000 cycles
+
+The change touches only the skip unit's logic, yet the index assembler's
+reads go wrong, so the stage changes logic outside the change: the
+change list is found by random simulation, which misses differences in
+rare states, and the rewiring of kept base gates (section 1, step 2)
+reaches nets that other registers share. The equiv check names 410
+registers whose next state differs from the ECO synthesis (390 of them
+in ``u_skip`` and 20 in ``u_rld``), and the rtl check names 404 where the
+ECO synthesis differs from the patched RTL; the base's synthesis passes
+that check, so the ECO synthesis itself also needs study. The power and
+ir checks fail because their workload run fails on the routed netlist.
+The ECO top was not signed off, since it carries this slice.
+
+The project's own checks of the ECO revision passed on these layouts:
+the scan flush of both ECO netlists (7 and 34 chains), the four-state
+reset run on the patched RTL, flat timing across the ECO levels (setup
++40.6 ps, hold +7.4 ps) and the Vt, channel and floorplan checks. The
+bench passes all twelve runs on the patched RTL (``make bench-eco``).
+
+6. Open items
 =============
 
-* The slice's equivalence with the patched RTL is unproved (section 4):
-  a longer budget, or a job that compares the ECO netlist with the
-  ECO's synthesized netlist first, is the next step.
+* The routed ECO slice is wrong (section 5). The change list must be
+  exact: a proof of each changed register's cone against the base,
+  rather than random simulation, and no rewiring of a base gate whose
+  output another register reads.
+* The slice's equivalence with the patched RTL is unproved (section 4).
 * The whole sign-off of both ECO configurations, which the integration
   runs, and the figures that only it measures. The design and lock
   checks were not run on the ECO configurations (the lock check has no

@@ -22,3 +22,5 @@ slice-route-4,2026-12-21,79717a3,vsr_slice,final,+0.097,0,+0.0075,0,0,6970,secon
 top-route-6,2026-12-21,79717a3,vsr_top,final,+0.158,0,+0.0083,0,292,4842,on slice-route-4; hold buffers 2931 at the tree and 1754 on the global routes; flat timing setup +97.1 ps and hold +7.5 ps; 292 markers all at the notch pins
 slice-signoff-5,2026-12-21,4e7f4fa,vsr_slice,final,+0.102,0,+0.0070,0,0,6970,SIGNOFF PASS (28 checks) at the second freeze; mutants 28 of 30 and 20 of 20; workload 1001 at L2 latencies of 60 to 140
 top-signoff-5,2026-12-21,4e7f4fa,vsr_top,final,+0.157,0,+0.0081,0,0,4842,SIGNOFF PASS (30 checks) at the second freeze with an empty pending list; workload 1001 at L2 latencies of 60 to 140; drop 1.78%; mutants 30 of 30 and 19 of 20
+eco-slice-1,2026-12-21,dd93bda,vsr_slice,eco,+0.041,0,+0.0074,0,0,7003,ECO 1 on slice-route-4: 613 cells added (1.41%) and 49 moved; whole ECO sign-off FAIL on gatesim, equiv, rtl, power, ir (routed ECO netlist wrong); runs/2026-12-21-eco-layout.rst
+eco-top-1,2026-12-21,dd93bda,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,ECO 2 on top-route-6 over eco-slice-1: 66 cells added (0.19%) and 5 moved; not signed off, since it carries eco-slice-1
