@@ -171,14 +171,27 @@ equiv-placed-slice: $(SLICE)/place/vsr_slice.odb
 # Sign-off of every level
 # =====================================================================
 
-# Both levels from the committed files to GDS, the sign-off command on
-# each, the slice first since the top's run judges the slice's, then the
-# project's own checks on the final netlists.
-.PHONY: signoff signoff-slice
+# Both levels of both revisions from the committed files to GDS, the
+# sign-off command on each, the slice first since the top's run judges
+# the slice's, then the project's own checks on the final netlists. Every
+# step runs, and the target fails at its end if any step failed.
+.PHONY: signoff signoff-slice signoff-slice-eco signoff-top-eco
 signoff-slice: $(SLICE)/final/vsr_slice.gds
 	$(call signoff_run,$(SLICE_SIGNOFF),$(BUILD)/signoff_slice,)
 
-signoff: slice top
-	$(MAKE) --no-print-directory signoff-slice
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory scan-flush reset-4state flat-timing check-top equiv-slice
+signoff-slice-eco: eco-slice
+	$(call signoff_run,signoff/vsr_slice_eco.toml,$(BUILD)/signoff_slice_eco,)
+
+signoff-top-eco: eco-top
+	$(call signoff_run,signoff/vsr_top_eco.toml,$(BUILD)/signoff_top_eco,)
+
+SIGNOFF_STEPS := signoff-slice signoff-top scan-flush reset-4state flat-timing check-top equiv-slice \
+                 signoff-slice-eco signoff-top-eco checks-eco flat-timing-eco check-eco equiv-eco-slice equiv-eco-top
+
+signoff: slice top eco-slice eco-top
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
