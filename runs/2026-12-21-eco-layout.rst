@@ -179,6 +179,14 @@ that check, so the ECO synthesis itself also needs study. The power and
 ir checks fail because their workload run fails on the routed netlist.
 The ECO top was not signed off, since it carries this slice.
 
+While that sign-off ran, a make call of the ECO revision's checks ran
+both ECO stages again, because their rules follow the dates of the
+base's final files, which had been rewritten with the same content. The
+stages gave the same results (the ECO slice's GDS came out the same
+size), and the gate-level runs were repeated on the consistent ECO
+build (``signoff run ... --only gatesim``), with the same failures, so
+the finding stands; the other items of the whole run are not repeated.
+
 The project's own checks of the ECO revision passed on these layouts:
 the scan flush of both ECO netlists (7 and 34 chains), the four-state
 reset run on the patched RTL, flat timing across the ECO levels (setup
