@@ -973,3 +973,22 @@ incremental placement and routing, fill and GDS follow. The floorplan,
 pins, macros, clock tree and power grid stay as they are, and each ECO
 adds or moves at most 2% of its level's cells. The ECO top is built on
 the views of the ECO slice.
+
+The change list compares each register input of the ECO's synthesized
+netlist with the routed base's, with registers, macro outputs and ports
+as shared inputs: random patterns first, then a SAT proof of every
+input that the patterns find equal, so that a difference in a rare
+state is not missed. Where a change reaches many registers through a
+shared enable (in ECO 1 the draw's end, which loads about 500 command
+and pointer registers), copying every changed register's cone would
+exceed the 2% bound. ECO 1 therefore names its change condition (a run
+with the draw-end code held): a base net whose patterns agree with an
+ECO net's outside the condition and differ inside it is a
+rectification net, whose loads then read a copy of that ECO net. The
+nets are chosen one at a time by the registers that they make right;
+the register inputs that SAT still finds different give
+counterexamples, which join the patterns for the next round. The
+registers that still differ take copied cones, a base net is read only
+where it is proved equal to the ECO net that it stands for, and the
+list is written only when every register input of the changed base is
+proved equal to the ECO netlist's; scan inputs keep their nets.

@@ -8,7 +8,9 @@
 # netlist, the registers whose next state changes and the new gates of
 # their fan-in cones, and the ECO stage (flow/vsr_*/eco.tcl) changes the
 # routed base database with them. The base's finish stage, GDS and views
-# follow, as for the base.
+# follow, as for the base. As in the base's flow, each stage is gated by
+# a hash of its inputs' content, so that a file rewritten with the same
+# content redoes nothing.
 ECO_SLICE       := $(ECO)/vsr_slice
 ECO_TOP         := $(ECO)/vsr_top
 ECO_SLICE_RTL    = $(sort $(wildcard $(foreach unit,$(SLICE_UNITS),$(ECO_RTL_DIR)/$(unit).sv $(ECO_RTL_DIR)/$(unit)_*.sv)))
@@ -22,22 +24,37 @@ eco-synth-top:    $(ECO_TOP)/synth/vsr_top.v
 eco-change-slice: $(ECO_SLICE)/eco/change.tcl
 eco-change-top:   $(ECO_TOP)/eco/change.tcl
 
-$(ECO_SLICE)/synth/vsr_slice.v: $(ECO_RTL_DIR)/.patched tools/synth.tcl $(SLICE_SDC)
+ECO_SYNTH_WORDS = $(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_EFFORT)
+
+$(ECO_SLICE)/synth/inputs.sha256: $(ECO_RTL_DIR)/.patched FORCE
+	$(call refresh_hash,$@,tools/synth.tcl $(ECO_SLICE_RTL) $(SLICE_SDC),$(ECO_SYNTH_WORDS))
+
+$(ECO_SLICE)/synth/vsr_slice.v: $(ECO_SLICE)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	$(call synthesize,vsr_slice,$@,$(SLICE_SDC),$(ECO_SLICE)/synth,$(SS_LIB_FILES),$(ECO_SLICE_RTL),$(ECO_SLICE)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst)" $(ECO_SLICE)/synth/results.rpt
 
-$(ECO_TOP)/synth/vsr_top.v: $(ECO_RTL_DIR)/.patched tools/synth.tcl $(TOP_SDC) $(ECO_SLICE_LIB)
+$(ECO_TOP)/synth/inputs.sha256: $(ECO_RTL_DIR)/.patched $(ECO_SLICE_LIB) FORCE
+	$(call refresh_hash,$@,tools/synth.tcl $(ECO_TOP_RTL) $(TOP_SDC) $(ECO_SLICE_LIB),$(ECO_SYNTH_WORDS))
+
+$(ECO_TOP)/synth/vsr_top.v: $(ECO_TOP)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	$(call synthesize,vsr_top,$@,$(TOP_SDC),$(ECO_TOP)/synth,$(SS_LIB_FILES) $(ECO_SLICE_LIB),$(ECO_TOP_RTL),$(ECO_TOP)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst)" $(ECO_TOP)/synth/results.rpt
 
-$(ECO_SLICE)/eco/change.tcl: $(SLICE)/final/vsr_slice.v $(ECO_SLICE)/synth/vsr_slice.v flow/eco/eco_diff.py
+$(ECO_SLICE)/eco/change.sha256: $(SLICE)/final/vsr_slice.v $(ECO_SLICE)/synth/vsr_slice.v FORCE
+	$(call refresh_hash,$@,flow/eco/eco_diff.py eco/eco1_slice.condition $(SLICE)/final/vsr_slice.v $(ECO_SLICE)/synth/vsr_slice.v,$(SS_LIB_FILES))
+
+$(ECO_SLICE)/eco/change.tcl: $(ECO_SLICE)/eco/change.sha256
 	@mkdir -p $(@D)
 	$(ECO_DIFF) --base $(SLICE)/final/vsr_slice.v --eco $(ECO_SLICE)/synth/vsr_slice.v \
-	    --liberty $(SS_LIB_FILES) --out $@ --report $(@D)/change.rpt
+	    --condition eco/eco1_slice.condition --liberty $(SS_LIB_FILES) --out $@ --report $(@D)/change.rpt \
+	    2> $(@D)/change.log
 
-$(ECO_TOP)/eco/change.tcl: $(TOP)/final/vsr_top.v $(ECO_TOP)/synth/vsr_top.v flow/eco/eco_diff.py
+$(ECO_TOP)/eco/change.sha256: $(TOP)/final/vsr_top.v $(ECO_TOP)/synth/vsr_top.v FORCE
+	$(call refresh_hash,$@,flow/eco/eco_diff.py $(TOP)/final/vsr_top.v $(ECO_TOP)/synth/vsr_top.v $(ECO_SLICE_LIB),$(SS_LIB_FILES))
+
+$(ECO_TOP)/eco/change.tcl: $(ECO_TOP)/eco/change.sha256
 	@mkdir -p $(@D)
 	$(ECO_DIFF) --base $(TOP)/final/vsr_top.v --eco $(ECO_TOP)/synth/vsr_top.v \
 	    --liberty $(SS_LIB_FILES) $(ECO_SLICE_LIB) --out $@ --report $(@D)/change.rpt
@@ -55,15 +72,20 @@ eco-slice: $(ECO_SLICE_FINAL)
 eco-top:   $(ECO_TOP_FINAL)
 
 # Slice: ECO 1 on the routed base slice, then the base's finish stage
-$(ECO_SLICE)/eco/vsr_slice.odb: $(SLICE)/final/vsr_slice.odb $(ECO_SLICE)/eco/change.tcl flow/eco/eco.tcl \
-                                flow/spares.tcl flow/vsr_slice/eco.tcl flow/session.tcl $(SLICE_SDC)
+$(ECO_SLICE)/eco/inputs.sha256: $(SLICE)/final/vsr_slice.odb $(ECO_SLICE)/eco/change.tcl FORCE
+	$(call refresh_hash,$@,flow/platform.tcl flow/eco/eco.tcl flow/spares.tcl flow/vsr_slice/eco.tcl flow/session.tcl $(SLICE_SDC) $(SLICE)/final/vsr_slice.odb $(ECO_SLICE)/eco/change.tcl,$(LAYOUT_WORDS) $(FF_LIB_FILES))
+
+$(ECO_SLICE)/eco/vsr_slice.odb: $(ECO_SLICE)/eco/inputs.sha256
 	INPUT=$(SLICE)/final/vsr_slice.odb CHANGE=$(ECO_SLICE)/eco/change.tcl CHECKPOINT=$@ REPORTS=$(@D) \
 	$(call layout,flow/vsr_slice/eco.tcl,$(@D)/eco.log)
 	@cat $(@D)/eco.rpt
 
-$(ECO_SLICE)/final/vsr_slice.odb: $(ECO_SLICE)/eco/vsr_slice.odb flow/vsr_slice/finish.tcl
+$(ECO_SLICE)/final/inputs.sha256: $(ECO_SLICE)/eco/vsr_slice.odb FORCE
+	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/vsr_slice/finish.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES) $(TT_LIB_FILES))
+
+$(ECO_SLICE)/final/vsr_slice.odb: $(ECO_SLICE)/final/inputs.sha256
 	@mkdir -p $(@D)
-	INPUT=$< CHECKPOINT=$@ REPORTS=$(@D) \
+	INPUT=$(ECO_SLICE)/eco/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
 	$(call layout,flow/vsr_slice/finish.tcl,$(@D)/finish.log)
 	@cat $(@D)/finish.rpt
 
@@ -94,16 +116,21 @@ equiv-eco-slice: $(ECO_SLICE)/final/vsr_slice.v
 ECO_TOP_VIEWS := $(ECO_SLICE)/final/vsr_slice_ss.lib $(ECO_SLICE)/final/vsr_slice_ff.lib \
                  $(ECO_SLICE)/final/vsr_slice_tt.lib $(ECO_SLICE)/final/vsr_slice.lef
 
-$(ECO_TOP)/eco/vsr_top.odb: $(TOP)/final/vsr_top.odb $(ECO_TOP)/eco/change.tcl $(ECO_TOP_VIEWS) flow/eco/eco.tcl \
-                            flow/spares.tcl flow/vsr_top/eco.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+$(ECO_TOP)/eco/inputs.sha256: $(TOP)/final/vsr_top.odb $(ECO_TOP)/eco/change.tcl $(ECO_TOP_VIEWS) FORCE
+	$(call refresh_hash,$@,flow/eco/eco.tcl flow/spares.tcl flow/vsr_top/eco.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP)/final/vsr_top.odb $(ECO_TOP)/eco/change.tcl $(ECO_TOP_VIEWS),$(LAYOUT_WORDS) $(FF_LIB_FILES) $(TT_LIB_FILES))
+
+$(ECO_TOP)/eco/vsr_top.odb: $(ECO_TOP)/eco/inputs.sha256
 	SLICE_VIEW_DIR=$(ECO_SLICE)/final INPUT=$(TOP)/final/vsr_top.odb CHANGE=$(ECO_TOP)/eco/change.tcl \
 	CHECKPOINT=$@ REPORTS=$(@D) \
 	$(call layout,flow/vsr_top/eco.tcl,$(@D)/eco.log)
 	@cat $(@D)/eco.rpt
 
-$(ECO_TOP)/final/vsr_top.odb: $(ECO_TOP)/eco/vsr_top.odb flow/vsr_top/finish.tcl $(TOP_SHIFT_SDC)
+$(ECO_TOP)/final/inputs.sha256: $(ECO_TOP)/eco/vsr_top.odb FORCE
+	$(call refresh_hash,$@,flow/vsr_top/finish.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_TOP_VIEWS) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES) $(TT_LIB_FILES))
+
+$(ECO_TOP)/final/vsr_top.odb: $(ECO_TOP)/final/inputs.sha256
 	@mkdir -p $(@D)
-	SLICE_VIEW_DIR=$(ECO_SLICE)/final INPUT=$< CHECKPOINT=$@ REPORTS=$(@D) \
+	SLICE_VIEW_DIR=$(ECO_SLICE)/final INPUT=$(ECO_TOP)/eco/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
 	$(call layout,flow/vsr_top/finish.tcl,$(@D)/finish.log)
 	@cat $(@D)/final.rpt
 

@@ -35,9 +35,14 @@ set setup_global [worst_slack -max -corner ss]
 set hold_global  [worst_slack -min -corner ff]
 global_route -start_incremental
 # Pins keep their logic and gates are not copied, so that the repair
-# adds few cells; hold is repaired only where it fails.
+# adds few cells; hold is repaired only where it fails. The copied
+# cones hold a ripple carry chain of full adders, on which buffering
+# and sizing alone stopped 17 ps short at their default price of area:
+# the new cells' logic may be rebuilt (-remap; the base's cells stay
+# under dont_touch), and slack is bought at a higher price of area.
 set ::eco_hold_corner    {-corner ff}
-set ::eco_repair_options {-skip_pin_swap -skip_gate_cloning}
+set ::eco_repair_options {-skip_pin_swap -skip_gate_cloning -remap}
+set_opt_config -area_per_period 20
 set repair [eco_repair $new_cells 0 -0.1]
 set new_cells    [dict get $repair new_cells]
 set repair_cells [dict get $repair added]

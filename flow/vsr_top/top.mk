@@ -188,6 +188,7 @@ check-top: $(TOP)/place/vsr_top.odb
 # Each check must pass on its good input and fail on its bad one.
 test-scripts:
 	python3 tests/scripts/run_tests.py --out $(CHECKS)/tests
+	python3 tests/eco/test_eco_diff.py --out $(CHECKS)/eco_diff_tests
 
 clean-top:
 	rm -rf $(TOP) $(BUILD)/signoff_early_top $(BUILD)/signoff_top $(BUILD)/signoff_top_timing $(CHECKS)
