@@ -143,19 +143,10 @@ $(ECO_TOP)/final/vsr_top.png: $(ECO_TOP)/final/vsr_top.odb flow/picture.tcl
 	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(ECO_SLICE)/final/vsr_slice.lef" DEF=$(ECO_TOP)/final/vsr_top.def IMAGE=$@ \
 	$(call picture,flow/picture.tcl,$(@D)/picture.log)
 
-# Equivalence of the ECO top's routed netlist with the patched RTL, the
-# slice a box at its pins. The top has two clocks, so the job lists both
-# and turns the control rule off; eqcheck then looks for no glitches.
-ECO_TOP_EQUIV_LIBS = $(SS_LIB_FILES) $(abspath $(ECO_SLICE_LIB))
+# Equivalence of the ECO top's routed netlist with the patched RTL, as
+# equiv-top does for the base
 equiv-eco-top: $(ECO_TOP)/final/vsr_top.v
-	mkdir -p $(ECO_TOP)/equiv/inputs && \
-	$(SYNTH_TOOL) ref --top vsr_top $(foreach lib,$(ECO_TOP_EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	    -o $(ECO_TOP)/equiv/inputs/reference.v $(ECO_TOP_RTL) > $(ECO_TOP)/equiv/reference.log 2>&1 && \
-	tclsh tools/equiv.tcl $(ECO_TOP)/equiv vsr_top $< $(ECO_TOP)/synth/stages clk_core rst_n "scan_en scan_mode" \
-	    "scan_out" "$(ECO_TOP_EQUIV_LIBS)" $(THREADS) && \
-	sed -i "s/^clock: .*/clock: ['clk_core', 'clk_reg']\ncontrol_rule: off/" $(ECO_TOP)/equiv/job.yaml && \
-	cd "$$(realpath $(ECO_TOP)/equiv)" && { $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; \
-	echo "eqcheck exit $$status" | tee -a equiv.log; exit $$status; }
+	$(call equivalence_top,$<,$(ECO_TOP)/equiv,$(ECO_TOP)/synth/stages,$(ECO_TOP_RTL),$(SS_LIB_FILES) $(abspath $(ECO_SLICE_LIB)))
 
 # =====================================================================
 # Project checks of the ECO revision

@@ -24,3 +24,7 @@ slice-signoff-5,2026-12-21,4e7f4fa,vsr_slice,final,+0.102,0,+0.0070,0,0,6970,SIG
 top-signoff-5,2026-12-21,4e7f4fa,vsr_top,final,+0.157,0,+0.0081,0,0,4842,SIGNOFF PASS (30 checks) at the second freeze with an empty pending list; workload 1001 at L2 latencies of 60 to 140; drop 1.78%; mutants 30 of 30 and 19 of 20
 eco-slice-1,2026-12-21,dd93bda,vsr_slice,eco,+0.041,0,+0.0074,0,0,7003,ECO 1 on slice-route-4: 613 cells added (1.41%) and 49 moved; whole ECO sign-off FAIL on gatesim, equiv, rtl, power, ir (routed ECO netlist wrong); runs/2026-12-21-eco-layout.rst
 eco-top-1,2026-12-21,dd93bda,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,ECO 2 on top-route-6 over eco-slice-1: 66 cells added (0.19%) and 5 moved; not signed off, since it carries eco-slice-1
+slice-release-1,2026-12-21,7c4872b,vsr_slice,final,+0.102,0,+0.0070,0,0,6970,signoff --release on slice-route-4 (base): SIGNOFF PASS (29 checks; record 17 of 17)
+eco-slice-2,2026-12-21,7c4872b,vsr_slice,eco,+0.093,0,+0.0075,0,0,6990,ECO 1 on slice-route-4 with the SAT-proved change list: 52 rectification nets and 203 new gates; 401 cells added (0.92%) and 30 moved; eqcheck EQUIVALENT to the patched RTL; runs/2026-12-21-eco-proved-change.rst
+slice-eco-signoff-2,2026-12-21,7c4872b,vsr_slice,final,+0.102,0,+0.0071,0,0,6990,SIGNOFF PASS vsr_slice_eco (29 checks) on eco-slice-2 with --record; mutants 28 of 30 and 20 of 20
+eco-top-2,2026-12-21,7c4872b,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,ECO 2 on top-route-6 over eco-slice-2: 74 new gates and 9 new flops; 66 cells added (0.19%) and 2 moved; eqcheck EQUIVALENT to the patched RTL

@@ -16,18 +16,19 @@ vsr_slice,timed_endpoints,52622
 vsr_slice,wire_length_um,266097
 vsr_slice_eco,bench_cycles,31963
 vsr_slice_eco,bench_visible_per_kcycle,1001
-vsr_slice_eco,cell_area_um2,7003.43
+vsr_slice_eco,cell_area_um2,6990.1
 vsr_slice_eco,core_area_um2,16292.5
 vsr_slice_eco,die_area_um2,16878.3
 vsr_slice_eco,excepted_endpoints,4
 vsr_slice_eco,exceptions,5
-vsr_slice_eco,hold_slack_ns,0.006851
+vsr_slice_eco,hold_slack_ns,0.007065
 vsr_slice_eco,max_delays_ns,1.25
 vsr_slice_eco,period_ns,1.25
-vsr_slice_eco,setup_slack_ns,0.054045
+vsr_slice_eco,power_mw,31.4554
+vsr_slice_eco,setup_slack_ns,0.101699
 vsr_slice_eco,synth_cells,37016
 vsr_slice_eco,timed_endpoints,52622
-vsr_slice_eco,wire_length_um,273287
+vsr_slice_eco,wire_length_um,269425
 vsr_top,bench_cycles,31963
 vsr_top,bench_visible_per_kcycle,1001
 vsr_top,cell_area_um2,4842.15

@@ -185,7 +185,7 @@ signoff-slice-eco: eco-slice
 signoff-top-eco: eco-top
 	$(call signoff_run,signoff/vsr_top_eco.toml,$(BUILD)/signoff_top_eco,)
 
-SIGNOFF_STEPS := signoff-slice signoff-top scan-flush reset-4state flat-timing check-top equiv-slice \
+SIGNOFF_STEPS := signoff-slice signoff-top scan-flush reset-4state flat-timing check-top equiv-slice equiv-top \
                  signoff-slice-eco signoff-top-eco checks-eco flat-timing-eco check-eco equiv-eco-slice equiv-eco-top
 
 signoff: slice top eco-slice eco-top

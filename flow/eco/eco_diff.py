@@ -1,12 +1,19 @@
 # =====================================================================
-# eco_diff.py : changed register cones between two synthesized netlists
+# eco_diff.py : change list of a functional ECO, proved by SAT
 # =====================================================================
-"""Finds the registers whose next state differs between the base's and
-the ECO's synthesized netlists, by structural keys from registers, ports
-and tie cells, and writes the ECO's new gates, new registers and rewired
-register pins as Tcl lists for the ECO stage. A net of the ECO netlist
-whose key the base netlist also has is taken from the base's driver, so
-only logic that the change needs is new."""
+"""Change list of a functional ECO on a routed base netlist.
+
+Compares every register, macro and block input of the ECO's synthesized
+netlist with the routed base's, the registers', macros' and ports'
+outputs being shared inputs: first by signatures of random patterns,
+then by a SAT proof of every input whose signatures agree. Where the ECO
+names a change condition, rectification nets are searched first: base
+nets whose loads then read a copy of an ECO net (see main). The
+registers that still differ take copies of their ECO cones, reading a
+base net only where it is proved equal to the ECO net that it stands
+for. The list is written, as Tcl lists for the ECO stage
+(flow/eco/eco.tcl), only when every register input of the changed base
+netlist is proved equal to the ECO netlist's."""
 
 import argparse
 import fnmatch
@@ -17,7 +24,6 @@ import sys
 STATEMENT = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*;\s*$", re.S)
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;\s*$")
-DRIVE = re.compile(r"(x\d+(p\d+)?|xp\d+)_ASAP7_75t_[LRS]$")
 
 
 def clean(name):
@@ -153,10 +159,6 @@ class Netlist:
 
 def direction(pins, pin):
     return pins.get(pin, pins.get(pin.split("[")[0]))
-
-
-def function_of(cell):
-    return DRIVE.sub("", cell)
 
 
 class Keys:

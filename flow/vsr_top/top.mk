@@ -156,6 +156,25 @@ signoff-top: $(TOP)/final/vsr_top.gds
 signoff-top-timing: $(TOP)/final/vsr_top.odb
 	$(call signoff_run,$(TOP_SIGNOFF),$(BUILD)/signoff_top_timing,--only slack$(comma)electrical$(comma)clocks)
 
+# Equivalence of the top's routed netlist with its RTL, the slices boxes
+# compared at their pins. The top has two clocks, so the job lists both
+# and turns the control rule off; eqcheck then looks for no glitches.
+# $(call equivalence_top,NETLIST,FOLDER,SYNTHESIS STAGES,RTL,LIBERTY)
+define equivalence_top
+	mkdir -p $(2)/inputs && \
+	$(SYNTH_TOOL) ref --top vsr_top $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out \
+	    -o $(2)/inputs/reference.v $(4) > $(2)/reference.log 2>&1 && \
+	tclsh tools/equiv.tcl $(2) vsr_top $(1) $(3) clk_core rst_n "scan_en scan_mode" \
+	    "scan_out" "$(5)" $(THREADS) && \
+	sed -i "s/^clock: .*/clock: ['clk_core', 'clk_reg']\ncontrol_rule: off/" $(2)/job.yaml && \
+	cd "$$(realpath $(2))" && { $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; \
+	echo "eqcheck exit $$status" | tee -a equiv.log; exit $$status; }
+endef
+
+.PHONY: equiv-top
+equiv-top: $(TOP)/final/vsr_top.v
+	$(call equivalence_top,$<,$(TOP)/equiv,$(TOP)/synth/stages,$(TOP_RTL),$(SS_LIB_FILES) $(abspath $(SLICE)/final/vsr_slice_ss.lib))
+
 # Picture
 $(TOP)/place/vsr_top.png: $(TOP)/place/vsr_top.odb flow/picture.tcl
 	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(TOP_SLICE_LEF)" DEF=$(TOP)/place/vsr_top.def IMAGE=$@ \

@@ -1,0 +1,165 @@
+.. =====================================================================
+.. 2026-12-21-eco-proved-change.rst : ECO change list proved by SAT
+.. =====================================================================
+
+==================================================
+Run record: ECO change list proved by SAT
+==================================================
+
+1. Cause of the failed ECO slice
+================================
+
+The run record 'ECO stages on the routed bases' (section 5) left the
+routed ECO slice wrong at gate level. Two faults of the change list
+(flow/eco/eco_diff.py) were found by reading its method against the
+skip unit's RTL.
+
+* The registers whose next state changes were found by random patterns
+  alone. A difference that needs a rare state is then missed. The
+  status pulse ``u_skip.sts_culled_q`` is one: the ECO's function
+  differs from the base's only with a draw-end run held, an active draw,
+  the walk free, no error and the run not started (by the RTL, roughly
+  one pattern in 6,000 of the even draw), and the 16,384 patterns showed
+  no difference; with those registers set, the patterns show it in a
+  third of the cases. The old list named 327 changed registers.
+* Where a changed register's base gate had the ECO gate's function, the
+  gate was kept and its differing inputs rewired. The comparisons that
+  allowed this were also by patterns, so a rewired gate could change the
+  function of logic that other registers read.
+
+2. Method
+=========
+
+The change list is now built as follows (plan, section 17.4).
+
+1. Every register, macro and block input of the ECO's synthesized
+   netlist is compared with the routed base's, with the registers',
+   macros' and ports' outputs as shared inputs: by patterns first, then
+   by SAT (python-sat, CaDiCaL) for every input whose patterns agree.
+   The patterns come in four blocks, two at even odds and one each at
+   1 in 16 and 15 in 16, so that comparisons with constants are reached.
+2. By SAT, ECO 1 changes the next state of 648 registers, most of them
+   through the shared load enables of the command queue and the current
+   command, which a draw-end code reaches through the draw's end.
+   Copying all of their cones gave 1,461 new gates, over the 2% bound
+   (871 cells) before any repair. ECO 1 therefore names its change
+   condition (eco/eco1_slice.condition: a run with the draw-end code
+   held). A base net whose patterns agree with an ECO net's outside the
+   condition and differ inside it is a rectification net: its loads,
+   scan inputs aside, may read a copy of that ECO net. Nets are taken
+   one at a time, the one that makes most register inputs right by
+   re-simulation, while one gains.
+3. The register inputs that SAT still finds different after a round
+   give counterexamples, which join the patterns of the next round.
+   Round 1 took 14 nets (the error flag's value first) and left 517
+   inputs different by SAT; round 2 took 38 more (one of which made 458
+   inputs right) and left none.
+4. Registers that still differ take copied ECO cones. A base net is
+   read only where SAT proves it equal to the ECO net that it stands
+   for, and a rectification net's copy reads no net in the fan-out of a
+   rectification net, which would close a loop.
+5. The list is written only when every register input of the changed
+   base netlist is proved equal to the ECO netlist's; otherwise the
+   step fails. A comparison that its conflict budget leaves undecided
+   counts as a difference, which can only make the change larger.
+
+The ECO stage then applies the list as before (flow/eco/eco.tcl): new
+gates on spare cells where their kinds fit, dead logic removed, new
+cells legalized with every base cell locked, repair on the new cells
+and the drivers of touched nets, incremental routing.
+
+The step's own test (``tests/eco/test_eco_diff.py``, in ``make
+test-scripts``) runs it on small netlists: equal netlists give no
+change, and a next state that differs in one state of 2^40, which no
+pattern block reaches, is found and its change proved.
+
+3. Change lists
+===============
+
+The change lists of both levels, on the signed-off bases
+``slice-route-4`` and ``top-route-6``, are compared in the following
+table (change.rpt of each ECO stage).
+
+=====================================  ===========  ==========
+Figure                                 Slice        Top
+=====================================  ===========  ==========
+Rectification nets                     52           0
+Register inputs rewired (cones)        0            1
+New registers                          0            9
+Pins rewired                           79           1
+Base nets read by the new logic        105          44
+New gates                              203          74
+SAT comparisons, undecided             33,657, 0    10,391, 0
+Time (one core)                        about 11 min about 1 min
+=====================================  ===========  ==========
+
+4. Layout
+=========
+
+The ECO stages ran with 8 threads (``make eco-slice eco-top``). In the
+slice, the copied cones hold a ripple carry chain of full adders, which
+buffering and sizing left 17 ps short at their default price of area;
+the stage now lets the repair rebuild the new cells' logic (``-remap``,
+the base's cells under dont_touch) and buys slack at a higher price
+(``set_opt_config -area_per_period 20``). The stage reports (eco.rpt,
+finish.rpt, final.rpt) give the following.
+
+=======================================  ===========  ===========
+Figure                                   Slice        Top
+=======================================  ===========  ===========
+Cells added                              401 (0.92%)  66 (0.19%)
+Cells moved                              30 (0.07%)   2 (0.01%)
+Of the added cells, from repair          260          8
+Base cells resized                       62           2
+Cells removed                            196          12
+Spare cells used                         27 of 36     24 of 36
+Setup slack at SS                        +92.6 ps     +157.1 ps
+Hold slack at FF                         +7.5 ps      +8.3 ps
+Router violations                        0            292
+=======================================  ===========  ===========
+
+The top's 292 router markers are those at the notch's pin edges, which
+the base's route also reports (run record 'Router markers at the notch's
+pin edges'). The 2% bound is 871 cells in the slice and 678 at the top.
+
+5. Equivalence
+==============
+
+The project's equivalence job proves each routed ECO netlist equal to
+its patched RTL, with ``scan_en`` and ``scan_mode`` at 0 and the scan
+outputs taken off:
+
+* Slice (``make equiv-eco-slice``): ``eqcheck exit 0``, "Verdict:
+  EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
+  replace", four macros compared at their pins. The same job had ended
+  INCONCLUSIVE on the earlier ECO slice.
+* Top (``make equiv-eco-top``): ``eqcheck exit 0``, EQUIVALENT, the
+  slices compared at their pins, ``clk_core`` and ``clk_reg`` listed and
+  the control rule off.
+
+6. Sign-off of the ECO slice
+============================
+
+The whole sign-off of the ECO slice ran with ``--record`` on these
+layouts (commit 7c4872b, ``-j 8``, about 31 minutes), with no pending
+row::
+
+    SIGNOFF PASS vsr_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The items that had failed before now pass: equiv (the routed netlist
+equals the ECO synthesis), rtl (6 of 6 items), gatesim (24 of 24),
+power (31.46 mW) and ir (drop 0.32% on VDD, 0.28% on VSS). The other
+figures: frozen 6 of 6 items (pins, pin order, outline, clock tree,
+placement, and no listed name that matches no change); goals cells
+added 401 and moved 30 (at most 871 each) and die area 16,878 um2;
+setup +101.7 ps at SS and hold +7.1 ps at FF (the worst hold end is a
+scan input, ``spare_flop_3`` to ``u_skip.queue_index_base[0][3]``);
+coverage 100% of lines and branches; mutants 28 of 30 and 20 of 20.
+The two surviving mutants are those of the base's sign-off (an extra
+tag-macro enable in ``u_ptc`` and bit 0 of the 16-bit index address
+in ``u_ia``), which the base's record judges unobservable. The record
+check wrote the run's figures to runs/signoff.csv.
+
+The base slice was also run with ``--release`` on ``slice-route-4``
+(commit 7c4872b): ``SIGNOFF PASS vsr_slice: 29 passed``, the record
+check 17 of 17 figures within 2% of runs/signoff.csv.
