@@ -24,6 +24,14 @@ proc eco_is_physical {inst} {
     return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
 }
 
+# A netlist's instance name as the database holds it: the base's
+# register names carry escaped brackets, as its DEF and SPEF write them,
+# so a new register's name is escaped the same way, or the parasitics
+# written for it do not match the layout's name.
+proc eco_db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # Instance by the name that a netlist gives; the database may hold the
 # name with its brackets escaped.
 proc eco_find_inst {name} {
@@ -346,7 +354,7 @@ proc eco_apply {prefix change clock_port} {
         if {$spare ne ""} {
             set spare_flops [lsearch -all -inline -not -exact $spare_flops $spare]
             lappend used_spares "[$spare getName] as $name"
-            $spare rename $name
+            $spare rename [eco_db_name $name]
             dict set ::eco_renamed $name [$spare getName]
             dict set ::eco_nets $q_key [[$spare findITerm QN] getNet]
             eco_connect [$spare findITerm D] [eco_net $d_ref]
@@ -354,7 +362,7 @@ proc eco_apply {prefix change clock_port} {
         }
         # A new scan flop beside the nearest flop on an ungated leaf,
         # spliced into that flop's chain ahead of it
-        set flop [odb::dbInst_create $block [$db findMaster [regsub {^DFFHQN} $cell SDFH]] $name]
+        set flop [odb::dbInst_create $block [$db findMaster [regsub {^DFFHQN} $cell SDFH]] [eco_db_name $name]]
         set near [eco_nearest_flop $centre_x $centre_y eco_on_ungated_leaf]
         lassign [eco_centre $near] nx ny
         $flop setLocation $nx $ny
