@@ -75,8 +75,7 @@ Reserved run code      format error (the plan, section 2.5)        draw-end code
 Cells                  as routed                                   at most 2% of a level's cells added and
                                                                    2% moved; new cells named ``eco1_*``
                                                                    (slice) and ``eco2_*`` (top)
-Sign-off               slice signed off, top open on the           not done
-                       workload figure (the README, section 2)
+Sign-off               both levels (the README, section 2)         both levels (the README, section 2)
 =====================  ==========================================  ==========================================
 
 3. Pins
@@ -199,14 +198,14 @@ The static drop budget of 3% is shared between the levels, as given in
 the following table (the plan, section 14.3).
 
 ==========  ==================================  ======  ================================
-Level       Span                                Limit   Measured, base
+Level       Span                                Limit   Measured, base and ECO
 ==========  ==================================  ======  ================================
-vsr_top     bumps to the slices' M5 pins        2%      1.67% (``top-route-5``)
-vsr_slice   slice's M5 pins to its cells        1%      0.32% (``slice-route-3``)
+vsr_top     bumps to the slices' M5 pins        2%      1.78% (``top-route-6``), ECO 1.78%
+vsr_slice   slice's M5 pins to its cells        1%      0.32% (``slice-route-4``), ECO 0.32%
 ==========  ==================================  ======  ================================
 
-The measured figures are those of the README, section 1. The ECO
-revision has not been measured.
+The measured figures are those of the README, section 1, from the
+sign-off runs of each revision.
 
 6. Scan
 =======

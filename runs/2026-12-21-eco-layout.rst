@@ -208,3 +208,10 @@ bench passes all twelve runs on the patched RTL (``make bench-eco``).
 * The stage's repair resizes drivers of the new logic, which then move
   by legalization (49 cells in the slice); a stage that kept resized
   cells on their sites would move none.
+
+7. Later
+========
+
+The open items of section 6 are taken up in the run record 'ECO change
+list proved by SAT': the change list is now proved, and the ECO slice
+and its equivalence with the patched RTL pass.

@@ -137,6 +137,12 @@ outputs taken off:
   slices compared at their pins, ``clk_core`` and ``clk_reg`` listed and
   the control rule off.
 
+The base top had no equivalence job of its own; ``make equiv-top`` now
+runs the same job on the routed base top against the frozen RTL
+(``top-route-6``): ``eqcheck exit 0``, "Verdict: EQUIVALENT (exit 0):
+the Lean checker accepted the certificate of mode replace". Both top
+jobs share one make macro. ``make signoff`` runs all four jobs.
+
 6. Sign-off of the ECO slice
 ============================
 
@@ -163,3 +169,47 @@ check wrote the run's figures to runs/signoff.csv.
 The base slice was also run with ``--release`` on ``slice-route-4``
 (commit 7c4872b): ``SIGNOFF PASS vsr_slice: 29 passed``, the record
 check 17 of 17 figures within 2% of runs/signoff.csv.
+
+7. Sign-off of the ECO top
+==========================
+
+The first whole sign-off of the ECO top (``eco-top-2``) was stopped
+after 17 minutes: its power and ir checks ended in ERROR, "the
+parasitics do not fit the layout (instance
+u_mrg.rob_total\\[0\\]$_DFFE_PP_:SI not found)". The ECO stage had
+renamed a spare flop, and created the new flops, under names with plain
+brackets, where the database holds the base's register names with
+escaped brackets (as its DEF writes ``u_mrg.active_left\[0\]``); the
+SPEF escaped them, and the two names no longer matched. The stage now
+gives new and renamed registers the escaped form (commit c7a41b2). The
+ECO slice, which has no new register, was rebuilt by the same make call
+and came out byte-identical (its ECO database, DEF, netlist, SPEF, GDS,
+LEF and Liberty views), so its sign-off stands. The ECO top was rebuilt
+as ``eco-top-3`` with the same figures as in section 4, and its
+[frozen] exceptions came out the same.
+
+The whole sign-off of ``eco-top-3`` then ran with ``--record``
+(commit c7a41b2, ``-j 12``, about 52 minutes), with no pending row::
+
+    SIGNOFF PASS vsr_top_eco: 31 passed; not applicable: antenna, faults, record
+
+Its figures: workload 1,001 records per 1,000 cycles; setup +154.8 ps at
+SS and hold +8.1 ps at FF, timed on the ECO slice's views; drop 1.13% on
+VDD and 1.78% on VSS (at most 2%); power 149.6 mW; coverage 100% of
+lines and 99.9% of branches; mutants 30 of 30 and 19 of 20, the
+survivor being control mutant 98 of the base's record (the slice's L2
+grant moving on while its holder waits); frozen 6 of 6 items; goals
+cells added 70 and moved 2 (at most 678 each), die area and workload.
+The sign-off command counts four more added cells than the stage: the
+four spare flops that took the names of ``u_mrg.rob_total[3:0]``, which
+it counts as added and removed.
+
+With both ECO configurations signed off, the ECO revision's own checks
+were run on these layouts (``make checks-eco flat-timing-eco
+check-eco``): scan flush of the ECO slice (7 chains, longest 1,472 flops)
+and top (34 chains), the four-state reset run on the patched RTL, flat
+timing (func at SS: setup +92.6 ps; at FF: hold +7.5 ps; shift at SS:
+setup +72.6 ps), the Vt share (0% SLVT at both levels), channels (11.6
+um between slices, 10.0 um east) and the floorplan check, all PASS. The
+flat-timing run was on ``eco-top-2``, whose cells and wires equal
+``eco-top-3``'s; only three register names differ.

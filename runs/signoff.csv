@@ -44,3 +44,18 @@ vsr_top,setup_slack_ns,0.157036
 vsr_top,synth_cells,22915
 vsr_top,timed_endpoints,28493
 vsr_top,wire_length_um,467914
+vsr_top_eco,bench_cycles,31963
+vsr_top_eco,bench_visible_per_kcycle,1001
+vsr_top_eco,cell_area_um2,4848.75
+vsr_top_eco,core_area_um2,129805
+vsr_top_eco,die_area_um2,129805
+vsr_top_eco,excepted_endpoints,2748
+vsr_top_eco,exceptions,18
+vsr_top_eco,hold_slack_ns,0.008092
+vsr_top_eco,max_delays_ns,1.65
+vsr_top_eco,period_ns,1.25
+vsr_top_eco,power_mw,149.61
+vsr_top_eco,setup_slack_ns,0.154809
+vsr_top_eco,synth_cells,22097
+vsr_top_eco,timed_endpoints,28521
+vsr_top_eco,wire_length_um,472566
