@@ -210,6 +210,6 @@ check-eco``): scan flush of the ECO slice (7 chains, longest 1,472 flops)
 and top (34 chains), the four-state reset run on the patched RTL, flat
 timing (func at SS: setup +92.6 ps; at FF: hold +7.5 ps; shift at SS:
 setup +72.6 ps), the Vt share (0% SLVT at both levels), channels (11.6
-um between slices, 10.0 um east) and the floorplan check, all PASS. The
-flat-timing run was on ``eco-top-2``, whose cells and wires equal
-``eco-top-3``'s; only three register names differ.
+um between slices, 10.0 um east) and the floorplan check, all PASS.
+They were run on ``eco-top-2`` and again on ``eco-top-3``, with the same
+results.
