@@ -158,8 +158,10 @@ power (31.46 mW) and ir (drop 0.32% on VDD, 0.28% on VSS). The other
 figures: frozen 6 of 6 items (pins, pin order, outline, clock tree,
 placement, and no listed name that matches no change); goals cells
 added 401 and moved 30 (at most 871 each) and die area 16,878 um2;
-setup +101.7 ps at SS and hold +7.1 ps at FF (the worst hold end is a
-scan input, ``spare_flop_3`` to ``u_skip.queue_index_base[0][3]``);
+setup +101.7 ps at SS (worst path ``u_ia.a_offset[1]`` to
+``u_ia.b_element[24]``, outside the change) and hold +7.1 ps at FF (the
+worst hold end is a scan input, ``spare_flop_3`` to
+``u_skip.queue_index_base[0][3]``);
 coverage 100% of lines and branches; mutants 28 of 30 and 20 of 20.
 The two surviving mutants are those of the base's sign-off (an extra
 tag-macro enable in ``u_ptc`` and bit 0 of the 16-bit index address
@@ -194,7 +196,9 @@ The whole sign-off of ``eco-top-3`` then ran with ``--record``
     SIGNOFF PASS vsr_top_eco: 31 passed; not applicable: antenna, faults, record
 
 Its figures: workload 1,001 records per 1,000 cycles; setup +154.8 ps at
-SS and hold +8.1 ps at FF, timed on the ECO slice's views; drop 1.13% on
+SS (worst path ``l2_req_ready`` to ``l2_req_addr[14]``) and hold +8.1 ps
+at FF (a scan hop in the merge, ``u_mrg.input_hint[14]`` to
+``u_mrg.stage_data[57]``), timed on the ECO slice's views; drop 1.13% on
 VDD and 1.78% on VSS (at most 2%); power 149.6 mW; coverage 100% of
 lines and 99.9% of branches; mutants 30 of 30 and 19 of 20, the
 survivor being control mutant 98 of the base's record (the slice's L2
