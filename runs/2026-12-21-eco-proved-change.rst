@@ -217,3 +217,17 @@ setup +72.6 ps), the Vt share (0% SLVT at both levels), channels (11.6
 um between slices, 10.0 um east) and the floorplan check, all PASS.
 They were run on ``eco-top-2`` and again on ``eco-top-3``, with the same
 results.
+
+8. Release runs
+===============
+
+``signoff run --release`` applies the release bars: nothing may be
+open, and the run's figures are compared with runs/signoff.csv. The
+runs, one at a time, gave the following.
+
+=============  ================  =======  ==========================================
+Configuration  Layout            Commit   Result
+=============  ================  =======  ==========================================
+vsr_slice      slice-route-4     7c4872b  SIGNOFF PASS, 29 checks, record 17 of 17
+vsr_top        top-route-6       1c3c14e  SIGNOFF PASS, 31 checks, record 17 of 17
+=============  ================  =======  ==========================================

@@ -30,3 +30,4 @@ slice-eco-signoff-2,2026-12-21,7c4872b,vsr_slice,final,+0.102,0,+0.0071,0,0,6990
 eco-top-2,2026-12-21,7c4872b,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,ECO 2 on top-route-6 over eco-slice-2: 74 new gates and 9 new flops; 66 cells added (0.19%) and 2 moved; eqcheck EQUIVALENT to the patched RTL
 eco-top-3,2026-12-21,c7a41b2,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,eco-top-2 rebuilt with the new registers' names escaped as the database holds the base's; the first ECO top sign-off on eco-top-2 stopped with power and ir errors (parasitics and layout named the renamed spare flop differently)
 top-eco-signoff-2,2026-12-21,c7a41b2,vsr_top,final,+0.155,0,+0.0081,0,0,4849,SIGNOFF PASS vsr_top_eco (31 checks) on eco-top-3 over eco-slice-2 with --record; cells added 70 and moved 2 by the sign-off's count; drop 1.78%; mutants 30 of 30 and 19 of 20
+top-release-1,2026-12-21,1c3c14e,vsr_top,final,+0.157,0,+0.0081,0,0,4842,signoff --release on top-route-6 (base): SIGNOFF PASS (31 checks; record 17 of 17)
