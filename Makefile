@@ -44,11 +44,14 @@ export TT_LIB_FILES := $(call cell_libs,TT) $(MEMORY_LIBS)
 
 # A stage is redone when the content of its inputs changes, not their
 # dates: build/ outlives the checkout. $(call refresh_hash,HASH,FILES,WORDS)
-# rewrites HASH only when the files' content or the words differ.
+# rewrites HASH only when the files' content or the words differ. The
+# new hash goes to a file named with the shell's process number, so that
+# two makes that refresh the same hash at once (``make signoff`` runs
+# steps side by side) never remove each other's file.
 define refresh_hash
-	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(strip $(3))'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+	@mkdir -p $(dir $(1)); new=$(1).new.$$$$; \
+	{ sha256sum $(2); echo '$(strip $(3))'; } | sha256sum > $$new && \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "changed: $(1)"; fi
 endef
 
 # =====================================================================

@@ -172,26 +172,72 @@ equiv-placed-slice: $(SLICE)/place/vsr_slice.odb
 # =====================================================================
 
 # Both levels of both revisions from the committed files to GDS, the
-# sign-off command on each, the slice first since the top's run judges
-# the slice's, then the project's own checks on the final netlists. Every
-# step runs, and the target fails at its end if any step failed.
+# sign-off command on each and the project's own checks on the final
+# netlists. Every step runs, and the target fails at its end if any step
+# failed; each step's output is in build/signoff_steps/STEP.log and its
+# outcome in STEP.result.
+#
+# The steps go in two lanes, so that with ``make -j 2 signoff`` a lane
+# can run beside the layout stages that it does not need:
+# - the sign-off lane runs the four whole sign-offs one after the other
+#   (slice, ECO slice, top, ECO top), each once its layout is built;
+# - the check lane runs the project's own checks one after the other,
+#   each once its layout is built; flat timing of the base reads the
+#   base top's sign-off netlist and parasitics, so it waits for that run.
+# ``make -j 2 signoff SIGNOFF_JOBS=7 SIGNOFF_OPTIONS=--release`` makes the
+# release runs with eight layout threads and seven sign-off jobs.
 .PHONY: signoff signoff-slice signoff-slice-eco signoff-top-eco
 signoff-slice: $(SLICE)/final/vsr_slice.gds
-	$(call signoff_run,$(SLICE_SIGNOFF),$(BUILD)/signoff_slice,)
+	$(call signoff_run,$(SLICE_SIGNOFF),$(BUILD)/signoff_slice,$(SIGNOFF_OPTIONS))
 
 signoff-slice-eco: eco-slice
-	$(call signoff_run,signoff/vsr_slice_eco.toml,$(BUILD)/signoff_slice_eco,)
+	$(call signoff_run,signoff/vsr_slice_eco.toml,$(BUILD)/signoff_slice_eco,$(SIGNOFF_OPTIONS))
 
 signoff-top-eco: eco-top
-	$(call signoff_run,signoff/vsr_top_eco.toml,$(BUILD)/signoff_top_eco,)
+	$(call signoff_run,signoff/vsr_top_eco.toml,$(BUILD)/signoff_top_eco,$(SIGNOFF_OPTIONS))
 
-SIGNOFF_STEPS := signoff-slice signoff-top scan-flush reset-4state flat-timing check-top equiv-slice equiv-top \
-                 signoff-slice-eco signoff-top-eco checks-eco flat-timing-eco check-eco equiv-eco-slice equiv-eco-top
+SIGNOFF_LANE := signoff-slice signoff-slice-eco signoff-top signoff-top-eco
+CHECK_LANE   := reset-4state equiv-slice equiv-eco-slice scan-flush check-top equiv-top \
+                checks-eco check-eco equiv-eco-top flat-timing-eco flat-timing
+SIGNOFF_STEPS := $(SIGNOFF_LANE) $(CHECK_LANE)
+STEP_DIR     := $(BUILD)/signoff_steps
 
-signoff: slice top eco-slice eco-top
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+# Layout each step needs, built by this make before the step starts
+step_needs_signoff-slice     := slice
+step_needs_signoff-slice-eco := eco-slice
+step_needs_signoff-top       := top
+step_needs_signoff-top-eco   := eco-top
+step_needs_checks-eco        := eco-top
+step_needs_equiv-slice       := slice
+step_needs_equiv-eco-slice   := eco-slice
+step_needs_scan-flush        := top
+step_needs_check-top         := top
+step_needs_equiv-top         := top
+step_needs_check-eco         := eco-top
+step_needs_equiv-eco-top     := eco-top
+step_needs_flat-timing-eco   := eco-top
+step_needs_flat-timing       := top step-signoff-top
+
+# A step: its layout, then the step before it in its lane (order only),
+# then the step itself, by a make of its own whose outcome is recorded
+# and never stops this make.
+# $(call signoff_step,STEP,STEP BEFORE IT)
+define signoff_step
+.PHONY: step-$(1)
+step-$(1): $(step_needs_$(1)) | $(2)
+	@mkdir -p $(STEP_DIR)
+	@echo "signoff step $(1): started $$$$(date -u +%H:%M)"
+	@if $(MAKE) --no-print-directory $(1) > $(STEP_DIR)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+	echo $$$$result > $(STEP_DIR)/$(1).result; echo "signoff step $(1): $$$$result $$$$(date -u +%H:%M)"
+endef
+step_before :=
+$(foreach lane,$(SIGNOFF_LANE) - $(CHECK_LANE),$(if $(filter -,$(lane)),$(eval step_before :=),$(eval $(call signoff_step,$(lane),$(step_before)))$(eval step_before := step-$(lane))))
+
+signoff: $(addprefix step-,$(SIGNOFF_STEPS))
+	@rm -f $(STEP_DIR)/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	    printf '%-18s %s\n' $$step "$$(cat $(STEP_DIR)/$$step.result 2>/dev/null || echo 'FAIL (no result)')" >> $(STEP_DIR)/summary.txt; \
+	done
+	@cat $(STEP_DIR)/summary.txt
+	@if grep -q FAIL $(STEP_DIR)/summary.txt; then echo "signoff: failed: $$(grep FAIL $(STEP_DIR)/summary.txt | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: every step passed"

@@ -90,8 +90,10 @@ equivalence = mkdir -p $(3)/inputs && \
 # $(call signoff_early,CONFIG,DEF,OUT)
 signoff_early = $(SIGNOFF_TOOL) run $(1) -j $(THREADS) --early $(2) --out $(3)
 
-# $(call signoff_run,CONFIG,OUT,OPTIONS)
-SIGNOFF_JOBS ?= $(THREADS)
+# $(call signoff_run,CONFIG,OUT,OPTIONS). SIGNOFF_OPTIONS is added to
+# every whole run (``--release`` for the release runs).
+SIGNOFF_JOBS    ?= $(THREADS)
+SIGNOFF_OPTIONS ?=
 signoff_run = $(SIGNOFF_TOOL) run $(1) -j $(SIGNOFF_JOBS) --out $(2) $(3)
 
 # Versions, recorded with each stage's inputs.
