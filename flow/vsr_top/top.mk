@@ -114,6 +114,8 @@ $(TOP)/final/vsr_top.odb: $(TOP)/final/inputs.sha256
 	$(call layout,flow/vsr_top/finish.tcl,$(@D)/finish.log)
 	@cat $(@D)/final.rpt
 
+$(TOP)/final/vsr_top.def $(TOP)/final/vsr_top.v: $(TOP)/final/vsr_top.odb
+
 # GDS: the final DEF streamed with the kit's cells and the slices' GDS.
 # The memories have no layout and stay empty cells.
 $(TOP)/final/vsr_top.gds: $(TOP)/final/vsr_top.odb $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) tools/merge_gds.py
