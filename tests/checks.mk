@@ -184,17 +184,21 @@ equiv-placed-slice: $(SLICE)/place/vsr_slice.odb
 # - the check lane runs the project's own checks one after the other,
 #   each once its layout is built; flat timing of the base reads the
 #   base top's sign-off netlist and parasitics, so it waits for that run.
-# ``make -j 2 signoff SIGNOFF_JOBS=7 SIGNOFF_OPTIONS=--release`` makes the
-# release runs with eight layout threads and seven sign-off jobs.
+# The slice's sign-offs run beside the top's layout stages, the top's
+# after every layout: ``make -j 2 signoff SIGNOFF_JOBS=7
+# SIGNOFF_TOP_JOBS=12 SIGNOFF_OPTIONS=--release`` makes the release runs
+# with eight layout threads, seven jobs for each slice sign-off and
+# twelve for each top sign-off.
 .PHONY: signoff signoff-slice signoff-slice-eco signoff-top-eco
 signoff-slice: $(SLICE)/final/vsr_slice.gds
 	$(call signoff_run,$(SLICE_SIGNOFF),$(BUILD)/signoff_slice,$(SIGNOFF_OPTIONS))
 
-signoff-slice-eco: eco-slice
+# The ECO configurations read the patched RTL and bench under build/eco.
+signoff-slice-eco: eco-slice eco-rtl eco-tb
 	$(call signoff_run,signoff/vsr_slice_eco.toml,$(BUILD)/signoff_slice_eco,$(SIGNOFF_OPTIONS))
 
-signoff-top-eco: eco-top
-	$(call signoff_run,signoff/vsr_top_eco.toml,$(BUILD)/signoff_top_eco,$(SIGNOFF_OPTIONS))
+signoff-top-eco: eco-top eco-rtl eco-tb
+	$(call signoff_run,signoff/vsr_top_eco.toml,$(BUILD)/signoff_top_eco,$(SIGNOFF_OPTIONS),$(SIGNOFF_TOP_JOBS))
 
 SIGNOFF_LANE := signoff-slice signoff-slice-eco signoff-top signoff-top-eco
 CHECK_LANE   := reset-4state equiv-slice equiv-eco-slice scan-flush check-top equiv-top \

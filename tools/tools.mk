@@ -90,11 +90,13 @@ equivalence = mkdir -p $(3)/inputs && \
 # $(call signoff_early,CONFIG,DEF,OUT)
 signoff_early = $(SIGNOFF_TOOL) run $(1) -j $(THREADS) --early $(2) --out $(3)
 
-# $(call signoff_run,CONFIG,OUT,OPTIONS). SIGNOFF_OPTIONS is added to
-# every whole run (``--release`` for the release runs).
-SIGNOFF_JOBS    ?= $(THREADS)
-SIGNOFF_OPTIONS ?=
-signoff_run = $(SIGNOFF_TOOL) run $(1) -j $(SIGNOFF_JOBS) --out $(2) $(3)
+# $(call signoff_run,CONFIG,OUT,OPTIONS[,JOBS]). SIGNOFF_OPTIONS is added
+# to every whole run (``--release`` for the release runs); the top's runs
+# take SIGNOFF_TOP_JOBS jobs.
+SIGNOFF_JOBS     ?= $(THREADS)
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_OPTIONS  ?=
+signoff_run = $(SIGNOFF_TOOL) run $(1) -j $(or $(4),$(SIGNOFF_JOBS)) --out $(2) $(3)
 
 # Versions, recorded with each stage's inputs.
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(LAYOUT_TOOL) -version 2>/dev/null | head -1)

@@ -153,7 +153,7 @@ flat-timing: $(TOP)/final/vsr_top.odb
 
 # Sign-off of the final layout, whole or its timing alone
 signoff-top: $(TOP)/final/vsr_top.gds
-	$(call signoff_run,$(TOP_SIGNOFF),$(BUILD)/signoff_top,$(SIGNOFF_OPTIONS))
+	$(call signoff_run,$(TOP_SIGNOFF),$(BUILD)/signoff_top,$(SIGNOFF_OPTIONS),$(SIGNOFF_TOP_JOBS))
 
 signoff-top-timing: $(TOP)/final/vsr_top.odb
 	$(call signoff_run,$(TOP_SIGNOFF),$(BUILD)/signoff_top_timing,--only slack$(comma)electrical$(comma)clocks)
