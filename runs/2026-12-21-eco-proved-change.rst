@@ -80,18 +80,18 @@ The change lists of both levels, on the signed-off bases
 ``slice-route-4`` and ``top-route-6``, are compared in the following
 table (change.rpt of each ECO stage).
 
-=====================================  ===========  ==========
-Figure                                 Slice        Top
-=====================================  ===========  ==========
-Rectification nets                     52           0
-Register inputs rewired (cones)        0            1
-New registers                          0            9
-Pins rewired                           79           1
-Base nets read by the new logic        105          44
-New gates                              203          74
-SAT comparisons, undecided             33,657, 0    10,391, 0
-Time (one core)                        about 11 min about 1 min
-=====================================  ===========  ==========
+=====================================  =============  ==========
+Figure                                 Slice          Top
+=====================================  =============  ==========
+Rectification nets                     52             0
+Register inputs rewired (cones)        0              1
+New registers                          0              9
+Pins rewired                           79             1
+Base nets read by the new logic        105            44
+New gates                              203            74
+SAT comparisons, undecided             33,657, 0      10,391, 0
+Time (one core)                        about 11 min   about 1 min
+=====================================  =============  ==========
 
 4. Layout
 =========
@@ -231,3 +231,8 @@ Configuration  Layout            Commit   Result
 vsr_slice      slice-route-4     7c4872b  SIGNOFF PASS, 29 checks, record 17 of 17
 vsr_top        top-route-6       1c3c14e  SIGNOFF PASS, 31 checks, record 17 of 17
 =============  ================  =======  ==========================================
+
+The release runs of all four configurations were then made in one make
+call from an empty build folder, on commit 8e998da, with the layouts
+rebuilt: SIGNOFF PASS on each (run record 'Release 1.0, make signoff
+from a clean checkout').

@@ -31,3 +31,7 @@ eco-top-2,2026-12-21,7c4872b,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,ECO 2 on to
 eco-top-3,2026-12-21,c7a41b2,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,eco-top-2 rebuilt with the new registers' names escaped as the database holds the base's; the first ECO top sign-off on eco-top-2 stopped with power and ir errors (parasitics and layout named the renamed spare flop differently)
 top-eco-signoff-2,2026-12-21,c7a41b2,vsr_top,final,+0.155,0,+0.0081,0,0,4849,SIGNOFF PASS vsr_top_eco (31 checks) on eco-top-3 over eco-slice-2 with --record; cells added 70 and moved 2 by the sign-off's count; drop 1.78%; mutants 30 of 30 and 19 of 20
 top-release-1,2026-12-21,1c3c14e,vsr_top,final,+0.157,0,+0.0081,0,0,4842,signoff --release on top-route-6 (base): SIGNOFF PASS (31 checks; record 17 of 17)
+slice-release-2,2026-12-21,8e998da,vsr_slice,final,+0.102,0,+0.0070,0,0,6970,make -j 2 signoff with --release from an empty build folder: layout rebuilt with the figures of slice-route-4; SIGNOFF PASS (29 checks; record 17 of 17); runs/2026-12-21-release-1.0.rst
+slice-eco-release-1,2026-12-21,8e998da,vsr_slice,final,+0.102,0,+0.0071,0,0,6990,same make call: eco-slice-2 rebuilt (401 cells added and 30 moved); vsr_slice_eco SIGNOFF PASS (30 checks; record 17 of 17)
+top-release-2,2026-12-21,8e998da,vsr_top,final,+0.157,0,+0.0081,0,0,4842,same make call: top-route-6 rebuilt; SIGNOFF PASS (31 checks; record 17 of 17); flat timing on the sign-off parasitics setup +102.2 ps and hold +7.0 ps
+top-eco-release-1,2026-12-21,8e998da,vsr_top,final,+0.155,0,+0.0081,0,0,4849,same make call: eco-top-3 rebuilt (70 cells added and 2 moved by the sign-off's count); vsr_top_eco SIGNOFF PASS (32 checks; record 17 of 17); release 1.0
