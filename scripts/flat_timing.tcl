@@ -86,6 +86,21 @@ foreach entry $::env(MODES) {
                 [path_slack $side $corner] [path_slack $side $corner {} [all_registers]] \
                 [path_slack $side $corner $inputs] [path_slack $side $corner $outputs]]
         }
+        # The worst paths of the mode and corner, each in a file named
+        # flat_MODE_CORNER_KIND.rpt, all of which check_flat_timing.py
+        # expects: setup and hold, the ten worst of each path group over
+        # all paths, worst first, in full with slew, load and input pins;
+        # registers_setup and registers_hold, the same between registers
+        # only; into_setup, into_hold, out_setup and out_hold, the five
+        # worst of each group through the slices' input or output pins.
+        foreach {check side} {setup max hold min} {
+            report_checks -path_delay $side -scenes $corner -group_path_count 10 -sort_by_slack -format full \
+                -fields {slew capacitance input_pins} -digits 1 \
+                > $::env(REPORTS)/flat_${mode}_${corner}_${check}.rpt
+            report_checks -path_delay $side -scenes $corner -from [all_registers] -to [all_registers] \
+                -group_path_count 10 -sort_by_slack -format full -fields {slew capacitance input_pins} -digits 1 \
+                > $::env(REPORTS)/flat_${mode}_${corner}_registers_${check}.rpt
+        }
         report_checks -path_delay max -scenes $corner -through $inputs -group_path_count 5 -format full -digits 1 \
             > $::env(REPORTS)/flat_${mode}_${corner}_into_setup.rpt
         report_checks -path_delay min -scenes $corner -through $inputs -group_path_count 5 -format full -digits 1 \
