@@ -2,7 +2,7 @@
 // vsr_slice.sv : one replay slice with registered ports
 // =====================================================================
 module vsr_slice #(
-    parameter int OQ_DEPTH = 5
+    parameter int OQ_DEPTH = 6
 ) (
     input  logic         clk_core,
     input  logic         rst_n,
