@@ -89,7 +89,7 @@ slice:           place-slice views-slice picture-slice $(if $(wildcard $(SLICE_S
 
 # Synthesis
 $(SLICE)/synth/inputs.sha256: FORCE
-	$(call refresh_hash,$@,tools/synth.tcl $(SLICE_RTL) $(SLICE_SDC),$(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_EFFORT))
+	$(call refresh_hash,$@,tools/synth.tcl $(SLICE_RTL) $(SLICE_SDC),$(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 
 $(SLICE)/synth/vsr_slice.v: $(SLICE)/synth/inputs.sha256
 	$(call synthesize,vsr_slice,$@,$(SLICE_SDC),$(SLICE)/synth,$(SS_LIB_FILES),$(SLICE_RTL),$(SLICE)/synth/synth.log)
@@ -149,7 +149,7 @@ $(SLICE)/place/vsr_slice.png: $(SLICE)/place/vsr_slice.odb flow/picture.tcl
 
 # Clock tree and timing repair at both corners
 $(SLICE)/cts/inputs.sha256: $(SLICE)/place/vsr_slice.odb FORCE
-	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/spares.tcl flow/vsr_slice/cts.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
+	$(call refresh_hash,$@,flow/platform.tcl flow/session.tcl flow/spares.tcl flow/scan.tcl flow/memory_clock.tcl flow/decap.tcl flow/gating.tcl flow/vsr_slice/cts.tcl $(SLICE_SDC) $<,$(LAYOUT_WORDS) $(FF_LIB_FILES))
 
 $(SLICE)/cts/vsr_slice.odb: $(SLICE)/cts/inputs.sha256
 	INPUT=$(SLICE)/place/vsr_slice.odb CHECKPOINT=$@ REPORTS=$(@D) \
@@ -213,6 +213,7 @@ clean-slice:
 -include tests/checks.mk
 -include formal/model.mk
 -include eco/eco.mk
+-include tests/wrappers/wrappers.mk
 include flow/handoff.mk
 
 ifeq ($(wildcard flow/vsr_top/top.mk),)

@@ -40,11 +40,24 @@ set_load 5 [all_outputs]
 # 340 ps, plus skew between the two levels' trees. The outside therefore
 # gets 700 ps of every port (56% of the period), which leaves the top about
 # 0.3 ns for skew and growth, and the slice 510 ps after the uncertainty.
+# The earliest data input comes 20 ps after the mean clock arrival: at
+# release 1.0 the top's earliest data reached a slice input at FF 35.1 ps
+# after the mean early clock arrival at the slice's registers, from which
+# the hold check counts (flat timing on the sign-off's parasitics; run
+# record 'Hold repair at its cause'). A budget of 0 padded every input
+# register with hold buffers for a path that the top never has; 20 ps
+# leaves 15 ps for changes at the top, and flat timing checks what is
+# left. The scan inputs come from the top's ports, 13.5 ps after it at
+# the earliest, and keep 0.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk_core]
-set budget  700
-set_input_delay  {*}$outside -max $budget $timed_inputs
-set_input_delay  {*}$outside -min 0       $timed_inputs
+set outside  [at_mean_arrival clk_core]
+set budget   700
+set earliest 20
+set data_inputs [concat $descriptor_inputs $l2_inputs $merge_inputs [get_ports cfg_soft_reset]]
+set test_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max $budget   $timed_inputs
+set_input_delay  {*}$outside -min $earliest $data_inputs
+set_input_delay  {*}$outside -min 0         $test_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0       [all_outputs]
 

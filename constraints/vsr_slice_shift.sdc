@@ -29,11 +29,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# Shift timing gives every port 40% of the period, as at the top.
+# Shift timing gives every port 40% of the period, as at the top. The
+# data inputs come from the top's registers, on the same tree as in the
+# functional mode, and keep that mode's earliest arrival of 20 ps
+# (constraints of mode func); the reset, the test controls and the scan
+# inputs come from the top's ports and keep 0.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk_core]
-set budget  [expr {0.4 * $period}]
-set_input_delay  {*}$outside -max $budget $timed_inputs
-set_input_delay  {*}$outside -min 0       $timed_inputs
+set outside  [at_mean_arrival clk_core]
+set budget   [expr {0.4 * $period}]
+set earliest 20
+set data_inputs [get_ports -filter "direction == input" {drw_* l2_* out_* cfg_soft_reset}]
+set test_inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$outside -max $budget   $timed_inputs
+set_input_delay  {*}$outside -min $earliest $data_inputs
+set_input_delay  {*}$outside -min 0         $test_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0       [all_outputs]

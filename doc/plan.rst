@@ -42,9 +42,16 @@ Item                           Target
 Throughput                     one visible record per ``clk_core`` cycle,
                                within the bound of section 5
 Culled run                     one slice cycle, whatever its length
-Slice size (estimate)          28,000 cells, 4 SRAM macros
-Top size (estimate)            18,000 cells of its own, 3 SRAM macros
-Output queue (``OQ_DEPTH``)    5 entries (4 to 12 accepted)
+Slice size (estimate)          28,000 cells (estimate); 37,183 after
+                               synthesis at release 1.0, two thirds of
+                               them in ``u_ptc`` and ``u_ia``
+                               (section 18); 4 SRAM macros
+Top size (estimate)            18,000 cells of its own (estimate);
+                               22,915 after synthesis at release 1.0,
+                               60% of them in ``u_mrg`` (section 18);
+                               3 SRAM macros
+Output queue (``OQ_DEPTH``)    6 entries (4 to 12 accepted; 5 at
+                               release 1.0, section 7.2)
 Static IR drop                 top 2%, slice 1% of the supply
 =============================  ==========================================
 
@@ -550,9 +557,15 @@ credit is registered, but it counts the read and the drain of its own
 cycle, so an entry drained in one cycle can be allocated in the next. A
 slice of hits at one record a cycle therefore needs ``OQ_DEPTH`` >= L + 1.
 The accepted depths of section 1.1 cover a hit path of L = 10, which is
-the whole allowance to the output register. ``OQ_DEPTH`` is set to
-L + 1, the smallest depth that keeps a slice of hits at one record a
-cycle, chosen for the cell count. Misses hold no output-queue entries.
+the whole allowance to the output register. At release 1.0 ``OQ_DEPTH``
+was L + 1 = 5, the smallest depth that keeps a slice of hits at one
+record a cycle, chosen for the cell count, which was above the estimate
+of section 1.1. Release 1.1 gates register clocks in synthesis, which
+removes the enable multiplexers and brings the count below the estimate;
+the depth is then 6, the largest that keeps the slice's 10,440 flops
+within seven scan chains of at most 1,500 flops (section 10; run record
+'Register clock gating in synthesis', section 5). Misses hold no
+output-queue entries.
 
 7.3 Progress
 ------------
@@ -632,7 +645,13 @@ register map.
 * Clock gates are the kit's ICG behind ``vsr_ckgate``, with the test
   enable from ``scan_en`` and the functional enable ORed with the level's
   reset. Output-queue entries, fill staging, reorder hints and counters are
-  gated.
+  gated. From release 1.1 on, each memory port's clock is gated in its
+  wrapper (section 12), and synthesis turns the shared enables of other
+  registers into clock gates of the kit (ICGx4, 2 to 16 registers each,
+  named ``clockgate$N``), with the RTL unchanged; these are the one kind
+  of cell that the RTL does not place behind a wrapper. Their test enable
+  goes onto ``scan_en`` in the scan stage (run record 'Register clock
+  gating in synthesis').
 * Every flip-flop but those of synchronizers is on a scan chain. Chains
   are per level and per clock, at most 1,500 flip-flops, and never end on
   a synchronizer's first stage.
@@ -640,10 +659,12 @@ register map.
 10.1 Scan ports
 ---------------
 
-Each slice has about 9,550 flip-flops on seven chains (``scan_in[6:0]``,
-``scan_out[6:0]``). The top has 34 chains: bits 7i+6 to 7i are the chains
-of slice i, bits 32 to 28 the top's five ``clk_core`` chains (about 6,400
-flip-flops) and bit 33 its ``clk_reg`` chain.
+Each slice has 10,438 scan flip-flops on seven chains (``scan_in[6:0]``,
+``scan_out[6:0]``), 1,492 on each at release 1.1. The top has 34 chains:
+bits 7i+6 to 7i are the chains of slice i, bits 32 to 28 the top's five
+``clk_core`` chains (6,195 flip-flops) and bit 33 its ``clk_reg`` chain
+(50). From release 1.1 on, each chain takes its flops in the order of the
+built clock tree (run record 'Hold repair at its cause', section 2.1).
 
 11. Interfaces between levels
 =============================
@@ -669,6 +690,65 @@ Wrapper                Macro                Per       Use
 All read ports have a latency of one cycle. A write and a read of the same
 address in one cycle of a 1R1W macro return the old data; the design never
 relies on it.
+
+Each macro clock pin is driven through a clock gate of its own inside the
+wrapper (``vsr_ckgate``): in the 1R1W register files one gate on the write
+clock, enabled by ``wr_en``, and one on the read clock, enabled by
+``rd_en``; in the single-port SRAMs one gate enabled by ``enable``, the
+macro's ``ce_in``, which covers reads and writes. The port enables still
+drive the macros' own enable pins, so that a macro's function does not
+rest on its gate alone. The wrappers' ports are unchanged.
+
+Under the gated clock, read data and timing behave as follows, for every
+memory of the table.
+
+* Read data change only on a gated edge, that is in the cycle after an
+  enabled read (``rd_en`` high, or ``enable`` high with ``write`` low),
+  with the same one-cycle latency as before. In every other cycle the
+  macro's clock pin takes no edge and the read data hold; they held
+  before as well, since the macro's read enable already held its output.
+  A write cycle of a single-port SRAM leaves its read data unchanged, as
+  before.
+* A write takes place only on an enabled edge, as before.
+* Each gate adds its delay to the clock arrival at its macro's clock pin.
+  The clock tree balances that arrival against the registers that drive
+  and take the macro's pins, the layout places each gate next to its
+  macro, and the arrival at the memory clock pins, with the setup of each
+  gate's enable at the gate's clock pin, is re-checked in the layout. No
+  layout with the gated wrappers had been made when this was written.
+* The gates' test enable is tied low, and their enable takes no reset,
+  unlike the register gates of section 10: a memory has no reset state,
+  it is on no scan chain, and the wrappers have no scan port. With the
+  test enable low each gate opens on its port enable alone, and a memory
+  behaves the same in every mode, as it did on the ungated clock. Faults
+  in a gate, like those at the macros' own pins, are seen only through
+  its memory, which the scan patterns do not observe.
+
+The memories' timing models charge internal power at the clock pin on
+every clock edge, whatever the enables. The saving that sign-off reports
+from the gates therefore comes from that model; a real SRAM draws little
+on an unselected clock edge, so the saving in silicon would be smaller.
+
+``make wrapper-check`` proves, for each of the five wrappers, that it
+behaves at its ports as its release 1.0 form, which is kept in the
+repository with the module renamed. The proof is a k-induction in
+SymbiYosys with the models of the kit's clock gate and of the macro. The
+clock is a free input of the formal model's global clock: a register
+takes the value its input had in the step before a rising edge of its own
+clock, and the gate's latch is transparent while its clock is low, so a
+gated rising edge occurs exactly when the enable is 1 at the rising edge
+of the clock. From equal words at one tracked address, which may be any
+address, equal read registers and the clock low, the tracked words stay
+equal, the read data are equal whenever the last read was of the tracked
+word, and each macro clock pin rises exactly on the rising clock edges
+with its port enable high and is low while the clock is low. A cover run
+shows that a read of the tracked word after its write is reached. Four
+faulty wrappers, each with one fault in its gate, must make the proof
+fail. ``make wrapper-hit-path`` runs the top-level testbench with the
+release 1.0 wrappers and with the gated ones and counts, for every
+record, the cycles from its index FIFO read to its output-queue entry and
+to the slice's output register (section 7.2); both must give the same
+counts.
 
 13. Constraints
 ===============
@@ -992,3 +1072,49 @@ registers that still differ take copied cones, a base net is read only
 where it is proved equal to the ECO net that it stands for, and the
 list is written only when every register input of the changed base is
 proved equal to the ECO netlist's; scan inputs keep their nets.
+
+18. Power
+=========
+
+Power is the sign-off figure for the workload run of section 15 on the
+final netlist with extracted parasitics, at TT in mode ``func``. Each
+memory instance counts with its Liberty power and a fixed power from the
+limits files (1.5 mW for the 256x128 memory, 0.8 mW for the others, as
+in section 14.3), and at the top each slice counts with the power of its
+own sign-off run. The figures of release 1.0 (commit 8e998da) are given
+below in mW, from the run record 'Release 1.0 baseline: power, hold
+buffers and area', which also gives the hold buffers, cells and flops of
+both levels. After synthesis release 1.0 has 37,183 cells in a slice,
+16,238 of them in ``u_ptc`` and 8,594 in ``u_ia``, and 22,915 at the
+top, 13,820 of them in ``u_mrg``.
+
+================================  =====  =========  ======  =======
+Figure                            slice  slice ECO  top     top ECO
+================================  =====  =========  ======  =======
+Total (power_mw)                  31.44  31.46      149.56  149.61
+Macro (macro_power_mw)            17.35  17.35      139.33  139.37
+macro: memories, Liberty          13.45  13.45      11.15   11.15
+macro: memories, power.macro_mw   3.90   3.90       2.40    2.40
+macro: slices, each its own run   none   none       125.78  125.82
+Sequential                        9.15   9.15       4.70    4.70
+Clock                             3.81   3.81       2.44    2.44
+Combinational                     1.14   1.15       3.09    3.09
+Leakage (within the above)        0.57   0.57       0.43    0.43
+Level's own part                  31.44  31.46      23.78   23.79
+Release 1.1 target (0.6 x total)  18.87  18.87      89.73   89.77
+================================  =====  =========  ======  =======
+
+Release 1.1 keeps the clock, function, pins and floorplan topology and
+aims at power_mw at least 40% below release 1.0 at each level, at most
+18.9 mW for the slice and 89.7 mW for the top. Synthesis gates the clock
+of registers that hold their value: in the slice 8,987 of 10,306 flops
+hold through a recirculating multiplexer, and the 9,019 flops that
+change in fewer than 1% of cycles draw 8.35 mW, almost all of it
+internal power drawn at their clock pins. Clock gates behind the memory wrappers stop the memories' clock
+pins, which draw 2.15 mW each at every edge whatever the enables
+(12.91 mW in a slice, 10.76 mW at the top). Hold is repaired at its
+cause instead of by buffers on each path (3,507 hold buffers in a slice
+and 4,782 at the top, most on scan hops and at memory inputs), and
+decoupling capacitance is added, in a new outline at 46% utilization.
+The fixed memory power of the limits files, 3.90 mW in a slice and
+2.40 mW at the top, is not changed by these measures.

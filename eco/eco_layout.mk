@@ -24,7 +24,7 @@ eco-synth-top:    $(ECO_TOP)/synth/vsr_top.v
 eco-change-slice: $(ECO_SLICE)/eco/change.tcl
 eco-change-top:   $(ECO_TOP)/eco/change.tcl
 
-ECO_SYNTH_WORDS = $(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_EFFORT)
+ECO_SYNTH_WORDS = $(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING)
 
 $(ECO_SLICE)/synth/inputs.sha256: $(ECO_RTL_DIR)/.patched FORCE
 	$(call refresh_hash,$@,tools/synth.tcl $(ECO_SLICE_RTL) $(SLICE_SDC),$(ECO_SYNTH_WORDS))
@@ -195,4 +195,6 @@ eco-check-files:
 	@$(call run_check,check_vt_share.py --def $(ECO_SLICE)/final/vsr_slice.def,vt_share_slice)
 	@$(call run_check,check_channels.py --def $(ECO_TOP)/final/vsr_top.def --lef $(ECO_SLICE)/final/vsr_slice.lef,channels_top)
 	@$(call run_check,check_floorplan.py --def $(ECO_TOP)/final/vsr_top.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(ECO_SLICE)/final/vsr_slice.lef,floorplan_top)
+	@$(call run_check,check_hold_cells.py --def $(ECO_SLICE)/final/vsr_slice.def --max $(HOLD_LIMIT_SLICE) --name slice,hold_cells_slice)
+	@$(call run_check,check_hold_cells.py --def $(ECO_TOP)/final/vsr_top.def --max $(HOLD_LIMIT_TOP) --name top,hold_cells_top)
 	@test ! -e $(CHECKS)/failed

@@ -25,17 +25,21 @@ sdc  = ["constraints/vsr_slice_shift.sdc"]
 # ---------------------------------------------------------------------
 # Derived from the top's routes: every slice port is registered, and the
 # top's longest route to a slice pin takes about 0.34 ns, so the outside
-# is given 0.7 ns of the period.
+# is given 0.7 ns of the period. The earliest data input comes 20 ps
+# after the mean clock arrival, in both modes: at release 1.0 the top's
+# earliest data reached a slice input at FF 35.1 ps after the slice
+# registers' mean early clock arrival (run record 'Hold repair at its
+# cause'). The reset, test controls and scan inputs keep 0 in the SDC.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.7]
+input_ns  = [0.020, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
@@ -95,3 +99,34 @@ reason = "scan mode bypasses the reset synchronizer so that the tester drives re
 what   = "unread_input"
 names  = ["drw_index_base[0]"]
 reason = "index bases are aligned to the index size of 2 or 4 bytes (plan, section 2.2), so bit 0 of the byte address carries nothing; the port keeps the whole address, whose bits [3:0] the bitstream base also ignores"
+
+# ---------------------------------------------------------------------
+# Goals of release 1.1, with release 1.0's figure beside each
+# ---------------------------------------------------------------------
+# Power of the sign-off workload at least 40% below release 1.0's.
+[[goal]]
+figure = "power_mw"                 # release 1.0: 31.44 mW (slice-release-2)
+max    = 18.9
+
+# Setup at SS at least +25 ps in both modes, room for later ECOs.
+[[goal]]
+figure = "setup_slack_func_SS_ns"   # release 1.0: +0.1023 ns
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"  # release 1.0: +5.0304 ns
+min    = 0.025
+
+# Hold at FF at or above 0 in both modes.
+[[goal]]
+figure = "hold_slack_func_FF_ns"    # release 1.0: +0.0070 ns
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"   # release 1.0: +0.0070 ns
+min    = 0.0
+
+# Die area below release 1.0's, from the smaller logic at 46%.
+[[goal]]
+figure = "die_area_um2"             # release 1.0: 16,878.3 um2
+max    = 16878.2

@@ -128,3 +128,34 @@ names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wda
           "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
           "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register block decodes word addresses, reg_addr[11:2], and its writable fields take reg_wdata[4:0] alone"
+
+# ---------------------------------------------------------------------
+# Goals of release 1.1, with release 1.0's figure beside each
+# ---------------------------------------------------------------------
+# Power of the sign-off workload at least 40% below release 1.0's.
+[[goal]]
+figure = "power_mw"                 # release 1.0: 149.56 mW (top-release-2)
+max    = 89.7
+
+# Setup at SS at least +25 ps in both modes, room for later ECOs.
+[[goal]]
+figure = "setup_slack_func_SS_ns"   # release 1.0: +0.1570 ns
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"  # release 1.0: +0.1904 ns
+min    = 0.025
+
+# Hold at FF at or above 0 in both modes.
+[[goal]]
+figure = "hold_slack_func_FF_ns"    # release 1.0: +0.0081 ns
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"   # release 1.0: +0.0081 ns
+min    = 0.0
+
+# Die area below release 1.0's, from the smaller logic at 46%.
+[[goal]]
+figure = "die_area_um2"             # release 1.0: 129,805.0 um2 (box)
+max    = 129805.0

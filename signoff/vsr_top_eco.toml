@@ -147,12 +147,45 @@ except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_27938_", "_27939_
           "_27963_"]
 reason = "ECO 2 adds its gates as eco2_* cells (no start cell, so not listed), gives spare_* gates new logic and takes the four spare flops as u_mrg.rob_total[3:0], under those names; rob_total[7:4] and u_regs.rob_high are new scan flops on existing clock leaves and chains; the listed base cells are those of the old read multiplexer cone that the change left dead and removed, and the drivers that its repair resized and moved"
 
-# At most 2% of the base top's cells added and 2% moved: 33,939 cells
-# without fill, taps and the slices in the routed base.
+# At most 2% of the base top's cells added and 2% moved: 23,724 cells
+# without fill, decaps, taps, memories and the slices in the routed base
+# of release 1.1 (sign-off's placed_cells; release 1.0: 33,939 cells,
+# 678).
 [[goal]]
 figure = "cells_added"
-max = 678
+max = 474
 
 [[goal]]
 figure = "cells_moved"
-max = 678
+max = 474
+
+# ---------------------------------------------------------------------
+# Goals of release 1.1, with release 1.0's figure beside each
+# ---------------------------------------------------------------------
+# Power of the sign-off workload at least 40% below release 1.0's.
+[[goal]]
+figure = "power_mw"                 # release 1.0: 149.61 mW (top-eco-release-1)
+max    = 89.7
+
+# Setup at SS at least +25 ps in both modes, room for later ECOs.
+[[goal]]
+figure = "setup_slack_func_SS_ns"   # release 1.0: +0.1548 ns
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"  # release 1.0: +0.1904 ns
+min    = 0.025
+
+# Hold at FF at or above 0 in both modes.
+[[goal]]
+figure = "hold_slack_func_FF_ns"    # release 1.0: +0.0081 ns
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"   # release 1.0: +0.0081 ns
+min    = 0.0
+
+# Die area below release 1.0's, from the smaller logic at 46%.
+[[goal]]
+figure = "die_area_um2"             # release 1.0: 129,805.0 um2 (box)
+max    = 129805.0

@@ -9,8 +9,8 @@
 # =====================================================================
 
 SCAN_FLUSH               := build/scan_flush
-SCAN_FLUSH_SLICE_NETLIST ?= $(firstword $(wildcard build/vsr_slice/final/vsr_slice.v) build/vsr_slice/place/vsr_slice.v)
-SCAN_FLUSH_TOP_NETLIST   ?= $(firstword $(wildcard build/vsr_top/final/vsr_top.v) build/vsr_top/place/vsr_top.v)
+SCAN_FLUSH_SLICE_NETLIST ?= $(firstword $(wildcard $(SLICE)/final/vsr_slice.v) $(SLICE)/place/vsr_slice.v)
+SCAN_FLUSH_TOP_NETLIST   ?= $(firstword $(wildcard $(TOP)/final/vsr_top.v) $(TOP)/place/vsr_top.v)
 SCAN_FLUSH_SLICE_DIR     ?= $(SCAN_FLUSH)/slice
 SCAN_FLUSH_TOP_DIR       ?= $(SCAN_FLUSH)/top
 SCAN_FLUSH_BAD           := $(SCAN_FLUSH)/bad
@@ -24,7 +24,7 @@ scan_cell_liberty = $(call cell_libs,TT)
 $(SCAN_CELL_MODELS): tests/scan/cell_models.py tests/scan/liberty.py
 	@mkdir -p $(@D)
 	python3 tests/scan/cell_models.py --liberty $(scan_cell_liberty) \
-	    --empty $(PLATFORM_DIR)/verilog/stdcell/empty.v --skip ICGx1_ASAP7_75t_L --out $@
+	    --empty $(PLATFORM_DIR)/verilog/stdcell/empty.v --skip ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L --out $@
 
 # $(call scan_flush,NETLIST,BLOCK NETLIST,LEVEL SOURCE,FOLDER). Cells
 # without pins (fill and taps) are left out of the simulated copies:
@@ -106,7 +106,7 @@ test-reset-4state-bad: rtl/vsr_top.sv
 # Placed-design checks of the flow, on a faulty constraint file
 # =====================================================================
 
-FLOW_CHECKS_BAD := build/flow_checks
+FLOW_CHECKS_BAD := $(BUILD)/flow_checks
 
 # The placed slice with a constraint that names no port and an output
 # without its delay: the checks that stop the flow must name both.
@@ -121,6 +121,16 @@ test-flow-checks: $(SLICE)/place/vsr_slice.odb
 	@grep -q "constraint matches nothing" $(FLOW_CHECKS_BAD)/checks.rpt
 	@grep -q "unconstrained endpoint: out_rec_valid" $(FLOW_CHECKS_BAD)/checks.rpt
 	@echo "caught:"; sed 's/^/    /' $(FLOW_CHECKS_BAD)/checks.rpt
+
+# The decap placement check on the placed slice: decaps placed, then
+# moved off the site grid, onto a flop, turned, unfixed and into a spare
+# cell's padding, one at a time; the check must name each fault.
+test-decap-check-bad: $(SLICE)/place/vsr_slice.odb
+	@rm -rf $(FLOW_CHECKS_BAD)/decap
+	@mkdir -p $(FLOW_CHECKS_BAD)/decap
+	INPUT=$< REPORTS=$(FLOW_CHECKS_BAD)/decap \
+	$(call layout,tests/flow/decap_check_bad.tcl,$(FLOW_CHECKS_BAD)/decap/decap_check_bad.log)
+	@grep -i "caught\|seen" $(FLOW_CHECKS_BAD)/decap/decap_check_bad.log | head -10
 
 # =====================================================================
 # Continuous integration
@@ -160,7 +170,7 @@ ci-layout:
 	$(MAKE) --no-print-directory place-top early-top check-top SLICE_VIEW_DIR=$(SLICE)/views
 
 ci-checks:
-	$(MAKE) --no-print-directory test-scripts test-flow-checks reset-4state test-reset-4state-bad
+	$(MAKE) --no-print-directory test-scripts test-flow-checks test-decap-check-bad reset-4state test-reset-4state-bad wrapper-check
 	$(MAKE) --no-print-directory scan-flush-slice test-scan-flush-bad \
 	    SCAN_FLUSH_SLICE_NETLIST=$(SLICE)/place/vsr_slice.v
 
@@ -201,7 +211,7 @@ signoff-top-eco: eco-top eco-rtl eco-tb
 	$(call signoff_run,signoff/vsr_top_eco.toml,$(BUILD)/signoff_top_eco,$(SIGNOFF_OPTIONS),$(SIGNOFF_TOP_JOBS))
 
 SIGNOFF_LANE := signoff-slice signoff-slice-eco signoff-top signoff-top-eco
-CHECK_LANE   := reset-4state equiv-slice equiv-eco-slice scan-flush check-top equiv-top \
+CHECK_LANE   := reset-4state equiv-slice equiv-eco-slice scan-flush check-top check-hold equiv-top \
                 checks-eco check-eco equiv-eco-top flat-timing-eco flat-timing
 SIGNOFF_STEPS := $(SIGNOFF_LANE) $(CHECK_LANE)
 STEP_DIR     := $(BUILD)/signoff_steps
@@ -216,6 +226,7 @@ step_needs_equiv-slice       := slice
 step_needs_equiv-eco-slice   := eco-slice
 step_needs_scan-flush        := top
 step_needs_check-top         := top
+step_needs_check-hold        := top
 step_needs_equiv-top         := top
 step_needs_check-eco         := eco-top
 step_needs_equiv-eco-top     := eco-top

@@ -15,8 +15,19 @@ SIGNOFF_TOOL  := signoff
 # Flops are mapped to DFFHQN cells only, since each has a scan twin
 # (SDFH); DFFHQx4 has none. Scan cells, latches, asynchronous and
 # falling-edge flops, clock gates other than the instantiated ICGx1 and
-# the platform's congesting *xp* cells are barred.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+# the register clock gate of SYNTH_CLOCK_GATING, and the platform's
+# congesting *xp* cells are barred.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4DC* ICGx5* ICGx6* ICGx8*
+
+# Register clock gating: gate cell, fewest and most registers behind one
+# gate. The gate drives its registers without a tree of buffers, so the
+# enable loses only the gate's own delay against them. At the slow corner
+# ICGx4 drives 16 register clock pins (7.4 fF) and their short wires
+# within the 55 ps that the clock tree aims at; ICGx1 reaches that slew
+# at about 5 fF. A disabled gate draws about a fifth of the clock energy
+# of one idle register, and ICGx4 has the area of one register, so a
+# gate pays for itself from two registers on (plan, section 18).
+SYNTH_CLOCK_GATING ?= ICGx4_ASAP7_75t_L 2 16
 SYNTH_TIE_HIGH := TIEHIx1_ASAP7_75t_L H
 SYNTH_TIE_LOW  := TIELOx1_ASAP7_75t_L L
 SYNTH_EFFORT   ?= medium
@@ -25,7 +36,7 @@ SYNTH_EFFORT   ?= medium
 synthesize = $(SYNTH_TOOL) tools/synth.tcl -top $(1) -netlist $(2) -sdc $(3) -reports $(4) \
 	-threads $(THREADS) -effort $(SYNTH_EFFORT) -sdc_dir /opt/signoff \
 	-libs "$(5)" -dont_use "$(SYNTH_DONT_USE)" \
-	-tie_high "$(SYNTH_TIE_HIGH)" -tie_low "$(SYNTH_TIE_LOW)" $(6) > $(7) 2>&1 \
+	-tie_high "$(SYNTH_TIE_HIGH)" -tie_low "$(SYNTH_TIE_LOW)" -clock_gating "$(SYNTH_CLOCK_GATING)" $(6) > $(7) 2>&1 \
 	|| { tail -30 $(7); exit 1; }
 
 # Layout

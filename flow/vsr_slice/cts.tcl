@@ -5,6 +5,10 @@
 source flow/platform.tcl
 source flow/session.tcl
 source flow/spares.tcl
+source flow/scan.tcl
+source flow/memory_clock.tcl
+source flow/decap.tcl
+source flow/gating.tcl
 read_db $::env(INPUT)
 read_corners {ss ff}
 read_sdc constraints/vsr_slice.sdc
@@ -20,22 +24,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Memory clock pins
-# The tree builder would give the memories a tree of their own, clocked
-# apart from the registers. Their clock pins come off the net before the
-# tree and go onto a buffer of their own after it.
-set block [ord::get_db_block]
-set memory_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[regexp {^[wr]?clk$} [[$iterm getMTerm] getName]]} {
-            dict lappend memory_pins $inst [list $iterm [$iterm getNet]]
-            $iterm disconnect
-        }
-    }
-}
+# Each memory clock pin gets a buffer of its own behind its wrapper's
+# clock gate, before the tree is built.
+set block         [ord::get_db_block]
+set memory_pins   {fakeram_256x128 {clk} fakeram7_128x64 {clk} fakeregfile_64x64 {rclk wclk} fakeregfile_128x64 {rclk wclk}}
+set memory_leaves [memory_gate_buffers $memory_pins BUFx8_ASAP7_75t_L 2.0]
 
 # Tree
 # Buffers only, no inverters, so that no leaf is inverted. The skew
@@ -50,102 +43,7 @@ clock_tree_synthesis \
     -max_skew  25 \
     -apply_ndr none
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
-
-# Leaf nets
-# A leaf net is one that drives register clock pins, reached from the
-# memories' former net through buffers alone, not through clock gates.
-proc leaf_nets {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
-                incr registers
-            }
-        }
-        if {$registers > 0} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-proc net_driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return [instance_location [$iterm getInst]]
-        }
-    }
-    return {}
-}
-
-proc instance_location {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc iterm_location {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Memories on the register tree
-# Each memory's clock pins take 25 fF apiece, too much for a register
-# leaf. A buffer of their own beside the pins hangs on the net that
-# drives the nearest leaf buffer, so the memory stands one buffer down
-# the tree as the registers of that leaf do.
-set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set halo          [ord::microns_to_dbu 2.0]
-set memory_leaves {}
-dict for {inst entries} $memory_pins {
-    lassign [lindex $entries 0] first_pin root
-    lassign [iterm_location $first_pin] pin_x pin_y
-    set nearest  ""
-    set distance 0
-    foreach net [leaf_nets $root] {
-        lassign [net_driver_location $net] x y
-        set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $length < $distance} {
-            set nearest  $net
-            set distance $length
-        }
-    }
-    set leaf_buffer [[$nearest getFirstOutput] getInst]
-    set trunk       [[$leaf_buffer findITerm A] getNet]
-    set name        [$inst getName]
-    set buffer      [odb::dbInst_create $block $memory_buffer ${name}_clock_buffer]
-    set clock_net   [odb::dbNet_create $block ${name}_clock]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk
-    [$buffer findITerm Y] connect $clock_net
-    foreach entry $entries {
-        [lindex $entry 0] connect $clock_net
-    }
-
-    # Beside the pin edge, outside the halo; legalization moves it onto a row.
-    set box [$inst getBBox]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - $halo - [$memory_buffer getWidth]}]
-    } else {
-        set x [expr {[$box xMax] + $halo}]
-    }
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    lappend memory_leaves [list $name [$trunk getName] [$leaf_buffer getName] [microns $distance]]
-}
+set memory_moves [memory_gates_up [lsort -unique [lmap entry $memory_leaves {lindex $entry 2}]]]
 
 # Constraints behind the tree
 # The port budgets count from the tree's mean arrival, which the SDC
@@ -153,18 +51,33 @@ dict for {inst entries} $memory_pins {
 read_tree_constraints constraints/vsr_slice.sdc
 estimate_parasitics -placement
 
+# Scan chains in the order of the clock tree (flow/scan.tcl), before
+# any hold repair, so that no scan hop needs a buffer that a longer hop
+# to a flop on the same branch of the tree makes needless.
+set scan_hold_before [scan_hold_violations 0]
+lassign [scan_order_by_tree clk_core $::env(REPORTS)/scan_chains.txt] scan_flops scan_unreached scan_wire_before scan_wire_after
+estimate_parasitics -placement
+set scan_hold_after [scan_hold_violations 0]
+
 set setup_tree [worst_slack -max -corner ss]
 set hold_tree  [worst_slack -min -corner ff]
 
 # Timing repair
-# The hold margin covers the top's flat timing, which reads hold inside
-# a block a few picoseconds worse than the block alone. A wider one
-# would pad thousands of scan paths, which meet hold by 5 to 20 ps.
+# The constraints' 10 ps hold uncertainty is the margin against the
+# clock. The repair's own hold margin covers only the measured step from
+# the flow's analysis to sign-off's (run record 'Hold repair at its
+# cause'): at release 1.0 the route stage's repair left +8.2 ps at FF and
+# sign-off found +7.0 ps, at the top +9.9 and +8.1 ps; in the first
+# layouts of release 1.1 extraction took up to 2.4 ps from the slack on
+# the global routes. So 3 ps. Ends that meet that margin get no padding
+# (-hold_missed_only): without it the repair keeps slack in hand at ends
+# that already meet hold, and at the top it put 1,638 buffers on the 5
+# ends that missed.
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 15
 set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 3 -hold_missed_only
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Legalization
@@ -172,9 +85,19 @@ set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 spare_padding
 detailed_placement
 check_placement -verbose
+
+# Decoupling capacitance
+# In the free sites nearest the clock tree, the flops and the memory
+# pins, before routing, and fixed there (flow/decap.tcl). 21.5 pF
+# supplies a share of the workload's switching charge per cycle at the
+# power aim of release 1.1 (run record 'Decoupling capacitance').
+insert_decap_cells 21500 $::env(REPORTS)/decap.rpt
+check_placement -verbose
+check_decap_cells
 estimate_parasitics -placement
 
 # Reports
+lassign [report_gate_enables -corner $::env(REPORTS)/cts_gating.rpt] gates gate_setup gate_hold
 lassign [cell_figures] cells cell_area utilization
 set report [open $::env(REPORTS)/cts.rpt w]
 puts $report [format "%-28s %10d" "placed cells" $cells]
@@ -183,15 +106,28 @@ puts $report [format "%-28s %10.1f %%" "utilization" $utilization]
 puts $report [format "%-28s %10d" "clock tree cells" $tree_cells]
 puts $report [format "%-28s %10d" "setup repair cells" $setup_cells]
 puts $report [format "%-28s %10d" "hold repair cells" $hold_cells]
+puts $report [format "%-28s %10d" "scan flops reordered" $scan_flops]
+puts $report [format "%-28s %10d" "scan flops off the tree" $scan_unreached]
+puts $report [format "%-28s %10.0f um" "scan wire, placement order" $scan_wire_before]
+puts $report [format "%-28s %10.0f um" "scan wire, tree order" $scan_wire_after]
+puts $report [format "%-28s %10d" "scan hops under hold, before" $scan_hold_before]
+puts $report [format "%-28s %10d" "scan hops under hold, after" $scan_hold_after]
 puts $report [format "%-28s %10.1f ps" "setup slack at tree, ss" $setup_tree]
 puts $report [format "%-28s %10.1f ps" "hold slack at tree, ff" $hold_tree]
 puts $report [format "%-28s %10.1f ps" "worst setup slack, ss" [worst_slack -max -corner ss]]
 puts $report [format "%-28s %10.1f ps" "total negative slack, ss" [total_negative_slack -max -corner ss]]
 puts $report [format "%-28s %10.1f ps" "worst hold slack, ff" [worst_slack -min -corner ff]]
 puts $report [format "%-28s %10.1f ps" "worst hold slack, ss" [worst_slack -min -corner ss]]
+puts $report [format "%-28s %10d" "clock gates" $gates]
+puts $report [format "%-28s %10.1f ps" "gate enable setup, ss" $gate_setup]
+puts $report [format "%-28s %10.1f ps" "gate enable hold, ff" $gate_hold]
 foreach entry $memory_leaves {
-    lassign $entry name trunk leaf_buffer distance
-    puts $report [format "%-28s on %s beside %s, %.1f um from it" "clock of $name" $trunk $leaf_buffer $distance]
+    lassign $entry name pin gate
+    puts $report [format "%-28s behind %s, with a buffer of its own" "clock of $name/$pin" $gate]
+}
+foreach entry $memory_moves {
+    lassign $entry gate net trunk
+    puts $report [format "%-28s from %s up to %s" "gate $gate" $net $trunk]
 }
 close $report
 file delete -force $::env(REPORTS)/cts_clock.rpt

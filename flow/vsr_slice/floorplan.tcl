@@ -78,11 +78,15 @@ set shared_channel 10.0
 
 set core_height [on_grid [expr {[microns [[$position_ram getMaster] getHeight]] + 2 * $macro_margin}] $row_height]
 
-# The width is frozen since RTL freeze (commit 4ef5fe8). Then 6,444.9 um2
-# of standard cells after scan substitution, at 46% of the core less the
-# 2,280.6 um2 of memories, over the core height of 92.07 um, gave 176.958 um.
-# The area of each run is still reported against it.
-set core_width  176.958
+# The width gives the standard cells after scan substitution 46% of the
+# core less the memories, over the core height; taps, filler and decap
+# are not in the netlist yet, so they stay out of it. The width is frozen
+# at each RTL freeze (plan, section 16): at the freeze of release 1.1,
+# 5,490.2 um2 of standard cells after scan substitution, at 46% of the
+# core less the 2,280.6 um2 of memories, over the core height of
+# 92.07 um, gave 154.44 um (176.958 um at release 1.0). The area of each
+# run is still reported against it.
+set core_width  154.440
 
 # The memory row along the north edge, with its channels, and a logic
 # column beside it, is the least width.

@@ -26,7 +26,8 @@ set hold_global  [worst_slack -min -corner ff]
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+# The hold margin covers the measured step to sign-off (cts.tcl).
+repair_timing -hold -hold_margin 3 -hold_missed_only
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Legalization of the repairs, and their routes

@@ -18,10 +18,22 @@ set clock_max_slew      40
 set memory_clock_pins   {fakeram_256x64 {clk} fakeregfile_128x64 {rclk wclk}}
 set memory_clock_buffer BUFx16f_ASAP7_75t_L
 
+# Decoupling capacitance in fF: a share of the switching charge per
+# cycle of the top's own cells at the power aim of release 1.1 (run
+# record 'Decoupling capacitance').
+set decap_target_ff     15580
+
 # Timing repair
-# The hold margin covers the step from estimated to extracted wires.
+# The constraints' 10 ps hold uncertainty is the margin against the
+# clock. The repair's own hold margin covers only the measured step from
+# the flow's analysis to sign-off's (run record 'Hold repair at its
+# cause'): at release 1.0 the repair on the global routes left +9.9 ps at
+# FF and sign-off found +8.1 ps, in the slice +8.2 and +7.0 ps; in the
+# first layouts of release 1.1 extraction took up to 2.4 ps from the
+# slack on the global routes. The margin is 3 ps, and the stages repair
+# only the ends that miss it (-hold_missed_only).
 set setup_margin        10
-set hold_margin         10
+set hold_margin         3
 
 # Routing
 # M8 and M9 carry only the supply mesh. The platform gives them no

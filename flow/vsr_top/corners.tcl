@@ -123,7 +123,7 @@ proc report_stage_figures {file} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
-        if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
             continue
         }
         incr cells

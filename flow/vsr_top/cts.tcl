@@ -5,6 +5,9 @@
 source [file dirname [info script]]/corners.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+source flow/memory_clock.tcl
+source flow/decap.tcl
+source flow/gating.tcl
 
 read_top_design $::env(INPUT)
 read_top_corners $report_corners
@@ -36,105 +39,31 @@ foreach port {scan_en scan_mode} {
 }
 
 # Memory clock pins
-# The tree builder would put the memories on the slices' macro tree,
-# far from their registers' latency, so their clock pins leave the
-# net here and join the register tree once it is built.
-set memory_pins {}
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![dict exists $memory_clock_pins $master_name]} {
-        continue
-    }
-    foreach pin [dict get $memory_clock_pins $master_name] {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        lappend memory_pins [list $iterm [$net getName]]
-        $iterm disconnect
-    }
+# Each memory clock pin gets a buffer of its own behind its wrapper's
+# clock gate, before the trees are built.
+set memory_leaves [memory_gate_buffers $memory_clock_pins $memory_clock_buffer $macro_halo]
+foreach entry $memory_leaves {
+    puts "clock of [lindex $entry 0]/[lindex $entry 1] behind [lindex $entry 2], with a buffer of its own"
 }
 
 # Trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
-
-# The port a clock net comes from through tree buffers alone, or an
-# empty string where a gate or another cell stands on the way.
-proc clock_source_port {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set source [$driver getInst]
-        if {![string match BUF* [[$source getMaster] getName]]} {
-            return ""
-        }
-        set net [[$source findITerm A] getNet]
-    }
-    return ""
-}
-
-# Memories on the register tree
-# Each memory gets a clock buffer of its own at its clock pins. The
-# buffer is driven by the net that drives the leaf buffer of the nearest
-# register whose clock comes from the same port through tree buffers
-# alone, so the memory stands one buffer down the tree as that register
-# does, without loading its leaf.
-set leaf_registers {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    set port [clock_source_port $net]
-    if {$port ne "" && [$net getBTerms] eq ""} {
-        dict lappend leaf_registers $port [list {*}[scan_location $inst] $net]
-    }
-}
-set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
-set memory_clock_nets {}
-foreach entry $memory_pins {
-    lassign $entry iterm port
-    set memory [[$iterm getInst] getName]
-    set box [$iterm getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    if {![dict exists $memory_clock_nets $memory]} {
-        set best {}
-        set best_distance {}
-        foreach candidate [dict get $leaf_registers $port] {
-            lassign $candidate register_x register_y net
-            set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        set leaf_buffer [[$best getFirstOutput] getInst]
-        set trunk [[$leaf_buffer findITerm A] getNet]
-        set buffer [odb::dbInst_create $block $memory_buffer_master ${memory}_clock_buffer]
-        set net [odb::dbNet_create $block ${memory}_clock]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $trunk
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation [expr {$x - [$memory_buffer_master getWidth] - [ord::microns_to_dbu $macro_halo]}] $y
-        $buffer setPlacementStatus PLACED
-        dict set memory_clock_nets $memory $net
-        puts [format "%s clock buffer on %s, beside leaf buffer %s, %.1f um from its register" $memory \
-            [$trunk getName] [$leaf_buffer getName] [microns $best_distance]]
-    }
-    $iterm connect [dict get $memory_clock_nets $memory]
+foreach entry [memory_gates_up [lsort -unique [lmap entry $memory_leaves {lindex $entry 2}]]] {
+    puts "gate [lindex $entry 0] from [lindex $entry 1] up to [lindex $entry 2]"
 }
 
 # Constraints of the built tree
 read_top_constraints $func_sdc
 estimate_parasitics -placement
+
+# Scan chains in the order of the clock trees (flow/scan.tcl), before
+# any hold repair, so that no scan hop needs a buffer that a longer hop
+# to a flop on the same branch of a tree makes needless.
+set scan_hold_before [scan_hold_violations 0]
+lassign [scan_order_by_tree {clk_core clk_reg} $::env(REPORTS)/scan_chains.txt] scan_flops scan_unreached scan_wire_before scan_wire_after
+estimate_parasitics -placement
+set scan_hold_after [scan_hold_violations 0]
 
 set report [open $::env(REPORTS)/cts.rpt w]
 puts $report "after the tree"
@@ -144,7 +73,7 @@ report_clock_figures $report $report_corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # Legalization
@@ -153,12 +82,28 @@ spare_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Decoupling capacitance, in the free sites nearest the clock trees, the
+# flops and the memory pins, fixed before routing (flow/decap.tcl).
+insert_decap_cells $decap_target_ff $::env(REPORTS)/decap.rpt
+check_placement -verbose
+check_decap_cells
 estimate_parasitics -placement
 
 # Reports
 puts $report "\nafter repair and legalization"
 report_stage_figures $report
 puts $report [format "%-28s %10d" "hold buffers" $hold_buffers]
+lassign [report_gate_enables -scenes $::env(REPORTS)/cts_gating.rpt] gates gate_setup gate_hold
+puts $report [format "%-28s %10d" "clock gates" $gates]
+puts $report [format "%-28s %10.1f ps" "gate enable setup, ss" $gate_setup]
+puts $report [format "%-28s %10.1f ps" "gate enable hold, ff" $gate_hold]
+puts $report [format "%-28s %10d" "scan flops reordered" $scan_flops]
+puts $report [format "%-28s %10d" "scan flops off the trees" $scan_unreached]
+puts $report [format "%-28s %10.0f um" "scan wire, placement order" $scan_wire_before]
+puts $report [format "%-28s %10.0f um" "scan wire, tree order" $scan_wire_after]
+puts $report [format "%-28s %10d" "scan hops under hold, before" $scan_hold_before]
+puts $report [format "%-28s %10d" "scan hops under hold, after" $scan_hold_after]
 report_clock_figures $report $report_corners
 close $report
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -format full -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/cts_setup.rpt

@@ -44,12 +44,16 @@ set slice_height [microns [$slice_master getHeight]]
 set slice_pitch  [snap_up [expr {$slice_height + $channel_target}] $slice_grid_y]
 set channel      [expr {$slice_pitch - $slice_height}]
 
-# The outline is frozen since RTL freeze (commit 4ef5fe8). Then the slice
-# of 179.118 x 94.230 um, slice pitch 105.84 um and a 10 um east channel
-# at 0.6 of the width gave 315.252 x 411.750 um. A slice that no longer
-# fits stops the stage below.
+# The outline follows from the slice: four slices at the slice pitch set
+# the height, and the slice with its east channel fills the west arm,
+# whose width is the share of the die's width that the notch leaves. It
+# is frozen at each RTL freeze (plan, section 16): at the freeze of
+# release 1.1 the slice of 156.600 x 94.230 um, slice pitch 105.84 um and
+# a 10 um east channel at 0.6 of the width gave 277.668 x 411.750 um
+# (315.252 x 411.750 um at release 1.0). A slice that no longer fits
+# stops the stage below.
 set die_height   411.750
-set die_width    315.252
+set die_width    277.668
 if {abs($die_height - [snap_up [expr {3 * $slice_pitch + $slice_height}] $row_height]) > 0.001 ||
     $die_width < [expr {($slice_width + $channel_target) / $notch_x_share}] - 0.2} {
     error "the slice of [format %.3f $slice_width] x [format %.3f $slice_height] um no longer fits the frozen outline"

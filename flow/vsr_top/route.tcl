@@ -57,7 +57,7 @@ global_route -start_incremental
 repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 # The spare cells keep their free sites beside them.
 spare_padding

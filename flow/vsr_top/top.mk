@@ -45,7 +45,7 @@ top:           place-top picture-top check-top $(if $(wildcard $(TOP_SIGNOFF)),e
 # Synthesis
 # The slice is a cell of its Liberty view, so its RTL stays out.
 $(TOP)/synth/inputs.sha256: $(TOP_SLICE_LIB) FORCE
-	$(call refresh_hash,$@,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB),$(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_EFFORT))
+	$(call refresh_hash,$@,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB),$(TOOL_VERSIONS) $(THREADS) $(SS_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 
 $(TOP)/synth/vsr_top.v: $(TOP)/synth/inputs.sha256
 	$(call synthesize,vsr_top,$@,$(TOP_SDC),$(TOP)/synth,$(SS_LIB_FILES) $(TOP_SLICE_LIB),$(TOP_RTL),$(TOP)/synth/synth.log)
@@ -88,8 +88,8 @@ $(TOP)/place/vsr_top.odb: $(TOP)/place/inputs.sha256
 	@cat $(@D)/place.rpt
 
 # Clock trees, timing repair and legalization
-$(TOP)/cts/inputs.sha256: $(TOP)/place/vsr_top.odb FORCE
-	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/scan.tcl flow/spares.tcl flow/vsr_top/cts.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
+$(TOP)/cts/inputs.sha256: $(TOP)/place/vsr_top.odb $(TOP_SLICE_LIBS) FORCE
+	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/scan.tcl flow/spares.tcl flow/memory_clock.tcl flow/decap.tcl flow/gating.tcl flow/vsr_top/cts.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
 
 $(TOP)/cts/vsr_top.odb: $(TOP)/cts/inputs.sha256
 	INPUT=$(TOP)/place/vsr_top.odb CHECKPOINT=$@ REPORTS=$(@D) \
@@ -97,7 +97,7 @@ $(TOP)/cts/vsr_top.odb: $(TOP)/cts/inputs.sha256
 	@cat $(@D)/cts.rpt
 
 # Global and detailed routing
-$(TOP)/route/inputs.sha256: $(TOP)/cts/vsr_top.odb FORCE
+$(TOP)/route/inputs.sha256: $(TOP)/cts/vsr_top.odb $(TOP_SLICE_LIBS) FORCE
 	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/spares.tcl flow/vsr_top/route.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
 
 $(TOP)/route/vsr_top.odb: $(TOP)/route/inputs.sha256
@@ -106,7 +106,7 @@ $(TOP)/route/vsr_top.odb: $(TOP)/route/inputs.sha256
 	@cat $(@D)/route.rpt
 
 # Fill, final database, DEF, netlist and parasitics
-$(TOP)/final/inputs.sha256: $(TOP)/route/vsr_top.odb FORCE
+$(TOP)/final/inputs.sha256: $(TOP)/route/vsr_top.odb $(TOP_SLICE_LIBS) FORCE
 	$(call refresh_hash,$@,$(TOP_LATE_FLOW) flow/vsr_top/finish.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIBS) $<,$(TOP_LATE_WORDS))
 
 $(TOP)/final/vsr_top.odb: $(TOP)/final/inputs.sha256
@@ -204,6 +204,18 @@ check-top: $(TOP)/place/vsr_top.odb
 	@$(call run_check,check_utilization.py --def $(SLICE_PLACED) --lef $(SC_LEF) $(ADDITIONAL_LEFS),utilization_slice)
 	@$(call run_check,check_channels.py --def $(TOP)/place/vsr_top.def --lef $(TOP_SLICE_LEF),channels_top)
 	@$(call run_check,check_floorplan.py --def $(TOP)/place/vsr_top.def --lef $(TOP_CHECK_LEFS),floorplan_top)
+	@test ! -e $(CHECKS)/failed
+
+# Hold buffers of both final layouts: at most half of release 1.0's at
+# each level (plan, section 18).
+HOLD_LIMIT_SLICE := 1750
+HOLD_LIMIT_TOP   := 2350
+.PHONY: check-hold
+check-hold: $(SLICE)/final/vsr_slice.def $(TOP)/final/vsr_top.def
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/failed
+	@$(call run_check,check_hold_cells.py --def $(SLICE)/final/vsr_slice.def --max $(HOLD_LIMIT_SLICE) --name slice,hold_cells_slice)
+	@$(call run_check,check_hold_cells.py --def $(TOP)/final/vsr_top.def --max $(HOLD_LIMIT_TOP) --name top,hold_cells_top)
 	@test ! -e $(CHECKS)/failed
 
 # Each check must pass on its good input and fail on its bad one.

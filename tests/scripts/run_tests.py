@@ -24,6 +24,12 @@ CASES = [
     ("check_floorplan", ["--def", "floorplan_bad.def", "--lef", VIEWS], 1),
     # A mode's path files lie beside its table. The bad table has none
     # beside it either, so its case must also name the negative slack.
+    # Two hold buffers (and a flop and a buffer of other names) against a
+    # limit of two pass; a third fails.
+    ("check_hold_cells", ["--def", "hold_cells_good.def", "--max", "2"], 0,
+     ["check_hold_cells: PASS, layout: 2 hold buffers of 4 components"]),
+    ("check_hold_cells", ["--def", "hold_cells_bad.def", "--max", "2"], 1,
+     ["check_hold_cells: FAIL, layout: 3 hold buffers of 5 components"]),
     ("check_flat_timing", ["--report", "func:flat_timing_good/flat_timing_good.rpt"], 0),
     ("check_flat_timing", ["--report", "shift:flat_timing_bad.rpt"], 1,
      ["fail: shift ss setup into_slices: -106.22 ps"]),
