@@ -48,7 +48,8 @@ $(ECO_SLICE)/eco/change.sha256: $(SLICE)/final/vsr_slice.v $(ECO_SLICE)/synth/vs
 $(ECO_SLICE)/eco/change.tcl: $(ECO_SLICE)/eco/change.sha256
 	@mkdir -p $(@D)
 	$(ECO_DIFF) --base $(SLICE)/final/vsr_slice.v --eco $(ECO_SLICE)/synth/vsr_slice.v \
-	    --condition eco/eco1_slice.condition --liberty $(SS_LIB_FILES) --out $@ --report $(@D)/change.rpt \
+	    --condition eco/eco1_slice.condition --clock clk_core --constants scan_en=0 \
+	    --liberty $(SS_LIB_FILES) --out $@ --report $(@D)/change.rpt \
 	    2> $(@D)/change.log
 
 $(ECO_TOP)/eco/change.sha256: $(TOP)/final/vsr_top.v $(ECO_TOP)/synth/vsr_top.v FORCE
@@ -56,8 +57,9 @@ $(ECO_TOP)/eco/change.sha256: $(TOP)/final/vsr_top.v $(ECO_TOP)/synth/vsr_top.v 
 
 $(ECO_TOP)/eco/change.tcl: $(ECO_TOP)/eco/change.sha256
 	@mkdir -p $(@D)
-	$(ECO_DIFF) --base $(TOP)/final/vsr_top.v --eco $(ECO_TOP)/synth/vsr_top.v \
-	    --liberty $(SS_LIB_FILES) $(ECO_SLICE_LIB) --out $@ --report $(@D)/change.rpt
+	$(ECO_DIFF) --base $(TOP)/final/vsr_top.v --eco $(ECO_TOP)/synth/vsr_top.v --clock clk_core --constants scan_en=0 \
+	    --liberty $(SS_LIB_FILES) $(ECO_SLICE_LIB) --out $@ --report $(@D)/change.rpt \
+	    2> $(@D)/change.log
 
 # =====================================================================
 # ECO stages on the routed bases

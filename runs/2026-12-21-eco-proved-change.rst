@@ -236,3 +236,194 @@ The release runs of all four configurations were then made in one make
 call from an empty build folder, on commit 8e998da, with the layouts
 rebuilt: SIGNOFF PASS on each (run record 'Release 1.0, make signoff
 from a clean checkout').
+
+9. Release 1.1: the ECOs on the clock-gated bases
+=================================================
+
+In release 1.1 synthesis gates the clocks of registers that share an
+enable (2 to 16 bits a gate, ICGx4, named ``clockgate$N``, without the
+enable multiplexers), the memory wrappers clock each memory pin through
+a gate of ``vsr_ckgate``, the scan stage puts the inferred gates' test
+enables on ``scan_en``, and the clock tree stage adds decoupling cells
+(``decap_N``, placed FIRM). ECO 1 and ECO 2, the same patches as in
+release 1.0, were made again on the base of release 1.1, copied from the
+build of 2026-12-21 20:01 UTC into a build folder of their own (make's
+``-o`` held the copied base's final files as up to date).
+
+9.1 What the gated netlists changed in the ECO flow
+---------------------------------------------------
+
+* **Next state with a clock gate.** A flop behind a gate loads D only
+  where the gate's enable is 1. The change list (flow/eco/eco_diff.py)
+  now compares each gate's enable input as a register input of its own,
+  and a gated flop's D only where the ECO's enables of its gates are 1,
+  by patterns and by SAT. The two together are the next state
+  (enable ? D : the flop's value): the final proof holds every gate's
+  enable of the changed base equal to the ECO's, so the masked D is
+  exact. A gated flop whose D differs only where its gate is closed
+  needs no change.
+* **Gates paired by what they clock.** The base netlist is routed and
+  keeps its gate names, which another synthesis may number otherwise.
+  Each gate is paired with the gate of the other netlist that clocks the
+  same register and memory clock pins, through the tree's buffers (a
+  register file takes two gates, one for each of its clock pins), and
+  the ECO's gates take the base's names in the comparison. A base gate
+  without a partner, or an ECO gate that clocks base registers in
+  another grouping, stops the step; a clock pin that differs stops it
+  too, since the clock tree is never rewired.
+* **Test enables.** The ECO's synthesized gates have their test enable
+  tied low, the base's are on ``scan_en``. The comparison holds
+  ``scan_en`` at 0 (``--constants scan_en=0``), as the equivalence job
+  does; without it every gate's test enable counts as a change.
+* **New flops.** A new register that the ECO's synthesis puts behind a
+  gate is taken off the gate and given its own enable multiplexer
+  (an AOI22 on the inverted D and the flop's inverted output, proved
+  against the gate's enable, D and the flop's value), so that it can
+  take a spare flop or a new scan flop on an existing leaf of the
+  ungated tree and chain, as in release 1.0; a gate left without
+  registers is dropped. Neither ECO needed it here: ECO 1 adds no
+  register, and the ECO top's synthesis leaves ``rob_total`` and
+  ``rob_high`` ungated, so the nine new flops are four spare flops and
+  five new scan flops, as before.
+* **Decoupling cells.** The readers already skipped cells without a
+  Liberty view (taps, fill, decaps). The layout stage did not: its
+  ``remove_fillers`` also removed every decap cell, and the first ECO
+  slice came out with none of the base's 10,913. The stage now removes
+  only the fill cells, keeps the decaps where the base placed them (the
+  legalizer places no new cell over a FIRM cell), stops if one is
+  missing before its checkpoint, and reports their count.
+
+The new cases were run by hand on small netlists before the levels: a
+gate renumbered in the ECO is paired and gives no change; a changed
+gate enable gives one rewired ENA pin; a D that differs only where the
+gate is closed gives no change, and one that differs where it is open
+gives one rewired D pin; two new flops behind a new gate are ungated
+with their multiplexers; and a regrouped gate stops the step
+(``eco_diff: base clock gates that no ECO gate pairs with``), as does the
+comparison without the constant, which lists the gate's test enable as
+changed. The project's own test (tests/eco/test_eco_diff.py) does not
+hold these cases yet.
+
+9.2 Change lists
+----------------
+
+From the stages' change.rpt (eco_diff.py with one core):
+
+=====================================  ==================  ==========
+Figure                                 Slice               Top
+=====================================  ==================  ==========
+Clock gates paired (renamed, new)      743 (0, 0)          470 (0, 0)
+Rectification nets                     3                   0
+Register inputs changed                97: 6 gate enables  1
+                                       and 91 flop D pins
+New registers                          0                   9
+Pins rewired                           115                 1
+Base nets read by the new logic        233                 42
+New gates                              345                 74
+SAT comparisons, undecided             14,032, 0           8,004, 0
+Time                                   about 3 min         about 40 s
+=====================================  ==================  ==========
+
+Every register input of the changed base netlist is proved equal to the
+ECO netlist's at both levels. In the slice the search took three
+rectification nets in its first round, which made 136 of the 151
+register inputs that the patterns showed different right; the
+counterexamples of the SAT comparisons then showed 97, and the second
+round found no net that gains, so these take copied cones. In release
+1.0, 52 nets had left none. The gated netlist holds the loads of the
+command and pointer registers in the gates' enables, so far fewer
+register inputs differ (151 against 648), but the remaining ones are the
+skip pointer's arithmetic (``share_pos``, ``slot_pos``, ``share_rest``,
+``event_end``), whose cones are copied whole.
+
+9.3 Layout
+----------
+
+From the stage reports (eco.rpt, the finish stage's finish.rpt and
+final.rpt). Sign-off's cell count (placed cells without fill, decaps,
+taps and memories) is 28,789 in the base slice and 23,724 at the base
+top, so the 2% bound is 575 and 474 cells; the goals cells_added and
+cells_moved of both ECO configurations are set to these.
+
+=======================================  =============  ============
+Figure                                   Slice          Top
+=======================================  =============  ============
+Base cells                               28,789         23,724
+Cells added                              558 (1.94%)    74 (0.31%)
+Cells moved                              122 (0.42%)    8 (0.03%)
+Of the added cells, from repair          306            12
+Base cells resized                       74             31
+Cells removed                            351            11
+Spare cells used                         26 of 36       21 of 36
+Decap cells kept                         10,913 of      6,689 of
+                                         10,913         6,689
+Setup slack at SS, global routes         -416.5 ps      -181.6 ps
+  after repair                           +76.8 ps       +133.3 ps
+Setup slack at SS, extracted             +83.5 ps       +155.9 ps
+Hold slack at FF, extracted              +1.4 ps        +2.7 ps
+Router violations                        0              292
+=======================================  =============  ============
+
+The base had the same worst slacks (slice +83.5 ps and +1.4 ps, top
++156.1 ps and +2.7 ps): the worst paths lie outside the change. The
+top's 292 router markers are those at the notch's pin edges. The top was
+timed on the ECO slice's views. Sign-off counts at the top four more
+added cells than the stage (the spare flops renamed to
+``rob_total[3:0]``), 78 of 474.
+
+The slice's 558 added cells leave 17 below the bound: the copied cones
+are larger than release 1.0's (345 gates against 203), and the repair
+again adds about as many cells as the change (306). Of the 122 moved
+cells, 19 are base flops (18 of the skip unit, one of the L2 port);
+the one that was looked at moved by one site (0.054 um). The stage locks
+every placed cell that is not new or resized while it legalizes, so
+these moves were not expected; their cause was not found.
+
+9.4 Checks
+----------
+
+* Equivalence with the patched RTL (``make equiv-eco-slice
+  equiv-eco-top``): both ``eqcheck exit 0``, "Verdict: EQUIVALENT (exit
+  0): the Lean checker accepted the certificate of mode replace", with
+  ``scan_en`` and ``scan_mode`` held at 0; four memories compared at
+  their pins in the slice, seven boxes at the top.
+* The ECO revision's layout checks (``make check-eco``): Vt share (0%
+  SLVT at both levels), channels (4, within 12 um), floorplan, and the
+  hold-buffer counts (slice 1,429 of at most 1,750, top 1,232 of at most
+  2,350), all PASS.
+* The sign-off command's frozen and goals checks on the ECO slice
+  (``signoff run ... --only frozen,goals -j 4``, on a copy of its
+  configuration that points at this build folder and holds an except
+  list made again by flow/eco/frozen_except.py from this stage's
+  eco_cells.rpt): frozen PASS, 6 of 6 items, 406 listed changes;
+  cells_added 558 and cells_moved 122, within 575. As in release 1.0,
+  the goals check reports an error on the figures that an ``--only`` run
+  does not measure (die area, power, slacks), so its verdict there is
+  FAIL. The top's configuration was not run.
+
+9.5 Open
+--------
+
+* The [frozen] except lists of signoff/vsr_slice_eco.toml and
+  vsr_top_eco.toml still name the base cells of release 1.0; they must
+  be made again by flow/eco/frozen_except.py from the stages'
+  eco_cells.rpt of the base that is signed off, or the frozen check
+  fails on names that match no change.
+* The slice's change is within 17 cells of the 2% bound. The copied
+  cones of the skip pointer's arithmetic and the repair's buffers on
+  them are most of it; a rectification search that also matches nets
+  of the gated registers' enables, or a repair that buys less slack on
+  paths that meet timing by far, would leave more room.
+* The 19 base flops that the slice's legalization moved (section 9.3).
+* No whole sign-off was run on either ECO configuration, and the bench,
+  gate-level runs, power and drop of the ECO revision on these layouts
+  are the whole sign-off's.
+* ``make bench-eco`` did not finish within this run: the C++ compiler
+  had spent over 10 minutes on one file of the Verilator build of the
+  patched bench when the run was stopped, so no bench result of the ECO
+  revision on the release 1.1 RTL is recorded here.
+* The ECOs were made on a copy of the base build of 20:01 UTC (slice
+  die 156.600 x 94.230 um, the outline of release 1.1). If the base that
+  is signed off is built again with other content, the stages, the cell
+  counts of the goals (2% of sign-off's placed cells) and the except
+  lists must be made again on it.

@@ -24,6 +24,38 @@ proc eco_is_physical {inst} {
     return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
 }
 
+# Fill goes, so that new cells find free sites; the finish stage puts it
+# back. The decoupling cells stay: they are cells of the base, placed
+# FIRM by its clock tree stage, and legalization places no new cell over
+# them. (The router's remove_fillers would take them too, since their
+# masters are spacers as the fillers' are.) Returns the fill and decap
+# cells counted.
+proc eco_remove_fill {} {
+    set removed 0
+    set decaps  0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        } elseif {[string match DECAP* $master]} {
+            incr decaps
+        }
+    }
+    return [list $removed $decaps]
+}
+
+# Decoupling cells of the database, for the reports
+proc eco_decap_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match DECAP* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A netlist's instance name as the database holds it: the base's
 # register names carry escaped brackets, as its DEF and SPEF write them,
 # so a new register's name is escaped the same way, or the parasitics

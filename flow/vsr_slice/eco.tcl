@@ -17,8 +17,8 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
 # Fill goes, so that new cells find free sites; the finish stage puts
-# it back.
-remove_fillers
+# it back. The decoupling cells stay where the base has them.
+lassign [eco_remove_fill] fill_removed decaps_before
 set base_cells [eco_cell_count]
 
 # The change, inside one session of incremental global routing
@@ -66,6 +66,11 @@ detailed_route \
     -top_routing_layer    M5 \
     -verbose              1
 
+# The base's decoupling cells are all kept.
+if {[eco_decap_count] != $decaps_before} {
+    error "eco: [eco_decap_count] decap cells left of the base's $decaps_before"
+}
+
 # Checkpoint
 # Written before extraction, which drops the router's patches.
 write_db $::env(CHECKPOINT)
@@ -99,6 +104,8 @@ puts $report [format "%-32s %10d" "cells added by repair" [llength $repair_cells
 puts $report [format "%-32s %10d" "base cells resized" [llength $resized]]
 puts $report [format "%-32s %10d" "cells removed" $removed]
 puts $report [format "%-32s %10d" "spares used" [llength [dict get $change used_spares]]]
+puts $report [format "%-32s %10d" "decap cells in the base" $decaps_before]
+puts $report [format "%-32s %10d" "decap cells kept" [eco_decap_count]]
 puts $report [format "%-32s %10d" "cells" [eco_cell_count]]
 puts $report [format "%-32s %10d" "nets touched" $touched]
 puts $report [format "%-32s %10d" "wires cleared" $cleared]

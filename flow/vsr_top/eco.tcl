@@ -19,8 +19,8 @@ foreach {layer adjustment} $route_adjustment {
 set block [ord::get_db_block]
 
 # Fill goes, so that new cells find free sites; the finish stage puts
-# it back.
-remove_fillers
+# it back. The decoupling cells stay where the base has them.
+lassign [eco_remove_fill] fill_removed decaps_before
 set base_cells [eco_cell_count]
 
 # The change, inside one session of incremental global routing
@@ -59,6 +59,11 @@ set hold_repaired  [worst_slack -min -scene ff]
 # wires that the change left.
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt
 
+# The base's decoupling cells are all kept.
+if {[eco_decap_count] != $decaps_before} {
+    error "eco: [eco_decap_count] decap cells left of the base's $decaps_before"
+}
+
 # Checkpoint
 write_db $::env(CHECKPOINT)
 
@@ -87,6 +92,8 @@ puts $report [format "%-32s %10d" "cells added by repair" [llength $repair_cells
 puts $report [format "%-32s %10d" "base cells resized" [llength $resized]]
 puts $report [format "%-32s %10d" "cells removed" $removed]
 puts $report [format "%-32s %10d" "spares used" [llength [dict get $change used_spares]]]
+puts $report [format "%-32s %10d" "decap cells in the base" $decaps_before]
+puts $report [format "%-32s %10d" "decap cells kept" [eco_decap_count]]
 puts $report [format "%-32s %10d" "cells" [eco_cell_count]]
 puts $report [format "%-32s %10d" "nets touched" $touched]
 puts $report [format "%-32s %10d" "wires cleared" $cleared]
