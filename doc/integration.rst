@@ -84,41 +84,46 @@ Sign-off               both levels (the README, section 2)         both levels (
 3.1 Top
 -------
 
-The macro is L-shaped, 315.252 x 411.750 um with the notch at its
-northeast corner from (189.108, 226.260) left free of cells and wires
-(the plan, section 14.2). The notch is reserved for the primitive setup
-unit, which abuts its south and west edges. The abstract gives the
+The macro is L-shaped, 277.668 x 411.750 um with the notch at its
+northeast corner from (166.590, 226.260) left free of cells and wires
+(the plan, section 14.2); release 1.0 was 315.252 x 411.750 um with the
+notch from (189.108, 226.260). The notch is reserved for the primitive
+setup unit, which abuts its south and west edges. The abstract gives the
 bounding box as its size and leaves the notch free on every layer. The
-signal pins use M4 to M6 and are placed as in the following table.
+signal pins use M4 to M6 and are placed as in the following table, from
+the final DEF of release 1.1's base top (run ``top-route-11``, commit
+f21dbd1).
 
 ==============================  ===============  =====  ======================================
 Pins                            Edge             Layer  Place (um)
 ==============================  ===============  =====  ======================================
 ``l2_*``                        west             M6     y 193.4 to 218.3, at the channel
                                                         between slices 1 and 2
-``scan_*``                      south            M5     x 191.1 to 207.7
-``rst_n``, ``clk_core``         south            M5     x 209.9 and 211.9
-``draw_*``                      south            M5     x 213.9 to 229.5
-``clk_reg``                     south            M5     x 231.8
-``reg_*``                       south            M5     x 233.8 to 252.5
-``prim_valid``, ``prim_ready``  notch, south     M5     y 226.26, x 188.9 to 202.4
-``prim_record[62:0]``           notch, south     M5     y 226.26, x 188.9 to 202.4
-``prim_record[127:63]``         notch, west      M4     x 189.108, y 226.1 to 242.6
-``prim_hint``                   notch, west      M4     x 189.108, y 226.1 to 242.6
+``scan_*``                      south            M5     x 168.6 to 185.1
+``rst_n``, ``clk_core``         south            M5     x 187.4 and 189.4
+``draw_*``                      south            M5     x 191.4 to 207.0
+``clk_reg``                     south            M5     x 209.2
+``reg_*``                       south            M5     x 211.2 to 229.9
+``prim_valid``, ``prim_ready``  notch, south     M5     y 226.26, x 167.6 to 179.9
+``prim_record[62:0]``           notch, south     M5     y 226.26, x 167.6 to 179.9
+``prim_record[127:63]``         notch, west      M4     x 166.590, y 227.2 to 242.6
+``prim_hint``                   notch, west      M4     x 166.590, y 227.2 to 242.6
 ``VDD``, ``VSS``                bumps            M9     section 5
 ==============================  ===============  =====  ======================================
 
-The figures are those of the base abstract. Both revisions keep the
-pins and their order.
+The figures are pin centres of the base layout. Both revisions keep the
+pins, their edges and their order; release 1.1 moves them with the
+smaller outline.
 
 3.2 Slice
 ---------
 
-The slice is 179.118 x 94.230 um. All its signal pins are on the east
-edge on M4, from north to south the L2 port, the descriptors,
-configuration, reset and scan, then records, progress and counters, with
-``clk_core`` at mid-edge (y 47.1 um). Its supply pins are its M5 straps.
-The ports are listed in the interface specification, section 4.
+The slice is 156.600 x 94.230 um at release 1.1 (179.118 x 94.230 um at
+release 1.0). All its signal pins are on the east edge on M4, from north
+to south the L2 port, the descriptors, configuration, reset and scan,
+then records, progress and counters, with ``clk_core`` at mid-edge
+(y 47.1 um). Its supply pins are its M5 straps. The ports are listed in
+the interface specification, section 4.
 
 4. Clocks and timing views
 ==========================

@@ -767,8 +767,8 @@ mode ``shift``.
 The slice is a rectangle whose height is set by the position macro
 (84 um) and its margins, 94.2 um in all. Its width follows from the
 standard-cell area after scan substitution at 46% utilization of the
-core less the macros, 179.1 um at RTL freeze (section 16), where the
-outline is frozen.
+core less the macros, where the outline is frozen at RTL freeze: 179.1 um
+at release 1.0 and 156.6 um at release 1.1 (section 16).
 
 * The 256x128 position macro stands alone on the west edge, mirrored
   (MY) so that its pins face east into the logic.
@@ -796,8 +796,9 @@ and the other three in a row along the north edge.
 14.2 Top
 --------
 
-The top is an L-shaped die of 315.3 x 411.8 um, with the notch
-(x above 0.6 W, y above 0.55 H) left free of cells and wires.
+The top is an L-shaped die of 277.7 x 411.8 um at release 1.1 (315.3 x
+411.8 um at release 1.0), with the notch (x above 0.6 W, y above 0.55 H)
+left free of cells and wires.
 
 * The four slices stand in the west arm in orientation R0, slice 0 at the
   south, 105.8 um apart, so that the channels between them are 11.6 um
@@ -816,8 +817,8 @@ The top is an L-shaped die of 315.3 x 411.8 um, with the notch
   has twice the straps of the rest of the die, and each stack onto a
   slice's M5 pins has eight rows of cuts.
 * The supply bumps are on M9, 40 um apart for each net, VDD and VSS
-  staggered by 20 um, 123 in all. They are the feed points of the IR
-  analysis.
+  staggered by 20 um, 123 in all at release 1.0 and 108 on the smaller
+  die of release 1.1. They are the feed points of the IR analysis.
 
 The placed top of run ``top-route-6`` (commit 79717a3, on the routed
 views of ``slice-route-4``) is shown below.
@@ -871,28 +872,40 @@ once on a bad input.
 
 The RTL was first frozen at commit 4ef5fe8. It was reopened for the
 cache order of section 4 (review case R-2 and the workload figure at the
-L2 latencies of section 5) and frozen again at commit a2732de. After it,
-an RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+L2 latencies of section 5) and frozen again at commit a2732de, the RTL
+of release 1.0. After it, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+Release 1.1 changed the RTL twice, each for a named reason: the clock
+gates behind the memory wrappers (commit 76ce514, from release 1.0's
+power report; section 12) and ``OQ_DEPTH`` 6 (commit 338979d, from the
+synthesis report with register clock gating; section 7.2). The RTL of
+commit 338979d is the freeze of release 1.1; the outlines below are
+frozen with the flow of commit f21dbd1.
 
 The outlines are frozen in the floorplan scripts with the figures in the
-following table. At the second freeze the slice has 6,378.3 um2 of
-standard cells after scan substitution, 45.5% of the same core less its
-memories, within the two points that the utilization check allows, so
-the outlines stand. The slice's width comes from its standard-cell area at
-freeze, 6,444.9 um2 after scan substitution, at 46% of the core less the
-2,280.6 um2 of its memories over a core height of 92.07 um. The top's
-L-shaped outline follows from the slice outline and the 12 um channels.
+following table. The slice's width comes from its standard-cell area at
+freeze after scan substitution, at 46% of the core less the 2,280.6 um2
+of its memories, over a core height of 92.07 um; taps, filler and decap
+are not counted. At release 1.0 that area was 6,444.9 um2; at release
+1.1, with register clock gating, it is 5,490.2 um2. The top's L-shaped
+outline follows from the slice outline, the 12 um channels and the
+notch of 40% of the width and 45% of the height, with the pins on the
+same edges. The locked die-area goals (slice 16,879 um2, top 129,806 um2
+as the box) stay as upper bounds.
 
-==========  =======================  ================  ==================
-Level       Die (um)                 Core (um)         die_area_um2
-==========  =======================  ================  ==================
-vsr_slice   179.118 x 94.230         176.958 x 92.070  16,878.3
-vsr_top     315.252 x 411.750, L     see section 14.2  129,805.0 (box)
-==========  =======================  ================  ==================
+==============  =======================  ================  ==================
+Level, release  Die (um)                 Core (um)         die_area_um2
+==============  =======================  ================  ==================
+vsr_slice, 1.0  179.118 x 94.230         176.958 x 92.070  16,878.3
+vsr_top, 1.0    315.252 x 411.750, L     see section 14.2  129,805.0 (box)
+vsr_slice, 1.1  156.600 x 94.230         154.440 x 92.070  14,756.4
+vsr_top, 1.1    277.668 x 411.750, L     see section 14.2  114,329.8 (box)
+==============  =======================  ================  ==================
 
-The top's die is the bounding box less the notch from (189.108,
-226.260), 106,406.6 um2 in all.
+The top's die is the bounding box less the notch: at release 1.0 from
+(189.108, 226.260), 106,406.6 um2 in all; at release 1.1 from (166.590,
+226.260), 93,725.9 um2 in all.
 
 17. Functional ECOs
 ===================

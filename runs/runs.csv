@@ -35,3 +35,11 @@ slice-release-2,2026-12-21,8e998da,vsr_slice,final,+0.102,0,+0.0070,0,0,6970,mak
 slice-eco-release-1,2026-12-21,8e998da,vsr_slice,final,+0.102,0,+0.0071,0,0,6990,same make call: eco-slice-2 rebuilt (401 cells added and 30 moved); vsr_slice_eco SIGNOFF PASS (30 checks; record 17 of 17)
 top-release-2,2026-12-21,8e998da,vsr_top,final,+0.157,0,+0.0081,0,0,4842,same make call: top-route-6 rebuilt; SIGNOFF PASS (31 checks; record 17 of 17); flat timing on the sign-off parasitics setup +102.2 ps and hold +7.0 ps
 top-eco-release-1,2026-12-21,8e998da,vsr_top,final,+0.155,0,+0.0081,0,0,4849,same make call: eco-top-3 rebuilt (70 cells added and 2 moved by the sign-off's count); vsr_top_eco SIGNOFF PASS (32 checks; record 17 of 17); release 1.0
+slice-11-trial-1,2026-12-21,f21dbd1,vsr_slice,final,+0.072,0,+0.0079,0,0,6364,work tree before f21dbd1 (build/dev11): register clock gating and gated memory wrappers at OQ_DEPTH 12; placement-order scan chains and hold margin 5 ps; 5507 hold repair cells at the tree stage; runs/2026-12-21-hold-repair.rst
+slice-11-trial-2,2026-12-21,f21dbd1,vsr_slice,final,+0.081,0,+0.0011,0,0,6273,work tree before f21dbd1 (build/dev11): scan chains in clock-tree order, margin 2 ps with -hold_missed_only, data inputs from 20 ps, memory gates one level up; 1020 hold buffers
+top-11-trial-1,2026-12-21,f21dbd1,vsr_top,final,,,,,292,,work tree before f21dbd1 (build/dev11) on slice-11-trial-2: 2967 hold buffers of which 1638 at the route stage for 5 ends that missed; 292 router markers at the notch pins as in release 1.0
+top-11-trial-2,2026-12-21,f21dbd1,vsr_top,final,,,,,292,3966,same with -hold_missed_only: 1023 hold buffers (92 at the route stage); sign-off slack: hold -2.7 ps at FF on a port path with the 2 ps margin
+slice-11-trial-3,2026-12-21,f21dbd1,vsr_slice,final,+0.084,0,+0.0014,0,0,5881,build/dev11b at OQ_DEPTH 6 with decap and margin 3 ps: 1429 hold buffers; sign-off slack and electrical PASS (func and shift)
+top-11-trial-3,2026-12-21,f21dbd1,vsr_top,final,+0.156,0,+0.0027,,292,4016,build/dev11b on slice-11-trial-3: 1232 hold buffers; sign-off slack and electrical PASS (setup +167.5 ps hold +0.5 ps)
+slice-route-11,2026-12-21,f21dbd1,vsr_slice,final,+0.084,0,+0.0014,0,0,5881,make final-top in build/ on commit f21dbd1: the layout of slice-11-trial-3 again
+top-route-11,2026-12-21,f21dbd1,vsr_top,final,+0.156,0,+0.0027,,292,4016,same make call: the layout of top-11-trial-3 again

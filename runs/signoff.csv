@@ -1,19 +1,19 @@
 name,figure,value
 vsr_slice,bench_cycles,31963
 vsr_slice,bench_visible_per_kcycle,1001
-vsr_slice,cell_area_um2,6970.25
-vsr_slice,core_area_um2,16292.5
-vsr_slice,die_area_um2,16878.3
+vsr_slice,cell_area_um2,5892.49
+vsr_slice,core_area_um2,14219.3
+vsr_slice,die_area_um2,14756.4
 vsr_slice,excepted_endpoints,4
 vsr_slice,exceptions,5
-vsr_slice,hold_slack_ns,0.00703
+vsr_slice,hold_slack_ns,0.001171
 vsr_slice,max_delays_ns,1.25
 vsr_slice,period_ns,1.25
-vsr_slice,power_mw,31.4448
-vsr_slice,setup_slack_ns,0.102299
-vsr_slice,synth_cells,37183
-vsr_slice,timed_endpoints,52622
-vsr_slice,wire_length_um,266097
+vsr_slice,power_mw,12.1726
+vsr_slice,setup_slack_ns,0.089354
+vsr_slice,synth_cells,25116
+vsr_slice,timed_endpoints,55500
+vsr_slice,wire_length_um,216303
 vsr_slice_eco,bench_cycles,31963
 vsr_slice_eco,bench_visible_per_kcycle,1001
 vsr_slice_eco,cell_area_um2,6990.1

@@ -142,9 +142,9 @@ keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 # eco_cells.rpt of the routed base: the spare cells, the new registers,
 # then the base cells that the change removed or that its repair
 # resized and moved.
-except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_27938_", "_27939_", "_27944_",
-          "_27946_", "_27947_", "_27950_", "_27953_", "_27954_", "_27958_", "_27960_", "_27962_",
-          "_27963_"]
+except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_19822_", "_19823_", "_20333_",
+          "_26150_", "_26154_", "_26159_", "_26160_", "_26164_", "_26168_", "_26171_", "_26173_",
+          "_26174_", "_26175_", "_26176_"]
 reason = "ECO 2 adds its gates as eco2_* cells (no start cell, so not listed), gives spare_* gates new logic and takes the four spare flops as u_mrg.rob_total[3:0], under those names; rob_total[7:4] and u_regs.rob_high are new scan flops on existing clock leaves and chains; the listed base cells are those of the old read multiplexer cone that the change left dead and removed, and the drivers that its repair resized and moved"
 
 # At most 2% of the base top's cells added and 2% moved: 23,724 cells
