@@ -1131,3 +1131,22 @@ and 4,782 at the top, most on scan hops and at memory inputs), and
 decoupling capacitance is added, in a new outline at 46% utilization.
 The fixed memory power of the limits files, 3.90 mW in a slice and
 2.40 mW at the top, is not changed by these measures.
+
+The sign-off figures of release 1.1's base (run record 'Sign-off of
+release 1.1's base') are given below in mW, beside release 1.0's.
+
+================================  =============  =============  ==========  ==========
+Figure                            slice 1.0      slice 1.1      top 1.0     top 1.1
+================================  =============  =============  ==========  ==========
+Total (power_mw)                  31.44          12.17          149.56      62.04
+Macro (macro_power_mw)            17.35          5.97           139.33      55.46
+Sequential                        9.15           2.40           4.70        1.88
+Clock                             3.81           2.84           2.44        2.13
+Combinational                     1.14           0.96           3.09        2.57
+Leakage (within the above)        0.57           0.57           0.43        0.42
+================================  =============  =============  ==========  ==========
+
+The memories' timing models charge internal power at the clock pin on
+every edge, so the share of the saving that the gated memory clocks
+bring comes from that model; a real SRAM draws little on an unselected
+edge, and the saving in silicon would be smaller (section 12).

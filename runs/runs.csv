@@ -43,3 +43,5 @@ slice-11-trial-3,2026-12-21,f21dbd1,vsr_slice,final,+0.084,0,+0.0014,0,0,5881,bu
 top-11-trial-3,2026-12-21,f21dbd1,vsr_top,final,+0.156,0,+0.0027,,292,4016,build/dev11b on slice-11-trial-3: 1232 hold buffers; sign-off slack and electrical PASS (setup +167.5 ps hold +0.5 ps)
 slice-route-11,2026-12-21,f21dbd1,vsr_slice,final,+0.084,0,+0.0014,0,0,5881,make final-top in build/ on commit f21dbd1: the layout of slice-11-trial-3 again
 top-route-11,2026-12-21,f21dbd1,vsr_top,final,+0.156,0,+0.0027,,292,4016,same make call: the layout of top-11-trial-3 again
+slice-signoff-11,2026-12-21,f21dbd1,vsr_slice,final,+0.089,0,+0.0012,0,0,5892,whole sign-off of slice-route-11 with --record: SIGNOFF PASS (28 checks); power 12.17 mW (31.44 at release 1.0); all seven goals of 1.1 met; runs/2026-12-21-release-1.1-signoff.rst
+top-signoff-11,2026-12-21,f21dbd1,vsr_top,final,+0.167,0,+0.0005,0,0,4016,whole sign-off of top-route-11 with --record after the bump list was copied again from the power grid stage: SIGNOFF PASS (30 checks); power 62.04 mW (149.56); static drop 0.83%; all eight goals met

@@ -31,19 +31,19 @@ vsr_slice_eco,timed_endpoints,52622
 vsr_slice_eco,wire_length_um,269425
 vsr_top,bench_cycles,31963
 vsr_top,bench_visible_per_kcycle,1001
-vsr_top,cell_area_um2,4842.15
-vsr_top,core_area_um2,129805
-vsr_top,die_area_um2,129805
+vsr_top,cell_area_um2,4016
+vsr_top,core_area_um2,114330
+vsr_top,die_area_um2,114330
 vsr_top,excepted_endpoints,2730
 vsr_top,exceptions,18
-vsr_top,hold_slack_ns,0.008092
+vsr_top,hold_slack_ns,0.000549
 vsr_top,max_delays_ns,1.65
 vsr_top,period_ns,1.25
-vsr_top,power_mw,149.556
-vsr_top,setup_slack_ns,0.157036
-vsr_top,synth_cells,22915
-vsr_top,timed_endpoints,28493
-vsr_top,wire_length_um,467914
+vsr_top,power_mw,62.0396
+vsr_top,setup_slack_ns,0.16748
+vsr_top,synth_cells,17876
+vsr_top,timed_endpoints,29137
+vsr_top,wire_length_um,405942
 vsr_top_eco,bench_cycles,31963
 vsr_top_eco,bench_visible_per_kcycle,1001
 vsr_top_eco,cell_area_um2,4848.75
