@@ -164,6 +164,13 @@ vsr_top    ``scan_in[33]``,                4.0 ns      4.0 ns
 vsr_slice  every port                      0.7 ns      4.0 ns
 =========  ==============================  ==========  ===========
 
+From release 1.1 on, a slice's data inputs (all but ``rst_n``,
+``scan_en``, ``scan_mode`` and ``scan_in``) change no earlier than 20 ps
+after the mean clock arrival, in both modes: the top's earliest data
+reached a slice input 35.1 ps after it at release 1.0, and flat timing
+shows 9.6 ps of hold left into the slices at release 1.1. A top that
+drives a slice input sooner must pad its own path.
+
 ``rst_n`` is bounded at 1.25 ns from the pin, with no clock latency,
 and at the top at 0.4 ns to each slice's ``rst_n`` pin. Paths between
 the two clocks are bounded at 1.25 ns and have no hold check. Inputs
@@ -193,8 +200,9 @@ these.
 5. Power
 ========
 
-The supply bumps are on M9, 123 in all (68 VDD, 55 VSS), 40 um apart
-for each net with VDD and VSS staggered by 20 um. Their places are
+The supply bumps are on M9, 108 in all at release 1.1 (58 VDD, 50 VSS;
+release 1.0 had 123 on its larger die), 40 um apart for each net with
+VDD and VSS staggered by 20 um. Their places are
 listed in signoff/vsr_top_bumps.toml, which the top's power grid stage
 writes. An M8/M9 mesh over the whole L reaches the slices' M5 supply
 pins through via stacks.
@@ -202,12 +210,14 @@ pins through via stacks.
 The static drop budget of 3% is shared between the levels, as given in
 the following table (the plan, section 14.3).
 
-==========  ==================================  ======  ================================
-Level       Span                                Limit   Measured, base and ECO
-==========  ==================================  ======  ================================
-vsr_top     bumps to the slices' M5 pins        2%      1.78% (``top-route-6``), ECO 1.78%
-vsr_slice   slice's M5 pins to its cells        1%      0.32% (``slice-route-4``), ECO 0.32%
-==========  ==================================  ======  ================================
+==========  ==================================  ======  ========================================
+Level       Span                                Limit   Measured
+==========  ==================================  ======  ========================================
+vsr_top     bumps to the slices' M5 pins        2%      1.0: 1.78%, base and ECO; 1.1: 0.83%
+                                                        (``top-signoff-11``)
+vsr_slice   slice's M5 pins to its cells        1%      1.0: 0.32%, base and ECO; 1.1: 0.11%
+                                                        (``slice-signoff-11``)
+==========  ==================================  ======  ========================================
 
 The measured figures are those of the README, section 1, from the
 sign-off runs of each revision.
@@ -232,7 +242,13 @@ shift   1              1                both at 100 MHz; ``rst_n`` bypasses the 
 
 The spare flip-flops are on the chains. The ECO revision keeps the
 chains and their ports; its new flip-flops join existing chains (the
-plan, section 17).
+plan, section 17). From release 1.1 on, each chain takes its flops in
+the order of the built clock tree, so the order of the flops on a chain
+differs from release 1.0 (the scan chain listings of each layout's
+clock tree stage give it); every clock gate that synthesis inferred has
+its test enable on ``scan_en``, so shift mode clocks every flop, and the
+memory wrappers' gates keep their test enable low, since no memory is on
+a chain.
 
 7. Resets
 =========

@@ -45,11 +45,13 @@ Culled run                     one slice cycle, whatever its length
 Slice size (estimate)          28,000 cells (estimate); 37,183 after
                                synthesis at release 1.0, two thirds of
                                them in ``u_ptc`` and ``u_ia``
-                               (section 18); 4 SRAM macros
+                               (section 18); 25,116 at release 1.1,
+                               with register clock gating; 4 SRAM
+                               macros
 Top size (estimate)            18,000 cells of its own (estimate);
                                22,915 after synthesis at release 1.0,
                                60% of them in ``u_mrg`` (section 18);
-                               3 SRAM macros
+                               17,876 at release 1.1; 3 SRAM macros
 Output queue (``OQ_DEPTH``)    6 entries (4 to 12 accepted; 5 at
                                release 1.0, section 7.2)
 Static IR drop                 top 2%, slice 1% of the supply
@@ -711,11 +713,19 @@ memory of the table.
   before.
 * A write takes place only on an enabled edge, as before.
 * Each gate adds its delay to the clock arrival at its macro's clock pin.
-  The clock tree balances that arrival against the registers that drive
-  and take the macro's pins, the layout places each gate next to its
-  macro, and the arrival at the memory clock pins, with the setup of each
-  gate's enable at the gate's clock pin, is re-checked in the layout. No
-  layout with the gated wrappers had been made when this was written.
+  In the layout each memory clock pin has a buffer of its own beside it,
+  behind its gate, and the gate moves one level up the built clock tree
+  (flow/memory_clock.tcl), so that the memory's clock comes one buffer
+  delay before the registers around it: the memories take their inputs
+  50 ps after the edge by their timing models. In the slice of release
+  1.1 (``slice-route-11``) the earliest sink of the tree is a memory
+  clock pin, the index FIFO's read clock, at 195.9 ps at SS and 121.1 ps
+  at FF, against at most 254.3 ps and 160.9 ps at the registers (the
+  flow's extracted parasitics); sign-off finds setup and hold
+  met at every memory pin (worst hold +1.2 ps, into the tag memory), and
+  every gate's enable meets its setup at the gate's clock pin by 160 ps
+  or more at the clock tree stage (run record 'Register clock gating in
+  synthesis', section 3).
 * The gates' test enable is tied low, and their enable takes no reset,
   unlike the register gates of section 10: a memory has no reset state,
   it is on no scan chain, and the wrappers have no scan port. With the
