@@ -22,7 +22,8 @@ The layouts below were made with the release 1.1 flow in folders of
 their own (``make ... BUILD=build/dev11`` and ``build/dev11b``), on the
 RTL with the gated memory wrappers and register clock gating in
 synthesis. The trial layouts of ``build/dev11`` had ``OQ_DEPTH`` 12
-(section 6); ``build/dev11b`` has the released depth of 6. The figures
+(run record 'Register clock gating in synthesis', section 5);
+``build/dev11b`` has the released depth of 6. The figures
 of each step are those of the slice's clock tree stage (cts.rpt, "hold
 repair cells"), where most hold buffers are made, unless said otherwise.
 The pre-repair figures come from the stage's own script run up to its
@@ -160,5 +161,8 @@ does the same for the ECO revision. The check was seen to fail on
 release 1.0's slice (3,507 against 1,750) and on its bad test input in
 tests/cases/scripts (three hold buffers against a limit of two).
 
-Not yet run: sign-off and flat timing on the layouts of build/dev11b
-with the 3 ps margin; their figures go to the release 1.1 run records.
+The layouts of build/dev11b were made again in build/ on commit
+f21dbd1 (``slice-route-11``, ``top-route-11``) with the same figures.
+Sign-off found hold met at FF in both modes, +1.2 ps in the slice and
++0.5 ps at the top, and flat timing +0.8 ps between registers and
++9.6 ps into the slices (run record 'Sign-off of release 1.1's base').
