@@ -1143,7 +1143,7 @@ The fixed memory power of the limits files, 3.90 mW in a slice and
 2.40 mW at the top, is not changed by these measures.
 
 The sign-off figures of release 1.1's base (run record 'Sign-off of
-release 1.1's base') are given below in mW, beside release 1.0's.
+release 1.1') are given below in mW, beside release 1.0's.
 
 ================================  =============  =============  ==========  ==========
 Figure                            slice 1.0      slice 1.1      top 1.0     top 1.1

@@ -165,4 +165,4 @@ The layouts of build/dev11b were made again in build/ on commit
 f21dbd1 (``slice-route-11``, ``top-route-11``) with the same figures.
 Sign-off found hold met at FF in both modes, +1.2 ps in the slice and
 +0.5 ps at the top, and flat timing +0.8 ps between registers and
-+9.6 ps into the slices (run record 'Sign-off of release 1.1's base').
++9.6 ps into the slices (run record 'Sign-off of release 1.1').

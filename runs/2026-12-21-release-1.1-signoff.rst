@@ -1,10 +1,10 @@
 .. =====================================================================
-.. 2026-12-21-release-1.1-signoff.rst : sign-off of release 1.1's base
+.. 2026-12-21-release-1.1-signoff.rst : sign-off of release 1.1
 .. =====================================================================
 
-==================================================
-Run record: sign-off of release 1.1's base
-==================================================
+=====================================
+Run record: sign-off of release 1.1
+=====================================
 
 1. Runs
 =======
@@ -20,7 +20,7 @@ SIGNOFF_TOP_JOBS=12 SIGNOFF_OPTIONS=--record``), one at a time.
 2. Slice: ``slice-signoff-11``
 ==============================
 
-The verdict, after 21 minutes::
+The verdict, after 28 minutes::
 
     SIGNOFF PASS vsr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -145,7 +145,7 @@ longer reaches the gated registers' clock pins on every edge.
 3. Top: ``top-signoff-11``
 ==========================
 
-The verdict, after 40 minutes (a first run had failed the check
+The verdict, after 33 minutes (a first run had failed the check
 rebuilt and ended in ERROR at ir, since the committed bump list was
 still release 1.0's: signoff/vsr_top_bumps.toml was copied again from
 the power grid stage's build/vsr_top/pdn/bumps.toml, 108 bumps, and the
@@ -254,17 +254,52 @@ part fell from 23.8 to 13.4 mW: the reorder buffer's memories, which
 the merge reads and writes in most cycles, lost half of their power,
 the draw table nine tenths.
 
-4. Checks of the project on these layouts
+4. ECO revision: ``slice-eco-signoff-11`` and ``top-eco-signoff-11``
+=====================================================================
+
+ECO 1 and ECO 2, the patches of release 1.0, were made by the ECO stages
+(``make eco-slice eco-top``, ECO flow of commit 4a79f4f) on the routed
+databases of ``slice-route-11`` and ``top-route-11``: in the slice 3
+rectification nets, 97 register inputs changed (6 of them gate
+enables), 558 cells added and 122 moved of 28,789; at the top one
+register input, 9 new registers (4 spare flops and 5 new scan flops), 74
+cells added (78 as sign-off counts them) and 8 moved of 23,724 (run
+record 'ECO change list proved by SAT', section 9). The frozen except
+lists of both ECO configurations were made again from these stages'
+cell listings (flow/eco/frozen_except.py). Each configuration then went
+through the whole sign-off with ``--record``:
+
+* ``vsr_slice_eco``, 29 minutes::
+
+      SIGNOFF PASS vsr_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  power 12.19 mW, setup at SS +89.4 ps (func) and +5,089.1 ps (shift),
+  hold at FF +1.2 ps, static drop 0.11%; frozen: no change outside the
+  except list, and no name of it unmatched; all nine goals met (558 and
+  122 against 575; power, slacks and die area as the base).
+* ``vsr_top_eco``, 35 minutes::
+
+      SIGNOFF PASS vsr_top_eco: 31 passed; not applicable: antenna, faults, record
+
+  power 62.11 mW, setup at SS +167.2 ps (func) and +249.1 ps (shift),
+  hold at FF +1.0 ps, static drop 0.83%; frozen as above; all ten goals
+  met (78 and 8 against 474).
+
+``make flat-timing-eco`` passed: setup +83.5 ps and hold +1.4 ps between
+registers at FF in mode func, +11.3 ps of hold into the slices.
+
+5. Checks of the project on these layouts
 =========================================
 
 On the layouts of build/, ``make equiv-slice equiv-top`` and the
 equivalence of the ECO revision (``make equiv-eco-slice equiv-eco-top``)
 ended EQUIVALENT; ``make scan-flush`` passed (34 chains at the top,
 longest 1,492 flops); ``make reset-4state``, ``make check-top`` and
-``make check-hold`` passed; ``make flat-timing`` on the flow's
-parasitics of these layouts passed with
-setup +88.9 ps and hold +0.8 ps between registers in mode func (shift:
-+0.8 ps at FF), 9.6 ps of hold left at FF into the slices; ``make
-check-eco`` passed, with the hold buffers of both levels within the
-limits. The whole ``make signoff`` from an empty build folder, with
-``--release``, is still to be run.
+``make check-hold`` passed; ``make flat-timing`` on the sign-off's
+netlists and parasitics passed with setup +88.9 ps and hold +0.8 ps
+between registers (both modes at FF), 5.6 ps of hold left at FF into
+the slices (9.6 ps on the flow's own parasitics); ``make check-eco``
+passed, with the hold buffers of both levels within the limits; ``make
+handoff`` built the 25 views of each revision. The whole ``make
+signoff`` from an empty build folder, with ``--release``, is still to be
+run.

@@ -16,19 +16,19 @@ vsr_slice,timed_endpoints,55500
 vsr_slice,wire_length_um,216303
 vsr_slice_eco,bench_cycles,31963
 vsr_slice_eco,bench_visible_per_kcycle,1001
-vsr_slice_eco,cell_area_um2,6990.1
-vsr_slice_eco,core_area_um2,16292.5
-vsr_slice_eco,die_area_um2,16878.3
+vsr_slice_eco,cell_area_um2,5914.92
+vsr_slice_eco,core_area_um2,14219.3
+vsr_slice_eco,die_area_um2,14756.4
 vsr_slice_eco,excepted_endpoints,4
 vsr_slice_eco,exceptions,5
-vsr_slice_eco,hold_slack_ns,0.007065
+vsr_slice_eco,hold_slack_ns,0.001171
 vsr_slice_eco,max_delays_ns,1.25
 vsr_slice_eco,period_ns,1.25
-vsr_slice_eco,power_mw,31.4554
-vsr_slice_eco,setup_slack_ns,0.101699
-vsr_slice_eco,synth_cells,37016
-vsr_slice_eco,timed_endpoints,52622
-vsr_slice_eco,wire_length_um,269425
+vsr_slice_eco,power_mw,12.1886
+vsr_slice_eco,setup_slack_ns,0.08937
+vsr_slice_eco,synth_cells,25229
+vsr_slice_eco,timed_endpoints,55500
+vsr_slice_eco,wire_length_um,221779
 vsr_top,bench_cycles,31963
 vsr_top,bench_visible_per_kcycle,1001
 vsr_top,cell_area_um2,4016
@@ -46,16 +46,16 @@ vsr_top,timed_endpoints,29137
 vsr_top,wire_length_um,405942
 vsr_top_eco,bench_cycles,31963
 vsr_top_eco,bench_visible_per_kcycle,1001
-vsr_top_eco,cell_area_um2,4848.75
-vsr_top_eco,core_area_um2,129805
-vsr_top_eco,die_area_um2,129805
+vsr_top_eco,cell_area_um2,4025.1
+vsr_top_eco,core_area_um2,114330
+vsr_top_eco,die_area_um2,114330
 vsr_top_eco,excepted_endpoints,2748
 vsr_top_eco,exceptions,18
-vsr_top_eco,hold_slack_ns,0.008092
+vsr_top_eco,hold_slack_ns,0.001028
 vsr_top_eco,max_delays_ns,1.65
 vsr_top_eco,period_ns,1.25
-vsr_top_eco,power_mw,149.61
-vsr_top_eco,setup_slack_ns,0.154809
-vsr_top_eco,synth_cells,22097
-vsr_top_eco,timed_endpoints,28521
-vsr_top_eco,wire_length_um,472566
+vsr_top_eco,power_mw,62.1132
+vsr_top_eco,setup_slack_ns,0.167229
+vsr_top_eco,synth_cells,17946
+vsr_top_eco,timed_endpoints,29165
+vsr_top_eco,wire_length_um,412511
