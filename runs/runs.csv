@@ -47,3 +47,7 @@ slice-signoff-11,2026-12-21,f21dbd1,vsr_slice,final,+0.089,0,+0.0012,0,0,5892,wh
 top-signoff-11,2026-12-21,f21dbd1,vsr_top,final,+0.167,0,+0.0005,0,0,4016,whole sign-off of top-route-11 with --record after the bump list was copied again from the power grid stage: SIGNOFF PASS (30 checks); power 62.04 mW (149.56); static drop 0.83%; all eight goals met
 slice-eco-signoff-11,2026-12-21,06c0aff,vsr_slice,final,+0.089,0,+0.0012,0,0,5915,ECO 1 by the ECO stage on slice-route-11 (3 rectification nets; 558 cells added and 122 moved of 28789; change list proved by SAT; EQUIVALENT to the patched RTL); whole sign-off of vsr_slice_eco with --record: SIGNOFF PASS (29 checks); power 12.19 mW; all nine goals met
 top-eco-signoff-11,2026-12-21,06c0aff,vsr_top,final,+0.167,0,+0.0010,0,0,4025,ECO 2 by the ECO stage on top-route-11 (one register input; 9 new flops: 4 spares and 5 new scan flops; 78 cells added and 8 moved by the sign-off's count of 23724); whole sign-off of vsr_top_eco with --record: SIGNOFF PASS (31 checks); power 62.11 mW; all ten goals met; flat timing of the ECO revision setup +83.5 ps hold +1.4 ps
+slice-release-11,2026-12-21,cd77668,vsr_slice,final,+0.089,0,+0.0012,0,0,5892,make -j 2 signoff with --release on a clean clone of cd77668 from an empty build folder: layout rebuilt with the figures of slice-route-11; SIGNOFF PASS (29 checks; record 17 of 17); runs/2026-12-21-release-1.1.rst
+slice-eco-release-11,2026-12-21,cd77668,vsr_slice,final,+0.089,0,+0.0012,0,0,5915,same make call: ECO 1 rebuilt (558 cells added and 122 moved); vsr_slice_eco SIGNOFF PASS (30 checks; record 17 of 17)
+top-release-11,2026-12-21,cd77668,vsr_top,final,+0.167,0,+0.0005,0,0,4016,same make call: top-route-11 rebuilt; SIGNOFF PASS (31 checks; record 17 of 17); flat timing setup +88.9 ps hold +0.8 ps
+top-eco-release-11,2026-12-21,cd77668,vsr_top,final,+0.167,0,+0.0010,0,0,4025,same make call: ECO 2 rebuilt (78 cells added and 8 moved by the sign-off's count); vsr_top_eco SIGNOFF PASS (32 checks; record 17 of 17); release 1.1
