@@ -32,7 +32,7 @@ the run record 'Release 1.0, make signoff from a clean checkout':
 
 The tables were made with::
 
-    python3 scripts/baseline_figures.py --rst /tmp/h1/tables.rst
+    python3 scripts/baseline_figures.py --rst TABLES.rst
 
 which took 70 to 150 seconds (with the machine under other load) and
 ended with exit code 0; its last two runs gave the same output.
