@@ -214,7 +214,9 @@ clean-slice:
 -include formal/model.mk
 -include eco/eco.mk
 -include tests/wrappers/wrappers.mk
+-include tests/culled/culled.mk
 include flow/handoff.mk
+-include grade_1ghz/grade.mk
 
 ifeq ($(wildcard flow/vsr_top/top.mk),)
 top:

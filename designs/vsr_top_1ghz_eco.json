@@ -1,0 +1,93 @@
+{
+  "top": "vsr_top",
+  "files": [
+    "build/1ghz/eco/rtl/vsr_sync.sv",
+    "build/1ghz/eco/rtl/vsr_rstsync.sv",
+    "build/1ghz/eco/rtl/vsr_ckgate.sv",
+    "build/1ghz/eco/rtl/vsr_mem_rf64x64.sv",
+    "build/1ghz/eco/rtl/vsr_mem_rf128x64.sv",
+    "build/1ghz/eco/rtl/vsr_mem_sp128x64.sv",
+    "build/1ghz/eco/rtl/vsr_mem_sp256x128.sv",
+    "build/1ghz/eco/rtl/vsr_mem_sp256x64.sv",
+    "build/1ghz/eco/rtl/vsr_sf.sv",
+    "build/1ghz/eco/rtl/vsr_rld.sv",
+    "build/1ghz/eco/rtl/vsr_skip.sv",
+    "build/1ghz/eco/rtl/vsr_ia.sv",
+    "build/1ghz/eco/rtl/vsr_ptc.sv",
+    "build/1ghz/eco/rtl/vsr_oq.sv",
+    "build/1ghz/eco/rtl/vsr_slice_l2.sv",
+    "build/1ghz/eco/rtl/vsr_slice.sv",
+    "build/1ghz/eco/rtl/vsr_ds.sv",
+    "build/1ghz/eco/rtl/vsr_arb.sv",
+    "build/1ghz/eco/rtl/vsr_mrg.sv",
+    "build/1ghz/eco/rtl/vsr_regs.sv",
+    "build/1ghz/eco/rtl/vsr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "vsr_tb",
+    "files": [
+      "build/1ghz/eco/tb/vsr_model_pkg.sv",
+      "build/1ghz/eco/tb/vsr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=cache",
+      "+test=errors",
+      "+test=softreset",
+      "+test=regs",
+      "+test=order",
+      "+test=l2stress",
+      "+test=bounds",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/1ghz/eco/tb/vsr_model_pkg.sv",
+  "macros": [
+    "vsr_slice",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "build/1ghz/src/constraints/vsr_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_visible_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,90 @@
+# =====================================================================
+# grade.mk : the 1 GHz speed grade, built in a patched copy
+# =====================================================================
+
+# The 800 MHz grade is frozen at release 1.1, so its files never
+# change. The 1 GHz grade is a copy of them under build/1ghz/src with
+# the patches of grade_1ghz/patches applied in the order of their names,
+# and its own make runs there, with build/1ghz as its build folder. The
+# sign-off command reads the grade's configurations from this folder, so
+# the copy's make runs no sign-off of its own.
+# Files are copied only where their content changed, so that the copy's
+# own rules that compare dates see the same dates from run to run.
+GRADE           := $(BUILD)/1ghz
+GRADE_SRC       := $(GRADE)/src
+GRADE_STAGE     := $(GRADE)/stage
+GRADE_TREE      := Makefile rtl tb constraints flow tools scripts models eco tests formal designs signoff
+GRADE_PATCHES   := $(sort $(wildcard grade_1ghz/patches/*.patch))
+GRADE_SIGNOFF   := signoff/vsr_slice_1ghz.toml signoff/vsr_top_1ghz.toml
+GRADE_MAKE       = $(MAKE) --no-print-directory -C $(GRADE_SRC) THREADS=$(THREADS) SLICE_SIGNOFF=none TOP_SIGNOFF=none
+
+.PHONY: grade-src
+grade-src:
+	@rm -rf $(GRADE_STAGE)
+	@mkdir -p $(GRADE_STAGE) $(GRADE_SRC)
+	@cp -r $(GRADE_TREE) $(GRADE_STAGE)/
+	@for patch in $(GRADE_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(GRADE_STAGE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@if [ -n "$$(find $(GRADE_STAGE) -name '*.rej' -o -name '*.orig')" ]; then echo "rejected hunks in $(GRADE_STAGE)"; exit 1; fi
+	@rsync -rlc --delete --exclude /build $(GRADE_STAGE)/ $(GRADE_SRC)/
+	@ln -sfn .. $(GRADE_SRC)/build
+
+# Any target of the copy's make, with -1ghz added to its name: for
+# example ``make place-slice-1ghz`` or ``make flat-timing-1ghz``.
+%-1ghz: grade-src
+	$(GRADE_MAKE) $*
+
+# =====================================================================
+# Sign-off of the grade
+# =====================================================================
+
+# The configurations name their files from this folder: the grade's
+# layouts under build/1ghz and its sources under build/1ghz/src.
+GRADE_SLICE_SIGNOFF     := signoff/vsr_slice_1ghz.toml
+GRADE_SLICE_ECO_SIGNOFF := signoff/vsr_slice_1ghz_eco.toml
+GRADE_TOP_SIGNOFF       := signoff/vsr_top_1ghz.toml
+GRADE_TOP_ECO_SIGNOFF   := signoff/vsr_top_1ghz_eco.toml
+
+.PHONY: early-slice-1ghz early-top-1ghz signoff-slice-1ghz signoff-slice-eco-1ghz signoff-top-1ghz signoff-top-eco-1ghz grade-layout
+early-slice-1ghz: place-slice-1ghz
+	$(call signoff_early,$(GRADE_SLICE_SIGNOFF),$(GRADE)/vsr_slice/place/vsr_slice.def,$(GRADE)/signoff_early_slice)
+
+early-top-1ghz: place-top-1ghz
+	$(call signoff_early,$(GRADE_TOP_SIGNOFF),$(GRADE)/vsr_top/place/vsr_top.def,$(GRADE)/signoff_early_top)
+
+# Whole sign-offs of the final layouts, which these targets do not build
+signoff-slice-1ghz:
+	$(call signoff_run,$(GRADE_SLICE_SIGNOFF),$(GRADE)/signoff_slice,$(SIGNOFF_OPTIONS))
+
+signoff-slice-eco-1ghz:
+	$(call signoff_run,$(GRADE_SLICE_ECO_SIGNOFF),$(GRADE)/signoff_slice_eco,$(SIGNOFF_OPTIONS))
+
+signoff-top-1ghz:
+	$(call signoff_run,$(GRADE_TOP_SIGNOFF),$(GRADE)/signoff_top,$(SIGNOFF_OPTIONS),$(SIGNOFF_TOP_JOBS))
+
+signoff-top-eco-1ghz:
+	$(call signoff_run,$(GRADE_TOP_ECO_SIGNOFF),$(GRADE)/signoff_top_eco,$(SIGNOFF_OPTIONS),$(SIGNOFF_TOP_JOBS))
+
+# Every layout of the grade, both levels and both revisions, in one make
+# of the copy, so that no two makes build the same stage at once.
+grade-layout: grade-src
+	$(GRADE_MAKE) slice top eco-slice eco-top eco-rtl eco-tb
+
+# The grade's steps of make signoff: its sign-offs follow the 800 MHz
+# grade's in the sign-off lane, one whole run at a time, and its checks
+# follow the 800 MHz grade's in the check lane.
+GRADE_SIGNOFF_LANE := signoff-slice-1ghz signoff-slice-eco-1ghz signoff-top-1ghz signoff-top-eco-1ghz
+GRADE_CHECK_LANE   := reset-4state-1ghz equiv-slice-1ghz equiv-eco-slice-1ghz scan-flush-1ghz check-top-1ghz \
+                      check-hold-1ghz equiv-top-1ghz checks-eco-1ghz check-eco-1ghz equiv-eco-top-1ghz \
+                      culled-runs-1ghz culled-runs-netlist-1ghz flat-timing-eco-1ghz flat-timing-1ghz
+$(foreach step,$(GRADE_SIGNOFF_LANE) $(GRADE_CHECK_LANE),$(eval step_needs_$(step) := grade-layout))
+step_needs_flat-timing-1ghz := grade-layout step-signoff-top-1ghz
+
+step_before := step-$(lastword $(SIGNOFF_LANE))
+$(foreach step,$(GRADE_SIGNOFF_LANE),$(eval $(call signoff_step,$(step),$(step_before)))$(eval step_before := step-$(step)))
+step_before := step-$(lastword $(CHECK_LANE))
+$(foreach step,$(GRADE_CHECK_LANE),$(eval $(call signoff_step,$(step),$(step_before)))$(eval step_before := step-$(step)))
+
+SIGNOFF_STEPS += $(GRADE_SIGNOFF_LANE) $(GRADE_CHECK_LANE)
+signoff: $(addprefix step-,$(GRADE_SIGNOFF_LANE) $(GRADE_CHECK_LANE))
