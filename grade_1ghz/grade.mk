@@ -18,16 +18,18 @@ GRADE_PATCHES   := $(sort $(wildcard grade_1ghz/patches/*.patch))
 GRADE_SIGNOFF   := signoff/vsr_slice_1ghz.toml signoff/vsr_top_1ghz.toml
 GRADE_MAKE       = $(MAKE) --no-print-directory -C $(GRADE_SRC) THREADS=$(THREADS) SLICE_SIGNOFF=none TOP_SIGNOFF=none
 
+# Each make stages the copy in a folder named with its process number,
+# since the steps of make signoff can start the grade's makes side by
+# side; an unchanged copy is left as it is.
 .PHONY: grade-src
 grade-src:
-	@rm -rf $(GRADE_STAGE)
-	@mkdir -p $(GRADE_STAGE) $(GRADE_SRC)
-	@cp -r $(GRADE_TREE) $(GRADE_STAGE)/
-	@for patch in $(GRADE_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(GRADE_STAGE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@if [ -n "$$(find $(GRADE_STAGE) -name '*.rej' -o -name '*.orig')" ]; then echo "rejected hunks in $(GRADE_STAGE)"; exit 1; fi
-	@rsync -rlc --delete --exclude /build $(GRADE_STAGE)/ $(GRADE_SRC)/
+	@stage=$(GRADE_STAGE).$$$$; rm -rf $$stage; mkdir -p $$stage $(GRADE_SRC) && \
+	cp -r $(GRADE_TREE) $$stage/ && \
+	for patch in $(GRADE_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $$stage < $$patch || { echo "$$patch does not apply"; rm -rf $$stage; exit 1; }; \
+	done && \
+	if [ -n "$$(find $$stage -name '*.rej' -o -name '*.orig')" ]; then echo "rejected hunks in $$stage"; exit 1; fi && \
+	rsync -rlc --delete --exclude /build $$stage/ $(GRADE_SRC)/ && rm -rf $$stage
 	@ln -sfn .. $(GRADE_SRC)/build
 
 # Any target of the copy's make, with -1ghz added to its name: for
@@ -88,3 +90,41 @@ $(foreach step,$(GRADE_CHECK_LANE),$(eval $(call signoff_step,$(step),$(step_bef
 
 SIGNOFF_STEPS += $(GRADE_SIGNOFF_LANE) $(GRADE_CHECK_LANE)
 signoff: $(addprefix step-,$(GRADE_SIGNOFF_LANE) $(GRADE_CHECK_LANE))
+
+# =====================================================================
+# Continuous integration of the grade
+# =====================================================================
+
+# The grade's function checks, its flow through placement at both
+# levels with early sign-off, equivalence of the placed slice, the
+# placed-design checks and the culled-run test on RTL. The grade's RTL
+# is that of the 800 MHz grade, which the first step checks, so the
+# coverage and mutants that CI runs on the 800 MHz configurations are
+# those of the grade's RTL as well; a grade whose RTL differs fails here
+# until it gets its own.
+.PHONY: ci-grade ci-grade-function ci-grade-layout
+ci-grade: grade-src
+	diff -r rtl $(GRADE_SRC)/rtl
+	@$(MAKE) --no-print-directory ci-grade-function > $(GRADE)/ci_function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory ci-grade-layout; layout=$$?; \
+	    wait $$function; status=$$?; cat $(GRADE)/ci_function.log; \
+	    [ $$layout -eq 0 ] && [ $$status -eq 0 ] && echo "ci-grade: every step passed"
+
+ci-grade-function:
+	$(SIGNOFF_TOOL) run $(GRADE_SLICE_SIGNOFF) --only lock,design,bench -j 4 --out $(GRADE)/ci_slice_function
+	$(SIGNOFF_TOOL) run $(GRADE_TOP_SIGNOFF) --only lock,design,bench -j 4 --out $(GRADE)/ci_top_function
+
+ci-grade-layout: grade-src
+	$(GRADE_MAKE) place-slice views-slice
+	$(MAKE) --no-print-directory early-slice-1ghz
+	$(GRADE_MAKE) equiv-placed-slice
+	$(GRADE_MAKE) place-top check-top culled-runs SLICE_VIEW_DIR=build/vsr_slice/views
+	$(MAKE) --no-print-directory early-top-1ghz SLICE_VIEW_DIR=build/vsr_slice/views
+
+# =====================================================================
+# Hand-off views
+# =====================================================================
+
+# make handoff also takes the grade's views, from its final stages, into
+# build/1ghz/handoff (REVISION/LEVEL as for the 800 MHz grade).
+handoff: handoff-1ghz

@@ -143,14 +143,17 @@ CI_DIR := build/ci
 # equivalence of the placed slice with its RTL, the top placed on the
 # slice's views, early sign-off at both levels, and the project's own
 # checks, each against a faulty input as well. The function checks run
-# beside the layout, four threads each.
+# beside the layout, four threads each, and the 1 GHz grade's checks
+# (ci-grade, in grade_1ghz/grade.mk) beside both.
 .PHONY: ci ci-function ci-layout ci-checks equiv-placed-slice
 ci:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory ci-grade > $(CI_DIR)/grade.log 2>&1 & grade=$$!; \
 	    $(MAKE) --no-print-directory ci-layout ci-checks; layout=$$?; \
-	    wait $$function; status=$$?; cat $(CI_DIR)/function.log; \
-	    [ $$layout -eq 0 ] && [ $$status -eq 0 ] && echo "ci: every step passed"
+	    wait $$function; status=$$?; wait $$grade; grade_status=$$?; \
+	    cat $(CI_DIR)/function.log $(CI_DIR)/grade.log; \
+	    [ $$layout -eq 0 ] && [ $$status -eq 0 ] && [ $$grade_status -eq 0 ] && echo "ci: every step passed"
 
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 

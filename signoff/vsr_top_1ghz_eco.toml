@@ -1,0 +1,172 @@
+# =====================================================================
+# vsr_top_1ghz_eco.toml : sign-off of the top's ECO revision (ECO 2), 1 GHz grade
+# =====================================================================
+include = ["signoff/vsr_top_1ghz.limits.toml", "signoff/vsr_top_1ghz_bumps.toml"]
+design  = "designs/vsr_top_1ghz_eco.json"
+
+[files]
+# The grade is built in a patched copy of the sources under build/1ghz/src.
+synth = "build/1ghz/eco/vsr_top/synth/vsr_top.v"
+def   = "build/1ghz/eco/vsr_top/final/vsr_top.def"
+gds   = "build/1ghz/eco/vsr_top/final/vsr_top.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["build/1ghz/src/constraints/vsr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/1ghz/src/constraints/vsr_top_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Scan ports in mode func
+# ---------------------------------------------------------------------
+# The specification budgets scan ports only in mode shift. In mode func
+# they are timed at 40% of their clock's period: 0.4 ns on clk_core and
+# 4 ns on the clk_reg chain.
+[[timing.port]]
+name      = ["scan_in[33]", "scan_out[33]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# ---------------------------------------------------------------------
+# Generated views that must match their build
+# ---------------------------------------------------------------------
+[[rebuilt]]
+committed = "signoff/vsr_top_1ghz_bumps.toml"
+built     = "build/1ghz/vsr_top/pdn/bumps.toml"
+
+# ---------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "vsr_slice"
+lef   = "build/1ghz/eco/vsr_slice/final/vsr_slice.lef"
+gds   = "build/1ghz/eco/vsr_slice/final/vsr_slice.gds"
+lib   = { slow = "build/1ghz/eco/vsr_slice/final/vsr_slice_ss.lib", typical = "build/1ghz/eco/vsr_slice/final/vsr_slice_tt.lib", fast = "build/1ghz/eco/vsr_slice/final/vsr_slice_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------------
+# Scan and crossings
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*"]
+modes  = ["func"]
+reason = "each slice synchronizes rst_n in its own reset synchronizer, which the slice's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, synchronized for each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_cross", "u_regs.ack_cross"]
+reason = "request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.addr_cross", "u_regs.wdata_cross", "u_regs.we_cross"]
+reason = "address, write data and write enable are held stable while the synchronized request qualifies them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata_hold"]
+reason = "read data are held stable while the synchronized acknowledge qualifies them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizer so that the tester drives reset directly"
+
+# ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]",
+          "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+          "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+          "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register block decodes word addresses, reg_addr[11:2], and its writable fields take reg_wdata[4:0] alone"
+
+# ---------------------------------------------------------------------
+# ECO: frozen base database and size of the change
+# ---------------------------------------------------------------------
+# The ECO stage changes the grade's routed base database in place, on
+# the ECO slice's views; everything but its own cells stays where the
+# base put it (plan, section 17.4).
+[frozen]
+start  = "build/1ghz/vsr_top/final/vsr_top.def"
+keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+# Generated by flow/eco/frozen_except.py from the ECO stage's
+# eco_cells.rpt of the grade's routed base: the spare cells, the new
+# registers, then the base cells that the change removed or that its
+# repair resized and moved.
+except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_19712_", "_20284_", "_20635_",
+          "_23804_", "_25780_", "_25781_", "_25782_", "_25783_", "_25784_", "_25785_", "_25786_",
+          "_25787_", "_25788_", "_25789_", "rebuffer4471"]
+reason = "ECO 2 adds its gates as eco2_* cells (no start cell, so not listed), gives spare_* gates new logic and takes the four spare flops as u_mrg.rob_total[3:0], under those names; rob_total[7:4] and u_regs.rob_high are new scan flops on existing clock leaves and chains; the listed base cells are those of the old read multiplexer cone that the change left dead and removed, and the drivers that its repair resized and moved"
+
+# At most 2% of the base top's cells added and 2% moved: 23,619 cells
+# without fill, decaps, taps, memories and the slices in the grade's
+# routed base.
+[[goal]]
+figure = "cells_added"
+max = 472
+
+[[goal]]
+figure = "cells_moved"
+max = 472
+
+# ---------------------------------------------------------------------
+# Goals of the 1 GHz grade beyond its limits
+# ---------------------------------------------------------------------
+# Hold at FF at or above 0 in both modes, as in release 1.1.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.0
