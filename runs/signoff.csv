@@ -14,6 +14,21 @@ vsr_slice,setup_slack_ns,0.089354
 vsr_slice,synth_cells,25116
 vsr_slice,timed_endpoints,55500
 vsr_slice,wire_length_um,216303
+vsr_slice_1ghz,bench_cycles,34713
+vsr_slice_1ghz,bench_visible_per_kcycle,1001
+vsr_slice_1ghz,cell_area_um2,5872.18
+vsr_slice_1ghz,core_area_um2,14264
+vsr_slice_1ghz,die_area_um2,14802.2
+vsr_slice_1ghz,excepted_endpoints,4
+vsr_slice_1ghz,exceptions,6
+vsr_slice_1ghz,hold_slack_ns,0.005664
+vsr_slice_1ghz,max_delays_ns,1
+vsr_slice_1ghz,period_ns,1
+vsr_slice_1ghz,power_mw,14.6894
+vsr_slice_1ghz,setup_slack_ns,0.051892
+vsr_slice_1ghz,synth_cells,25326
+vsr_slice_1ghz,timed_endpoints,44321
+vsr_slice_1ghz,wire_length_um,228195
 vsr_slice_eco,bench_cycles,31963
 vsr_slice_eco,bench_visible_per_kcycle,1001
 vsr_slice_eco,cell_area_um2,5914.92
