@@ -68,6 +68,14 @@ signoff-top-1ghz:
 signoff-top-eco-1ghz:
 	$(call signoff_run,$(GRADE_TOP_ECO_SIGNOFF),$(GRADE)/signoff_top_eco,$(SIGNOFF_OPTIONS),$(SIGNOFF_TOP_JOBS))
 
+# SLVT share of the grade's final base layouts; check-top counts it on the
+# placed ones and check-eco on the ECO revision's.
+.PHONY: check-vt-1ghz
+check-vt-1ghz:
+	@failed=0; for def in $(GRADE)/vsr_slice/final/vsr_slice.def $(GRADE)/vsr_top/final/vsr_top.def; do \
+	    output=$$(python3 scripts/check_vt_share.py --def $$def) || failed=1; echo "$$output" | tail -n 1; \
+	done; exit $$failed
+
 # Every layout of the grade, both levels and both revisions, in one make
 # of the copy, so that no two makes build the same stage at once.
 grade-layout: grade-src
@@ -78,7 +86,7 @@ grade-layout: grade-src
 # follow the 800 MHz grade's in the check lane.
 GRADE_SIGNOFF_LANE := signoff-slice-1ghz signoff-slice-eco-1ghz signoff-top-1ghz signoff-top-eco-1ghz
 GRADE_CHECK_LANE   := reset-4state-1ghz equiv-slice-1ghz equiv-eco-slice-1ghz scan-flush-1ghz check-top-1ghz \
-                      check-hold-1ghz equiv-top-1ghz checks-eco-1ghz check-eco-1ghz equiv-eco-top-1ghz \
+                      check-hold-1ghz check-vt-1ghz equiv-top-1ghz checks-eco-1ghz check-eco-1ghz equiv-eco-top-1ghz \
                       culled-runs-1ghz culled-runs-netlist-1ghz flat-timing-eco-1ghz flat-timing-1ghz
 $(foreach step,$(GRADE_SIGNOFF_LANE) $(GRADE_CHECK_LANE),$(eval step_needs_$(step) := grade-layout))
 step_needs_flat-timing-1ghz := grade-layout step-signoff-top-1ghz

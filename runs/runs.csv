@@ -51,3 +51,16 @@ slice-release-11,2026-12-21,cd77668,vsr_slice,final,+0.089,0,+0.0012,0,0,5892,ma
 slice-eco-release-11,2026-12-21,cd77668,vsr_slice,final,+0.089,0,+0.0012,0,0,5915,same make call: ECO 1 rebuilt (558 cells added and 122 moved); vsr_slice_eco SIGNOFF PASS (30 checks; record 17 of 17)
 top-release-11,2026-12-21,cd77668,vsr_top,final,+0.167,0,+0.0005,0,0,4016,same make call: top-route-11 rebuilt; SIGNOFF PASS (31 checks; record 17 of 17); flat timing setup +88.9 ps hold +0.8 ps
 top-eco-release-11,2026-12-21,cd77668,vsr_top,final,+0.167,0,+0.0010,0,0,4025,same make call: ECO 2 rebuilt (78 cells added and 8 moved by the sign-off's count); vsr_top_eco SIGNOFF PASS (32 checks; record 17 of 17); release 1.1
+slice-trial-1ghz-1,2026-12-22,b6aa545,vsr_slice,placement,-0.044,-19.050,,,,5835,1 GHz grade trial: release 1.1 RTL synthesized at 1.0 ns with LVT and SLVT on release 1.1's outline; scan_en still timed in mode func (before the grade's constraints held it low); worst path scan_en into the scan enables; SLVT 8.35%
+slice-trial-1ghz-2,2026-12-22,b6aa545,vsr_slice,route,+0.048,0,+0.0033,0,0,5906,same with scan_en held low in mode func; placement +21.1 ps; loops +56 ps and gate enables +47.2 ps at SS; run record 'Trial of the 1 GHz grade'
+slice-route-1ghz-1,2026-12-22,b6aa545,vsr_slice,final,+0.051,0,+0.0009,0,0,5865,grade outline 157.086 x 94.230 um (46.0%); hold repair margin 3 ps; flat timing -0.7 ps hold at the tag memory's write data
+slice-signoff-1ghz-1,2026-12-22,b6aa545,vsr_slice,final,+0.055,0,-0.0007,0,0,5865,whole sign-off of slice-route-1ghz-1: SIGNOFF FAIL on slack (hold -0.68 ps at FF into the tag memory's wd_in[33]) and its goals; energy 509.9 nJ; drc ir equiv and the rest passed
+top-route-1ghz-1,2026-12-22,b6aa545,vsr_top,final,+0.041,0,-0.0012,0,0,4101,on slice-route-1ghz-1; hold repair margin 3 ps; hold missed at l2_ret_valid into ret_valid_q; 292 router markers at the notch pins as in release 1.1
+top-route-1ghz-2,2026-12-22,b6aa545,vsr_top,final,+0.041,0,-0.0004,0,0,4106,hold repair margin 5 ps; the same end missed by 0.4 ps
+top-route-1ghz-3,2026-12-22,41ce648,vsr_top,final,+0.044,0,+0.0048,0,0,4103,hold repair margin 8 ps; flat timing on slice-route-1ghz-1 hold -0.72 ps inside the slices
+slice-route-1ghz-2,2026-12-22,41ce648,vsr_slice,final,+0.052,0,+0.0024,0,0,5872,slice hold repair margin 6 ps; 1035 hold buffers; SLVT 2.37%
+top-route-1ghz-4,2026-12-22,41ce648,vsr_top,final,+0.031,0,+0.0076,0,0,4149,on slice-route-1ghz-2; 1599 hold buffers; worst setup l2_req_ready into l2_req_valid
+slice-eco-1ghz-1,2026-12-22,41ce648,vsr_slice,final,+0.053,0,+0.0024,0,0,5874,ECO 1 by the ECO stage on slice-route-1ghz-2: 12 rectification nets; 322 cells added and 39 moved of 28516; setup -114.1 ps at a gate enable before repair and +47.6 ps after (28 buffers and 357 resized of which 172 by Vt)
+top-eco-1ghz-1,2026-12-22,41ce648,vsr_top,final,+0.030,0,+0.0076,0,0,4157,ECO 2 by the ECO stage on top-route-1ghz-4 over slice-eco-1ghz-1: 79 cells added and 9 moved of 23619; flat timing of the ECO revision on the flow's parasitics setup +27.5 ps hold +2.4 ps
+slice-signoff-1ghz-2,2026-12-22,b778155,vsr_slice,final,+0.052,0,+0.0057,0,0,5872,whole sign-off of slice-route-1ghz-2 with --record: SIGNOFF PASS (28 checks); energy 509.9 nJ; 14.69 mW; drop 0.11%; coverage 100% and 100%; mutants 28 of 30 and 20 of 20
+top-signoff-1ghz-1,2026-12-22,b778155,vsr_top,final,+0.029,0,+0.0073,0,0,4149,whole sign-off of top-route-1ghz-4 with --record: SIGNOFF FAIL on gatesim alone (test=l2stress on the synthesized and the final netlist: the locked bench's case ends 'built wrongly' with 3 back-to-back returns against its bound of 4; the RTL in the four-state simulator gives the same at 1.0 ns); 29 checks passed; energy 2751.6 nJ; 75.28 mW; drop 1.38%; flat timing on the sign-off parasitics setup +28.1 ps hold +0.75 ps

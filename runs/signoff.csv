@@ -59,6 +59,21 @@ vsr_top,setup_slack_ns,0.16748
 vsr_top,synth_cells,17876
 vsr_top,timed_endpoints,29137
 vsr_top,wire_length_um,405942
+vsr_top_1ghz,bench_cycles,34713
+vsr_top_1ghz,bench_visible_per_kcycle,1001
+vsr_top_1ghz,cell_area_um2,4149.07
+vsr_top_1ghz,core_area_um2,114663
+vsr_top_1ghz,die_area_um2,114663
+vsr_top_1ghz,excepted_endpoints,2730
+vsr_top_1ghz,exceptions,18
+vsr_top_1ghz,hold_slack_ns,0.007268
+vsr_top_1ghz,max_delays_ns,1.3
+vsr_top_1ghz,period_ns,1
+vsr_top_1ghz,power_mw,75.2768
+vsr_top_1ghz,setup_slack_ns,0.029126
+vsr_top_1ghz,synth_cells,17747
+vsr_top_1ghz,timed_endpoints,29137
+vsr_top_1ghz,wire_length_um,403201
 vsr_top_eco,bench_cycles,31963
 vsr_top_eco,bench_visible_per_kcycle,1001
 vsr_top_eco,cell_area_um2,4025.1
