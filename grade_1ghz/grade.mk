@@ -136,3 +136,25 @@ ci-grade-layout: grade-src
 # make handoff also takes the grade's views, from its final stages, into
 # build/1ghz/handoff (REVISION/LEVEL as for the 800 MHz grade).
 handoff: handoff-1ghz
+
+# =====================================================================
+# The bench's l2stress case at both periods, in four states
+# =====================================================================
+
+# The grade's RTL under the locked bench's l2stress case, event-ordered
+# in the four-state simulator, at the 800 MHz and the 1 GHz period. At
+# 1.0 ns the case's own check of its return burst fails (signoff/pending),
+# so this target fails too; it is kept as the listed miss.
+.PHONY: l2stress-4state-1ghz
+L2STRESS_4STATE := $(GRADE)/l2stress_4state
+l2stress-4state-1ghz: grade-src
+	@mkdir -p $(L2STRESS_4STATE)
+	@printf '%s\n' $(abspath $(sort $(wildcard $(GRADE_SRC)/rtl/*.sv)) $(sort $(wildcard models/*.sv)) tb/vsr_model_pkg.sv tb/vsr_tb.sv) \
+	    > $(L2STRESS_4STATE)/files.f
+	@failed=0; for period in 1.25 1; do \
+	    log=$(L2STRESS_4STATE)/l2stress_$$period.log; \
+	    $(SIM_RUN) --timescale 1ns/1ps -f $(L2STRESS_4STATE)/files.f --top vsr_tb +test=l2stress +period_ns=$$period > $$log 2>&1; \
+	    grep -m 1 "CHECK DR-8 16-bit stride 1, slice 0" $$log | sed "s/^/$$period ns: /"; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "$$period ns: BENCH PASS"; \
+	    else echo "$$period ns: $$(grep -m 1 'BENCH FAIL' $$log || echo 'no verdict')"; failed=1; fi; \
+	done; exit $$failed
