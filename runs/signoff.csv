@@ -29,6 +29,21 @@ vsr_slice_1ghz,setup_slack_ns,0.051892
 vsr_slice_1ghz,synth_cells,25326
 vsr_slice_1ghz,timed_endpoints,44321
 vsr_slice_1ghz,wire_length_um,228195
+vsr_slice_1ghz_eco,bench_cycles,34713
+vsr_slice_1ghz_eco,bench_visible_per_kcycle,1001
+vsr_slice_1ghz_eco,cell_area_um2,5874.15
+vsr_slice_1ghz_eco,core_area_um2,14264
+vsr_slice_1ghz_eco,die_area_um2,14802.2
+vsr_slice_1ghz_eco,excepted_endpoints,4
+vsr_slice_1ghz_eco,exceptions,6
+vsr_slice_1ghz_eco,hold_slack_ns,0.005665
+vsr_slice_1ghz_eco,max_delays_ns,1
+vsr_slice_1ghz_eco,period_ns,1
+vsr_slice_1ghz_eco,power_mw,14.6936
+vsr_slice_1ghz_eco,setup_slack_ns,0.052377
+vsr_slice_1ghz_eco,synth_cells,25173
+vsr_slice_1ghz_eco,timed_endpoints,44321
+vsr_slice_1ghz_eco,wire_length_um,229738
 vsr_slice_eco,bench_cycles,31963
 vsr_slice_eco,bench_visible_per_kcycle,1001
 vsr_slice_eco,cell_area_um2,5914.92
