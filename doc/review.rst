@@ -56,6 +56,17 @@ R2-6        ``test=cache`` (REVIEW R2-6 case)                           closed
 R2-7        cache bank unit bench, ``test=workload``                    closed
 R2-8        ``test=order`` (REVIEW R2-8 case)                           closed
 M2-1 to 7   ``test=cache`` (model cases 1 to 7), model ``ptc_fill``     closed
+DG-1        sign-off of ``vsr_top_1ghz``, mode func, locked budgets     closed
+DG-2        unchanged input hashes of the 800 MHz stages, release run   open
+DG-3        sign-offs of both ECO configurations of the grade           closed
+DG-4        ``culled-runs-1ghz``, ``culled-runs-netlist-1ghz``          closed
+R3-1        ECO sign-offs: equivalence, ``[frozen]`` clock tree         closed
+R3-2        trial of the grade, sign-off timing of the grade            closed
+R3-3        bench of the grade's RTL in its sign-off                    closed
+R3-4        ``make scan-flush-1ghz``                                    closed
+R3-5        trial of the grade, sign-off of ``vsr_slice_1ghz_eco``      closed
+R3-6        ``culled-runs-1ghz``, ``culled-runs-netlist-1ghz``          closed
+R3-7        none (a memory model limit; plan, section 18)               open
 ==========  ==========================================================  ===========
 
 The rows up to M-2 were closed on the design of commit 4ef5fe8 and pass
@@ -82,6 +93,18 @@ full bound, and the pattern A B A B ... C at 551 records per 1,000
 cycles, printed as the limit. R2-7 is checked by the cache bank's unit
 bench, which fails on a copy of the bank whose hits wait for a free fill
 entry.
+
+DG-1 to DG-4 and R3-1 to R3-7 are the findings of the review of the
+1 GHz speed grade and of release 1.1's clock gating (the design review,
+section 6). DG-1 is closed by the timing checks of ``vsr_top_1ghz``'s
+sign-off at the locked port budgets, and DG-3 by the ECO sign-offs of
+the grade (``[frozen]``, equivalence and the 2% goals pass at both
+levels); the top's runs fail only in the gate-level simulation of the
+bench (the plan, section 19.6). DG-2 stays
+open until the release run of both grades, although the 800 MHz grade's
+stages found their input hashes unchanged with the grade in place. R3-7
+stays open, since no memory model that charges only enabled edges is on
+this machine.
 
 3. Model cases
 ==============

@@ -65,3 +65,4 @@ top-eco-1ghz-1,2026-12-22,41ce648,vsr_top,final,+0.030,0,+0.0076,0,0,4157,ECO 2 
 slice-signoff-1ghz-2,2026-12-22,b778155,vsr_slice,final,+0.052,0,+0.0057,0,0,5872,whole sign-off of slice-route-1ghz-2 with --record: SIGNOFF PASS (28 checks); energy 509.9 nJ; 14.69 mW; drop 0.11%; coverage 100% and 100%; mutants 28 of 30 and 20 of 20
 top-signoff-1ghz-1,2026-12-22,b778155,vsr_top,final,+0.029,0,+0.0073,0,0,4149,whole sign-off of top-route-1ghz-4 with --record: SIGNOFF FAIL on gatesim alone (test=l2stress on the synthesized and the final netlist: the locked bench's case ends 'built wrongly' with 3 back-to-back returns against its bound of 4; the RTL in the four-state simulator gives the same at 1.0 ns); 29 checks passed; energy 2751.6 nJ; 75.28 mW; drop 1.38%; flat timing on the sign-off parasitics setup +28.1 ps hold +0.75 ps
 slice-eco-signoff-1ghz-1,2026-12-22,29cbaf1,vsr_slice,final,+0.052,0,+0.0057,0,0,5874,whole sign-off of vsr_slice_1ghz_eco on slice-eco-1ghz-1 with --record: SIGNOFF PASS (29 checks); ECO 1: 322 cells added and 39 moved of 28540 (goals 570); energy 510.1 nJ; after ECO 2's bench case for the register domain's reset got a 0.2 ns pulse (its 0.5 ns pulse met a clk_core edge at 1.0 ns and failed test=reset in a first run)
+top-eco-signoff-1ghz-1,2026-12-22,29cbaf1,vsr_top,final,+0.029,0,+0.0073,0,0,4157,whole sign-off of vsr_top_1ghz_eco on top-eco-1ghz-1 with --record: SIGNOFF FAIL on gatesim alone (test=l2stress on the final netlist: 3 back-to-back returns against the bench's bound of 4; the synthesized netlist passes); 30 checks passed; ECO 2: 83 cells added and 9 moved of 23687 (goals 472); energy 2752.8 nJ; drop 1.38%

@@ -89,6 +89,21 @@ vsr_top_1ghz,setup_slack_ns,0.029126
 vsr_top_1ghz,synth_cells,17747
 vsr_top_1ghz,timed_endpoints,29137
 vsr_top_1ghz,wire_length_um,403201
+vsr_top_1ghz_eco,bench_cycles,34713
+vsr_top_1ghz_eco,bench_visible_per_kcycle,1001
+vsr_top_1ghz_eco,cell_area_um2,4157.24
+vsr_top_1ghz_eco,core_area_um2,114663
+vsr_top_1ghz_eco,die_area_um2,114663
+vsr_top_1ghz_eco,excepted_endpoints,2748
+vsr_top_1ghz_eco,exceptions,18
+vsr_top_1ghz_eco,hold_slack_ns,0.007283
+vsr_top_1ghz_eco,max_delays_ns,1.3
+vsr_top_1ghz_eco,period_ns,1
+vsr_top_1ghz_eco,power_mw,75.3101
+vsr_top_1ghz_eco,setup_slack_ns,0.029083
+vsr_top_1ghz_eco,synth_cells,18418
+vsr_top_1ghz_eco,timed_endpoints,29165
+vsr_top_1ghz_eco,wire_length_um,407884
 vsr_top_eco,bench_cycles,31963
 vsr_top_eco,bench_visible_per_kcycle,1001
 vsr_top_eco,cell_area_um2,4025.1
