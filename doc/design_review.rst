@@ -496,3 +496,140 @@ The cases of this review are listed in the following table.
      - ``test=order``, CHECK REVIEW R2-8: slice 1 culled over a draw of
        4,096 primitives and into the next while slices 0, 2 and 3 hold
        1,024 visible records each.
+
+6. Review of the 1 GHz speed grade and the clock gating
+=======================================================
+
+The speed grade of the plan, section 19, changes the architecture, so
+it was reviewed before its layouts in two rounds, each by one reader who
+had no part in it. The first reader took the requirements and the
+architecture plan with its speed grade and reported four findings
+(DG-1 to DG-4), which the plan took before the grade's work began. The
+second reader took the requirements, the architecture plan and this
+specification, and reviewed the speed grade together with release
+1.1's register and memory clock gating, which had changed the clock
+structure without a review. That round reported seven findings (R3-1 to
+R3-7). Every finding that the grade could meet changed the plan or the
+specification; none eased a requirement.
+
+The cases of both rounds are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DG-1
+     - Port budgets scaled with the period would let the block drive
+       ``l2_req_addr`` 440 ps after the edge, leaving the L2 side,
+       sized for 650 ps of its own, 130 ps short (``draw_`` and
+       ``prim_`` 110 and 88 ps).
+     - high
+     - The hand-off's 650, 550 and 440 ps and 4 ns stand at 1 GHz, so
+       the block's share is 310, 410 and 520 ps. The L2 port registers
+       stand at the top's level with a second entry, so that no path
+       from ``l2_req_ready`` crosses to the arbiter (section 19.1).
+     - Sign-off of ``vsr_top_1ghz`` in mode ``func`` at SS with the
+       locked budgets; the worst port paths in the run record 'Trial of
+       the 1 GHz grade' (``l2_req_ready`` to ``l2_req_valid``, +43.7 ps
+       in the flow).
+   * - DG-2
+     - One RTL for both grades reopens the frozen 800 MHz design: a
+       restructured decoder breaks the ECO 1 patch, moves far more than
+       2% of the 800 MHz layout and asks for a new outline.
+     - high
+     - The 800 MHz grade stays frozen at release 1.1. The grade is a
+       copy of the sources with its own patches, built under
+       ``build/1ghz`` (section 19).
+     - The 800 MHz stages find their input hashes unchanged; the
+       release run of both grades.
+   * - DG-3
+     - The grade had no ECO revision, and ECO 1 adds logic to a decode
+       loop that fails by 105 ps on the 800 MHz layout at 1 GHz.
+     - high
+     - ``vsr_slice_1ghz_eco`` and ``vsr_top_1ghz_eco`` with the grade's
+       limits, a ``[frozen]`` table and the 2% goals; slack kept on the
+       loops for ECO 1.
+     - Sign-off of both ECO configurations of the grade, with their
+       equivalence jobs.
+   * - DG-4
+     - A share of 100-primitive culled runs between single visible
+       primitives takes 2 cycles a record; a share position update split
+       over two cycles makes it 4. The workload has no culled runs.
+     - medium
+     - The skip unit's share position is a one-cycle loop like the
+       decode loop, closed by structure and SLVT cells.
+     - ``make culled-runs`` on the grade's RTL and
+       ``make culled-runs-netlist`` on its routed slice: 1.00 cycle a
+       culled run; it fails (1.98) on a skip unit that spends two.
+   * - R3-1
+     - With inferred clock gates, ECO 1's change to the draw's end
+       reaches about 500 registers only through the enables of at least
+       32 gates, which a change list of register data inputs does not
+       see; an ECO synthesis can also add a clock gate for new flops.
+     - high
+     - The ECO stages compare each gate enable as a register input,
+       pair gates by the registers that they clock, and put new flops on
+       existing leaves (section 17.4; run record 'ECO change list
+       proved by SAT', section 9). No ECO adds a clock gate or a clock
+       net.
+     - The ECO sign-offs of release 1.1 and of the grade: equivalence
+       and the ``[frozen]`` clock-tree check.
+   * - R3-2
+     - The fixes planned for late gate enables (an earlier enable, a
+       smaller bank) do not work for gates whose enable is inside a
+       one-cycle loop, nor for the memory gates, whose enable met by
+       160 ps at 1.25 ns; an enable checked at the registers' edge
+       rather than the gate's clock pin is too late by the gate's delay.
+     - high
+     - The grade synthesizes and repairs for 1.0 ns with SLVT allowed;
+       no enable then fails, so no gate is taken away. Enables are
+       checked at the gate's own clock pin (section 12).
+     - Run record 'Trial of the 1 GHz grade': every one of 743 gate
+       enables meets by 47.2 ps or more; sign-off timing of the grade.
+   * - R3-3
+     - A cycle added between the index FIFO's read decision and the
+       position port lets five fills meet four staging entries; with no
+       ready on ``l2_ret_`` a fill is lost and the block hangs.
+     - high
+     - The staging depth must cover the read threshold less one, the
+       cycles from the read decision to the port and the returns held
+       between count and staging (section 4.3). The grade adds no cycle.
+     - The bench on the grade's RTL (``test=l2stress``,
+       ``test=workload``) in the grade's sign-off.
+   * - R3-4
+     - Seven chains of 1,500 leave room for 62 more scan flops a slice;
+       the pipelining that the grade names would need an eighth chain
+       and new scan ports.
+     - medium
+     - The grade adds no flop (10,440, as release 1.1).
+     - The scan flush of the grade's netlists (``make scan-flush-1ghz``).
+   * - R3-5
+     - The slack kept on the loops for ECO 1 had no figure; ECO 1 lands
+       on the share position loop and on gate enables, with a frozen
+       floorplan and 2% of the cells.
+     - medium
+     - The loops keep about 56 ps in the grade's routed slice; ECO 1 is
+       laid out on it by the ECO stage and signed off.
+     - Run record 'Trial of the 1 GHz grade'; sign-off of
+       ``vsr_slice_1ghz_eco`` at SS.
+   * - R3-6
+     - A register at the skip unit's input either leaves the stall path
+       in the decode loop or halves the code rate (01 11 01 11 takes
+       four cycles a pair).
+     - medium
+     - The grade adds no register there; both loops close in one cycle.
+     - ``make culled-runs`` on the grade's RTL and netlist.
+   * - R3-7
+     - Release 1.1's power saving rests on the memory models charging
+       every clock edge; counted alike in both releases the saving is
+       39% in the slice and 36% at the top, not 40%.
+     - low
+     - Section 18 gives both counts and marks the memory share as the
+       model's; the README lists it as a weakness.
+     - None: no memory model that charges only enabled edges is on
+       this machine.

@@ -57,6 +57,17 @@ the ECO views from build/eco/vsr_slice/final and build/eco/vsr_top/final.
 * The constraints source /opt/signoff/sdc.tcl for ``at_mean_arrival``,
   which counts the port budgets from the registers' mean clock arrival.
 
+The 1 GHz speed grade (the plan, section 19) has the same pins, port
+names and revisions, with its own outlines and views. ``make handoff``
+also writes its views, in the same layout, under
+build/1ghz/handoff/REVISION/LEVEL (``make handoff-1ghz`` alone), from
+its final stages under build/1ghz. Its ``clk_core`` period is 1.0 ns; the
+port budgets at the top are the hand-off's (650, 550 and 440 ps and
+4 ns), and the top's share to the slices' ``rst_n`` pins is 0.3 ns. The
+grade's die is 278.478 x 411.750 um with the notch from (167.076,
+226.260), against release 1.1's 277.668 x 411.750 um, so its outline is
+not interchangeable with the 800 MHz grade's.
+
 2. Differences between the revisions
 ====================================
 

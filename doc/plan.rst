@@ -1160,3 +1160,144 @@ The memories' timing models charge internal power at the clock pin on
 every edge, so the share of the saving that the gated memory clocks
 bring comes from that model; a real SRAM draws little on an unselected
 edge, and the saving in silicon would be smaller (section 12).
+
+19. Speed grade 1 GHz
+=====================
+
+The 1 GHz speed grade closes the function of release 1.1 at a
+``clk_core`` period of 1.0 ns at SS, for a GPU whose clock domain, L2
+included, runs 25% faster. Names, clocks, modes, ports and the bench
+are those of the 800 MHz grade. The 800 MHz grade stays frozen at
+release 1.1: its RTL, constraints, scripts, outlines and both revisions
+rebuild from unchanged files.
+
+The grade is built from a copy of the sources under ``build/1ghz/src``,
+with the patches of ``grade_1ghz/patches`` applied in the order of their
+names, and its own build folder ``build/1ghz`` (``grade_1ghz/grade.mk``;
+``make TARGET-1ghz`` runs any target of the copy). Its sign-off
+configurations are ``vsr_slice_1ghz``, ``vsr_slice_1ghz_eco``,
+``vsr_top_1ghz`` and ``vsr_top_1ghz_eco``, with the grade's limits files.
+
+The patches are listed in the following table.
+
+==============  ==============================================================
+Patch           Change against the 800 MHz grade
+==============  ==============================================================
+10-clock        Constraints of both levels at 1.0 ns (section 19.1)
+20-cells        SLVT cells beside the LVT cells in synthesis and layout
+30-outline      Outlines frozen from the grade's netlist (section 19.3)
+40-closure      SLVT filler; the top's hold repair margin (section 19.4)
+==============  ==============================================================
+
+19.1 Clocks, budgets and exceptions
+-----------------------------------
+
+The changes to the constraints are listed in the following table. The
+uncertainty (40 ps setup, 10 ps hold), the derates and the 10 ns of
+``clk_reg`` and of mode ``shift`` are unchanged.
+
+==================================  ==============  ==================================
+Item                                800 MHz grade   1 GHz grade
+==================================  ==============  ==================================
+``clk_core`` period, mode func      1.25 ns         1.0 ns
+Crossing and ``rst_n`` bounds       1.25 ns         1.0 ns
+Top's share to the slices' rst_n    0.4 ns          0.3 ns
+Top port budgets, mode func         0.65, 0.55,     unchanged; the block keeps 310,
+(``l2_``, ``draw_``, ``prim_``)     0.44 ns         410 and 520 ps after the uncertainty
+Top scan ports, mode func           0.5 ns          0.4 ns (40% of the period)
+Slice port budget, mode func        0.7 ns          0.7 ns; the slice keeps 0.26 ns
+Slice ``scan_en``, mode func        timed           held at 0, as at the top
+==================================  ==============  ==================================
+
+The slice's reset path in mode ``shift`` runs about 0.67 ns from its
+``rst_n`` pin to the registers' reset logic, which the slice's timing
+view does not show, so the top's share of the 1.0 ns bound is 0.3 ns.
+The top's longest route to a slice pin costs about 0.34 ns at either
+grade, so the slices' outside budget stays 0.7 ns; a registered slice
+port needs about 120 ps of the 0.26 ns left. The L2 request leaves from
+port registers at the top's level, which have a second entry so that
+``l2_req_ready`` steers only those two entries; the arbiter at the inner
+corner is a full cycle away from the west-edge pins.
+
+19.2 Cells
+----------
+
+Synthesis and the layout repairs take LVT and SLVT cells and choose the
+SLVT cells path by path, by timing against their leakage; the clock
+trees, the clock gates and the hold buffers are LVT, named in the flow.
+The SLVT share is counted on every layout (limit 25% of the cells of
+each level, ``make check-top-1ghz``, ``check-vt-1ghz`` and
+``check-eco-1ghz``): 2.4% of the grade's routed slice and 6.5% of its
+routed top, most of them from the repairs after the clock tree.
+
+19.3 RTL and outline
+--------------------
+
+The release 1.1 RTL synthesized at 1.0 ns meets timing at placement, and
+its routed slice meets setup by 47 ps at SS, with both one-cycle loops,
+the decode loop and the skip unit's share position, at about 56 ps and
+every clock-gate enable at 47 ps or more (run record 'Trial of the 1 GHz
+grade'). No path class needs a pipeline stage, an earlier enable or a
+smaller bank, so the grade's RTL is that of release 1.1, with
+``OQ_DEPTH`` 6 by the rule of section 7.2 and no added flop. The hit
+path, the L2 latencies in cycles and the throughput are those of
+sections 5 and 7.2. A slice bench outside the locked bench files counts
+one slice cycle per culled run on culled runs of 70 to 140 primitives
+between single visible primitives, on the grade's RTL and its routed
+netlist (``make culled-runs-1ghz``, ``make culled-runs-netlist-1ghz``).
+
+The outlines are frozen from the grade's synthesized netlist at 46%
+utilization, by the rules of section 16, with the figures of the
+following table. The die areas stay within release 1.0's outlines.
+
+==================  =======================  ================  ==================
+Level               Die (um)                 Core (um)         die_area_um2
+==================  =======================  ================  ==================
+vsr_slice, 1 GHz    157.086 x 94.230         154.926 x 92.070  14,802.2
+vsr_top, 1 GHz      278.478 x 411.750, L     see section 14.2  114,663.3 (box)
+==================  =======================  ================  ==================
+
+The slice's standard cells after scan substitution take 5,510.8 um2.
+The top's notch starts at (167.076, 226.260), the channels between the
+slices are 11.61 um wide and the channel east of them 9.99 um.
+
+19.4 Hold
+---------
+
+Hold is closed as in release 1.1, with larger repair margins from the
+grade's first layouts (run record 'Trial of the 1 GHz grade'). In the
+top, the L2 return's valid input lost 4.2 to 5.4 ps from its repaired
+slack on the global routes to the final stage, since the mean clock
+arrival that the input delay counts from moves with the extracted tree,
+so the top's repairs aim at 8 ps. In the slice, the tag memory's write
+data ended 2.3 ps below its repaired slack and a further 1.6 ps below in
+flat timing, so the slice's repairs aim at 6 ps. The grade has 1,035
+hold buffers in a slice and 1,599 at the top (limits 1,750 and 2,350).
+
+19.5 ECO revision
+-----------------
+
+ECO 1 and ECO 2 are the patches of release 1.1, which apply to the
+grade's RTL unchanged, made by the ECO stages of section 17.4 on the
+grade's routed bases, with the floorplan, pins, macros, clock tree and
+power grid frozen and at most 2% of each level's cells added or moved.
+ECO 2's bench case for the register domain's reset alone pulses
+``rst_n`` low for 0.2 ns around one ``clk_reg`` edge in the grade, not
+0.5 ns, since the longer pulse meets a ``clk_core`` edge at 1.0 ns; the
+case now checks that no ``clk_core`` edge saw its pulse (the grade's
+eco/eco2_bench_1ghz.patch).
+
+19.6 Bench at 1.0 ns
+--------------------
+
+The locked bench's ``test=l2stress`` case builds its bursts of L2
+returns from its L2 model's random draws, whose order follows the cycle
+of each register access, and checks that slice 0's index assembler and
+cache each get 4 or more back-to-back returns before it judges the
+design. At 1.0 ns, in event-ordered runs (the grade's netlists, and its
+RTL in the four-state simulator), the index assembler gets 3, and the
+case ends as built wrongly; Verilator's RTL run gets 5 because it takes
+the register acknowledge's fall one ``clk_reg`` cycle early. Release
+1.1's top netlist behaves the same at 1.0 ns. The design is proved equal
+to its RTL, so the item needs a change of the bench (run record
+'Sign-off of the 1 GHz grade', section 3).
