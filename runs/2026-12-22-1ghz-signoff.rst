@@ -127,7 +127,8 @@ locked, so the item stands in signoff/pending, and
 ``make l2stress-4state-1ghz`` runs the case in the four-state simulator
 at both periods and fails at 1.0 ns as the listed miss. A bench whose
 case builds its bursts without depending on the register accesses'
-cycle would close it.
+cycle would close it. A run of the gatesim check alone on ``vsr_top_1ghz``
+(``--only gatesim``) after the row was listed read the check as OPEN.
 
 4. ECO revision
 ===============
