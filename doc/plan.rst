@@ -1161,6 +1161,18 @@ every edge, so the share of the saving that the gated memory clocks
 bring comes from that model; a real SRAM draws little on an unselected
 edge, and the saving in silicon would be smaller (section 12).
 
+Counted alike in both releases, with a memory's clock-pin charge left
+out wherever the memory is not selected, the saving is smaller than the
+sign-off figures give (review finding R3-7). In a slice the memories'
+Liberty power fell from 13.45 to 2.07 mW (5.97 mW of macro power less
+the 3.90 mW of fixed memory power), so 11.38 of the 19.27 mW saved came
+from the memory model: taken out of release 1.0's figure as well, the
+slice draws 12.17 against 20.06 mW, 39% less. At the top, with the four
+slices and the top's own memories (11.15 to 4.38 mW), the same count
+gives 62.04 against 97.27 mW, 36% less. These are estimates from the
+models, not measured figures; no memory model that charges only
+selected edges is on this machine.
+
 19. Speed grade 1 GHz
 =====================
 
