@@ -335,7 +335,11 @@ Record reads have the position port, so a hit reaches its output-queue
 entry in the L cycles of the hit path (section 7.2), without contention.
 A FIFO read takes the port two cycles later, so at most two more returns
 arrive before the port is free, and the staging never holds more than
-four fills.
+four fills. In general the staging needs at least the read threshold
+less one, plus the cycles from the read decision to the port, plus the
+returns held between the count and the staging: 3 - 1 + 2 = 4 here. A
+cycle added on that path needs a lower threshold or another entry
+(review finding R3-3).
 
 No fill is starved. A fill waits only while records are read in every
 cycle, and the slot that allocated its line cannot be read before the
@@ -1095,6 +1099,15 @@ registers that still differ take copied cones, a base net is read only
 where it is proved equal to the ECO net that it stands for, and the
 list is written only when every register input of the changed base is
 proved equal to the ECO netlist's; scan inputs keep their nets.
+
+With register clock gating (release 1.1 on), the enable of every clock
+gate is compared like a register input, and the gates of the base and
+of the ECO netlist are paired by the registers that they clock, not by
+their names. A new register takes a spare flop or a new scan flop on an
+existing leaf of the ungated tree, and where the ECO's synthesis put it
+behind a clock gate it gets an enable multiplexer instead, so no ECO
+adds a clock gate or a clock net (review finding R3-1; run record 'ECO change list proved by SAT',
+section 9).
 
 18. Power
 =========
