@@ -1239,10 +1239,16 @@ The slice's reset path in mode ``shift`` runs about 0.67 ns from its
 view does not show, so the top's share of the 1.0 ns bound is 0.3 ns.
 The top's longest route to a slice pin costs about 0.34 ns at either
 grade, so the slices' outside budget stays 0.7 ns; a registered slice
-port needs about 120 ps of the 0.26 ns left. The L2 request leaves from
-port registers at the top's level, which have a second entry so that
-``l2_req_ready`` steers only those two entries; the arbiter at the inner
-corner is a full cycle away from the west-edge pins.
+port needs about 120 ps of the 0.26 ns left. In the grade's routed top
+(``top-route-1ghz-4``) the slices' registers are clocked -6.7 to +9.4 ps
+from the mean arrival of the top's registers at SS and +2.6 to
++10.0 ps at FF, and flat timing on the sign-off's parasitics leaves
+96.6 ps of setup and 16.7 ps of hold into the slices, so the 20 ps of
+earliest input arrival and the 0.7 ns outside budget stand. The L2
+request leaves from port registers at the top's level, which have a
+second entry so that ``l2_req_ready`` steers only those two entries; the
+arbiter at the inner corner is a full cycle away from the west-edge
+pins.
 
 19.2 Cells
 ----------
