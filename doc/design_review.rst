@@ -536,7 +536,8 @@ The cases of both rounds are listed in the following table.
      - Sign-off of ``vsr_top_1ghz`` in mode ``func`` at SS with the
        locked budgets; the worst port paths in the run record 'Trial of
        the 1 GHz grade' (``l2_req_ready`` to ``l2_req_valid``, +43.7 ps
-       in the flow).
+       in the flow) and 'Sign-off of the 1 GHz grade' (+29.1 ps to the
+       request status register, +41.8 ps to ``l2_req_valid``).
    * - DG-2
      - One RTL for both grades reopens the frozen 800 MHz design: a
        restructured decoder breaks the ECO 1 patch, moves far more than

@@ -77,9 +77,10 @@ shift  SS      setup       +56.38 ps       +56.38 ps         +5,502.43 ps
 shift  FF      hold        +0.75 ps        +16.65 ps         +19.49 ps
 =====  ======  ==========  ==============  ================  =================
 
-The top's worst setup path is a port path of the L2 request within its
-310 ps share (``l2_req_ready`` to ``l2_req_valid``), which closes the
-review case DG-1 at the locked budgets.
+The top's worst setup paths are port paths of the L2 request within
+its 310 ps share, from ``l2_req_ready`` to the request status register
+``status_l2_request[2]`` (+29.1 ps) and to ``l2_req_valid`` (+41.8 ps),
+which closes the review case DG-1 at the locked budgets.
 
 3. Gate-level simulation of the top
 ===================================
