@@ -215,6 +215,7 @@ clean-slice:
 -include eco/eco.mk
 -include tests/wrappers/wrappers.mk
 -include tests/culled/culled.mk
+-include tests/l2stress/l2stress.mk
 include flow/handoff.mk
 -include grade_1ghz/grade.mk
 

@@ -87,7 +87,7 @@ grade-layout: grade-src
 GRADE_SIGNOFF_LANE := signoff-slice-1ghz signoff-slice-eco-1ghz signoff-top-1ghz signoff-top-eco-1ghz
 GRADE_CHECK_LANE   := reset-4state-1ghz equiv-slice-1ghz equiv-eco-slice-1ghz scan-flush-1ghz check-top-1ghz \
                       check-hold-1ghz check-vt-1ghz equiv-top-1ghz checks-eco-1ghz check-eco-1ghz equiv-eco-top-1ghz \
-                      culled-runs-1ghz culled-runs-netlist-1ghz flat-timing-eco-1ghz flat-timing-1ghz
+                      culled-runs-1ghz culled-runs-netlist-1ghz l2stress-seeds-1ghz flat-timing-eco-1ghz flat-timing-1ghz
 $(foreach step,$(GRADE_SIGNOFF_LANE) $(GRADE_CHECK_LANE),$(eval step_needs_$(step) := grade-layout))
 step_needs_flat-timing-1ghz := grade-layout step-signoff-top-1ghz
 
@@ -136,6 +136,18 @@ ci-grade-layout: grade-src
 # make handoff also takes the grade's views, from its final stages, into
 # build/1ghz/handoff (REVISION/LEVEL as for the 800 MHz grade).
 handoff: handoff-1ghz
+
+# =====================================================================
+# The bench's l2stress case over seeds, on the grade's RTL and netlists
+# =====================================================================
+
+# The copy's l2stress-seeds checks (tests/l2stress/l2stress.mk) with the
+# grade's RTL at both periods and its final netlists at 1.0 ns, for both
+# revisions; the netlists must exist.
+.PHONY: l2stress-seeds-1ghz
+l2stress-seeds-1ghz: grade-src
+	$(GRADE_MAKE) l2stress-seeds l2stress-seeds-eco L2STRESS_PERIODS="1.25 1" L2STRESS_NETLIST_PERIOD=1 \
+	    L2STRESS_JOBS=$(L2STRESS_JOBS)
 
 # =====================================================================
 # The bench's l2stress case at both periods, in four states

@@ -173,7 +173,8 @@ ci-layout:
 	$(MAKE) --no-print-directory place-top early-top check-top SLICE_VIEW_DIR=$(SLICE)/views
 
 ci-checks:
-	$(MAKE) --no-print-directory test-scripts test-flow-checks test-decap-check-bad reset-4state test-reset-4state-bad wrapper-check
+	$(MAKE) --no-print-directory test-scripts test-flow-checks test-decap-check-bad reset-4state test-reset-4state-bad wrapper-check \
+	    test-l2stress-seeds-bad
 	$(MAKE) --no-print-directory scan-flush-slice test-scan-flush-bad \
 	    SCAN_FLUSH_SLICE_NETLIST=$(SLICE)/place/vsr_slice.v
 
@@ -215,7 +216,7 @@ signoff-top-eco: eco-top eco-rtl eco-tb
 
 SIGNOFF_LANE := signoff-slice signoff-slice-eco signoff-top signoff-top-eco
 CHECK_LANE   := reset-4state equiv-slice equiv-eco-slice scan-flush check-top check-hold equiv-top \
-                checks-eco check-eco equiv-eco-top flat-timing-eco flat-timing
+                checks-eco check-eco equiv-eco-top l2stress-seeds l2stress-seeds-eco flat-timing-eco flat-timing
 SIGNOFF_STEPS := $(SIGNOFF_LANE) $(CHECK_LANE)
 STEP_DIR     := $(BUILD)/signoff_steps
 
@@ -233,6 +234,8 @@ step_needs_check-hold        := top
 step_needs_equiv-top         := top
 step_needs_check-eco         := eco-top
 step_needs_equiv-eco-top     := eco-top
+step_needs_l2stress-seeds     := top
+step_needs_l2stress-seeds-eco := eco-top
 step_needs_flat-timing-eco   := eco-top
 step_needs_flat-timing       := top step-signoff-top
 
