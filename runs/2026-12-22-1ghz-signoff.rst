@@ -131,6 +131,39 @@ case builds its bursts without depending on the register accesses'
 cycle would close it. A run of the gatesim check alone on ``vsr_top_1ghz``
 (``--only gatesim``) after the row was listed read the check as OPEN.
 
+3.1 The case over seeds
+-----------------------
+
+The case was then run with seeds 1 to 12 (``+seed=N``) in the
+four-state simulator, on the RTL and on the final netlists of both
+levels of both revisions, by ``make l2stress-seeds-1ghz`` (commit
+f9ef215, on the layouts of section 1) and by ``make l2stress-seeds
+l2stress-seeds-eco`` on release 1.1's layouts at 1.25 ns.
+tests/l2stress/seeds.py sorts each run: a pass, a failure on the case's
+own burst check only ("no burst"), or any other outcome, which fails the
+check, as does a netlist run whose BENCH and CHECK lines differ from the
+RTL run's. Outcome, identical for the base and the ECO revision::
+
+    1 GHz grade      netlist 1 ns: 8 pass, 4 no burst, 0 other, of 12 seeds
+                     rtl     1 ns: 8 pass, 4 no burst, 0 other, of 12 seeds
+                     rtl  1.25 ns: 7 pass, 5 no burst, 0 other, of 12 seeds
+    release 1.1      netlist 1.25 ns: 7 pass, 5 no burst, 0 other, of 12 seeds
+                     rtl     1.25 ns: 7 pass, 5 no burst, 0 other, of 12 seeds
+    PASS no run fails but on the case's own burst check
+
+At 1.0 ns seeds 1, 2, 3 and 8 end on the burst check (3 back-to-back
+returns to the index assembler in each) and the other eight pass the
+whole case; at 1.25 ns seeds 5, 6, 7, 8 and 12 end on it, with the
+release 1.1 netlists as with the RTL. Each netlist run repeats the RTL
+run's figures line for line. So whether the case builds its burst
+depends on the seed at either period; the sign-off's default seed 1
+happens to build it at 1.25 ns and not at 1.0 ns. The case's checks of
+the design itself pass on every seed whose burst is built, on the
+grade's final netlists of both revisions. Section 6 lists the bench
+change that the item needs. ``make test-l2stress-seeds-bad`` gives the
+script a netlist log with one DR-8 figure changed and a log that fails
+on another check, and each is caught for its own reason.
+
 4. ECO revision
 ===============
 
@@ -200,6 +233,16 @@ copy caught at 1.98), and flat timing of both revisions.
 6. Not done
 ===========
 
-The release run of both grades from a clean checkout was not made, so
-release 1.2 is not released; with the top's gatesim item open it could
-not give ``SIGNOFF PASS`` on ``vsr_top_1ghz`` and ``vsr_top_1ghz_eco``.
+The release run of both grades from a clean checkout was not made when
+this record was written (it is in the run record 'Release 1.2, make
+signoff from a clean checkout'); with the top's gatesim item open it
+cannot give ``SIGNOFF PASS`` on ``vsr_top_1ghz`` and
+``vsr_top_1ghz_eco``.
+
+The item needs a change of the locked bench: a ``test=l2stress`` case
+that builds its burst of returns to one requester for every seed and
+period, for example by holding the L2 model's returns until a given
+number of one requester's reads are due, rather than opening its burst
+window every 48 cycles of ``clk_core``. Section 3.1 shows that the
+figures of such a case would come from the stimulus alone, since the
+design's netlists give the RTL's figures on every seed.
