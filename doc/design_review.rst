@@ -547,7 +547,10 @@ The cases of both rounds are listed in the following table.
        copy of the sources with its own patches, built under
        ``build/1ghz`` (section 19).
      - The 800 MHz stages find their input hashes unchanged; the
-       release run of both grades.
+       release run of both grades from an empty build folder (commit
+       c94df61): the 800 MHz grade's four configurations give
+       ``SIGNOFF PASS`` with ``--release`` and release 1.1's figures
+       (run record 'Release 1.2, make signoff from a clean checkout').
    * - DG-3
      - The grade had no ECO revision, and ECO 1 adds logic to a decode
        loop that fails by 105 ps on the 800 MHz layout at 1 GHz.

@@ -57,7 +57,7 @@ R2-7        cache bank unit bench, ``test=workload``                    closed
 R2-8        ``test=order`` (REVIEW R2-8 case)                           closed
 M2-1 to 7   ``test=cache`` (model cases 1 to 7), model ``ptc_fill``     closed
 DG-1        sign-off of ``vsr_top_1ghz``, mode func, locked budgets     closed
-DG-2        unchanged input hashes of the 800 MHz stages, release run   open
+DG-2        unchanged input hashes of the 800 MHz stages, release run   closed
 DG-3        sign-offs of both ECO configurations of the grade           closed
 DG-4        ``culled-runs-1ghz``, ``culled-runs-netlist-1ghz``          closed
 R3-1        ECO sign-offs: equivalence, ``[frozen]`` clock tree         closed
@@ -100,9 +100,18 @@ section 6). DG-1 is closed by the timing checks of ``vsr_top_1ghz``'s
 sign-off at the locked port budgets, and DG-3 by the ECO sign-offs of
 the grade (``[frozen]``, equivalence and the 2% goals pass at both
 levels); the top's runs fail only in the gate-level simulation of the
-bench (the plan, section 19.6). DG-2 stays
-open until the release run of both grades, although the 800 MHz grade's
-stages found their input hashes unchanged with the grade in place. R3-7
+bench (the plan, section 19.6). DG-2 is closed by the release run of
+commit c94df61, which rebuilt both grades from an empty build folder:
+the 800 MHz grade's four configurations gave ``SIGNOFF PASS`` with
+``--release`` and the figures of release 1.1 to the last digit printed
+(run record 'Release 1.2, make signoff from a clean checkout'). The
+locked bench's ``test=l2stress`` case, which closes R-2 and R2-3 above,
+builds its burst of returns by seed: over seeds 1 to 12 it ends on its
+own burst check with seeds 5, 6, 7, 8 and 12 at 1.25 ns and with seeds
+1, 2, 3 and 8 at 1.0 ns, on RTL and netlists alike (``make
+l2stress-seeds``, ``make l2stress-seeds-1ghz``; run record 'Sign-off of
+the 1 GHz grade', section 3.1). Its check of back-to-back returns thus
+rests on the seeds that form the burst. R3-7
 stays open, since no memory model that charges only enabled edges is on
 this machine.
 

@@ -22,8 +22,8 @@ slice-route-4,2026-12-21,79717a3,vsr_slice,final,+0.097,0,+0.0075,0,0,6970,secon
 top-route-6,2026-12-21,79717a3,vsr_top,final,+0.158,0,+0.0083,0,292,4842,on slice-route-4; hold buffers 2931 at the tree and 1754 on the global routes; flat timing setup +97.1 ps and hold +7.5 ps; 292 markers all at the notch pins
 slice-signoff-5,2026-12-21,4e7f4fa,vsr_slice,final,+0.102,0,+0.0070,0,0,6970,SIGNOFF PASS (28 checks) at the second freeze; mutants 28 of 30 and 20 of 20; workload 1001 at L2 latencies of 60 to 140
 top-signoff-5,2026-12-21,4e7f4fa,vsr_top,final,+0.157,0,+0.0081,0,0,4842,SIGNOFF PASS (30 checks) at the second freeze with an empty pending list; workload 1001 at L2 latencies of 60 to 140; drop 1.78%; mutants 30 of 30 and 19 of 20
-eco-slice-1,2026-12-21,dd93bda,vsr_slice,eco,+0.041,0,+0.0074,0,0,7003,ECO 1 on slice-route-4: 613 cells added (1.41%) and 49 moved; whole ECO sign-off FAIL on gatesim, equiv, rtl, power, ir (routed ECO netlist wrong); runs/2026-12-21-eco-layout.rst
-eco-top-1,2026-12-21,dd93bda,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,ECO 2 on top-route-6 over eco-slice-1: 66 cells added (0.19%) and 5 moved; not signed off, since it carries eco-slice-1
+eco-slice-1,2026-12-21,dd93bda,vsr_slice,eco,+0.041,0,+0.0074,0,0,7003,"ECO 1 on slice-route-4: 613 cells added (1.41%) and 49 moved; whole ECO sign-off FAIL on gatesim, equiv, rtl, power, ir (routed ECO netlist wrong); runs/2026-12-21-eco-layout.rst"
+eco-top-1,2026-12-21,dd93bda,vsr_top,eco,+0.157,0,+0.0083,0,292,4849,"ECO 2 on top-route-6 over eco-slice-1: 66 cells added (0.19%) and 5 moved; not signed off, since it carries eco-slice-1"
 slice-release-1,2026-12-21,7c4872b,vsr_slice,final,+0.102,0,+0.0070,0,0,6970,signoff --release on slice-route-4 (base): SIGNOFF PASS (29 checks; record 17 of 17)
 eco-slice-2,2026-12-21,7c4872b,vsr_slice,eco,+0.093,0,+0.0075,0,0,6990,ECO 1 on slice-route-4 with the SAT-proved change list: 52 rectification nets and 203 new gates; 401 cells added (0.92%) and 30 moved; eqcheck EQUIVALENT to the patched RTL; runs/2026-12-21-eco-proved-change.rst
 slice-eco-signoff-2,2026-12-21,7c4872b,vsr_slice,final,+0.102,0,+0.0071,0,0,6990,SIGNOFF PASS vsr_slice_eco (29 checks) on eco-slice-2 with --record; mutants 28 of 30 and 20 of 20
@@ -36,7 +36,7 @@ slice-eco-release-1,2026-12-21,8e998da,vsr_slice,final,+0.102,0,+0.0071,0,0,6990
 top-release-2,2026-12-21,8e998da,vsr_top,final,+0.157,0,+0.0081,0,0,4842,same make call: top-route-6 rebuilt; SIGNOFF PASS (31 checks; record 17 of 17); flat timing on the sign-off parasitics setup +102.2 ps and hold +7.0 ps
 top-eco-release-1,2026-12-21,8e998da,vsr_top,final,+0.155,0,+0.0081,0,0,4849,same make call: eco-top-3 rebuilt (70 cells added and 2 moved by the sign-off's count); vsr_top_eco SIGNOFF PASS (32 checks; record 17 of 17); release 1.0
 slice-11-trial-1,2026-12-21,f21dbd1,vsr_slice,final,+0.072,0,+0.0079,0,0,6364,work tree before f21dbd1 (build/dev11): register clock gating and gated memory wrappers at OQ_DEPTH 12; placement-order scan chains and hold margin 5 ps; 5507 hold repair cells at the tree stage; runs/2026-12-21-hold-repair.rst
-slice-11-trial-2,2026-12-21,f21dbd1,vsr_slice,final,+0.081,0,+0.0011,0,0,6273,work tree before f21dbd1 (build/dev11): scan chains in clock-tree order, margin 2 ps with -hold_missed_only, data inputs from 20 ps, memory gates one level up; 1020 hold buffers
+slice-11-trial-2,2026-12-21,f21dbd1,vsr_slice,final,+0.081,0,+0.0011,0,0,6273,"work tree before f21dbd1 (build/dev11): scan chains in clock-tree order, margin 2 ps with -hold_missed_only, data inputs from 20 ps, memory gates one level up; 1020 hold buffers"
 top-11-trial-1,2026-12-21,f21dbd1,vsr_top,final,,,,,292,,work tree before f21dbd1 (build/dev11) on slice-11-trial-2: 2967 hold buffers of which 1638 at the route stage for 5 ends that missed; 292 router markers at the notch pins as in release 1.0
 top-11-trial-2,2026-12-21,f21dbd1,vsr_top,final,,,,,292,3966,same with -hold_missed_only: 1023 hold buffers (92 at the route stage); sign-off slack: hold -2.7 ps at FF on a port path with the 2 ps margin
 slice-11-trial-3,2026-12-21,f21dbd1,vsr_slice,final,+0.084,0,+0.0014,0,0,5881,build/dev11b at OQ_DEPTH 6 with decap and margin 3 ps: 1429 hold buffers; sign-off slack and electrical PASS (func and shift)
@@ -66,3 +66,11 @@ slice-signoff-1ghz-2,2026-12-22,b778155,vsr_slice,final,+0.052,0,+0.0057,0,0,587
 top-signoff-1ghz-1,2026-12-22,b778155,vsr_top,final,+0.029,0,+0.0073,0,0,4149,whole sign-off of top-route-1ghz-4 with --record: SIGNOFF FAIL on gatesim alone (test=l2stress on the synthesized and the final netlist: the locked bench's case ends 'built wrongly' with 3 back-to-back returns against its bound of 4; the RTL in the four-state simulator gives the same at 1.0 ns); 29 checks passed; energy 2751.6 nJ; 75.28 mW; drop 1.38%; flat timing on the sign-off parasitics setup +28.1 ps hold +0.75 ps
 slice-eco-signoff-1ghz-1,2026-12-22,29cbaf1,vsr_slice,final,+0.052,0,+0.0057,0,0,5874,whole sign-off of vsr_slice_1ghz_eco on slice-eco-1ghz-1 with --record: SIGNOFF PASS (29 checks); ECO 1: 322 cells added and 39 moved of 28540 (goals 570); energy 510.1 nJ; after ECO 2's bench case for the register domain's reset got a 0.2 ns pulse (its 0.5 ns pulse met a clk_core edge at 1.0 ns and failed test=reset in a first run)
 top-eco-signoff-1ghz-1,2026-12-22,29cbaf1,vsr_top,final,+0.029,0,+0.0073,0,0,4157,whole sign-off of vsr_top_1ghz_eco on top-eco-1ghz-1 with --record: SIGNOFF FAIL on gatesim alone (test=l2stress on the final netlist: 3 back-to-back returns against the bench's bound of 4; the synthesized netlist passes); 30 checks passed; ECO 2: 83 cells added and 9 moved of 23687 (goals 472); energy 2752.8 nJ; drop 1.38%
+slice-release-12,2026-12-22,c94df61,vsr_slice,final,+0.089,0,+0.0012,0,0,5892,make -j 2 signoff with --release on a clean clone of c94df61 from an empty build folder (both grades): layout rebuilt with the figures of slice-route-11; SIGNOFF PASS (29 checks; record 17 of 17); runs/2026-12-22-release-1.2.rst
+slice-eco-release-12,2026-12-22,c94df61,vsr_slice,final,+0.089,0,+0.0012,0,0,5915,same make call: ECO 1 rebuilt (558 cells added and 122 moved); vsr_slice_eco SIGNOFF PASS (30 checks; record 17 of 17)
+top-release-12,2026-12-22,c94df61,vsr_top,final,+0.167,0,+0.0005,0,0,4016,same make call: top-route-11 rebuilt; SIGNOFF PASS (31 checks; record 17 of 17); flat timing setup +88.9 ps hold +0.8 ps
+top-eco-release-12,2026-12-22,c94df61,vsr_top,final,+0.167,0,+0.0010,0,0,4025,same make call: ECO 2 rebuilt (74 cells added and 8 moved by the ECO stage; 78 added by the sign-off's count); vsr_top_eco SIGNOFF PASS (32 checks; record 17 of 17); flat timing setup +83.5 ps hold +1.4 ps
+slice-release-1ghz-1,2026-12-22,c94df61,vsr_slice,final,+0.052,0,+0.0057,0,0,5872,same make call: slice-route-1ghz-2 rebuilt; vsr_slice_1ghz SIGNOFF PASS (29 checks; record 17 of 17); 14.69 mW
+slice-eco-release-1ghz-1,2026-12-22,c94df61,vsr_slice,final,+0.052,0,+0.0057,0,0,5874,same make call: ECO 1 rebuilt (12 rectification nets; 322 cells added and 39 moved); vsr_slice_1ghz_eco SIGNOFF PASS (30 checks; record 17 of 17)
+top-release-1ghz-1,2026-12-22,c94df61,vsr_top,final,+0.029,0,+0.0073,0,0,4149,same make call: top-route-1ghz-4 rebuilt; vsr_top_1ghz SIGNOFF FAIL on gatesim alone (the locked bench's test=l2stress on the synthesized and final netlists ends on its own burst check; 30 checks passed; record 17 of 17); flat timing setup +28.1 ps hold +0.75 ps
+top-eco-release-1ghz-1,2026-12-22,c94df61,vsr_top,final,+0.029,0,+0.0073,0,0,4157,same make call: ECO 2 rebuilt (79 cells added and 9 moved); vsr_top_1ghz_eco SIGNOFF FAIL on gatesim alone (test=l2stress on the final netlist; 31 checks passed; record 17 of 17); flat timing setup +27.5 ps hold +2.4 ps
