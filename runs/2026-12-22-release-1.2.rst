@@ -171,3 +171,15 @@ section 3.1).
   for the bench case above. The release's done criterion of eight
   ``SIGNOFF PASS`` is not met, and the grade is not signed off.
 
+
+6. Hand-off views and CI
+========================
+
+After the release run, ``make handoff THREADS=8`` in the same clone
+built the 25 views of each revision of each grade from the release
+run's layouts (``handoff base: 25 views``, ``handoff eco: 25 views``
+for each grade; status 0, 30 seconds, since the final stages had
+already written the timing views). CI (``.ci/run`` on another clone of
+commit c94df61, empty HOME) ran after the release run, with no other
+run on the machine but that 30-second hand-off build, and passed
+(``ci: every step passed``, ``ci-grade: every step passed``) in 533 s.
