@@ -66,7 +66,12 @@ port budgets at the top are the hand-off's (650, 550 and 440 ps and
 4 ns), and the top's share to the slices' ``rst_n`` pins is 0.3 ns. The
 grade's die is 278.478 x 411.750 um with the notch from (167.076,
 226.260), against release 1.1's 277.668 x 411.750 um, so its outline is
-not interchangeable with the 800 MHz grade's.
+not interchangeable with the 800 MHz grade's. The grade's slices are
+signed off; its top is not, on both revisions, since gate-level
+simulation of the locked bench's ``test=l2stress`` case ends on the
+case's own check of its stimulus at 1.0 ns (the plan, section 19.6), so
+its top views are those of its best routed databases and carry that
+open item.
 
 2. Differences between the revisions
 ====================================

@@ -1331,4 +1331,10 @@ case ends as built wrongly; Verilator's RTL run gets 5 because it takes
 the register acknowledge's fall one ``clk_reg`` cycle early. Release
 1.1's top netlist behaves the same at 1.0 ns. The design is proved equal
 to its RTL, so the item needs a change of the bench (run record
-'Sign-off of the 1 GHz grade', section 3).
+'Sign-off of the 1 GHz grade', section 3). Over seeds 1 to 12 the case
+builds its burst by seed at either period: it ends on its own burst
+check with seeds 1, 2, 3 and 8 at 1.0 ns and with seeds 5, 6, 7, 8 and
+12 at 1.25 ns, on the RTL and the final netlists alike (``make
+l2stress-seeds``, ``make l2stress-seeds-1ghz``; same record, section
+3.1). A bench change that builds the burst for every seed and period
+would close the item.

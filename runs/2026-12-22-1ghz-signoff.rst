@@ -15,7 +15,8 @@ The grade's four configurations were signed off one at a time with
 ``top-route-1ghz-4`` (margin 8 ps) on it, and their ECO revisions
 ``slice-eco-1ghz-1`` and ``top-eco-1ghz-1`` made by the ECO stages.
 The project's own checks of the grade ran on the same layouts. The
-release run of both grades from a clean checkout was not made.
+release run of both grades from a clean checkout was not made by the
+time of these runs.
 
 The verdicts are listed in the following table.
 
