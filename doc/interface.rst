@@ -53,30 +53,45 @@ A request is issued only when the space for its return is reserved, and
 every return is accepted in the cycle in which ``l2_ret_valid`` is high.
 Returns may come in any order and back to back. The block hides the L2
 read latency given in the plan, section 5, within the bound and the
-known limits stated there. At most one request per tag is
-outstanding, and a tag is reused only after its return. A slice has at
-most 46 reads outstanding: 4 of its stream fetcher, 10 of its index
-assembler and 32 cache reads, with the slice tags of the plan, section
-7.1. The block has at most 184. The order of requests is free: position
+known limits stated there. Once ``l2_req_valid`` is high, it stays
+high, and ``l2_req_addr`` and ``l2_req_tag`` stay stable, until
+``l2_req_ready`` is high, except that the fall of ``rst_n`` (section 3)
+and the start of a soft reset (plan, section 6) withdraw a waiting
+request. A request is outstanding from the ``clk_core`` edge at which
+the L2 takes it until its return; a withdrawn request never is, and its
+tag may be issued again. At most one request per tag is outstanding,
+and a tag is reused only after its return. A slice has at most 46 reads
+outstanding: 4 of its stream fetcher, 10 of its index assembler and 32
+cache reads, with the slice tags of the plan, section 7.1. The block has
+at most 184. The order of requests is free: position
 reads of misses need not follow the lookup order, and an index beat that
 is still held may serve later primitives of the same bin without a new
-read. Index beats are read again in every new bin. Memory at every
-address read is taken to be constant while a bin is replayed. Between
-bins, the memory may change.
+read. Index beats are read again in every new bin. Memory that a bin
+reads must not change from the draw port's taking of its BIN_BEGIN header
+until its last record has left ``prim_`` and every read of the bin has
+returned.
 
 1.2 Draw stream
 ---------------
 
-``draw_ready`` is low while the block is in reset, while
-``CONTROL.enable`` is 0, during a soft reset, and while the draw table is
-full.
+``draw_ready`` is low from the fall of ``rst_n`` until the core domain
+leaves reset (section 3), while ``CONTROL.enable`` is 0, from the start
+of a soft reset until its end (plan, section 6), and while the draw
+table is full; it may also be low while the draw sequencer's input queue
+has no room. It follows a write of ``CONTROL.enable`` at the second
+``clk_core`` edge after the one that ends the cycle in which the block
+performs the write, before ``reg_ack`` rises. ``CONTROL.enable`` gates
+only ``draw_ready``: words that the port has taken are parsed, and
+commands already taken run to their end.
 
 1.3 Primitive output
 --------------------
 
 ``prim_valid`` rises only when a record is ready and stays high with
-stable ``prim_record`` and ``prim_hint`` until ``prim_ready`` is high.
-``prim_ready`` may stay low for any time.
+stable ``prim_record`` and ``prim_hint`` until ``prim_ready`` is high,
+except that a soft reset or ``rst_n`` withdraws a waiting record: a soft
+reset at its datapath reset (plan, section 6), ``rst_n`` at its fall
+(section 3). ``prim_ready`` may stay low for any time.
 
 2. Register port
 ================
@@ -95,26 +110,35 @@ The register port is a four-phase handshake on ``clk_reg``:
    next ``clk_reg`` cycle.
 
 The request reaches ``clk_core`` through a two-flop synchronizer, and
-the acknowledge returns through another. An access takes about 4
-``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
+the acknowledge returns through another. ``reg_ack`` rises at the third
+``clk_reg`` edge after the later of two edges: the first edge that
+samples ``reg_req`` high, and the third edge after the one at which the
+previous ``reg_ack`` fell. It therefore rises at most five edges after
+the first edge that samples ``reg_req`` high. No
+``reg_ack`` rises while ``rst_n`` is low or a domain is in reset
+(section 2.4).
 
 2.2 Register map
 ----------------
 
-Addresses not listed read 0 and ignore writes. All registers are 32 bits.
+Addresses and bits not listed read 0 and ignore writes. All registers
+are 32 bits.
 
-========  ===========  ======  ==========  =========================================
+========  ===========  ======  ==========  ==============================================================
 Address   Name         Access  Reset       Contents
-========  ===========  ======  ==========  =========================================
+========  ===========  ======  ==========  ==============================================================
 0x000     ``ID``       RO      0x56535201  identification
 0x004     ``CONTROL``  RW      0x0         bit 0 enable, bit 1 soft_reset
-0x008     ``STATUS``   RO      0x0         bit 0 busy (BIN_BEGIN accepted, BIN_END not yet), bit 1 soft
-                                           reset running, bit 2 reorder high-water
-                                           (ECO revision only, see 2.5)
-0x00C     ``ERROR``    W1C     0x0         bits [3:0] slice format error, bit 4
-                                           draw-stream error
+0x008     ``STATUS``   RO      0x0         bit 0 busy, set when the draw sequencer takes the BIN_BEGIN
+                                           header and cleared when it takes the BIN_END header; a soft
+                                           reset and ``rst_n`` clear it. Bit 1 soft reset running, bit 2
+                                           reorder high-water (ECO revision only, see 2.5)
+0x00C     ``ERROR``    W1C     0x0         bits [3:0] slice format error; bit 4 draw-stream error, set
+                                           when the draw sequencer parses the offending header, which
+                                           can be long after the port took it while the draw table is
+                                           full
 0x100     counters     RO      0x0         slice i at 0x100 + 0x20 x i, see 2.3
-========  ===========  ======  ==========  =========================================
+========  ===========  ======  ==========  ==============================================================
 
 2.3 Counters
 ------------
@@ -126,8 +150,10 @@ given in the following table. They wrap at 2^32.
 Offset  Counter      Counts
 ======  ===========  ==============================================================
 0x00    visible      visible primitives of the slice sent to the merge
-0x04    culled       culled run codes taken by the skip unit (not the reserved code or an error
-                     in the base revision; the draw-end code counts once in the ECO revision)
+0x04    culled       culled run codes that the skip unit applies, each once at its first primitive,
+                     a run still open at BIN_END (a format error) included; not codes after the
+                     end of the share or after an error, nor the reserved code in the base
+                     revision; the draw-end code counts once in the ECO revision
 0x08    hits         lookups whose line was present (hint hit bit 1)
 0x0C    misses       lookups that allocated a line (hint hit bit 0)
 0x10    l2_requests  L2 read requests of the slice that the L2 accepted
@@ -144,18 +170,21 @@ another request meet on one register or resource.
   the value read and is counted afterwards.
 * A write of 1 to an ``ERROR`` bit in the same cycle as a new error on that
   bit leaves the bit set.
-* A write of 1 to ``CONTROL.soft_reset`` while a soft reset runs is
-  ignored. ``CONTROL.enable`` is written as given.
+* A write of 0 to ``CONTROL.soft_reset`` has no effect, and a write of 1
+  while a soft reset runs is ignored. ``CONTROL.enable`` is written as
+  given.
 * A register access during a soft reset is served normally.
-* A register request that is raised while the core domain is in reset
-  is served after the reset ends. No ``reg_ack`` rises while it lasts.
+* A register request that is high while ``rst_n`` is low or either domain
+  is in reset is served after both domains leave reset, even where the
+  block performed it before ``rst_n`` fell. No ``reg_ack`` rises before
+  then.
 * A lookup of a line whose fill is still in L2 finds the line present and
   makes no L2 read. Its record is read from the position macro after that
   fill is written. A fill that meets a position read waits in the fill
   staging and is written in the next cycle without a position read,
   always before that record is read (plan, section 4.3).
-* A return whose tag belongs to a request that was issued before a soft
-  reset is dropped. Only returns of issued tags arrive.
+* A return of a request that the L2 took before a soft reset started is
+  dropped. The L2 returns only requests that it has taken.
 
 2.5 Reorder high-water flag (ECO revision)
 ------------------------------------------
@@ -174,23 +203,32 @@ Reset                               ``STATUS`` bit 2
 ==================================  =======================================
 ``rst_n``                           0
 Soft reset                          kept
-Register domain's reset alone       kept
 ==================================  =======================================
 
-In the base revision the bit reads 0.
+No input within the rules of section 3 resets the register domain
+alone. In the base revision the bit reads 0.
 
 3. Resets
 =========
 
-``rst_n`` resets both clock domains. Each domain takes its reset two
-edges of its own clock after ``rst_n`` falls and leaves it two edges after
-``rst_n`` rises. Both clocks must run while ``rst_n`` is low, for at least
-four ``clk_reg`` cycles. While a domain is in reset no port of that
-domain accepts a transfer: ``draw_ready``, ``prim_valid``,
-``l2_req_valid`` and ``reg_ack`` are low. ``rst_n`` may be asserted only
-while no L2 return is outstanding, or while the L2 return path is reset
-with the block. Soft reset (plan, section 6) resets the core datapath
-alone.
+``rst_n`` resets both clock domains. Both clocks must run while
+``rst_n`` is low, for at least four ``clk_reg`` cycles. ``draw_ready``,
+``l2_req_valid``, ``prim_valid`` and ``reg_ack`` are gated by ``rst_n``
+at the port: they fall with ``rst_n``, without a clock edge, and stay
+low until their domain leaves reset, so a request waiting at the L2
+port, a waiting record and a register acknowledge are withdrawn when
+``rst_n`` falls. The flip-flops, none of which has an asynchronous
+reset, take the reset two edges of their own clock after ``rst_n``
+falls, and each domain leaves reset two edges after ``rst_n`` rises.
+
+No port transfers on an edge of its clock at which ``rst_n`` is low. The
+last edge on which the ``l2_req_``, ``draw_`` and ``prim_`` ports can
+transfer is the last ``clk_core`` edge before ``rst_n`` falls, and the
+last on which ``reg_ack`` can be high is the last ``clk_reg`` edge before
+it falls; after ``rst_n`` rises, none transfers before its domain leaves
+reset. ``rst_n`` may be asserted only while no L2 return is outstanding,
+or while the L2 return path is reset with the block. Soft reset (plan,
+section 6) resets the core datapath alone.
 
 4. Slice ports
 ==============
