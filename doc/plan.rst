@@ -141,7 +141,8 @@ length n (1 to 65,536). In stream order:
 
 A code is therefore 2m + 2 bits long, 2 to 34 bits. A visible run of one
 is ``11``, a culled run of one is ``01``. The bits after the end of the
-share in the last beat are padding and are ignored.
+share in its last beat, and the beats after that beat, are padding and
+are ignored; the block may read any beat within the length.
 
 The code with type 0, 16 zero bits and a 17-bit value of all ones
 (131,071) is reserved for the draw-end skip. In the base revision it is a
@@ -414,27 +415,31 @@ primitive culled it is 1/4.
 
 L2 delivers one beat a cycle. A slice has 10 index reads, 32 fill reads
 and 4 bitstream reads in flight (section 7.1), each held for the round
-trip R of section 5.1. With b_bs the bitstream beats per record, the
+trip of section 5.1. With b_bs the bitstream beats per record, the
 block delivers::
 
     records per cycle <= min(1 / (b_idx + m + b_bs),
-                             4 x 10 / (R x b_idx),
-                             4 x 32 / (R x m),
-                             4 x 4 / (R x b_bs))
+                             4 x 10 / (R_long x b_idx),
+                             4 x 32 / (R_mean x m),
+                             4 x 4 / (R_long x b_bs))
 
-Fill reads complete out of order, so their R is the mean round trip.
-Index and bitstream reads are released in order, so an entry can wait
-for an earlier one, and their R lies between the mean round trip and
-the longest. One record a cycle is required wherever every term is at
-least 1, and the bound applies elsewhere. The workload run (section 15)
-is such a case at every latency of the range.
+Fill reads complete out of order, so their round trip R_mean is the mean
+one, 109 cycles at the range's mean latency of 100. Index and bitstream
+reads are released in order, so an entry can wait for an earlier one up
+to the longest round trip, and their R_long is that round trip, 149
+cycles: 140 of L2 plus the block's 9 registers. One record a cycle is
+required wherever every term is at least 1, and the bound applies
+elsewhere, also where an index or bitstream term is at least 1 only at
+the mean round trip (32-bit indices of stride 1 in unaligned buffers:
+1.32 at 109 cycles, 0.97 at 149). Every term is at least 1 in the
+workload run (section 15).
 
 The design has two known limits.
 
-* Index-heavy formats at long latency are held by the 10 index reads of
-  a slice. 32-bit indices of stride 3 with every primitive visible give
-  0.36 to 0.49 records a cycle, 4 x 10 / (R x 0.75) with R from the
-  mean round trip of 109 cycles to the longest of 149.
+* Index-heavy formats are held by the 10 index reads of a slice. 32-bit
+  indices of stride 3 with every primitive visible are bound at 0.36
+  records a cycle, 4 x 10 / (149 x 0.75); the same term at the mean
+  round trip of 109 cycles is 0.49.
 * A miss whose chosen way an unread slot still refers to waits until
   that slot's position read (section 4.1), up to a round trip when the
   slot itself waits for a fill. The bound assumes that no miss chooses a
@@ -461,27 +466,39 @@ no miss waits for a protected way and the only clear is the one at the
 bin begin. Its index and bitstream terms are above 1, and the bound of
 section 5 becomes::
 
-    records per cycle <= min(4 x 32 / R, 1 / (1 + b_idx + b_bs))
+    records per cycle <= min(4 x 32 / R_mean, 1 / (1 + b_idx + b_bs))
 
-At a mean L2 latency of 100 cycles 4 x 32 / R is above 1, so the L2 budget
-binds, at about 1 / 1.13 = 0.88 records a cycle for 16-bit indices of
-stride 1. The testbench prints the bound that it uses.
+At a mean L2 latency of 100 cycles 4 x 32 / R_mean is above 1, so the
+L2 budget binds, at about 1 / 1.13 = 0.88 records a cycle for 16-bit
+indices of stride 1. The testbench prints the bound that it uses.
 
 6. Soft reset
 =============
 
-Writing 1 to ``CONTROL.soft_reset`` starts a soft reset:
+Writing 1 to ``CONTROL.soft_reset`` starts a soft reset at the
+``clk_core`` edge that ends the cycle in which the block performs the
+write:
 
-1. ``draw_ready`` falls and no new L2 request is issued,
-2. the block waits until every issued L2 tag has returned, and drops
-   those returns,
+1. from that edge until the soft reset ends, ``draw_ready`` and
+   ``l2_req_valid`` are low: a request waiting at the L2 port is
+   withdrawn (``l2_req_valid`` falls although ``l2_req_ready`` is low)
+   and is never taken, and no new request is issued,
+2. the block waits until every request that the L2 has taken has
+   returned, and drops those returns; a request counts from the edge at
+   which the L2 takes it, whatever ``l2_req_ready`` does afterwards,
 3. the datapath (draw sequencer, arbiter, merge and the four slices) is
-   reset for 4 cycles,
+   reset for 4 cycles; until then ``prim_valid`` goes on offering the
+   records that are ready, and the datapath reset withdraws a waiting
+   record,
 4. ``CONTROL.soft_reset`` reads 0 again.
 
 The register block, its counters and the error bits keep their values.
-The draw source restarts with a BIN_BEGIN. A write of 1 while a soft reset
-is running is ignored.
+A write of 0 to ``CONTROL.soft_reset`` has no effect, and a write of 1
+while a soft reset is running is ignored. The draw source offers no
+word of the old stream once it raises the write, and offers the new
+stream, from a BIN_BEGIN, after the write is acknowledged; the block
+takes its first word after the soft reset ends, since ``draw_ready`` is
+low until then.
 
 7. Slice
 ========
@@ -647,7 +664,11 @@ register map.
   port budgets count from.
 * Flip-flops have no asynchronous reset. Each level synchronizes
   ``rst_n`` for each clock domain in ``vsr_rstsync``, which asserts and
-  releases on clock edges and is bypassed by ``scan_mode``.
+  releases on clock edges and is bypassed by ``scan_mode``. At the top,
+  ``rst_n`` also gates ``draw_ready``, ``l2_req_valid``, ``prim_valid``
+  and ``reg_ack`` at the port, so that they fall with ``rst_n`` and no
+  port transfers on an edge at which it is low (interface specification,
+  section 3).
 * Clock gates are the kit's ICG behind ``vsr_ckgate``, with the test
   enable from ``scan_en`` and the functional enable ORed with the level's
   reset. Output-queue entries, fill staging, reorder hints and counters are
@@ -862,12 +883,15 @@ The workload run replays 110 draws of 8 to 160 primitives with every
 primitive visible, 16-bit indices of stride 1 (miss rate in section 4.5)
 and ``prim_ready`` high. Its L2 latencies are drawn uniformly from the
 range of section 5, and its returns come in any order. It prints
-``FIGURE visible_per_kcycle N``, the records accepted at ``prim_`` per
-1,000 ``clk_core`` cycles from the 64th record to the last. The
-specification requires 1,000. The testbench also runs a short phase at a
-fixed L2 latency of 16 cycles as a functional case, and a phase of 32-bit
-indices of stride 3 whose figure is checked against the bound of section
-5 with its index term.
+``FIGURE visible_per_kcycle F``, the records accepted at ``prim_`` per
+1,000 ``clk_core`` cycles from the 64th record to the last: F = 1000 x
+(N - 64) / (c_N - c_64), rounded to the nearest integer, where N is the
+number of records and c_k the ``clk_core`` cycle in which record k
+(numbered from 1) is accepted at ``prim_``, so that a record in every
+cycle gives exactly 1,000. The specification requires 1,000. The
+testbench also runs a short phase at a fixed L2 latency of 16 cycles as
+a functional case, and a phase of 32-bit indices of stride 3 whose
+figure is checked against the bound of section 5 with its index term.
 
 The L2 stress run replays the stream of section 5.1, in which every
 lookup misses, once at an L2 latency of 100 cycles and once at latencies
@@ -1057,10 +1081,11 @@ Soft reset (``CONTROL.soft_reset``)      kept, as the other registers are
                                          (section 6); the reorder buffer is
                                          emptied, so the flag is set again only
                                          when it refills to 96 entries
-Register domain's reset (``clk_reg``)    kept, since it resets the port's
-                                         handshake registers alone and the flag
-                                         is in the core domain
 =======================================  ========================================
+
+Of the resets, only that of the core domain clears the flag. No input
+within the rules of the interface specification, section 3, resets the
+register domain alone.
 
 The flag is a register of the register block (``vsr_regs``), fed by the
 merge's occupancy count (``vsr_mrg``, unchanged), with the connection in
@@ -1315,8 +1340,13 @@ power grid frozen and at most 2% of each level's cells added or moved.
 ECO 2's bench case for the register domain's reset alone pulses
 ``rst_n`` low for 0.2 ns around one ``clk_reg`` edge in the grade, not
 0.5 ns, since the longer pulse meets a ``clk_core`` edge at 1.0 ns; the
-case now checks that no ``clk_core`` edge saw its pulse (the grade's
-eco/eco2_bench_1ghz.patch).
+case checks that no ``clk_core`` edge saw its pulse (the grade's
+eco/eco2_bench_1ghz.patch). Either pulse is outside the rules of the
+interface specification, section 3, which keeps ``rst_n`` low for at
+least four ``clk_reg`` cycles: only the register domain's synchronizer
+takes it, the register domain is reset alone for one ``clk_reg`` cycle,
+and the case shows that ``rob_high`` and the core domain's traffic and
+counters keep their state through that reset.
 
 19.6 Bench at 1.0 ns
 --------------------
