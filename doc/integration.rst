@@ -184,7 +184,8 @@ From release 1.1 on, a slice's data inputs (all but ``rst_n``,
 ``scan_en``, ``scan_mode`` and ``scan_in``) change no earlier than 20 ps
 after the mean clock arrival, in both modes: the top's earliest data
 reached a slice input 35.1 ps after it at release 1.0, and flat timing
-shows 9.6 ps of hold left into the slices at release 1.1. A top that
+on the sign-off's parasitics shows 5.6 ps of hold left into the slices
+at FF at release 1.1 (run record 'Sign-off of release 1.1', section 5). A top that
 drives a slice input sooner must pad its own path.
 
 ``rst_n`` is bounded at 1.25 ns from the pin, with no clock latency,
@@ -269,14 +270,22 @@ a chain.
 7. Resets
 =========
 
-* ``rst_n`` is asynchronous and resets both clock domains. Each domain
-  enters reset two edges of its clock after ``rst_n`` falls and leaves it
-  two edges after it rises. Both clocks must run while ``rst_n`` is low,
-  for at least four ``clk_reg`` cycles.
-* Each slice synchronizes ``rst_n`` itself.
+* ``rst_n`` is asynchronous and resets both clock domains. Both clocks
+  must run while ``rst_n`` is low, for at least four ``clk_reg`` cycles.
+* ``draw_ready``, ``l2_req_valid``, ``prim_valid`` and ``reg_ack`` are
+  gated by ``rst_n`` at the port: they fall with ``rst_n``, without a
+  clock edge, and stay low until their domain leaves reset. The last
+  edge on which the ``l2_req_``, ``draw_`` and ``prim_`` ports can
+  transfer is the last ``clk_core`` edge before ``rst_n`` falls, and the
+  last on which ``reg_ack`` can be high is the last ``clk_reg`` edge
+  before it falls. A request waiting at the L2 port is withdrawn.
+* The flip-flops enter reset two edges of their clock after ``rst_n``
+  falls, and each domain leaves reset two edges after it rises. Each
+  slice synchronizes ``rst_n`` itself.
 * ``rst_n`` may be asserted only while no L2 return is outstanding, or
   while the L2 return path is reset with the block. A soft reset through
-  ``CONTROL.soft_reset`` drains the outstanding returns itself.
+  ``CONTROL.soft_reset`` withdraws a request waiting at the L2 port and
+  itself drains the returns of the requests that the L2 has taken.
 * After any reset the draw source starts with a BIN_BEGIN.
 
 The interface specification, section 3, gives the ports' state during
@@ -286,8 +295,8 @@ reset.
 ===============
 
 The register port is a four-phase handshake on ``clk_reg`` (the
-interface specification, section 2.1). Addresses not listed read 0 and
-ignore writes. The registers are listed in the following table.
+interface specification, section 2.1). Addresses and bits not listed
+read 0 and ignore writes. The registers are listed in the following table.
 
 ========  ===========  ======  ==========  ==============================================
 Address   Name         Access  Reset       Contents
@@ -305,18 +314,21 @@ Address   Name         Access  Reset       Contents
 ``STATUS`` bit 2 (read mask 0x4) is set at the end of each ``clk_core``
 cycle in which the reorder buffer holds 96 or more of its 128 entries.
 A read of ``STATUS`` returns it and clears it; a setting cycle wins over
-the clearing read. ``rst_n`` clears it, and a soft reset or the register
-domain's reset alone keeps it (the interface specification, section
-2.5).
+the clearing read. ``rst_n`` clears it, and a soft reset keeps it (the
+interface specification, section 2.5).
 
 9. L2 port
 ==========
 
 The block issues at most one request per tag and reuses a tag only after
-its return. It accepts every return in the cycle in which it arrives, so
-the L2 must not hold returns back. Memory read by the block must not
-change while a bin is replayed. A slice keeps at most 48 reads in
-flight and the block 192 (the interface specification, section 1.1).
+its return. It holds ``l2_req_valid``, ``l2_req_addr`` and
+``l2_req_tag`` until ``l2_req_ready`` is high, except that ``rst_n`` and
+a soft reset withdraw a waiting request, which the L2 then never takes.
+It accepts every return in the cycle in which it arrives, so the L2 must
+not hold returns back. Memory that a bin reads must not change while the
+bin is replayed, a time that the interface specification, section 1.1,
+bounds. A slice keeps at most 46 reads in flight and the block 184 (the
+same section).
 
 10. Spare cells
 ===============
