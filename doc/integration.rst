@@ -272,13 +272,13 @@ a chain.
 
 * ``rst_n`` is asynchronous and resets both clock domains. Both clocks
   must run while ``rst_n`` is low, for at least four ``clk_reg`` cycles.
-* ``draw_ready``, ``l2_req_valid``, ``prim_valid`` and ``reg_ack`` are
-  gated by ``rst_n`` at the port: they fall with ``rst_n``, without a
-  clock edge, and stay low until their domain leaves reset. The last
-  edge on which the ``l2_req_``, ``draw_`` and ``prim_`` ports can
-  transfer is the last ``clk_core`` edge before ``rst_n`` falls, and the
-  last on which ``reg_ack`` can be high is the last ``clk_reg`` edge
-  before it falls. A request waiting at the L2 port is withdrawn.
+* ``draw_ready``, ``l2_req_valid`` and ``prim_valid`` are gated by
+  ``rst_n`` at the port: they fall with ``rst_n``, without a clock edge,
+  and stay low until the core domain leaves reset. The last edge on which
+  the ``l2_req_``, ``draw_`` and ``prim_`` ports can transfer is the last
+  ``clk_core`` edge before ``rst_n`` falls. A request waiting at the L2
+  port is withdrawn. ``reg_ack`` is not gated: it can still rise on the
+  first two ``clk_reg`` edges after the fall, and is low from the third.
 * The flip-flops enter reset two edges of their clock after ``rst_n``
   falls, and each domain leaves reset two edges after it rises. Each
   slice synchronizes ``rst_n`` itself.

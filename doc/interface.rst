@@ -114,9 +114,9 @@ the acknowledge returns through another. ``reg_ack`` rises at the third
 ``clk_reg`` edge after the later of two edges: the first edge that
 samples ``reg_req`` high, and the third edge after the one at which the
 previous ``reg_ack`` fell. It therefore rises at most five edges after
-the first edge that samples ``reg_req`` high. No
-``reg_ack`` rises while ``rst_n`` is low or a domain is in reset
-(section 2.4).
+the first edge that samples ``reg_req`` high. No ``reg_ack`` rises from
+the third ``clk_reg`` edge after ``rst_n`` falls until both domains
+leave reset (section 3).
 
 2.2 Register map
 ----------------
@@ -174,10 +174,9 @@ another request meet on one register or resource.
   while a soft reset runs is ignored. ``CONTROL.enable`` is written as
   given.
 * A register access during a soft reset is served normally.
-* A register request that is high while ``rst_n`` is low or either domain
-  is in reset is served after both domains leave reset, even where the
-  block performed it before ``rst_n`` fell. No ``reg_ack`` rises before
-  then.
+* A register request that is still high when the register domain takes
+  its reset is served after both domains leave reset, even where the
+  block performed it before ``rst_n`` fell.
 * A lookup of a line whose fill is still in L2 finds the line present and
   makes no L2 read. Its record is read from the position macro after that
   fill is written. A fill that meets a position read waits in the fill
@@ -213,20 +212,24 @@ alone. In the base revision the bit reads 0.
 
 ``rst_n`` resets both clock domains. Both clocks must run while
 ``rst_n`` is low, for at least four ``clk_reg`` cycles. ``draw_ready``,
-``l2_req_valid``, ``prim_valid`` and ``reg_ack`` are gated by ``rst_n``
-at the port: they fall with ``rst_n``, without a clock edge, and stay
-low until their domain leaves reset, so a request waiting at the L2
-port, a waiting record and a register acknowledge are withdrawn when
-``rst_n`` falls. The flip-flops, none of which has an asynchronous
-reset, take the reset two edges of their own clock after ``rst_n``
-falls, and each domain leaves reset two edges after ``rst_n`` rises.
+``l2_req_valid`` and ``prim_valid`` are gated by ``rst_n`` at the port:
+they fall with ``rst_n``, without a clock edge, and stay low until the
+core domain leaves reset, so a request waiting at the L2 port and a
+waiting record are withdrawn when ``rst_n`` falls. The flip-flops, none
+of which has an asynchronous reset, take the reset two edges of their
+own clock after ``rst_n`` falls, and each domain leaves reset two edges
+after ``rst_n`` rises. In scan mode the reset synchronizers are bypassed
+and the gates are open.
 
-No port transfers on an edge of its clock at which ``rst_n`` is low. The
+No ``clk_core`` port transfers on an edge at which ``rst_n`` is low: the
 last edge on which the ``l2_req_``, ``draw_`` and ``prim_`` ports can
-transfer is the last ``clk_core`` edge before ``rst_n`` falls, and the
-last on which ``reg_ack`` can be high is the last ``clk_reg`` edge before
-it falls; after ``rst_n`` rises, none transfers before its domain leaves
-reset. ``rst_n`` may be asserted only while no L2 return is outstanding,
+transfer is the last ``clk_core`` edge before ``rst_n`` falls.
+``reg_ack`` is not gated, since the register port's budget leaves no
+time for a path from ``rst_n``: it can still rise on the first two
+``clk_reg`` edges after the fall, for an access that the core domain
+performed before it, and is low from the third edge until the register
+domain leaves reset. After ``rst_n`` rises, no port transfers before its
+domain leaves reset. ``rst_n`` may be asserted only while no L2 return is outstanding,
 or while the L2 return path is reset with the block. Soft reset (plan,
 section 6) resets the core datapath alone.
 

@@ -665,10 +665,10 @@ register map.
 * Flip-flops have no asynchronous reset. Each level synchronizes
   ``rst_n`` for each clock domain in ``vsr_rstsync``, which asserts and
   releases on clock edges and is bypassed by ``scan_mode``. At the top,
-  ``rst_n`` also gates ``draw_ready``, ``l2_req_valid``, ``prim_valid``
-  and ``reg_ack`` at the port, so that they fall with ``rst_n`` and no
-  port transfers on an edge at which it is low (interface specification,
-  section 3).
+  ``rst_n`` also gates ``draw_ready``, ``l2_req_valid`` and
+  ``prim_valid`` at the port, outside scan mode, so that they fall with
+  ``rst_n`` and no ``clk_core`` port transfers on an edge at which it is
+  low (interface specification, section 3).
 * Clock gates are the kit's ICG behind ``vsr_ckgate``, with the test
   enable from ``scan_en`` and the functional enable ORed with the level's
   reset. Output-queue entries, fill staging, reorder hints and counters are
