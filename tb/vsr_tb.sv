@@ -193,6 +193,8 @@ module vsr_tb;
     int          address_latency [bit [43:0]];
     bit          request_checks_on;
     bit          soft_reset_window;
+    bit          l2_reset_with_block;
+    bit          l2_ready_in_reset;
     bit          request_order_checked;
     int          return_run_owner;
     int          return_run_length;
@@ -237,6 +239,8 @@ module vsr_tb;
         slow_latency = 0;
         request_checks_on = 1;
         soft_reset_window = 0;
+        l2_reset_with_block = 0;
+        l2_ready_in_reset = 0;
         return_run_owner = -1;
         return_run_length = 0;
         return_last_cycle = 0;
@@ -444,7 +448,11 @@ module vsr_tb;
             l2_accept(l2_req_tag, l2_req_addr);
             last_progress = cycle;
         end
-        l2_req_ready <= rst_n && timing_rng.chance(l2_ready_permille);
+        // The L2 is not reset with the block: it keeps its table of
+        // outstanding tags across rst_n. Its ready is low while rst_n is
+        // low, unless a case drives it high there to offer the block's
+        // requests to the L2 during the reset.
+        l2_req_ready <= (rst_n || l2_ready_in_reset) && timing_rng.chance(l2_ready_permille);
 
         pick = -1;
         if (l2_outstanding > 0) begin
@@ -1535,16 +1543,28 @@ module vsr_tb;
         scan_in <= 21'h0;
     endtask
 
-    // rst_n falls at an odd time inside a clk_core cycle
+    // rst_n falls at an odd time inside a clk_core cycle. The L2 keeps its
+    // outstanding tags and answers them as due, since it is not reset with
+    // the block; rst_n may then be asserted only while no L2 return is
+    // outstanding (interface specification, section 3). A case that
+    // asserts rst_n in mid-traffic sets l2_reset_with_block, the
+    // specification's other case: the L2 return path is reset with the
+    // block and the L2 forgets its outstanding tags.
     task automatic assert_reset();
         @(posedge clk_core);
         #(0.37);
+        if (!l2_reset_with_block && l2_outstanding != 0) begin
+            fail($sformatf("rst_n asserted with %0d L2 returns outstanding, and the L2 is not reset with the block; the case is built wrongly",
+                           l2_outstanding));
+        end
         rst_n = 1'b0;
         draw_queue.delete();
         draw_abort = 1;
         hold_exempt = 1;
         request_checks_on = 0;
-        l2_drop_all();
+        if (l2_reset_with_block) begin
+            l2_drop_all();
+        end
         model.reset_parse();
         enable_expected = 0;
     endtask
@@ -1552,6 +1572,11 @@ module vsr_tb;
     task automatic release_reset();
         @(posedge clk_reg);
         #(1.13);
+        release_reset_now();
+    endtask
+
+    // rst_n rises at once, and the bench's state follows the block's reset
+    task automatic release_reset_now();
         rst_n = 1'b1;
         model.reset_parse();
         model.flush_outputs();
@@ -3534,6 +3559,9 @@ module vsr_tb;
         bit [47:0] base;
         bit [47:0] index_base;
         int        delay;
+        // rst_n in mid-traffic, with L2 reads outstanding: the L2 return
+        // path is reset with the block (interface specification, section 3)
+        l2_reset_with_block = 1;
         enable_block();
         set_timing(20, 120, 1, 800, 100, 800, 10, 40);
 
