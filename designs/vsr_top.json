@@ -62,7 +62,8 @@
       "+test=order",
       "+test=l2stress",
       "+test=bounds",
-      "+test=reset"
+      "+test=reset",
+      "+test=rstreturn"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,7 +20,8 @@ BENCH_RUNS := test=smoke \
               test=order \
               test=l2stress \
               test=bounds \
-              test=reset
+              test=reset \
+              test=rstreturn
 
 .PHONY: bench bench-build bench-4state unit
 

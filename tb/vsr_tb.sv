@@ -657,8 +657,14 @@ module vsr_tb;
     bit  reset_seen;
     bit  monitors_on;
     bit  enable_expected;
+    bit  reset_port_check;
+    bit  reset_port_continue;
+    int  reset_port_errors;
 
     initial begin
+        reset_port_check = 0;
+        reset_port_continue = 0;
+        reset_port_errors = 0;
         core_low_edges = 0;
         core_high_edges = 0;
         reg_low_edges = 0;
@@ -667,6 +673,21 @@ module vsr_tb;
         monitors_on = 1;
         enable_expected = 0;
     end
+
+    // No port transfers on an edge at which rst_n is low (interface
+    // specification, section 3): a transfer taken then is forgotten by the
+    // block's reset, and a request taken then leaves a return outstanding
+    // across it. Checked where a case sets reset_port_check; the first
+    // transfer ends the run, or with +reset_ports_continue each is printed
+    // and the case fails at its end, so that the checks after it are seen.
+    function automatic void reset_port_error(string text);
+        reset_port_errors++;
+        if (reset_port_continue) begin
+            $display("RESET PORT %s while rst_n is low (cycle %0d)", text, cycle);
+        end else begin
+            fail($sformatf("%s while rst_n is low (interface specification, section 3)", text));
+        end
+    endfunction
 
     always @(posedge clk_core) begin
         cycle++;
@@ -677,6 +698,18 @@ module vsr_tb;
         end else begin
             core_low_edges = 0;
             core_high_edges++;
+        end
+        if (reset_port_check && !rst_n) begin
+            if (l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
+                reset_port_error($sformatf("L2 request tag 0x%02h address 0x%012h taken at clk_core edge %0d after rst_n fell",
+                                           l2_req_tag, l2_req_addr, core_low_edges));
+            end
+            if (draw_valid === 1'b1 && draw_ready === 1'b1) begin
+                reset_port_error($sformatf("draw word taken at clk_core edge %0d after rst_n fell", core_low_edges));
+            end
+            if (prim_valid === 1'b1 && prim_ready === 1'b1) begin
+                reset_port_error($sformatf("record taken at clk_core edge %0d after rst_n fell", core_low_edges));
+            end
         end
         if (monitors_on && reset_seen && ((!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 2))) begin
             if (draw_ready !== 1'b0 || prim_valid !== 1'b0 || l2_req_valid !== 1'b0) begin
@@ -717,6 +750,9 @@ module vsr_tb;
             if (reg_ack !== 1'b0) begin
                 fail("reg_ack high while clk_reg is in reset");
             end
+        end
+        if (reset_port_check && !rst_n && reg_ack !== 1'b0) begin
+            reset_port_error($sformatf("reg_ack high at clk_reg edge %0d after rst_n fell", reg_low_edges));
         end
     end
 
@@ -3554,6 +3590,81 @@ module vsr_tb;
         $display("CHECK bounds: slice 0 misses at 600 cycles while the other slices fill their reorder queues");
     endtask
 
+    // rst_n while no L2 return is outstanding and requests wait at the L2
+    // port (interface specification, sections 1.1 and 3). The L2 takes
+    // nothing before the reset; from its first clk_core edge after the fall
+    // it holds l2_req_ready high, takes whatever the block offers and
+    // answers it 140 cycles later, the longest latency of the plan, section
+    // 5. Its table of outstanding tags is kept across rst_n, since the L2 is
+    // not reset with the block. Checks: (a) no port transfers on an edge at
+    // which rst_n is low, (b) no tag issued while a return of that tag is
+    // due (the L2 model's table), (c) every record of the next bin.
+    task automatic test_rstreturn();
+        bit [47:0] base;
+        longint    wait_start;
+        reset_port_check = 1;
+        enable_block();
+        set_timing(140, 140, 0, 0, 0, 1000, 0, 1);
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 3; d++) begin
+            void'(add_draw(rng.range(200, 500), 0, 0, 0, base, INDEX_LINEAR, rng.below(3000), 1));
+        end
+        send_bin(0);
+
+        // slice 0's first stream-fetcher read (tag 0x00) waits at the port,
+        // slice 1's (tag 0x40) behind it
+        wait_start = cycle;
+        while (!(l2_req_valid === 1'b1 && l2_req_tag == 8'h00)) begin
+            @(posedge clk_core);
+            if (cycle - wait_start > 2000) begin
+                fail("no request of tag 0x00 waits at the L2 port; the case is built wrongly");
+            end
+        end
+        wait_cycles(16);
+        if (l2_accepted_total != 0 || l2_outstanding != 0) begin
+            fail("the L2 took a request before the reset; the case is built wrongly");
+        end
+        $display("CHECK rstreturn: rst_n falls with tag 0x%02h at the L2 port, no L2 return outstanding", l2_req_tag);
+
+        assert_reset();
+        l2_ready_in_reset = 1;
+        l2_ready_permille = 1000;
+        fork
+            begin
+                // raised during the reset, served after it (interface
+                // specification, section 2.4)
+                wait_cycles(3);
+                reg_write(REG_CONTROL, 32'h1);
+            end
+            begin
+                // low 44 ns, more than four clk_reg cycles
+                #(44.0);
+                $display("CHECK rstreturn: rst_n rises, the L2 took %0d requests while it was low, %0d returns due",
+                         l2_accepted_total, l2_outstanding);
+                release_reset_now();
+                l2_ready_in_reset = 0;
+                // the next bin, other draws and another visibility, at once
+                plan_new();
+                plan_default_mode = CHUNK_RANDOM;
+                plan_visible_permille = 700;
+                base = new_position_base();
+                void'(add_draw(rng.range(60, 200), 1, 1, 1, base, INDEX_LINEAR, rng.below(3000), 1));
+                void'(add_draw(rng.range(200, 400), 0, 0, 0, base, INDEX_RANDOM, 0, 2000));
+                void'(add_draw(rng.range(30, 120), 0, 1, 2, base, INDEX_LINEAR, rng.below(3000), 2));
+                send_bin(100);
+                wait_core_out_of_reset();
+            end
+        join
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL written while rst_n was low");
+        wait_quiet("bin after the reset");
+        check_counters("bin after the reset");
+        if (reset_port_errors != 0) begin
+            fail($sformatf("%0d port transfers while rst_n was low (interface specification, section 3)", reset_port_errors));
+        end
+        $display("CHECK rstreturn: no port transfer while rst_n was low, no tag reused before its return, every record of the bin after the reset right");
+    endtask
+
     task automatic test_reset();
         bit [31:0] value;
         bit [47:0] base;
@@ -3690,6 +3801,9 @@ module vsr_tb;
         if ($test$plusargs("no_request_order")) begin
             request_order_checked = 0;
         end
+        if ($test$plusargs("reset_ports_continue")) begin
+            reset_port_continue = 1;
+        end
         $display("BENCH test %s seed %0d clk_core period %0.3f ns", test_name, seed, core_period);
 
         power_on_reset();
@@ -3705,6 +3819,7 @@ module vsr_tb;
             "l2stress":  test_l2stress();
             "bounds":    test_bounds();
             "reset":     test_reset();
+            "rstreturn": test_rstreturn();
             default:     fail({"unknown test ", test_name});
         endcase
         $display("CHECK L2 requests: %0d accepted since the last reset, %0d at an address that is not a 16-byte beat",
