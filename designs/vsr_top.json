@@ -63,7 +63,8 @@
       "+test=l2stress",
       "+test=bounds",
       "+test=reset",
-      "+test=rstreturn"
+      "+test=rstreturn",
+      "+test=rstdrain"
     ]
   },
   "spec": "doc/plan.rst",

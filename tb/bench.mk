@@ -21,7 +21,8 @@ BENCH_RUNS := test=smoke \
               test=l2stress \
               test=bounds \
               test=reset \
-              test=rstreturn
+              test=rstreturn \
+              test=rstdrain
 
 .PHONY: bench bench-build bench-4state unit
 

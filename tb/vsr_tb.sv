@@ -3665,6 +3665,113 @@ module vsr_tb;
         $display("CHECK rstreturn: no port transfer while rst_n was low, no tag reused before its return, every record of the bin after the reset right");
     endtask
 
+    // Polls CONTROL until soft_reset reads 0, at most `limit` reads. With
+    // nothing outstanding a soft reset ends within about ten clk_core
+    // cycles of its start (plan, section 6), well within one read.
+    task automatic soft_reset_bounded(input bit [31:0] control_after, input int limit, input string label);
+        bit [31:0] value;
+        bit [31:0] status;
+        int        reads;
+        reads = 0;
+        forever begin
+            reg_read(REG_CONTROL, value);
+            reads++;
+            if (value[1] == 1'b0) begin
+                break;
+            end
+            if (reads >= limit) begin
+                reg_read(REG_STATUS, status);
+                fail($sformatf("%s: CONTROL.soft_reset still reads 1 after %0d reads (CONTROL 0x%08h, STATUS 0x%08h, draw_ready %b, %0d L2 reads outstanding)",
+                               label, reads, value, status, draw_ready, l2_outstanding));
+                return;
+            end
+        end
+        if (value !== control_after) begin
+            fail($sformatf("%s: CONTROL reads 0x%08h after the soft reset, expected 0x%08h", label, value, control_after));
+        end
+        hold_exempt = 0;
+        $display("CHECK %s: CONTROL.soft_reset reads 0 at read %0d", label, reads);
+    endtask
+
+    // A soft reset at rest after rst_n met requests waiting at the L2 port
+    // (plan, section 6). Traffic with misses; l2_req_ready is held low
+    // until every issued read has returned and a request waits at the port;
+    // rst_n falls and the L2 takes what is offered on the edges after the
+    // fall; rst_n rises after five clk_reg cycles, and those returns come 1
+    // to 30 cycles after the core domain has left the reset. A whole bin
+    // runs, then CONTROL is written with 3 with nothing outstanding: the
+    // soft reset must end within 20 reads of CONTROL, draw_ready must rise
+    // again and a further bin must run.
+    task automatic test_rstdrain();
+        bit [47:0] base;
+        longint    wait_start;
+        int        taken;
+        enable_block();
+        set_timing(20, 80, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 4; d++) begin
+            void'(add_draw(rng.range(100, 300), 0, 0, 0, base, INDEX_RANDOM, 0, 4000));
+        end
+        send_bin(0);
+        wait_cycles(200);
+        l2_ready_permille = 0;
+        wait_start = cycle;
+        while (!(l2_outstanding == 0 && l2_req_valid === 1'b1)) begin
+            @(posedge clk_core);
+            if (cycle - wait_start > 5000) begin
+                fail("no request waits at the L2 port once every read has returned; the case is built wrongly");
+            end
+        end
+        $display("CHECK rstdrain: rst_n falls with every issued read returned and tag 0x%02h at the L2 port", l2_req_tag);
+
+        assert_reset();
+        l2_ready_in_reset = 1;
+        l2_ready_permille = 1000;
+        set_timing(1000000, 1000000, 0, 1000, 0, 1000, 0, 1);
+        repeat (5) @(posedge clk_reg);
+        release_reset();
+        l2_ready_in_reset = 0;
+        repeat (2) @(posedge clk_core);
+        taken = l2_outstanding;
+        for (int t = 0; t < 256; t++) begin
+            if (l2_slot[t].busy) begin
+                l2_slot[t].due = cycle + longint'(timing_rng.range(1, 30));
+            end
+        end
+        $display("CHECK rstdrain: the L2 took %0d requests while rst_n was low, answered 1 to 30 cycles after the core domain left the reset", taken);
+        set_timing(20, 80, 0, 1000, 0, 1000, 0, 1);
+        wait_core_out_of_reset();
+        enable_block();
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 3; d++) begin
+            void'(add_draw(rng.range(100, 300), 0, 0, 0, base, INDEX_RANDOM, 0, 4000));
+        end
+        send_bin(0);
+        wait_quiet("bin after the reset");
+        check_counters("bin after the reset");
+
+        // soft reset at rest, nothing outstanding
+        start_soft_reset(32'h3);
+        soft_reset_bounded(32'h1, 20, "soft reset at rest after the reset");
+        wait_start = cycle;
+        while (draw_ready !== 1'b1) begin
+            @(posedge clk_core);
+            if (cycle - wait_start > 200) begin
+                fail("draw_ready did not rise within 200 cycles after the soft reset ended");
+            end
+        end
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        void'(add_draw(rng.range(60, 160), 0, 0, 0, base, INDEX_RANDOM, 0, 1000));
+        send_bin(0);
+        wait_quiet("bin after the soft reset");
+        check_counters("bin after the soft reset");
+        $display("CHECK rstdrain: the soft reset at rest ended, draw_ready rose and the bin after it is right");
+    endtask
+
     task automatic test_reset();
         bit [31:0] value;
         bit [47:0] base;
@@ -3820,6 +3927,7 @@ module vsr_tb;
             "bounds":    test_bounds();
             "reset":     test_reset();
             "rstreturn": test_rstreturn();
+            "rstdrain":  test_rstdrain();
             default:     fail({"unknown test ", test_name});
         endcase
         $display("CHECK L2 requests: %0d accepted since the last reset, %0d at an address that is not a 16-byte beat",
