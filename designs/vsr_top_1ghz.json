@@ -64,7 +64,8 @@
       "+test=bounds",
       "+test=reset",
       "+test=rstreturn",
-      "+test=rstdrain"
+      "+test=rstdrain",
+      "+test=softhold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,7 +22,8 @@ BENCH_RUNS := test=smoke \
               test=bounds \
               test=reset \
               test=rstreturn \
-              test=rstdrain
+              test=rstdrain \
+              test=softhold
 
 .PHONY: bench bench-build bench-4state unit
 

@@ -3772,6 +3772,89 @@ module vsr_tb;
         $display("CHECK rstdrain: the soft reset at rest ended, draw_ready rose and the bin after it is right");
     endtask
 
+    // Soft resets that meet a request waiting at the L2 port (plan, section
+    // 6; integration notes, section 7). Traffic with misses; l2_req_ready
+    // is held low until a request waits at the port, and CONTROL is written
+    // with 3. In most repetitions l2_req_ready rises 0 to 30 cycles after
+    // the write's acknowledge; in every third (which ones, by the seed) it
+    // stays low after the write,
+    // once every read issued before it has returned, until the soft reset
+    // has ended. Checks: (a) the L2 takes no request from the first
+    // clk_core cycle of the soft reset until it ends, (b) CONTROL.soft_reset
+    // reads 0 within 20 reads once the reads taken before the write have
+    // returned, whatever l2_req_ready does, (c) the bin offered after the
+    // write's acknowledge, from its BIN_BEGIN, gives right records.
+    //
+    // Check (a) is made at the port alone, by the L2 model (l2_accept with
+    // soft_reset_window): l2_req_ready is low from before the write until
+    // its acknowledge, and the soft reset starts when the core performs the
+    // write, before that acknowledge, so the L2 can take a request in the
+    // soft reset only after the acknowledge, where the window opens. The
+    // window closes when the first draw word after the soft reset is taken,
+    // which draw_ready allows only once the soft reset has ended (interface
+    // specification, section 1.2), and no request of the new bin can come
+    // before that word.
+    task automatic test_softhold();
+        bit [47:0] base;
+        longint    wait_start;
+        bit        hold_low;
+        int        delay;
+        enable_block();
+        for (int k = 0; k < 9; k++) begin
+            set_timing(20, 80, 0, 1000, 0, 1000, 0, 1);
+            plan_new();
+            base = new_position_base();
+            for (int d = 0; d < 3; d++) begin
+                void'(add_draw(rng.range(100, 300), rng.below(2), 0, 0, base, INDEX_RANDOM, 0, 4000));
+            end
+            send_bin(0);
+            wait_cycles(150 + int'(rng.below(150)));
+            l2_ready_permille = 0;
+            wait_start = cycle;
+            while (l2_req_valid !== 1'b1) begin
+                @(posedge clk_core);
+                if (cycle - wait_start > 2000) begin
+                    fail("no request waits at the L2 port; the case is built wrongly");
+                end
+            end
+            @(posedge clk_core);
+            // the seed shifts which repetitions hold l2_req_ready low
+            hold_low = ((k + int'(seed)) % 3 == 2);
+            delay = int'(rng.below(31));
+            $display("CHECK softhold %0d: CONTROL written with 3, tag 0x%02h at the L2 port, %0d L2 reads outstanding, l2_req_ready %s",
+                     k, l2_req_tag, l2_outstanding,
+                     hold_low ? "low after the write" : $sformatf("high %0d cycles after the acknowledge", delay));
+            start_soft_reset(32'h3);
+            if (!hold_low) begin
+                fork
+                    begin
+                        wait_cycles(delay);
+                        l2_ready_permille = 1000;
+                    end
+                join_none
+            end
+            // the new bin, offered after the write's acknowledge
+            plan_new();
+            plan_default_mode = CHUNK_RANDOM;
+            base = new_position_base();
+            void'(add_draw(rng.range(60, 200), 0, 0, 0, base, INDEX_RANDOM, 0, 1000));
+            void'(add_draw(rng.range(20, 100), 1, 1, int'(rng.below(3)), base, INDEX_LINEAR, rng.below(3000), 1));
+            send_bin(100);
+            wait_start = cycle;
+            while (l2_outstanding != 0) begin
+                @(posedge clk_core);
+                if (cycle - wait_start > 2000) begin
+                    fail("the reads taken before the soft reset did not return; the case is built wrongly");
+                end
+            end
+            soft_reset_bounded(32'h1, 20, $sformatf("softhold %0d, soft reset after the reads taken before it returned", k));
+            l2_ready_permille = 1000;
+            wait_quiet($sformatf("softhold %0d, bin after the soft reset", k));
+            check_l2_counters($sformatf("softhold %0d", k));
+        end
+        $display("CHECK softhold: no L2 request taken in a soft reset, each soft reset ended once the reads before it returned, every bin after one right");
+    endtask
+
     task automatic test_reset();
         bit [31:0] value;
         bit [47:0] base;
@@ -3928,6 +4011,7 @@ module vsr_tb;
             "reset":     test_reset();
             "rstreturn": test_rstreturn();
             "rstdrain":  test_rstdrain();
+            "softhold":  test_softhold();
             default:     fail({"unknown test ", test_name});
         endcase
         $display("CHECK L2 requests: %0d accepted since the last reset, %0d at an address that is not a 16-byte beat",
