@@ -953,13 +953,22 @@ module vsr_tb;
         phase_last_cycle = cycle;
     endfunction
 
-    function automatic int phase_rate();
-        real rate;
+    // Records accepted at prim_ per 1000 clk_core cycles from the 64th
+    // record of the phase to its last, 1000 x (N - 64) / (c_N - c_64) with
+    // c_k the cycle of record k: a record in every cycle gives exactly
+    // 1000 (plan, section 15).
+    function automatic real phase_rate_exact();
         if (phase_records <= 64 || phase_last_cycle <= phase_first_cycle) begin
-            return 0;
+            return 0.0;
         end
-        rate = 1000.0 * real'(phase_records - 64) / real'(phase_last_cycle - phase_first_cycle);
-        return int'(rate + 0.5);
+        return 1000.0 * real'(phase_records - 64) / real'(phase_last_cycle - phase_first_cycle);
+    endfunction
+
+    // The same, rounded to the nearest integer: $rtoi truncates, so
+    // $rtoi(rate + 0.5) rounds. A cast int'() of a real rounds already, and
+    // int'(rate + 0.5) gave 1001 for a record in every cycle.
+    function automatic int phase_rate();
+        return $rtoi(phase_rate_exact() + 0.5);
     endfunction
 
     // Records a 1000 cycles from the 64th record of the phase to its last
@@ -984,7 +993,7 @@ module vsr_tb;
                 count++;
             end
         end
-        return int'(1000.0 * real'(count) / real'(last - first) + 0.5);
+        return $rtoi(1000.0 * real'(count) / real'(last - first) + 0.5);
     endfunction
 
     function automatic void set_timing(int latency_low, int latency_high, bit out_of_order, int ready_permille,
