@@ -65,7 +65,8 @@
       "+test=reset",
       "+test=rstreturn",
       "+test=rstdrain",
-      "+test=softhold"
+      "+test=softhold",
+      "+test=shortdraw"
     ]
   },
   "spec": "doc/plan.rst",

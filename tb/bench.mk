@@ -23,7 +23,8 @@ BENCH_RUNS := test=smoke \
               test=reset \
               test=rstreturn \
               test=rstdrain \
-              test=softhold
+              test=softhold \
+              test=shortdraw
 
 .PHONY: bench bench-build bench-4state unit
 

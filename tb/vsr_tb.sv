@@ -3864,6 +3864,86 @@ module vsr_tb;
         $display("CHECK softhold: no L2 request taken in a soft reset, each soft reset ended once the reads before it returned, every bin after one right");
     endtask
 
+    // One bin of 800 draws of 8 primitives (plan, sections 5 and 8.1):
+    // every primitive visible, 16-bit indices of stride 1, each index
+    // buffer 16-byte aligned so that a draw reads one index beat, indices
+    // from 0 to 200 (at most two tags a set, so no miss waits for a
+    // protected way), one position base, L2 latencies drawn uniformly from
+    // 60 to 140 cycles, returns leaving at their due cycles and so not in
+    // request order, prim_ready high. Every term of the bound of the plan,
+    // section 5, is above 1, so one record a cycle is required.
+    task automatic test_shortdraw();
+        bit [47:0]   base;
+        bit [47:0]   index_region;
+        draw_t       draw;
+        int unsigned records;
+        int unsigned misses;
+        real         index_rate;
+        real         miss_rate;
+        real         stream_rate;
+        real         terms [4];
+        real         rate;
+        enable_block();
+        set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
+        latency_stats_start();
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        index_region = next_index_address;
+        next_index_address = next_index_address + 48'((800 * 16 + 4095) / 4096 * 4096);
+        for (int d = 0; d < 800; d++) begin
+            draw.count = 8;
+            draw.id = rng.below(65536);
+            draw.offset = 0;
+            draw.stride3 = 0;
+            draw.index32 = 0;
+            draw.pos_base = base;
+            draw.reserved = 0;
+            draw.index_base = index_region + 48'(16 * d);
+            write_indices(draw, INDEX_RANDOM, 0, 201);
+            plan_draw.push_back(draw);
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("draws of 8 primitives");
+        check_counters("draws of 8 primitives");
+        records = 0;
+        misses = 0;
+        for (int s = 0; s < 4; s++) begin
+            records += model.visible[s];
+            misses += model.misses[s];
+        end
+        index_rate = real'(model.index_beats_total) / real'(records);
+        miss_rate = real'(misses) / real'(records);
+        stream_rate = real'(model.stream_beats_total) / real'(records);
+        // records a cycle: L2 beats, index reads held for the longest round
+        // trip (released in order), fills for the mean round trip (out of
+        // order), bitstream reads for the longest
+        terms[0] = 1.0 / (index_rate + miss_rate + stream_rate);
+        terms[1] = 4.0 * INDEX_READS / ((140.0 + BLOCK_REGISTERS) * index_rate);
+        terms[2] = 4.0 * FILL_ENTRIES / ((100.0 + BLOCK_REGISTERS) * miss_rate);
+        terms[3] = 4.0 * STREAM_READS / ((140.0 + BLOCK_REGISTERS) * stream_rate);
+        rate = phase_rate_exact();
+        $display("CHECK shortdraw, 800 draws of 8 primitives at L2 latencies of 60 to 140 (%s): %0d records, b_idx %0.4f, m %0.4f, b_bs %0.5f; bound min(1 / (b_idx + m + b_bs), 4 x %0d / (R b_idx), 4 x %0d / (R m), 4 x %0d / (R b_bs)) = min(%0.2f, %0.2f at R = %0d, %0.2f at R = %0d, %0.1f at R = %0d) records a cycle; measured %0.1f per 1000 cycles",
+                 latency_stats(), records, index_rate, miss_rate, stream_rate, INDEX_READS, FILL_ENTRIES, STREAM_READS,
+                 terms[0], terms[1], 140 + BLOCK_REGISTERS, terms[2], 100 + BLOCK_REGISTERS, terms[3], 140 + BLOCK_REGISTERS, rate);
+        if (drawn_low < 60 || drawn_high > 140 || misses == 0) begin
+            fail("the L2 latencies or the misses are not those of the case; the case is built wrongly");
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (terms[i] < 1.0) begin
+                fail($sformatf("term %0d of the bound is %0.2f, under 1; the case is built wrongly", i, terms[i]));
+            end
+        end
+        // One record a cycle gives exactly 1000 by the rate's definition,
+        // 1000 x (N - 64) / (c_N - c_64). The check requires 1000 when
+        // printed rounded to the nearest integer, that is rate >= 999.5:
+        // here at most 3 cycles without a record after the 64th.
+        if (rate < 999.5) begin
+            fail($sformatf("draws of 8 primitives ran at %0.1f records per 1000 cycles, one record a cycle (1000) required (plan, sections 5 and 8.1)", rate));
+        end
+    endtask
+
     task automatic test_reset();
         bit [31:0] value;
         bit [47:0] base;
@@ -4021,6 +4101,7 @@ module vsr_tb;
             "rstreturn": test_rstreturn();
             "rstdrain":  test_rstdrain();
             "softhold":  test_softhold();
+            "shortdraw": test_shortdraw();
             default:     fail({"unknown test ", test_name});
         endcase
         $display("CHECK L2 requests: %0d accepted since the last reset, %0d at an address that is not a 16-byte beat",
