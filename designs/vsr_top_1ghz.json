@@ -62,7 +62,11 @@
       "+test=order",
       "+test=l2stress",
       "+test=bounds",
-      "+test=reset"
+      "+test=reset",
+      "+test=rstreturn",
+      "+test=rstdrain",
+      "+test=softhold",
+      "+test=shortdraw"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,7 +20,11 @@ BENCH_RUNS := test=smoke \
               test=order \
               test=l2stress \
               test=bounds \
-              test=reset
+              test=reset \
+              test=rstreturn \
+              test=rstdrain \
+              test=softhold \
+              test=shortdraw
 
 .PHONY: bench bench-build bench-4state unit
 

@@ -193,6 +193,8 @@ module vsr_tb;
     int          address_latency [bit [43:0]];
     bit          request_checks_on;
     bit          soft_reset_window;
+    bit          l2_reset_with_block;
+    bit          l2_ready_in_reset;
     bit          request_order_checked;
     int          return_run_owner;
     int          return_run_length;
@@ -237,6 +239,8 @@ module vsr_tb;
         slow_latency = 0;
         request_checks_on = 1;
         soft_reset_window = 0;
+        l2_reset_with_block = 0;
+        l2_ready_in_reset = 0;
         return_run_owner = -1;
         return_run_length = 0;
         return_last_cycle = 0;
@@ -444,7 +448,11 @@ module vsr_tb;
             l2_accept(l2_req_tag, l2_req_addr);
             last_progress = cycle;
         end
-        l2_req_ready <= rst_n && timing_rng.chance(l2_ready_permille);
+        // The L2 is not reset with the block: it keeps its table of
+        // outstanding tags across rst_n. Its ready is low while rst_n is
+        // low, unless a case drives it high there to offer the block's
+        // requests to the L2 during the reset.
+        l2_req_ready <= (rst_n || l2_ready_in_reset) && timing_rng.chance(l2_ready_permille);
 
         pick = -1;
         if (l2_outstanding > 0) begin
@@ -649,8 +657,14 @@ module vsr_tb;
     bit  reset_seen;
     bit  monitors_on;
     bit  enable_expected;
+    bit  reset_port_check;
+    bit  reset_port_continue;
+    int  reset_port_errors;
 
     initial begin
+        reset_port_check = 0;
+        reset_port_continue = 0;
+        reset_port_errors = 0;
         core_low_edges = 0;
         core_high_edges = 0;
         reg_low_edges = 0;
@@ -659,6 +673,21 @@ module vsr_tb;
         monitors_on = 1;
         enable_expected = 0;
     end
+
+    // No port transfers on an edge at which rst_n is low (interface
+    // specification, section 3): a transfer taken then is forgotten by the
+    // block's reset, and a request taken then leaves a return outstanding
+    // across it. Checked where a case sets reset_port_check; the first
+    // transfer ends the run, or with +reset_ports_continue each is printed
+    // and the case fails at its end, so that the checks after it are seen.
+    function automatic void reset_port_error(string text);
+        reset_port_errors++;
+        if (reset_port_continue) begin
+            $display("RESET PORT %s while rst_n is low (cycle %0d)", text, cycle);
+        end else begin
+            fail($sformatf("%s while rst_n is low (interface specification, section 3)", text));
+        end
+    endfunction
 
     always @(posedge clk_core) begin
         cycle++;
@@ -669,6 +698,18 @@ module vsr_tb;
         end else begin
             core_low_edges = 0;
             core_high_edges++;
+        end
+        if (reset_port_check && !rst_n) begin
+            if (l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
+                reset_port_error($sformatf("L2 request tag 0x%02h address 0x%012h taken at clk_core edge %0d after rst_n fell",
+                                           l2_req_tag, l2_req_addr, core_low_edges));
+            end
+            if (draw_valid === 1'b1 && draw_ready === 1'b1) begin
+                reset_port_error($sformatf("draw word taken at clk_core edge %0d after rst_n fell", core_low_edges));
+            end
+            if (prim_valid === 1'b1 && prim_ready === 1'b1) begin
+                reset_port_error($sformatf("record taken at clk_core edge %0d after rst_n fell", core_low_edges));
+            end
         end
         if (monitors_on && reset_seen && ((!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 2))) begin
             if (draw_ready !== 1'b0 || prim_valid !== 1'b0 || l2_req_valid !== 1'b0) begin
@@ -709,6 +750,9 @@ module vsr_tb;
             if (reg_ack !== 1'b0) begin
                 fail("reg_ack high while clk_reg is in reset");
             end
+        end
+        if (reset_port_check && !rst_n && reg_ack !== 1'b0) begin
+            reset_port_error($sformatf("reg_ack high at clk_reg edge %0d after rst_n fell", reg_low_edges));
         end
     end
 
@@ -909,13 +953,22 @@ module vsr_tb;
         phase_last_cycle = cycle;
     endfunction
 
-    function automatic int phase_rate();
-        real rate;
+    // Records accepted at prim_ per 1000 clk_core cycles from the 64th
+    // record of the phase to its last, 1000 x (N - 64) / (c_N - c_64) with
+    // c_k the cycle of record k: a record in every cycle gives exactly
+    // 1000 (plan, section 15).
+    function automatic real phase_rate_exact();
         if (phase_records <= 64 || phase_last_cycle <= phase_first_cycle) begin
-            return 0;
+            return 0.0;
         end
-        rate = 1000.0 * real'(phase_records - 64) / real'(phase_last_cycle - phase_first_cycle);
-        return int'(rate + 0.5);
+        return 1000.0 * real'(phase_records - 64) / real'(phase_last_cycle - phase_first_cycle);
+    endfunction
+
+    // The same, rounded to the nearest integer: $rtoi truncates, so
+    // $rtoi(rate + 0.5) rounds. A cast int'() of a real rounds already, and
+    // int'(rate + 0.5) gave 1001 for a record in every cycle.
+    function automatic int phase_rate();
+        return $rtoi(phase_rate_exact() + 0.5);
     endfunction
 
     // Records a 1000 cycles from the 64th record of the phase to its last
@@ -940,7 +993,7 @@ module vsr_tb;
                 count++;
             end
         end
-        return int'(1000.0 * real'(count) / real'(last - first) + 0.5);
+        return $rtoi(1000.0 * real'(count) / real'(last - first) + 0.5);
     endfunction
 
     function automatic void set_timing(int latency_low, int latency_high, bit out_of_order, int ready_permille,
@@ -1535,16 +1588,28 @@ module vsr_tb;
         scan_in <= 21'h0;
     endtask
 
-    // rst_n falls at an odd time inside a clk_core cycle
+    // rst_n falls at an odd time inside a clk_core cycle. The L2 keeps its
+    // outstanding tags and answers them as due, since it is not reset with
+    // the block; rst_n may then be asserted only while no L2 return is
+    // outstanding (interface specification, section 3). A case that
+    // asserts rst_n in mid-traffic sets l2_reset_with_block, the
+    // specification's other case: the L2 return path is reset with the
+    // block and the L2 forgets its outstanding tags.
     task automatic assert_reset();
         @(posedge clk_core);
         #(0.37);
+        if (!l2_reset_with_block && l2_outstanding != 0) begin
+            fail($sformatf("rst_n asserted with %0d L2 returns outstanding, and the L2 is not reset with the block; the case is built wrongly",
+                           l2_outstanding));
+        end
         rst_n = 1'b0;
         draw_queue.delete();
         draw_abort = 1;
         hold_exempt = 1;
         request_checks_on = 0;
-        l2_drop_all();
+        if (l2_reset_with_block) begin
+            l2_drop_all();
+        end
         model.reset_parse();
         enable_expected = 0;
     endtask
@@ -1552,6 +1617,11 @@ module vsr_tb;
     task automatic release_reset();
         @(posedge clk_reg);
         #(1.13);
+        release_reset_now();
+    endtask
+
+    // rst_n rises at once, and the bench's state follows the block's reset
+    task automatic release_reset_now();
         rst_n = 1'b1;
         model.reset_parse();
         model.flush_outputs();
@@ -3529,11 +3599,359 @@ module vsr_tb;
         $display("CHECK bounds: slice 0 misses at 600 cycles while the other slices fill their reorder queues");
     endtask
 
+    // rst_n while no L2 return is outstanding and requests wait at the L2
+    // port (interface specification, sections 1.1 and 3). The L2 takes
+    // nothing before the reset; from its first clk_core edge after the fall
+    // it holds l2_req_ready high, takes whatever the block offers and
+    // answers it 140 cycles later, the longest latency of the plan, section
+    // 5. Its table of outstanding tags is kept across rst_n, since the L2 is
+    // not reset with the block. Checks: (a) no port transfers on an edge at
+    // which rst_n is low, (b) no tag issued while a return of that tag is
+    // due (the L2 model's table), (c) every record of the next bin.
+    task automatic test_rstreturn();
+        bit [47:0] base;
+        longint    wait_start;
+        reset_port_check = 1;
+        enable_block();
+        set_timing(140, 140, 0, 0, 0, 1000, 0, 1);
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 3; d++) begin
+            void'(add_draw(rng.range(200, 500), 0, 0, 0, base, INDEX_LINEAR, rng.below(3000), 1));
+        end
+        send_bin(0);
+
+        // slice 0's first stream-fetcher read (tag 0x00) waits at the port,
+        // slice 1's (tag 0x40) behind it
+        wait_start = cycle;
+        while (!(l2_req_valid === 1'b1 && l2_req_tag == 8'h00)) begin
+            @(posedge clk_core);
+            if (cycle - wait_start > 2000) begin
+                fail("no request of tag 0x00 waits at the L2 port; the case is built wrongly");
+            end
+        end
+        wait_cycles(16);
+        if (l2_accepted_total != 0 || l2_outstanding != 0) begin
+            fail("the L2 took a request before the reset; the case is built wrongly");
+        end
+        $display("CHECK rstreturn: rst_n falls with tag 0x%02h at the L2 port, no L2 return outstanding", l2_req_tag);
+
+        assert_reset();
+        l2_ready_in_reset = 1;
+        l2_ready_permille = 1000;
+        fork
+            begin
+                // raised during the reset, served after it (interface
+                // specification, section 2.4)
+                wait_cycles(3);
+                reg_write(REG_CONTROL, 32'h1);
+            end
+            begin
+                // low 44 ns, more than four clk_reg cycles
+                #(44.0);
+                $display("CHECK rstreturn: rst_n rises, the L2 took %0d requests while it was low, %0d returns due",
+                         l2_accepted_total, l2_outstanding);
+                release_reset_now();
+                l2_ready_in_reset = 0;
+                // the next bin, other draws and another visibility, at once
+                plan_new();
+                plan_default_mode = CHUNK_RANDOM;
+                plan_visible_permille = 700;
+                base = new_position_base();
+                void'(add_draw(rng.range(60, 200), 1, 1, 1, base, INDEX_LINEAR, rng.below(3000), 1));
+                void'(add_draw(rng.range(200, 400), 0, 0, 0, base, INDEX_RANDOM, 0, 2000));
+                void'(add_draw(rng.range(30, 120), 0, 1, 2, base, INDEX_LINEAR, rng.below(3000), 2));
+                send_bin(100);
+                wait_core_out_of_reset();
+            end
+        join
+        reg_expect(REG_CONTROL, 32'h1, "CONTROL written while rst_n was low");
+        wait_quiet("bin after the reset");
+        check_counters("bin after the reset");
+        if (reset_port_errors != 0) begin
+            fail($sformatf("%0d port transfers while rst_n was low (interface specification, section 3)", reset_port_errors));
+        end
+        $display("CHECK rstreturn: no port transfer while rst_n was low, no tag reused before its return, every record of the bin after the reset right");
+    endtask
+
+    // Polls CONTROL until soft_reset reads 0, at most `limit` reads. With
+    // nothing outstanding a soft reset ends within about ten clk_core
+    // cycles of its start (plan, section 6), well within one read.
+    task automatic soft_reset_bounded(input bit [31:0] control_after, input int limit, input string label);
+        bit [31:0] value;
+        bit [31:0] status;
+        int        reads;
+        reads = 0;
+        forever begin
+            reg_read(REG_CONTROL, value);
+            reads++;
+            if (value[1] == 1'b0) begin
+                break;
+            end
+            if (reads >= limit) begin
+                reg_read(REG_STATUS, status);
+                fail($sformatf("%s: CONTROL.soft_reset still reads 1 after %0d reads (CONTROL 0x%08h, STATUS 0x%08h, draw_ready %b, %0d L2 reads outstanding)",
+                               label, reads, value, status, draw_ready, l2_outstanding));
+                return;
+            end
+        end
+        if (value !== control_after) begin
+            fail($sformatf("%s: CONTROL reads 0x%08h after the soft reset, expected 0x%08h", label, value, control_after));
+        end
+        hold_exempt = 0;
+        $display("CHECK %s: CONTROL.soft_reset reads 0 at read %0d", label, reads);
+    endtask
+
+    // A soft reset at rest after rst_n met requests waiting at the L2 port
+    // (plan, section 6). Traffic with misses; l2_req_ready is held low
+    // until every issued read has returned and a request waits at the port;
+    // rst_n falls and the L2 takes what is offered on the edges after the
+    // fall; rst_n rises after five clk_reg cycles, and those returns come 1
+    // to 30 cycles after the core domain has left the reset. A whole bin
+    // runs, then CONTROL is written with 3 with nothing outstanding: the
+    // soft reset must end within 20 reads of CONTROL, draw_ready must rise
+    // again and a further bin must run.
+    task automatic test_rstdrain();
+        bit [47:0] base;
+        longint    wait_start;
+        int        taken;
+        enable_block();
+        set_timing(20, 80, 0, 1000, 0, 1000, 0, 1);
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 4; d++) begin
+            void'(add_draw(rng.range(100, 300), 0, 0, 0, base, INDEX_RANDOM, 0, 4000));
+        end
+        send_bin(0);
+        wait_cycles(200);
+        l2_ready_permille = 0;
+        wait_start = cycle;
+        while (!(l2_outstanding == 0 && l2_req_valid === 1'b1)) begin
+            @(posedge clk_core);
+            if (cycle - wait_start > 5000) begin
+                fail("no request waits at the L2 port once every read has returned; the case is built wrongly");
+            end
+        end
+        $display("CHECK rstdrain: rst_n falls with every issued read returned and tag 0x%02h at the L2 port", l2_req_tag);
+
+        assert_reset();
+        l2_ready_in_reset = 1;
+        l2_ready_permille = 1000;
+        set_timing(1000000, 1000000, 0, 1000, 0, 1000, 0, 1);
+        repeat (5) @(posedge clk_reg);
+        release_reset();
+        l2_ready_in_reset = 0;
+        repeat (2) @(posedge clk_core);
+        taken = l2_outstanding;
+        for (int t = 0; t < 256; t++) begin
+            if (l2_slot[t].busy) begin
+                l2_slot[t].due = cycle + longint'(timing_rng.range(1, 30));
+            end
+        end
+        $display("CHECK rstdrain: the L2 took %0d requests while rst_n was low, answered 1 to 30 cycles after the core domain left the reset", taken);
+        set_timing(20, 80, 0, 1000, 0, 1000, 0, 1);
+        wait_core_out_of_reset();
+        enable_block();
+        plan_new();
+        base = new_position_base();
+        for (int d = 0; d < 3; d++) begin
+            void'(add_draw(rng.range(100, 300), 0, 0, 0, base, INDEX_RANDOM, 0, 4000));
+        end
+        send_bin(0);
+        wait_quiet("bin after the reset");
+        check_counters("bin after the reset");
+
+        // soft reset at rest, nothing outstanding
+        start_soft_reset(32'h3);
+        soft_reset_bounded(32'h1, 20, "soft reset at rest after the reset");
+        wait_start = cycle;
+        while (draw_ready !== 1'b1) begin
+            @(posedge clk_core);
+            if (cycle - wait_start > 200) begin
+                fail("draw_ready did not rise within 200 cycles after the soft reset ended");
+            end
+        end
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        void'(add_draw(rng.range(60, 160), 0, 0, 0, base, INDEX_RANDOM, 0, 1000));
+        send_bin(0);
+        wait_quiet("bin after the soft reset");
+        check_counters("bin after the soft reset");
+        $display("CHECK rstdrain: the soft reset at rest ended, draw_ready rose and the bin after it is right");
+    endtask
+
+    // Soft resets that meet a request waiting at the L2 port (plan, section
+    // 6; integration notes, section 7). Traffic with misses; l2_req_ready
+    // is held low until a request waits at the port, and CONTROL is written
+    // with 3. In most repetitions l2_req_ready rises 0 to 30 cycles after
+    // the write's acknowledge; in every third (which ones, by the seed) it
+    // stays low after the write,
+    // once every read issued before it has returned, until the soft reset
+    // has ended. Checks: (a) the L2 takes no request from the first
+    // clk_core cycle of the soft reset until it ends, (b) CONTROL.soft_reset
+    // reads 0 within 20 reads once the reads taken before the write have
+    // returned, whatever l2_req_ready does, (c) the bin offered after the
+    // write's acknowledge, from its BIN_BEGIN, gives right records.
+    //
+    // Check (a) is made at the port alone, by the L2 model (l2_accept with
+    // soft_reset_window): l2_req_ready is low from before the write until
+    // its acknowledge, and the soft reset starts when the core performs the
+    // write, before that acknowledge, so the L2 can take a request in the
+    // soft reset only after the acknowledge, where the window opens. The
+    // window closes when the first draw word after the soft reset is taken,
+    // which draw_ready allows only once the soft reset has ended (interface
+    // specification, section 1.2), and no request of the new bin can come
+    // before that word.
+    task automatic test_softhold();
+        bit [47:0] base;
+        longint    wait_start;
+        bit        hold_low;
+        int        delay;
+        enable_block();
+        for (int k = 0; k < 9; k++) begin
+            set_timing(20, 80, 0, 1000, 0, 1000, 0, 1);
+            plan_new();
+            base = new_position_base();
+            for (int d = 0; d < 3; d++) begin
+                void'(add_draw(rng.range(100, 300), rng.below(2), 0, 0, base, INDEX_RANDOM, 0, 4000));
+            end
+            send_bin(0);
+            wait_cycles(150 + int'(rng.below(150)));
+            l2_ready_permille = 0;
+            wait_start = cycle;
+            while (l2_req_valid !== 1'b1) begin
+                @(posedge clk_core);
+                if (cycle - wait_start > 2000) begin
+                    fail("no request waits at the L2 port; the case is built wrongly");
+                end
+            end
+            @(posedge clk_core);
+            // the seed shifts which repetitions hold l2_req_ready low
+            hold_low = ((k + int'(seed)) % 3 == 2);
+            delay = int'(rng.below(31));
+            $display("CHECK softhold %0d: CONTROL written with 3, tag 0x%02h at the L2 port, %0d L2 reads outstanding, l2_req_ready %s",
+                     k, l2_req_tag, l2_outstanding,
+                     hold_low ? "low after the write" : $sformatf("high %0d cycles after the acknowledge", delay));
+            start_soft_reset(32'h3);
+            if (!hold_low) begin
+                fork
+                    begin
+                        wait_cycles(delay);
+                        l2_ready_permille = 1000;
+                    end
+                join_none
+            end
+            // the new bin, offered after the write's acknowledge
+            plan_new();
+            plan_default_mode = CHUNK_RANDOM;
+            base = new_position_base();
+            void'(add_draw(rng.range(60, 200), 0, 0, 0, base, INDEX_RANDOM, 0, 1000));
+            void'(add_draw(rng.range(20, 100), 1, 1, int'(rng.below(3)), base, INDEX_LINEAR, rng.below(3000), 1));
+            send_bin(100);
+            wait_start = cycle;
+            while (l2_outstanding != 0) begin
+                @(posedge clk_core);
+                if (cycle - wait_start > 2000) begin
+                    fail("the reads taken before the soft reset did not return; the case is built wrongly");
+                end
+            end
+            soft_reset_bounded(32'h1, 20, $sformatf("softhold %0d, soft reset after the reads taken before it returned", k));
+            l2_ready_permille = 1000;
+            wait_quiet($sformatf("softhold %0d, bin after the soft reset", k));
+            check_l2_counters($sformatf("softhold %0d", k));
+        end
+        $display("CHECK softhold: no L2 request taken in a soft reset, each soft reset ended once the reads before it returned, every bin after one right");
+    endtask
+
+    // One bin of 800 draws of 8 primitives (plan, sections 5 and 8.1):
+    // every primitive visible, 16-bit indices of stride 1, each index
+    // buffer 16-byte aligned so that a draw reads one index beat, indices
+    // from 0 to 200 (at most two tags a set, so no miss waits for a
+    // protected way), one position base, L2 latencies drawn uniformly from
+    // 60 to 140 cycles, returns leaving at their due cycles and so not in
+    // request order, prim_ready high. Every term of the bound of the plan,
+    // section 5, is above 1, so one record a cycle is required.
+    task automatic test_shortdraw();
+        bit [47:0]   base;
+        bit [47:0]   index_region;
+        draw_t       draw;
+        int unsigned records;
+        int unsigned misses;
+        real         index_rate;
+        real         miss_rate;
+        real         stream_rate;
+        real         terms [4];
+        real         rate;
+        enable_block();
+        set_timing(60, 140, 0, 1000, 0, 1000, 0, 1);
+        latency_stats_start();
+        rebaseline();
+        plan_new();
+        base = new_position_base();
+        index_region = next_index_address;
+        next_index_address = next_index_address + 48'((800 * 16 + 4095) / 4096 * 4096);
+        for (int d = 0; d < 800; d++) begin
+            draw.count = 8;
+            draw.id = rng.below(65536);
+            draw.offset = 0;
+            draw.stride3 = 0;
+            draw.index32 = 0;
+            draw.pos_base = base;
+            draw.reserved = 0;
+            draw.index_base = index_region + 48'(16 * d);
+            write_indices(draw, INDEX_RANDOM, 0, 201);
+            plan_draw.push_back(draw);
+        end
+        phase_start();
+        send_bin(0);
+        wait_quiet("draws of 8 primitives");
+        check_counters("draws of 8 primitives");
+        records = 0;
+        misses = 0;
+        for (int s = 0; s < 4; s++) begin
+            records += model.visible[s];
+            misses += model.misses[s];
+        end
+        index_rate = real'(model.index_beats_total) / real'(records);
+        miss_rate = real'(misses) / real'(records);
+        stream_rate = real'(model.stream_beats_total) / real'(records);
+        // records a cycle: L2 beats, index reads held for the longest round
+        // trip (released in order), fills for the mean round trip (out of
+        // order), bitstream reads for the longest
+        terms[0] = 1.0 / (index_rate + miss_rate + stream_rate);
+        terms[1] = 4.0 * INDEX_READS / ((140.0 + BLOCK_REGISTERS) * index_rate);
+        terms[2] = 4.0 * FILL_ENTRIES / ((100.0 + BLOCK_REGISTERS) * miss_rate);
+        terms[3] = 4.0 * STREAM_READS / ((140.0 + BLOCK_REGISTERS) * stream_rate);
+        rate = phase_rate_exact();
+        $display("CHECK shortdraw, 800 draws of 8 primitives at L2 latencies of 60 to 140 (%s): %0d records, b_idx %0.4f, m %0.4f, b_bs %0.5f; bound min(1 / (b_idx + m + b_bs), 4 x %0d / (R b_idx), 4 x %0d / (R m), 4 x %0d / (R b_bs)) = min(%0.2f, %0.2f at R = %0d, %0.2f at R = %0d, %0.1f at R = %0d) records a cycle; measured %0.1f per 1000 cycles",
+                 latency_stats(), records, index_rate, miss_rate, stream_rate, INDEX_READS, FILL_ENTRIES, STREAM_READS,
+                 terms[0], terms[1], 140 + BLOCK_REGISTERS, terms[2], 100 + BLOCK_REGISTERS, terms[3], 140 + BLOCK_REGISTERS, rate);
+        if (drawn_low < 60 || drawn_high > 140 || misses == 0) begin
+            fail("the L2 latencies or the misses are not those of the case; the case is built wrongly");
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (terms[i] < 1.0) begin
+                fail($sformatf("term %0d of the bound is %0.2f, under 1; the case is built wrongly", i, terms[i]));
+            end
+        end
+        // One record a cycle gives exactly 1000 by the rate's definition,
+        // 1000 x (N - 64) / (c_N - c_64). The check requires 1000 when
+        // printed rounded to the nearest integer, that is rate >= 999.5:
+        // here at most 3 cycles without a record after the 64th.
+        if (rate < 999.5) begin
+            fail($sformatf("draws of 8 primitives ran at %0.1f records per 1000 cycles, one record a cycle (1000) required (plan, sections 5 and 8.1)", rate));
+        end
+    endtask
+
     task automatic test_reset();
         bit [31:0] value;
         bit [47:0] base;
         bit [47:0] index_base;
         int        delay;
+        // rst_n in mid-traffic, with L2 reads outstanding: the L2 return
+        // path is reset with the block (interface specification, section 3)
+        l2_reset_with_block = 1;
         enable_block();
         set_timing(20, 120, 1, 800, 100, 800, 10, 40);
 
@@ -3662,6 +4080,9 @@ module vsr_tb;
         if ($test$plusargs("no_request_order")) begin
             request_order_checked = 0;
         end
+        if ($test$plusargs("reset_ports_continue")) begin
+            reset_port_continue = 1;
+        end
         $display("BENCH test %s seed %0d clk_core period %0.3f ns", test_name, seed, core_period);
 
         power_on_reset();
@@ -3677,6 +4098,10 @@ module vsr_tb;
             "l2stress":  test_l2stress();
             "bounds":    test_bounds();
             "reset":     test_reset();
+            "rstreturn": test_rstreturn();
+            "rstdrain":  test_rstdrain();
+            "softhold":  test_softhold();
+            "shortdraw": test_shortdraw();
             default:     fail({"unknown test ", test_name});
         endcase
         $display("CHECK L2 requests: %0d accepted since the last reset, %0d at an address that is not a 16-byte beat",
