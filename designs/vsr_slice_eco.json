@@ -57,7 +57,11 @@
       "+test=order",
       "+test=l2stress",
       "+test=bounds",
-      "+test=reset"
+      "+test=reset",
+      "+test=rstreturn",
+      "+test=rstdrain",
+      "+test=softhold",
+      "+test=shortdraw"
     ],
     "instance": "dut.u_slice0"
   },

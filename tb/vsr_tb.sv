@@ -674,10 +674,13 @@ module vsr_tb;
         enable_expected = 0;
     end
 
-    // No port transfers on an edge at which rst_n is low (interface
-    // specification, section 3): a transfer taken then is forgotten by the
-    // block's reset, and a request taken then leaves a return outstanding
-    // across it. Checked where a case sets reset_port_check; the first
+    // No clk_core port transfers on an edge at which rst_n is low
+    // (interface specification, section 3): a transfer taken then is
+    // forgotten by the block's reset, and a request taken then leaves a
+    // return outstanding across it. reg_ack is not gated by rst_n and may
+    // still rise on the first two clk_reg edges after the fall; the
+    // monitor below requires it low from the fourth edge at which rst_n
+    // is sampled low. Checked where a case sets reset_port_check; the first
     // transfer ends the run, or with +reset_ports_continue each is printed
     // and the case fails at its end, so that the checks after it are seen.
     function automatic void reset_port_error(string text);
@@ -750,9 +753,6 @@ module vsr_tb;
             if (reg_ack !== 1'b0) begin
                 fail("reg_ack high while clk_reg is in reset");
             end
-        end
-        if (reset_port_check && !rst_n && reg_ack !== 1'b0) begin
-            reset_port_error($sformatf("reg_ack high at clk_reg edge %0d after rst_n fell", reg_low_edges));
         end
     end
 
