@@ -99,8 +99,8 @@ set_output_delay {*}$reg_edge  -max 4000 [get_ports "scan_out\[$reg_chain\]"]
 set_output_delay {*}$reg_edge  -min 0    [get_ports "scan_out\[$reg_chain\]"]
 
 # Reset
-# rst_n is asynchronous and reaches only the reset synchronizers, so
-# its paths are bounded by one core period and get no hold check.
+# rst_n is asynchronous and reaches the reset synchronizers and the port
+# handshake gates; one core period bounds its paths, with no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -20,6 +20,7 @@ module vsr_arb (
     input  logic                  l2_ret_valid,
     input  logic [7:0]            l2_ret_tag,
     input  logic [127:0]          l2_ret_data,
+    input  logic                  l2_taken,
 
     input  logic                  hold,
     input  logic                  drop_returns,
@@ -113,13 +114,13 @@ module vsr_arb (
         end
     end
 
-    // Outstanding tags, counted from hand-over until the return
+    // Outstanding tags, counted from the cycle after the L2 takes the
+    // request (l2_taken, registered at the top's port) until the return,
+    // so that a request withdrawn from the port is never waited for.
     logic [8:0] outstanding;
     logic [8:0] outstanding_next;
-    logic       issued;
 
-    assign issued           = l2_req_valid && l2_req_ready;
-    assign outstanding_next = outstanding + {8'd0, issued} - {8'd0, l2_ret_valid};
+    assign outstanding_next = outstanding + {8'd0, l2_taken} - {8'd0, l2_ret_valid};
 
     always_ff @(posedge clk) begin
         if (reset) begin

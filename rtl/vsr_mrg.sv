@@ -28,8 +28,11 @@ module vsr_mrg (
 
     localparam logic [1:0] KIND_DRAW     = 2'd1;
     localparam logic [1:0] KIND_BIN_END  = 2'd2;
-    localparam int         COMMAND_DEPTH = 16;
+    localparam int         COMMAND_DEPTH = 64;
+    localparam int         POINTER_BITS  = $clog2(COMMAND_DEPTH);
     localparam int         TASK_DEPTH    = 4;
+    localparam int         WAIT_DEPTH    = 4;
+    localparam int         WAIT_BITS     = $clog2(WAIT_DEPTH);
 
     logic              ports_open;
 
@@ -40,9 +43,9 @@ module vsr_mrg (
     logic [19:0]       command_chunks;
     logic [19:0]       command_end;
     logic [19:0]       tail_chunk;
-    logic [3:0]        command_write_pointer;
-    logic [3:0]        command_read_pointer;
-    logic [4:0]        command_fill;
+    logic [POINTER_BITS-1:0] command_write_pointer;
+    logic [POINTER_BITS-1:0] command_read_pointer;
+    logic [POINTER_BITS:0]   command_fill;
     logic [1:0]        command_kind_store [COMMAND_DEPTH];
     logic [2:0]        command_tag_store  [COMMAND_DEPTH];
     logic [19:0]       command_end_store  [COMMAND_DEPTH];
@@ -63,6 +66,13 @@ module vsr_mrg (
     logic              bin_close;
     logic [19:0]       accept_limit;
 
+    // ends of the bins whose BIN_END the merge holds
+    logic              end_push;
+    logic [1:0]        ends_held;
+    logic [1:0]        ends_after_close;
+    logic [19:0]       first_bin_end;
+    logic [19:0]       second_bin_end;
+
     // progress report buffers
     logic [3:0]        progress_arrive;
     logic [3:0]        progress_take;
@@ -70,10 +80,6 @@ module vsr_mrg (
     logic [3:0][11:0]  progress_chunks;
     logic [3:0][11:0]  progress_step;
     logic [3:0][5:0]   progress_visible;
-    logic [3:0]        progress_second_valid;
-    logic [3:0][11:0]  progress_second_chunks;
-    logic [3:0][11:0]  progress_second_step;
-    logic [3:0][5:0]   progress_second_visible;
     logic [3:0][11:0]  arriving_step;
 
     // progress state of each slice
@@ -195,11 +201,13 @@ module vsr_mrg (
 
     // command queue
 
-    assign cmd_ready      = ports_open && !command_fill[4];
+    // The merge holds the BIN_END of at most two bins, so that the end of
+    // the bin that it merges and of the one after are both known.
+    assign cmd_ready      = ports_open && !command_fill[POINTER_BITS] && ends_held != 2'd2;
     assign command_push   = cmd_valid && cmd_ready;
     assign command_chunks = {1'b0, cmd_count[23:5]} + {19'd0, |cmd_count[4:0]};
     assign command_end    = tail_chunk + command_chunks;
-    assign store_pop      = next_load && (command_fill != 5'd0);
+    assign store_pop      = next_load && command_fill != '0;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -209,7 +217,7 @@ module vsr_mrg (
             command_fill          <= '0;
         end else begin
             if (command_push) begin
-                command_write_pointer <= command_write_pointer + 4'd1;
+                command_write_pointer <= command_write_pointer + 1'b1;
             end
             if (command_push && cmd_kind == KIND_DRAW) begin
                 tail_chunk <= command_end;
@@ -217,12 +225,12 @@ module vsr_mrg (
                 tail_chunk <= '0;
             end
             if (store_pop) begin
-                command_read_pointer <= command_read_pointer + 4'd1;
+                command_read_pointer <= command_read_pointer + 1'b1;
             end
             if (command_push && !store_pop) begin
-                command_fill <= command_fill + 5'd1;
+                command_fill <= command_fill + 1'b1;
             end else if (store_pop && !command_push) begin
-                command_fill <= command_fill - 5'd1;
+                command_fill <= command_fill - 1'b1;
             end
         end
     end
@@ -274,56 +282,110 @@ module vsr_mrg (
     assign next_is_draw = next_valid && next_kind == KIND_DRAW;
     assign bin_close    = head_valid && head_kind == KIND_BIN_END;
 
-    // Reports are taken only up to the end of the two oldest draws, so a
-    // report of the next bin never mixes with the numbering of this one.
-    always_comb begin
-        if (next_is_draw && !bin_close) begin
-            accept_limit = next_end;
-        end else if (head_is_draw) begin
-            accept_limit = head_end;
+    // Reports are taken only up to the end of the bin that the merge
+    // visits: the end of its last draw once its BIN_END is held, else the
+    // end of the newest draw taken. A report of the next bin starts at or
+    // beyond that end, so it never mixes with the numbering of this one,
+    // and it waits until the bin closes.
+    assign end_push         = command_push && cmd_kind == KIND_BIN_END;
+    assign ends_after_close = ends_held - {1'b0, bin_close};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ends_held <= 2'd0;
         end else begin
+            ends_held <= ends_after_close + {1'b0, end_push};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (end_push && ends_after_close == 2'd0) begin
+            first_bin_end <= tail_chunk;
+        end else if (bin_close) begin
+            first_bin_end <= second_bin_end;
+        end
+        if (end_push && ends_after_close == 2'd1) begin
+            second_bin_end <= tail_chunk;
+        end
+    end
+
+    always_comb begin
+        if (bin_close) begin
             accept_limit = '0;
+        end else if (ends_held != 2'd0) begin
+            accept_limit = first_bin_end;
+        end else begin
+            accept_limit = tail_chunk;
         end
     end
 
     // progress report buffers
+    // Each slice's reports wait in a queue of WAIT_DEPTH entries behind the
+    // head register that the scheduler reads, so that a slice can close
+    // chunks as far ahead of the merge as one L2 round trip for the index
+    // and one for the position of its records take.
 
-    assign prg_ready       = {4{ports_open}} & ~progress_second_valid;
-    assign progress_arrive = prg_valid & prg_ready;
+    for (genvar slice = 0; slice < 4; slice++) begin : g_progress
+        logic [WAIT_BITS-1:0] wait_write_pointer;
+        logic [WAIT_BITS-1:0] wait_read_pointer;
+        logic [WAIT_BITS:0]   wait_fill;
+        logic                 wait_empty;
+        logic                 report_load;
+        logic                 wait_push;
+        logic                 wait_pop;
+        logic [11:0]          wait_chunks_store  [WAIT_DEPTH];
+        logic [5:0]           wait_visible_store [WAIT_DEPTH];
+        logic [11:0]          wait_chunks;
+        logic [5:0]           wait_visible;
 
-    always_comb begin
-        for (int slice = 0; slice < 4; slice++) begin
-            arriving_step[slice] = prg_chunks[slice] - {11'd0, prg_visible[slice] != 6'd0};
-        end
-    end
+        assign wait_empty             = wait_fill == '0;
+        assign prg_ready[slice]       = ports_open && !wait_fill[WAIT_BITS];
+        assign progress_arrive[slice] = prg_valid[slice] && prg_ready[slice];
+        assign arriving_step[slice]   = prg_chunks[slice] - {11'd0, prg_visible[slice] != 6'd0};
+        assign report_load              = progress_take[slice] || !progress_valid[slice];
+        assign wait_pop               = report_load && !wait_empty;
+        assign wait_push              = progress_arrive[slice] && !(report_load && wait_empty);
+        assign wait_chunks            = wait_chunks_store[wait_read_pointer];
+        assign wait_visible           = wait_visible_store[wait_read_pointer];
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            progress_valid        <= '0;
-            progress_second_valid <= '0;
-        end else begin
-            for (int slice = 0; slice < 4; slice++) begin
-                progress_valid[slice]        <= progress_second_valid[slice] || progress_arrive[slice] || (progress_valid[slice] && !progress_take[slice]);
-                progress_second_valid[slice] <= (progress_second_valid[slice] || progress_arrive[slice]) && progress_valid[slice] && !progress_take[slice];
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                progress_valid[slice] <= 1'b0;
+                wait_write_pointer    <= '0;
+                wait_read_pointer     <= '0;
+                wait_fill             <= '0;
+            end else begin
+                progress_valid[slice] <= !wait_empty || progress_arrive[slice] || (progress_valid[slice] && !progress_take[slice]);
+                if (wait_push) begin
+                    wait_write_pointer <= wait_write_pointer + 1'b1;
+                end
+                if (wait_pop) begin
+                    wait_read_pointer <= wait_read_pointer + 1'b1;
+                end
+                if (wait_push && !wait_pop) begin
+                    wait_fill <= wait_fill + 1'b1;
+                end else if (wait_pop && !wait_push) begin
+                    wait_fill <= wait_fill - 1'b1;
+                end
             end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        for (int slice = 0; slice < 4; slice++) begin
-            if ((progress_take[slice] || !progress_valid[slice]) && progress_second_valid[slice]) begin
-                progress_chunks[slice]  <= progress_second_chunks[slice];
-                progress_step[slice]    <= progress_second_step[slice];
-                progress_visible[slice] <= progress_second_visible[slice];
-            end else if (progress_take[slice] || !progress_valid[slice]) begin
+        always_ff @(posedge clk) begin
+            if (wait_push) begin
+                wait_chunks_store[wait_write_pointer]  <= prg_chunks[slice];
+                wait_visible_store[wait_write_pointer] <= prg_visible[slice];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (wait_pop) begin
+                progress_chunks[slice]  <= wait_chunks;
+                progress_step[slice]    <= wait_chunks - {11'd0, wait_visible != 6'd0};
+                progress_visible[slice] <= wait_visible;
+            end else if (report_load) begin
                 progress_chunks[slice]  <= prg_chunks[slice];
                 progress_step[slice]    <= arriving_step[slice];
                 progress_visible[slice] <= prg_visible[slice];
-            end
-            if (progress_arrive[slice]) begin
-                progress_second_chunks[slice]  <= prg_chunks[slice];
-                progress_second_step[slice]    <= arriving_step[slice];
-                progress_second_visible[slice] <= prg_visible[slice];
             end
         end
     end

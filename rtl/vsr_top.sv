@@ -61,18 +61,40 @@ module vsr_top (
     // Scan chains of the top are inserted after synthesis
     assign scan_out[33:28] = 6'd0;
 
+    // Port handshakes in reset and soft reset
+    // The synchronized reset reaches the core registers two edges after
+    // rst_n falls, so draw_ready, l2_req_valid and prim_valid are gated by
+    // rst_n itself at the port: they fall with rst_n and no clk_core port
+    // transfers on an edge at which rst_n is low. In scan mode the
+    // registers take rst_n at once through the synchronizer bypass, and
+    // the gates stay open. draw_ready and l2_req_valid are also low from
+    // the first edge of a soft reset (hold) until it ends, so that no word
+    // or request is taken once it has started. The registers behind the
+    // gates see only the synchronized reset and hold; what they take while
+    // rst_n is low and the synchronized reset is not yet asserted is
+    // cleared by that reset.
+    logic        hold;
+    logic        ports_open;
+    logic        core_ports_open;
+
+    assign ports_open      = rst_n || scan_mode;
+    assign core_ports_open = ports_open && !hold;
+
     // Draw port registers
     logic        draw_ready_ds;
+    logic        draw_ready_q;
     logic        draw_valid_q;
     logic [63:0] draw_data_q;
 
+    assign draw_ready = draw_ready_q && core_ports_open;
+
     always_ff @(posedge clk_core) begin
         if (reset_datapath) begin
-            draw_ready   <= 1'b0;
+            draw_ready_q <= 1'b0;
             draw_valid_q <= 1'b0;
         end else begin
-            draw_ready   <= draw_ready_ds;
-            draw_valid_q <= draw_valid && draw_ready;
+            draw_ready_q <= draw_ready_ds;
+            draw_valid_q <= draw_valid && draw_ready_q && !hold;
         end
     end
 
@@ -104,23 +126,33 @@ module vsr_top (
     logic        arb_req_ready;
     logic [47:0] arb_req_addr;
     logic [7:0]  arb_req_tag;
+    logic        req_valid_q;
+    logic        req_waiting;
     logic        spare_valid;
     logic [47:0] spare_addr;
     logic [7:0]  spare_tag;
     logic        port_take;
     logic        port_issue;
+    logic        port_taken;
 
+    // A request that waits while a soft reset runs is withdrawn: the
+    // arbiter hands over none during hold, and the datapath reset at its
+    // end clears both entries.
+    assign l2_req_valid  = req_valid_q && core_ports_open;
     assign arb_req_ready = !spare_valid;
     assign port_take     = arb_req_valid && !spare_valid;
-    assign port_issue    = l2_req_valid && l2_req_ready;
+    assign port_issue    = req_valid_q && !hold && l2_req_ready;
+    assign req_waiting   = req_valid_q && !port_issue;
 
     always_ff @(posedge clk_core) begin
         if (reset_datapath) begin
-            l2_req_valid <= 1'b0;
-            spare_valid  <= 1'b0;
+            req_valid_q <= 1'b0;
+            spare_valid <= 1'b0;
+            port_taken  <= 1'b0;
         end else begin
-            l2_req_valid <= spare_valid || port_take || (l2_req_valid && !l2_req_ready);
-            spare_valid  <= spare_valid ? !port_issue : (port_take && l2_req_valid && !l2_req_ready);
+            req_valid_q <= spare_valid || port_take || req_waiting;
+            spare_valid <= spare_valid ? !port_issue : (port_take && req_waiting);
+            port_taken  <= port_issue;
         end
     end
 
@@ -128,14 +160,14 @@ module vsr_top (
         if (port_issue && spare_valid) begin
             l2_req_addr <= spare_addr;
             l2_req_tag  <= spare_tag;
-        end else if (port_take && (!l2_req_valid || l2_req_ready)) begin
+        end else if (port_take && !req_waiting) begin
             l2_req_addr <= arb_req_addr;
             l2_req_tag  <= arb_req_tag;
         end
     end
 
     always_ff @(posedge clk_core) begin
-        if (port_take && l2_req_valid && !l2_req_ready) begin
+        if (port_take && req_waiting) begin
             spare_addr <= arb_req_addr;
             spare_tag  <= arb_req_tag;
         end
@@ -144,6 +176,9 @@ module vsr_top (
     // Primitive port: the merge output register drives the port, and
     // prim_ready goes straight to that register's load enables, because a
     // registered ready would let a record be taken twice or lost.
+    logic merge_prim_valid;
+
+    assign prim_valid = merge_prim_valid && ports_open;
 
     // Slice status registers
     logic [3:0] slice_visible;
@@ -180,7 +215,6 @@ module vsr_top (
 
     // Draw sequencer
     logic             enable;
-    logic             hold;
     logic             drop_returns;
     logic             outstanding_zero;
     logic [3:0]       drw_valid;
@@ -252,6 +286,7 @@ module vsr_top (
         .l2_ret_valid     (ret_valid_q),
         .l2_ret_tag       (ret_tag_q),
         .l2_ret_data      (ret_data_q),
+        .l2_taken         (port_taken),
         .hold             (hold),
         .drop_returns     (drop_returns),
         .outstanding_zero (outstanding_zero)
@@ -446,7 +481,7 @@ module vsr_top (
         .prg_ready    (prg_ready),
         .prg_chunks   (prg_chunks),
         .prg_visible  (prg_visible),
-        .prim_valid   (prim_valid),
+        .prim_valid   (merge_prim_valid),
         .prim_ready   (prim_ready),
         .prim_record  (prim_record),
         .prim_hint    (prim_hint),
