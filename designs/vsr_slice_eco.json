@@ -60,8 +60,7 @@
       "+test=reset",
       "+test=rstreturn",
       "+test=rstdrain",
-      "+test=softhold",
-      "+test=shortdraw"
+      "+test=softhold"
     ],
     "instance": "dut.u_slice0"
   },

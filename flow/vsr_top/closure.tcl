@@ -30,10 +30,12 @@ set decap_target_ff     15580
 # cause'): at release 1.0 the repair on the global routes left +9.9 ps at
 # FF and sign-off found +8.1 ps, in the slice +8.2 and +7.0 ps; in the
 # first layouts of release 1.1 extraction took up to 2.4 ps from the
-# slack on the global routes. The margin is 3 ps, and the stages repair
-# only the ends that miss it (-hold_missed_only).
+# slack on the global routes. With 3 ps the first layout of the merge's
+# 64-command queue ended at -0.9 ps at FF in sign-off, on a scan input
+# into a slice, and +1.7 ps in the final stage. The margin is 6 ps, and
+# the stages repair only the ends that miss it (-hold_missed_only).
 set setup_margin        10
-set hold_margin         3
+set hold_margin         6
 
 # Routing
 # M8 and M9 carry only the supply mesh. The platform gives them no
