@@ -434,7 +434,7 @@ the mean round trip (32-bit indices of stride 1 in unaligned buffers:
 1.32 at 109 cycles, 0.97 at 149). Every term is at least 1 in the
 workload run (section 15).
 
-The design has two known limits.
+The design has three known limits.
 
 * Index-heavy formats are held by the 10 index reads of a slice. 32-bit
   indices of stride 3 with every primitive visible are bound at 0.36
@@ -446,6 +446,15 @@ The design has two known limits.
   way that an unread slot refers to within R of its lookup. A slice
   whose chunks look up A, B, A, B, ..., A and then C, all in one set,
   waits about R for B and again for C in every chunk.
+* The terms hold over a whole bin, but the cache is cleared at each bin
+  begin, so the first lookups of a bin nearly all miss and its first few
+  hundred records cost about one L2 beat each. The L2 port then takes a
+  request in every cycle, and a record that waits for its fill there
+  leaves cycles without a record. The short-draw run of section 15
+  (m = 0.126 over the bin) gives 996.9 to 998.9 records per 1,000 cycles
+  from the 64th record, against 1,000: with seed 1 its one gap, 14
+  cycles, falls 32 records after the 64th, inside 300 cycles in which
+  the L2 port takes a request in every cycle, 267 of them fills.
 
 5.1 Misses in flight
 --------------------
@@ -647,6 +656,16 @@ in two 128x64 macros (low and high 64 bits of the record), with the hints
 in flops. When the owner's reorder queue is empty its records bypass it.
 The merge jumps over chunks known to be empty using every slice's
 progress, so an all-culled stretch costs no merge cycle per chunk.
+
+The merge holds up to 48 commands besides its two oldest and the
+BIN_END of at most two bins, so that the end of the
+bin that it visits is known. It takes a slice's progress report for any
+chunk of that bin: up to the end of the bin's last draw once its BIN_END
+is held, else up to the end of the newest draw taken. A report of the
+next bin waits until the bin closes. Each slice's reports wait in a
+queue of four behind the one that the scheduler reads, so the slices
+close chunks two L2 round trips ahead of the merge and draws of 8
+primitives keep one record a cycle once the cache holds their lines.
 
 9. Register block
 =================
@@ -875,8 +894,8 @@ slice's M5 pins to its cells. Memories are taken at 1.5 mW (256x128) and
 
 The reference model computes the records, hints, error bits and counters
 of a bin from its memory image and draw stream. The top-level testbench
-checks the design against it in twelve runs, listed in the review
-closure table. The slice is tested where it stands, all four copies, by
+checks the design against it in sixteen runs, twelve of them listed in
+the review closure table. The slice is tested where it stands, all four copies, by
 the same bench.
 
 The workload run replays 110 draws of 8 to 160 primitives with every
@@ -892,6 +911,16 @@ cycle gives exactly 1,000. The specification requires 1,000. The
 testbench also runs a short phase at a fixed L2 latency of 16 cycles as
 a functional case, and a phase of 32-bit indices of stride 3 whose
 figure is checked against the bound of section 5 with its index term.
+
+The short-draw run replays one bin of 800 draws of 8 primitives, every
+primitive visible, 16-bit indices of stride 1 drawn from 0 to 200 in
+16-byte aligned buffers and one position base, at the latencies of
+section 5, and requires F = 1,000 (the third limit of section 5). Three
+reset runs check the ports across ``rst_n`` and a soft reset: an L2 that
+is not reset with the block and answers after the reset, a soft reset at
+rest after such a reset, and soft resets while a request waits at the L2
+port with ``l2_req_ready`` low (interface specification, section 3;
+section 6).
 
 The L2 stress run replays the stream of section 5.1, in which every
 lookup misses, once at an L2 latency of 100 cycles and once at latencies

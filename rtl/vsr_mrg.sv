@@ -28,8 +28,9 @@ module vsr_mrg (
 
     localparam logic [1:0] KIND_DRAW     = 2'd1;
     localparam logic [1:0] KIND_BIN_END  = 2'd2;
-    localparam int         COMMAND_DEPTH = 64;
+    localparam int         COMMAND_DEPTH = 48;
     localparam int         POINTER_BITS  = $clog2(COMMAND_DEPTH);
+    localparam int         POINTER_LAST  = COMMAND_DEPTH - 1;
     localparam int         TASK_DEPTH    = 4;
     localparam int         WAIT_DEPTH    = 4;
     localparam int         WAIT_BITS     = $clog2(WAIT_DEPTH);
@@ -46,6 +47,7 @@ module vsr_mrg (
     logic [POINTER_BITS-1:0] command_write_pointer;
     logic [POINTER_BITS-1:0] command_read_pointer;
     logic [POINTER_BITS:0]   command_fill;
+    logic                    command_full;
     logic [1:0]        command_kind_store [COMMAND_DEPTH];
     logic [2:0]        command_tag_store  [COMMAND_DEPTH];
     logic [19:0]       command_end_store  [COMMAND_DEPTH];
@@ -203,7 +205,8 @@ module vsr_mrg (
 
     // The merge holds the BIN_END of at most two bins, so that the end of
     // the bin that it merges and of the one after are both known.
-    assign cmd_ready      = ports_open && !command_fill[POINTER_BITS] && ends_held != 2'd2;
+    assign command_full   = command_fill == (POINTER_BITS + 1)'(COMMAND_DEPTH);
+    assign cmd_ready      = ports_open && !command_full && ends_held != 2'd2;
     assign command_push   = cmd_valid && cmd_ready;
     assign command_chunks = {1'b0, cmd_count[23:5]} + {19'd0, |cmd_count[4:0]};
     assign command_end    = tail_chunk + command_chunks;
@@ -216,7 +219,9 @@ module vsr_mrg (
             command_read_pointer  <= '0;
             command_fill          <= '0;
         end else begin
-            if (command_push) begin
+            if (command_push && command_write_pointer == POINTER_BITS'(POINTER_LAST)) begin
+                command_write_pointer <= '0;
+            end else if (command_push) begin
                 command_write_pointer <= command_write_pointer + 1'b1;
             end
             if (command_push && cmd_kind == KIND_DRAW) begin
@@ -224,7 +229,9 @@ module vsr_mrg (
             end else if (command_push) begin
                 tail_chunk <= '0;
             end
-            if (store_pop) begin
+            if (store_pop && command_read_pointer == POINTER_BITS'(POINTER_LAST)) begin
+                command_read_pointer <= '0;
+            end else if (store_pop) begin
                 command_read_pointer <= command_read_pointer + 1'b1;
             end
             if (command_push && !store_pop) begin
