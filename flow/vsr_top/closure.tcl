@@ -30,12 +30,16 @@ set decap_target_ff     15580
 # cause'): at release 1.0 the repair on the global routes left +9.9 ps at
 # FF and sign-off found +8.1 ps, in the slice +8.2 and +7.0 ps; in the
 # first layouts of release 1.1 extraction took up to 2.4 ps from the
-# slack on the global routes. With 3 ps the first layout of the merge's
-# 64-command queue ended at -0.9 ps at FF in sign-off, on a scan input
-# into a slice, and +1.7 ps in the final stage. The margin is 6 ps, and
+# slack on the global routes. In the first two top layouts of the 1 GHz
+# grade, and in those of the merge's deeper queues at 800 MHz, detailed
+# routing and extraction took 4 to 6 ps from the repaired slack of the
+# L2 return's inputs, since the mean clock arrival that the input delay
+# counts from moves with the extracted tree: with 6 ps the 800 MHz top
+# ended at +0.4 ps at FF (run record 'Trial of the 1 GHz grade'; run
+# record 'Port mends and the merge's lookahead'). The margin is 8 ps, and
 # the stages repair only the ends that miss it (-hold_missed_only).
 set setup_margin        10
-set hold_margin         6
+set hold_margin         8
 
 # Routing
 # M8 and M9 carry only the supply mesh. The platform gives them no
