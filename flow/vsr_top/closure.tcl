@@ -34,12 +34,14 @@ set decap_target_ff     15580
 # grade, and in those of the merge's deeper queues at 800 MHz, detailed
 # routing and extraction took 4 to 6 ps from the repaired slack of the
 # L2 return's inputs, since the mean clock arrival that the input delay
-# counts from moves with the extracted tree: with 6 ps the 800 MHz top
-# ended at +0.4 ps at FF (run record 'Trial of the 1 GHz grade'; run
-# record 'Port mends and the merge's lookahead'). The margin is 8 ps, and
-# the stages repair only the ends that miss it (-hold_missed_only).
+# counts from moves with the extracted tree. With 8 ps the 800 MHz top
+# ended at +1.4 ps at FF on l2_ret_data[126], 6.3 ps below its repaired
+# slack, and sign-off has read the top's hold up to 2.6 ps below the
+# final stage (run record 'Trial of the 1 GHz grade'; run record 'Port
+# mends and the merge's lookahead'). The margin is 10 ps, and the stages
+# repair only the ends that miss it (-hold_missed_only).
 set setup_margin        10
-set hold_margin         8
+set hold_margin         10
 
 # Routing
 # M8 and M9 carry only the supply mesh. The platform gives them no
