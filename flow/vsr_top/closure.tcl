@@ -42,6 +42,7 @@ set decap_target_ff     15580
 # repair only the ends that miss it (-hold_missed_only).
 set setup_margin        10
 set hold_margin         10
+set port_hold_extra     5
 
 # Routing
 # M8 and M9 carry only the supply mesh. The platform gives them no

@@ -56,9 +56,28 @@ report_stage_figures $report
 global_route -start_incremental
 repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# Port inputs
+# An input's delay counts from the mean clock arrival, which moves with
+# the extracted tree, so the port inputs lose more hold after detailed
+# routing than the other ends: an l2_ret_data input repaired to +10 ps
+# here ended at +0.6 ps. The hold repair takes the clk_core inputs'
+# early delay port_hold_extra ps before the constraints' (-5 ps for the
+# data ports, 0 for the scan inputs), and the constraints are read
+# again after it.
+set core_edge  [at_mean_arrival clk_core]
+set data_ports [get_ports -filter "direction == input" {l2_* draw_* prim_*}]
+set scan_ports {}
+set chain_count [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+    lappend scan_ports [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$core_edge -min [expr {-5.0 - $port_hold_extra}] $data_ports
+set_input_delay {*}$core_edge -min [expr {-$port_hold_extra}] $scan_ports
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+read_top_constraints $func_sdc
 # The spare cells keep their free sites beside them.
 spare_padding
 detailed_placement
