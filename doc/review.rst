@@ -34,7 +34,7 @@ DR-5        ``test=regs``                                               closed
 DR-6        ``test=reset``, sign-off gatesim                            closed
 DR-7        ``test=order``, model ``mrg_order``                         closed
 DR-8        ``test=l2stress``                                           closed
-DR-9        ``test=cache`` (one slice of hits, 1,001 per 1,000 cycles)  closed
+DR-9        ``test=cache`` (one slice of hits, 1,000 per 1,000 cycles)  closed
 DR-10       ``test=workload``, ``test=order``                           closed
 DR-11       ``test=workload`` (32-bit stride 3 against its bound)       closed
 DR-12       slice floorplan run with its layout picture                 closed
@@ -80,10 +80,11 @@ the top had counted only the top's own power.
 
 R-2 is fixed by the change of the slice cache order, which moves the
 lookup ahead of the index FIFO (the plan, section 4). ``test=workload``
-at L2 latencies drawn from 60 to 140 cycles gives 1,001 records per
-1,000 cycles against the required 1,000, and ``test=l2stress`` gives 870
-against the bound of 868 of the plan, section 5.1 (run record 'Cache
-lookup ahead of the index FIFO').
+at L2 latencies drawn from 60 to 140 cycles gives 1,000 records per
+1,000 cycles by the count of the plan, section 15, against the required
+1,000, and ``test=l2stress`` gives 869 against the bound of 868 of the
+plan, section 5.1 (run record 'Cache lookup ahead of the index FIFO',
+whose figures of 1,001 and 870 came from a print that rounded twice).
 
 R2-1 to R2-8 are the findings of the review of that change (the design
 review, section 5). R2-1 and R2-2 end in known limits of the plan,
