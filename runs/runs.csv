@@ -74,3 +74,8 @@ slice-release-1ghz-1,2026-12-22,c94df61,vsr_slice,final,+0.052,0,+0.0057,0,0,587
 slice-eco-release-1ghz-1,2026-12-22,c94df61,vsr_slice,final,+0.052,0,+0.0057,0,0,5874,same make call: ECO 1 rebuilt (12 rectification nets; 322 cells added and 39 moved); vsr_slice_1ghz_eco SIGNOFF PASS (30 checks; record 17 of 17)
 top-release-1ghz-1,2026-12-22,c94df61,vsr_top,final,+0.029,0,+0.0073,0,0,4149,same make call: top-route-1ghz-4 rebuilt; vsr_top_1ghz SIGNOFF FAIL on gatesim alone (the locked bench's test=l2stress on the synthesized and final netlists ends on its own burst check; 30 checks passed; record 17 of 17); flat timing setup +28.1 ps hold +0.75 ps
 top-eco-release-1ghz-1,2026-12-22,c94df61,vsr_top,final,+0.029,0,+0.0073,0,0,4157,same make call: ECO 2 rebuilt (79 cells added and 9 moved); vsr_top_1ghz_eco SIGNOFF FAIL on gatesim alone (test=l2stress on the final netlist; 31 checks passed; record 17 of 17); flat timing setup +27.5 ps hold +2.4 ps
+top-mend-1,2026-12-23,dab8ef5,vsr_top,final,+0.1065,0,+0.0017,0,,4646,"port mends and a 64-command merge queue, 2 reports a slice, hold margin 3 ps: 20,630 cells after synthesis; sign-off timing alone: hold -0.9 ps at FF (scan_in[1] into slice 0); crossings 8 of 8 with rst_n at the port gates; runs/2026-12-23-port-mends.rst"
+top-mend-2,2026-12-23,621c092,vsr_top,final,+0.0566,0,+0.0004,0,,4550,"48 commands and 4 reports a slice (the 64-command queue overfilled the five clk_core chains, 1,528 flops each); 19,549 cells after synthesis; margin 6 ps: hold +0.4 ps at FF on l2_ret_data inputs"
+top-mend-3,2026-12-23,586e240,vsr_top,final,+0.0874,0,+0.0014,0,,4508,"margin 8 ps: l2_ret_data[126] +1.4 ps at FF, 6.3 ps below its repaired slack on the global routes"
+top-mend-4,2026-12-23,e2aee29,vsr_top,final,+0.0973,0,+0.0006,0,,4510,"margin 10 ps: l2_ret_data[120] +0.6 ps at FF, repaired to +10 ps on the global routes"
+top-mend-5,2026-12-23,7514bce,vsr_top,final,+0.0978,0,+0.0084,0,,4529,"port inputs repaired with 5 ps more early delay: hold +8.4 ps at FF in the final stage; hold buffers 1,164 at the tree and 782 on the global routes; sign-off slack 36 of 36, clocks and electrical pass"
