@@ -56,16 +56,12 @@
       "+test=random +seed=2",
       "+test=workload",
       "+test=cache",
-      "+test=errors",
-      "+test=softreset",
-      "+test=regs",
+      "+test=errors+regs",
+      "+test=softreset+softhold",
       "+test=order",
       "+test=l2stress",
       "+test=bounds",
-      "+test=reset",
-      "+test=rstreturn",
-      "+test=rstdrain",
-      "+test=softhold",
+      "+test=reset+rstreturn+rstdrain",
       "+test=shortdraw"
     ]
   },

@@ -894,8 +894,11 @@ slice's M5 pins to its cells. Memories are taken at 1.5 mW (256x128) and
 
 The reference model computes the records, hints, error bits and counters
 of a bin from its memory image and draw stream. The top-level testbench
-checks the design against it in sixteen runs, twelve of them listed in
-the review closure table. The slice is tested where it stands, all four copies, by
+checks the design against it in sixteen cases, twelve of them listed in
+the review closure table. The sign-off takes twelve runs of the bench at
+most, so some runs hold two or three cases, each from its own stimulus
+and with a reset between them: ``errors+regs``, ``softreset+softhold``
+and ``reset+rstreturn+rstdrain``. The slice is tested where it stands, all four copies, by
 the same bench.
 
 The workload run replays 110 draws of 8 to 160 primitives with every

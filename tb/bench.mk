@@ -8,22 +8,19 @@ BENCH_SOURCES := tb/vsr_model_pkg.sv tb/vsr_tb.sv
 BENCH_RTL     := $(filter-out $(BENCH_SOURCES),$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
 BENCH_FLAGS   := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 0
 
-# one plusargs entry a run, words joined by commas
+# one plusargs entry a run, words joined by commas; a run may hold
+# several cases, joined by '+' (the sign-off takes twelve runs at most)
 BENCH_RUNS := test=smoke \
               test=random,seed=1 \
               test=random,seed=2 \
               test=workload \
               test=cache \
-              test=errors \
-              test=softreset \
-              test=regs \
+              test=errors+regs \
+              test=softreset+softhold \
               test=order \
               test=l2stress \
               test=bounds \
-              test=reset \
-              test=rstreturn \
-              test=rstdrain \
-              test=softhold \
+              test=reset+rstreturn+rstdrain \
               test=shortdraw
 
 .PHONY: bench bench-build bench-4state unit

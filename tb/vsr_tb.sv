@@ -4058,35 +4058,24 @@ module vsr_tb;
     // =================================================================
     // Main sequence
     // =================================================================
-    initial begin
+    // The bench has at most twelve runs, so a run may hold several cases,
+    // named with '+' between them ("reset+rstreturn"). Each case draws its
+    // stimulus from its own name, as it would alone, and the cases after
+    // the first start from a reset of the block, the L2 quiet.
+    task automatic seed_case(input string name);
         bit [63:0] name_hash;
-        if (!$value$plusargs("test=%s", test_name)) begin
-            test_name = "smoke";
-        end
-        if (!$value$plusargs("seed=%d", seed)) begin
-            seed = 1;
-        end
         name_hash = 0;
-        for (int i = 0; i < test_name.len(); i++) begin
-            name_hash = name_hash * 131 + 64'(test_name[i]);
+        for (int i = 0; i < name.len(); i++) begin
+            name_hash = name_hash * 131 + 64'(name[i]);
         end
         rng = new(name_hash + 64'(seed) * 64'h1000_0001);
         timing_rng = new(name_hash ^ (64'(seed) << 20) ^ 64'h5a5a);
         memory = new(name_hash + 64'(seed));
         model = new(memory);
-        trace_from = -1;
-        void'($value$plusargs("trace_from=%d", trace_from));
-        request_order_checked = 1;
-        if ($test$plusargs("no_request_order")) begin
-            request_order_checked = 0;
-        end
-        if ($test$plusargs("reset_ports_continue")) begin
-            reset_port_continue = 1;
-        end
-        $display("BENCH test %s seed %0d clk_core period %0.3f ns", test_name, seed, core_period);
+    endtask
 
-        power_on_reset();
-        case (test_name)
+    task automatic run_case(input string name);
+        case (name)
             "smoke":     test_smoke();
             "random":    test_random();
             "workload":  test_workload();
@@ -4102,8 +4091,55 @@ module vsr_tb;
             "rstdrain":  test_rstdrain();
             "softhold":  test_softhold();
             "shortdraw": test_shortdraw();
-            default:     fail({"unknown test ", test_name});
+            default:     fail({"unknown test ", name});
         endcase
+    endtask
+
+    initial begin
+        string cases [$];
+        int    start;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "smoke";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name[i] == "+") begin
+                cases.push_back(test_name.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+        trace_from = -1;
+        void'($value$plusargs("trace_from=%d", trace_from));
+        request_order_checked = 1;
+        if ($test$plusargs("no_request_order")) begin
+            request_order_checked = 0;
+        end
+        if ($test$plusargs("reset_ports_continue")) begin
+            reset_port_continue = 1;
+        end
+        $display("BENCH test %s seed %0d clk_core period %0.3f ns", test_name, seed, core_period);
+
+        foreach (cases[k]) begin
+            seed_case(cases[k]);
+            if (k == 0) begin
+                power_on_reset();
+            end else begin
+                $display("BENCH case %s", cases[k]);
+                reset_port_check = 0;
+                l2_reset_with_block = 0;
+                for (int s = 0; s < 4; s++) begin
+                    records_slice[s] = 0;
+                end
+                assert_reset();
+                repeat (6) @(posedge clk_reg);
+                release_reset();
+                wait_core_out_of_reset();
+            end
+            run_case(cases[k]);
+        end
         $display("CHECK L2 requests: %0d accepted since the last reset, %0d at an address that is not a 16-byte beat",
                  l2_accepted_total, l2_unaligned);
         $display("BENCH %0d records, %0d draw words, %0d L2 reads, %0d register accesses, %0d cycles",
