@@ -143,21 +143,20 @@ keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 # eco_cells.rpt of the grade's routed base: the spare cells, the new
 # registers, then the base cells that the change removed or that its
 # repair resized and moved.
-except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_19712_", "_20284_", "_20635_",
-          "_23804_", "_25780_", "_25781_", "_25782_", "_25783_", "_25784_", "_25785_", "_25786_",
-          "_25787_", "_25788_", "_25789_", "rebuffer4471"]
+except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_21788_", "_28225_", "_28229_",
+          "_28232_", "_28233_", "_28236_", "_28240_", "_28244_", "_28247_", "_28248_", "_28249_"]
 reason = "ECO 2 adds its gates as eco2_* cells (no start cell, so not listed), gives spare_* gates new logic and takes the four spare flops as u_mrg.rob_total[3:0], under those names; rob_total[7:4] and u_regs.rob_high are new scan flops on existing clock leaves and chains; the listed base cells are those of the old read multiplexer cone that the change left dead and removed, and the drivers that its repair resized and moved"
 
-# At most 2% of the base top's cells added and 2% moved: 23,619 cells
+# At most 2% of the base top's cells added and 2% moved: 25,552 cells
 # without fill, decaps, taps, memories and the slices in the grade's
-# routed base.
+# routed base of release 1.3 (the ECO stage's base cells).
 [[goal]]
 figure = "cells_added"
-max = 472
+max = 511
 
 [[goal]]
 figure = "cells_moved"
-max = 472
+max = 511
 
 # ---------------------------------------------------------------------
 # Goals of the 1 GHz grade beyond its limits

@@ -142,22 +142,21 @@ keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 # eco_cells.rpt of the routed base: the spare cells, the new registers,
 # then the base cells that the change removed or that its repair
 # resized and moved.
-except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_19822_", "_19823_", "_20333_",
-          "_26150_", "_26154_", "_26159_", "_26160_", "_26164_", "_26168_", "_26171_", "_26173_",
-          "_26174_", "_26175_", "_26176_"]
+except = ["spare_*", "u_mrg.rob_total*", "u_regs.rob_high*", "_28148_", "_28152_", "_28156_",
+          "_28157_", "_28160_", "_28162_", "_28164_", "_28166_", "_28167_", "_28168_"]
 reason = "ECO 2 adds its gates as eco2_* cells (no start cell, so not listed), gives spare_* gates new logic and takes the four spare flops as u_mrg.rob_total[3:0], under those names; rob_total[7:4] and u_regs.rob_high are new scan flops on existing clock leaves and chains; the listed base cells are those of the old read multiplexer cone that the change left dead and removed, and the drivers that its repair resized and moved"
 
-# At most 2% of the base top's cells added and 2% moved: 23,724 cells
+# At most 2% of the base top's cells added and 2% moved: 25,935 cells
 # without fill, decaps, taps, memories and the slices in the routed base
-# of release 1.1 (sign-off's placed_cells; release 1.0: 33,939 cells,
-# 678).
+# of release 1.3 (sign-off's placed_cells; release 1.1: 23,724 cells,
+# 474).
 [[goal]]
 figure = "cells_added"
-max = 474
+max = 518
 
 [[goal]]
 figure = "cells_moved"
-max = 474
+max = 518
 
 # ---------------------------------------------------------------------
 # Goals of release 1.1, with release 1.0's figure beside each
