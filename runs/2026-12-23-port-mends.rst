@@ -120,3 +120,65 @@ the global routes to +1.4 ps after detailed routing and extraction,
 since the mean clock arrival that their input delay counts from moves
 with the extracted tree. The top's repair margin is therefore 10 ps at
 both grades (it was 3 ps at 800 MHz and 8 ps at 1 GHz).
+
+5. Release run
+==============
+
+Commit 5237b50 was cloned beside the working checkout and built from an
+empty build folder in one make call::
+
+    make -j 2 signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_TOP_JOBS=14 SIGNOFF_OPTIONS=--record
+
+It ran from 01:41 to 03:25 UTC on 2026-12-23. A first call, on commit
+7514bce, was stopped when the slice's sign-off failed its design check
+on fifteen bench runs (at most twelve); the cases were then packed into
+twelve runs.
+
+=====================  ==========================================  =========  ==========  ==========
+Configuration          Result                                      Power      Setup SS    Hold FF
+=====================  ==========================================  =========  ==========  ==========
+vsr_slice              SIGNOFF PASS, 28 checks                     12.28 mW   +89.4 ps    +1.2 ps
+vsr_slice_eco          SIGNOFF PASS, 29 checks                     12.30 mW   +89.4 ps    +1.2 ps
+vsr_top                FAIL: coverage; open: bench, gatesim        62.68 mW   +114.5 ps   +7.8 ps
+vsr_top_eco            FAIL: coverage, frozen; open: bench,        62.76 mW   +114.3 ps   +7.9 ps
+                       gatesim
+vsr_slice_1ghz         SIGNOFF PASS, 28 checks                     14.81 mW   +51.9 ps    +5.7 ps
+vsr_slice_1ghz_eco     SIGNOFF PASS, 29 checks                     14.82 mW   +52.4 ps    +5.7 ps
+vsr_top_1ghz           FAIL: coverage, mutants; open: bench,       76.07 mW   +10.5 ps    +2.3 ps
+                       gatesim
+vsr_top_1ghz_eco       FAIL: coverage, mutants, frozen; open:      76.10 mW   +9.6 ps     +2.2 ps
+                       bench, gatesim
+=====================  ==========================================  =========  ==========  ==========
+
+The open items are the short-draw case's runs, and at 1 GHz also the
+``test=l2stress`` gate-level runs of release 1.2. Lines from the
+reports:
+
+* ``error run: run test=shortdraw of vsr_tb does not pass`` (coverage;
+  the check needs every run to pass);
+* ``error run: with no mutant on, run test=shortdraw of vsr_tb does not
+  pass on the RTL as Yosys reads it: ... 996.7 records per 1000 cycles``
+  (mutants at 1 GHz; at 800 MHz the check passed, 30 of 30 and 19 of
+  20, so that run reached one record a cycle there);
+* ``fail listed: 14 frozen.except names that match no change`` and
+  ``fail placement: 10 changes: _28148_ (removed), ...`` (frozen: the
+  configuration still listed release 1.1's cells).
+
+Commit c9c4337 regenerates both frozen lists with
+flow/eco/frozen_except.py from the ECO stages' listings and sets the
+2% goals from the new bases (518 and 511 cells); the coverage items of
+the four tops and the mutant items of the two 1 GHz tops stand in
+signoff/pending beside the short-draw rows. The coverage check on a
+copy of the top's configuration with the eleven other runs, outside the
+repository, passed: lines 99.8% and branches 99.9%.
+
+Every project check of both grades passed, 30 steps. Flat timing of the
+800 MHz grade: setup +88.9 ps, hold +0.8 ps between registers and +13.3
+ps into the slices at FF. The 1 GHz grade's flat timing gives +58.0 ps
+of setup between registers but -13.2 ps on the port path from
+``l2_req_ready`` to the L2 port register (``l2_req_addr[5]``), which
+its own sign-off reads at +10.5 ps against the top's own mean clock
+arrival; the project's flat check judges the register and slice
+columns only, so it passed. The L2 request port was the grade's worst
+path in release 1.2 too (+29.1 ps in sign-off); its enables now also
+take the soft reset's hold, and it has +10.5 ps.

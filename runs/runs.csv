@@ -79,3 +79,11 @@ top-mend-2,2026-12-23,621c092,vsr_top,final,+0.0566,0,+0.0004,0,,4550,"48 comman
 top-mend-3,2026-12-23,586e240,vsr_top,final,+0.0874,0,+0.0014,0,,4508,"margin 8 ps: l2_ret_data[126] +1.4 ps at FF, 6.3 ps below its repaired slack on the global routes"
 top-mend-4,2026-12-23,e2aee29,vsr_top,final,+0.0973,0,+0.0006,0,,4510,"margin 10 ps: l2_ret_data[120] +0.6 ps at FF, repaired to +10 ps on the global routes"
 top-mend-5,2026-12-23,7514bce,vsr_top,final,+0.0978,0,+0.0084,0,,4529,"port inputs repaired with 5 ps more early delay: hold +8.4 ps at FF in the final stage; hold buffers 1,164 at the tree and 782 on the global routes; sign-off slack 36 of 36, clocks and electrical pass"
+slice-release-13,2026-12-23,5237b50,vsr_slice,final,+0.089,0,+0.0012,0,0,5892,"make signoff with --record on a clean clone: slice-route-11 rebuilt (RTL unchanged); vsr_slice SIGNOFF PASS (28 checks), bench of twelve runs with the reset cases; workload 1,000; runs/2026-12-23-port-mends.rst"
+slice-eco-release-13,2026-12-23,5237b50,vsr_slice,final,+0.089,0,+0.0012,0,0,5915,"same make call: ECO 1 rebuilt (558 cells added and 122 moved); vsr_slice_eco SIGNOFF PASS (29 checks)"
+top-release-13,2026-12-23,5237b50,vsr_top,final,+0.1145,0,+0.0078,0,0,4529,"same make call: top-mend-5 rebuilt; vsr_top SIGNOFF FAIL on coverage (cannot run while test=shortdraw fails); open: bench and gatesim test=shortdraw (997.8 against 1,000); flat timing setup +88.9 ps hold +0.8 ps"
+top-eco-release-13,2026-12-23,5237b50,vsr_top,final,+0.1143,0,+0.0079,0,0,4537,"same make call: ECO 2 rebuilt (76 cells added and 1 moved); vsr_top_eco SIGNOFF FAIL on coverage and frozen (release 1.1's cell list); open: test=shortdraw"
+slice-release-1ghz-13,2026-12-23,5237b50,vsr_slice,final,+0.052,0,+0.0057,0,0,5872,"same make call: vsr_slice_1ghz SIGNOFF PASS (28 checks); energy 514.2 nJ"
+slice-eco-release-1ghz-13,2026-12-23,5237b50,vsr_slice,final,+0.052,0,+0.0057,0,0,5874,"same make call: ECO 1 (322 added, 39 moved); vsr_slice_1ghz_eco SIGNOFF PASS (29 checks)"
+top-release-1ghz-13,2026-12-23,5237b50,vsr_top,final,+0.0105,0,+0.0023,0,0,4679,"same make call: vsr_top_1ghz SIGNOFF FAIL on coverage and mutants (test=shortdraw fails); open: test=shortdraw and test=l2stress; flat timing -13.2 ps on l2_req_ready into the port register, +58.0 ps between registers"
+top-eco-release-1ghz-13,2026-12-23,5237b50,vsr_top,final,+0.0096,0,+0.0022,0,0,4688,"same make call: ECO 2 (73 added, 7 moved); vsr_top_1ghz_eco SIGNOFF FAIL on coverage, mutants and frozen; open: test=shortdraw and test=l2stress"
