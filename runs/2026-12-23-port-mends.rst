@@ -182,3 +182,9 @@ arrival; the project's flat check judges the register and slice
 columns only, so it passed. The L2 request port was the grade's worst
 path in release 1.2 too (+29.1 ps in sign-off); its enables now also
 take the soft reset's hold, and it has +10.5 ps.
+
+On the same layouts, after commit c9c4337, the whole sign-off of
+``vsr_top_eco`` gave ``SIGNOFF OPEN vsr_top_eco (not signed off): 29
+passed; open: bench, coverage, gatesim`` with record 17 of 17 and
+frozen 6 of 6, the coverage check of ``vsr_top`` gave OPEN, and the
+frozen check of ``vsr_top_1ghz_eco`` passed alone.
