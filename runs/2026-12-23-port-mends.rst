@@ -186,5 +186,7 @@ take the soft reset's hold, and it has +10.5 ps.
 On the same layouts, after commit c9c4337, the whole sign-off of
 ``vsr_top_eco`` gave ``SIGNOFF OPEN vsr_top_eco (not signed off): 29
 passed; open: bench, coverage, gatesim`` with record 17 of 17 and
-frozen 6 of 6, the coverage check of ``vsr_top`` gave OPEN, and the
-frozen check of ``vsr_top_1ghz_eco`` passed alone.
+frozen 6 of 6, the whole sign-off of ``vsr_top`` gave ``SIGNOFF OPEN
+vsr_top (not signed off): 28 passed; open: bench, coverage, gatesim``
+with record 17 of 17, and the frozen check of ``vsr_top_1ghz_eco``
+passed alone. The 1 GHz tops were not signed off again as a whole.
