@@ -454,7 +454,11 @@ The design has three known limits.
   (m = 0.126 over the bin) gives 996.9 to 998.9 records per 1,000 cycles
   from the 64th record, against 1,000: with seed 1 its one gap, 14
   cycles, falls 32 records after the 64th, inside 300 cycles in which
-  the L2 port takes a request in every cycle, 267 of them fills.
+  the L2 port takes a request in every cycle, 267 of them fills. In a
+  model of the port at the cold start every seed reaches 1,000 only with
+  about four times the fill entries and index reads a slice (run record
+  'A model of short draws at a cold start'), more reads in flight than
+  the 64 slice tags of section 7.1 can name.
 
 5.1 Misses in flight
 --------------------
