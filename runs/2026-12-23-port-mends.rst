@@ -189,4 +189,12 @@ passed; open: bench, coverage, gatesim`` with record 17 of 17 and
 frozen 6 of 6, the whole sign-off of ``vsr_top`` gave ``SIGNOFF OPEN
 vsr_top (not signed off): 28 passed; open: bench, coverage, gatesim``
 with record 17 of 17, and the frozen check of ``vsr_top_1ghz_eco``
-passed alone. The 1 GHz tops were not signed off again as a whole.
+passed alone. Later, on the same layouts with the configurations of
+commit 3c58801, the whole sign-off of ``vsr_top_1ghz`` gave ``SIGNOFF
+OPEN vsr_top_1ghz (not signed off): 27 passed; open: bench, coverage,
+mutants, gatesim`` (+10.5 ps setup, +2.3 ps hold, 76.07 mW) and that of
+``vsr_top_1ghz_eco`` gave ``SIGNOFF OPEN vsr_top_1ghz_eco (not signed
+off): 28 passed; open: bench, coverage, mutants, gatesim`` (+9.6 ps,
++2.2 ps, 76.10 mW, frozen 6 of 6), both with record 17 of 17. Their
+open gate-level items are ``test=shortdraw`` (998.6 on the netlists at
+1.0 ns) and ``test=l2stress``.
