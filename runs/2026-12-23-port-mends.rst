@@ -198,3 +198,47 @@ off): 28 passed; open: bench, coverage, mutants, gatesim`` (+9.6 ps,
 +2.2 ps, 76.10 mW, frozen 6 of 6), both with record 17 of 17. Their
 open gate-level items are ``test=shortdraw`` (998.6 on the netlists at
 1.0 ns) and ``test=l2stress``.
+
+6. Release run of the final commit
+==================================
+
+Commit 0573f07, which differs from commit 5237b50 in documents, the
+ECO configurations' frozen lists and goals, the reasons of
+signoff/pending and the cold-start model outside the flow, was cloned
+beside the working checkout and built from an empty build folder with
+the same make call (``--record``). It ran from 05:19 to 07:16 UTC on
+2026-12-23 and ended ``signoff: every step passed``; every layout came
+out with release 1.3's figures, and ``--record`` left runs/signoff.csv
+unchanged.
+
+=====================  ============================================================  ==========  =========
+Configuration          Verdict                                                       Setup SS    Hold FF
+=====================  ============================================================  ==========  =========
+vsr_slice              SIGNOFF PASS vsr_slice: 28 passed                             +89.4 ps    +1.2 ps
+vsr_slice_eco          SIGNOFF PASS vsr_slice_eco: 29 passed                         +89.4 ps    +1.2 ps
+vsr_top                SIGNOFF OPEN vsr_top: 27 passed; open: bench, coverage,       +114.5 ps   +7.8 ps
+                       gatesim
+vsr_top_eco            SIGNOFF OPEN vsr_top_eco: 28 passed; open: bench, coverage,   +114.3 ps   +7.9 ps
+                       gatesim
+vsr_slice_1ghz         SIGNOFF PASS vsr_slice_1ghz: 28 passed                        +51.9 ps    +5.7 ps
+vsr_slice_1ghz_eco     SIGNOFF PASS vsr_slice_1ghz_eco: 29 passed                    +52.4 ps    +5.7 ps
+vsr_top_1ghz           SIGNOFF OPEN vsr_top_1ghz: 26 passed; open: bench,            +10.5 ps    +2.3 ps
+                       coverage, mutants, gatesim
+vsr_top_1ghz_eco       SIGNOFF OPEN vsr_top_1ghz_eco: 27 passed; open: bench,        +9.6 ps     +2.2 ps
+                       coverage, mutants, gatesim
+=====================  ============================================================  ==========  =========
+
+With ``--record`` the record check has nothing to compare, so each count
+is one below that of a run without it. Lines from ``vsr_top``'s report:
+
+* ``setup/func/SS 0.11453 ns, u_mrg.open_chunk[56]$_DFFE_PP_/QN to
+  u_mrg.progress_step[47]$_DFFE_PP_/D``;
+* ``hold/func/FF 0.00781 ns, u_ds.queue_word[216]$_DFFE_PP_/QN to
+  u_ds.u_table.u_macro/wd_in[24]``;
+* ``bench run/test=shortdraw fail: BENCH FAIL draws of 8 primitives ran
+  at 997.8 records per 1000 cycles``, 998.7 on both netlists
+  (``gatesim``), and ``coverage run error: run test=shortdraw of vsr_tb
+  does not pass``, each on its signoff/pending row.
+
+Every project check of both grades passed, the flat timing of both
+grades among them (``check_flat_timing: PASS, 0 failures``).
